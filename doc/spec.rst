@@ -1,0 +1,230 @@
+Correlator specification
+========================
+
+``corr_top`` is the phase-coded heterodyne correlator of a coherent lidar receiver, in IHP SG13G2 at 133 MHz. The laser is phase-coded at 266 Mchip/s, and the local oscillator is offset so that the beat sits at a quarter of the ADC rate. The block takes eight 8-bit samples a cycle (1.064 GS/s), brings them to baseband as two complex chips a cycle, correlates them against the code at 4 x LAGS lags, and accumulates each pixel's range profile coherently over its segments. A decision-directed phase loop follows the laser's phase drift. Profiles leave on a 64-bit stream to the host DSP, and a register port on its own clock configures the block.
+
+The block is built at two levels. The partition ``corr_part`` holds LAGS lags and is hardened once and placed four times (``u_part0`` to ``u_part3``, south to north). The top ``corr_top`` holds the ADC front end, the code store, the sequencer, the phase loop, the readout and the register port, with two code SRAMs. Ports and registers are specified in the interface chapter.
+
+Parameters
+----------
+
+========= ================================ ====================================================
+Name      Value                            Notes
+========= ================================ ====================================================
+LAGS      32                               Lags per partition. The RTL accepts 24 to 32
+P         floor(256 / LAGS) = 8            Pixels per profile bank
+lags      4 x LAGS = 128                   Range window of 72.2 m at 0.5637 m a chip
+segment   128 chips, 64 cycles             One dump of every lag
+========= ================================ ====================================================
+
+Function
+--------
+
+This section defines every profile word and the phase trace exactly. The reference model (``model/corr_model.py``) follows it bit for bit.
+
+Chips
+~~~~~
+
+The ADC word of cycle w holds samples x0 to x7. Mixing by fs/4 is a sign and I/Q swap, so two chips are formed:
+
+=========== ===================== =====================
+Chip        I                     Q
+=========== ===================== =====================
+A (2w)      x0 - x2               x3 - x1
+B (2w + 1)  x4 - x6               x7 - x5
+=========== ===================== =====================
+
+I and Q are 9-bit two's complement (-255 to 255). Chips are numbered from the starting sync of the run: chip n is chip A (n even) or B (n odd) of word n div 2, counted from the word that carried the starting ``adc_sync``.
+
+Code
+~~~~
+
+Code chip m of the run is bit (m mod C) mod 64 of word (m mod C) div 64 of the bank in force in the period that contains m, where C = 128 x (code_segments + 1) is the code period in chips. The sign of a code bit b is s(b) = +1 for 0 and -1 for 1.
+
+Despread
+~~~~~~~~
+
+For segment s, starting at chip n0 = 128(s + 1), the partial of global lag g (0 to 4 x LAGS - 1) is
+
+    I_s[g] = sum over n = n0 to n0 + 127 of s(c[n - g]) x I[n]
+
+and Q_s[g] alike. Both are 16-bit two's complement and exact, since |I| <= 255 x 128 = 32640. Lag g is lag g mod LAGS of partition g div LAGS.
+
+Rotation
+~~~~~~~~
+
+Each partial is rotated by -phi_s, the phase in force in the partitions at the end of segment s (16 bits, 65536 for 2 pi). The rotation is a CORDIC with its gain of about 1.6468 left in:
+
+1. Quadrant. q = ((phi + 8192) >> 14) mod 4 and r = phi - 16384 q, taken as a signed value in -8192 to 8191.
+2. Pre-rotation by -q x 90 degrees: q = 0 gives (x, y) = (I, Q), q = 1 gives (Q, -I), q = 2 gives (-I, -Q), q = 3 gives (-Q, I). Then x and y are multiplied by 4.
+3. z = -r. For i = 0 to 11: if z >= 0, then x' = x - (y >>> i), y' = y + (x >>> i), z' = z - A[i], else x' = x + (y >>> i), y' = y - (x >>> i), z' = z + A[i].
+4. The result is (x >>> 2, y >>> 2), 18-bit two's complement.
+
+A[i] is round(atan(2^-i) x 65536 / 2 pi): 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5. The shift >>> is arithmetic, rounding toward minus infinity, and x and y are held in 21 bits, which never overflow.
+
+Profile accumulation
+~~~~~~~~~~~~~~~~~~~~
+
+The first segment of a pixel writes the rotated partial, sign-extended to 24 bits. Every later segment adds its rotated partial to the stored word and saturates the sum to -2^23 to 2^23 - 1, I and Q separately.
+
+Peak
+~~~~
+
+After a pixel's last segment the magnitude of each lag is |I| + |Q| of its profile word (25 bits). The pixel's peak is the largest magnitude, at the lowest lag among equals.
+
+Phase loop
+~~~~~~~~~~
+
+The loop measures the angle of the tracking lag's partial and moves the phase so that the laser's drift is followed within and across pixels. The target's own phase, which changes from pixel to pixel, is removed by a per-pixel offset.
+
+Segment s is tracked when ``loop enable`` is 1, the segment is not its pixel's first, the previous pixel of the same run was accumulated, and that pixel's peak magnitude is at least THRESHOLD. The tracking lag is that pixel's peak lag.
+
+For a tracked segment the angle theta of its unrotated partial at the tracking lag is found by a vectoring CORDIC:
+
+1. Fold. If I < 0, then (x, y) = (-I, -Q) and z = 32768, else (x, y) = (I, Q) and z = 0. Then x and y are multiplied by 4.
+2. For i = 0 to 10: if y >= 0, then x' = x + (y >>> i), y' = y - (x >>> i), z' = z + A[i], else x' = x - (y >>> i), y' = y + (x >>> i), z' = z - A[i].
+3. theta = z mod 65536.
+
+The error is e = theta - phi_s, taken mod 65536 as a signed 16-bit value. The first tracked segment of a pixel stores e as the pixel's offset o and has an effective error of 0. Later tracked segments of the pixel have an effective error e_eff = e - o, again mod 65536 and signed. Segments that are not tracked have e_eff = 0.
+
+At every segment end of a run, with ``loop enable`` at 1, the integrator nu (24 bits, 8 of them fractional) and the phase are updated:
+
+    nu'  = nu + ((e_eff << 8) >>> ki_shift)                 mod 2^24
+    phi' = phi + (nu' >>> 8) + (e_eff >>> kp_shift)          mod 2^16
+
+so the phase advances by the integrator at every segment end, including untracked segments and the offset segment, and only the error terms are withheld there. The new phase is in force from the next segment end. With ``loop enable`` at 0 the phase and the integrator hold. The integrator and the offset are cleared at run start and by a write of PHASE.
+
+Delivery
+~~~~~~~~
+
+Banks, dropping and the beat format are specified in the interface chapter. The model gives the beats of every delivered bank, the phase applied to every segment, and the counters DROPPED and PIXELS.
+
+Architecture
+------------
+
+Data flow and latency
+~~~~~~~~~~~~~~~~~~~~~
+
+Cycle numbers count rising edges of ``clk`` from the edge that captures an ADC word, which is edge 1.
+
+===== ======== ===============================================================================
+Edge  Level    Step
+===== ======== ===============================================================================
+1     top      ADC capture register, with no logic in front
+2     top      Baseband chips, two a cycle
+3     top      Downlink launch: chips, code slots, control and phase, at the top's north edge
+4-7   part     Entry register of P0 to P3 at each south edge, forwarded north from there
+7     part     Equalizer output: partition p delays its copy by 3 - p cycles
+8     part     Lag accumulators updated
+===== ======== ===============================================================================
+
+ADC pins to the lag accumulators is 8 cycles in every partition (limit 11).
+
+The phase loop closes through the dump bus. Counting from the edge that adds a segment's last chips to the accumulators as 0:
+
+===== ======== ===============================================================================
+Edge  Level    Step
+===== ======== ===============================================================================
+0     part     Last chips in the accumulators
+1     part     Dump bank loaded. Tracking partial in the owner's dump output register if the owner is P3
+1-4   part     Owner p puts its partial on the dump bus at edge 4 - p, and P2, P1 and P0 register it on the way south
+5     top      Receive register, with no logic between P0's pins and it
+6-9   top      Vectoring CORDIC, fold and two iterations in the first stage, three in each of the others
+10    top      Error, offset, loop filter, new phase in the downlink launch register
+11-14 part     Entry registers of P0 to P3, then equalized, so that all four hold it at edge 14
+===== ======== ===============================================================================
+
+Segment end to the new phase in all four partitions is 14 cycles (limit 16). Both latencies are measured by ``tb/latency_tb.sv`` on RTL and netlists.
+
+Partition
+~~~~~~~~~
+
+Every downlink bus is captured by an entry register at the south edge and forwarded north from that register. The own copy is equalized. Every uplink bus is captured at the north edge, and the south output is driven by a merge multiplexer right after that register and the partition's own output register.
+
+Despread. The lag array holds two 16-bit accumulators for each of the LAGS lags. The partition keeps the last LAGS - 1 chips of its own code slot, so lag l uses code chip n - p x LAGS - l for chip n. The sums I0 + I1 and I0 - I1 (and the same for Q) are formed once, so each lag adds one of four values. At a segment start every accumulator restarts with the segment's first chip pair.
+
+Dump bank. At a segment end the accumulators are copied into a dump bank of 2 x 16 bits a lag, loaded through a clock gate once a segment. The segment's flags (write, first, last, pixel, bank, tracking lag) and the phase in force are latched with it, because the control bus already describes the next segment.
+
+Rotator. The CORDIC direction bits depend on the phase alone, so they are computed once a segment, two iterations a cycle. The rotator then takes one lag every two cycles from the dump bank, through a pipeline of two iterations a stage.
+
+Profile bank. Two ``profile_ram`` macros (256 x 48) hold the two banks, at address pixel x LAGS + lag. The filling bank is read at even slots and written at odd slots, so LAGS lags fill the 64 slots of a segment. A read is registered at the macro's pins, summed with the rotated partial and saturated into the write-data register, and written two cycles after its read. The first segment of a pixel writes without reading. The last write of a segment lands within 90 cycles of the dump. The other bank serves drain reads.
+
+Peak. During the last segment of a pixel the partition keeps the running maximum of |I| + |Q| over the words it writes. When the segment is done it sends its peak south. Each partition passes on the larger of its own peak and the one from the north, its own on a tie, so the top receives the pixel's peak within 110 cycles of its last segment end.
+
+Readout. A drain request on the control bus names partition, lag, pixel and bank. All partitions see it in the same cycle after equalization, at edge E. The addressed partition p delays the request by 3 - p cycles and reads its RAM, and its answer is in its own readout output register at edge E + 7 - p. Every answer therefore reaches the top's readout receive register 12 cycles after its request was launched, and answers never meet in a merge.
+
+Top
+~~~
+
+The sequencer keeps the run state, the code period count, segment and pixel counters and the state of both banks, and drives the control bus. The code store reads one 64-chip word every 32 cycles from the bank in force, reads word 0 of the next period's bank ahead of the period start, and feeds a delay line with taps every LAGS chips, one for each partition's code slot. The phase loop receives the tracking partial and the peak, measures the angle and updates the phase. The readout issues drain requests against free places in a 16-beat output FIFO and drives the stream. The register port and register file are described in the interface chapter.
+
+Partition ports and buses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========= ===== ===== ============ ============ ==========================================================
+Bus       Dir   Width South edge   North edge   Contents
+========= ===== ===== ============ ============ ==========================================================
+sample    north 36    smp_in       smp_out      Chip A I, Q then chip B I, Q, 9 bits each
+code      north 8     code_in      code_out     Four slots of two chips, slot 0 in bits 1:0 is this partition's
+control   north 31    ctl_in       ctl_out      See the control bus table
+phase     north 17    phase_in     phase_out    Bits 15:0 the phase, bit 16 the update strobe
+dump      south 33    dump_out     dump_in      Bits 15:0 I, 31:16 Q, 32 valid
+peak      south 33    peak_out     peak_in      Bits 24:0 magnitude, 29:25 lag, 31:30 partition, 32 valid
+readout   south 49    rd_out       rd_in        Bits 47:0 profile word (I in 23:0), 48 valid
+========= ===== ===== ============ ============ ==========================================================
+
+``code_out`` carries ``code_in`` shifted down by one slot, with 0 in slot 3. ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]`` and ``part_index[1:0]`` are on the west edge. The top ties ``part_index`` of ``u_partN`` to N. P3's north outputs are left open and its north inputs are tied to 0 in the channel north of it.
+
+Control bus, launched with the chip pair it belongs to:
+
+====== ============ =====================================================================
+Bits   Field        Meaning
+====== ============ =====================================================================
+0      seg_start    This chip pair is the first of a segment; the accumulators restart
+1      dump         A segment ended with the previous chip pair; load the dump bank
+2      dump_write   The ended segment is written to its profile bank
+3      dump_first   The ended segment is its pixel's first (write without read)
+4      dump_last    The ended segment is its pixel's last (peak)
+8:5    dump_pixel   Pixel index within the bank
+9      dump_bank    Profile bank
+10     track_valid  The ended segment is tracked
+12:11  track_part   Partition that owns the tracking lag
+17:13  track_lag    Tracking lag within that partition
+18     rd_req       Drain read request
+20:19  rd_part      Addressed partition
+25:21  rd_lag       Lag within that partition
+29:26  rd_pixel     Pixel index
+30     rd_bank      Profile bank
+====== ============ =====================================================================
+
+The phase strobe is 1 in the cycle that carries a new phase, and partitions load their phase register from the equalized copy when it is 1.
+
+Clocks, modes and resets
+------------------------
+
+========= =========== =============== =============================================================
+Clock     Port        Period          Domain
+========= =========== =============== =============================================================
+clk       clk         7.518 ns        Everything except the host side of the register port
+host_clk  host_clk    20 ns           Host side of the register port, asynchronous to clk
+========= =========== =============== =============================================================
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1, ``rst_n`` and ``host_rst_n`` are held high, and both clocks run at 40 ns. Setup uncertainty is 225 ps and hold uncertainty 50 ps for every clock in both modes, with 5% derating on cells and nets.
+
+Every flop is a scan flop. Chains stay within one clock domain. Each partition has two chains on its own scan ports. At the top, chains 0 and 1 run through P0 to P3 in turn, chain 2 holds the top's clk flops and chain 3 its host_clk flops. No chain ends on the first stage of a synchronizer.
+
+The register port crosses between the clocks by a four-phase handshake. The host side registers ``reg_req`` and, with it, the request fields, which then hold until the request falls. The request reaches the clk side through a ``sync_bit``, and the fields are taken when the synchronized request rises. The clk side loads its read data register, which has no reset, and raises its acknowledge one cycle later. The acknowledge reaches the host side through a ``sync_bit``, which loads ``reg_rdata`` and raises ``reg_ack`` on the same host_clk edge. No flop of the host side is reset by ``rst_n``, so ``reg_ack`` changes only on host_clk edges.
+
+Each partition synchronizes ``rst_n`` itself and does nothing until the control bus starts a segment, so releases that differ by a cycle between partitions are harmless.
+
+Memories
+--------
+
+======================= ================================ ====== ==================================
+Wrapper                 Macro                            Count  Use
+======================= ================================ ====== ==================================
+code_ram                RM_IHPSG13_1P_256x64_c2_bm_bist  2      Code banks, at the top
+profile_ram             RM_IHPSG13_1P_256x48_c2_bm_bist  8      Profile banks, two a partition
+======================= ================================ ====== ==================================
+
+BIST inputs are tied inactive and ``A_DLY`` is tied to 1. Read data is registered at the macro's pins, because clock to ``A_DOUT`` is 5.3 ns at the slow corner. Every driven macro input comes from a register, and the flow adds delay cells for its hold time of 0.7 to 1.4 ns at the slow corner.

@@ -190,7 +190,7 @@ Resets
 ``rst_n`` resets the clk domain, which is everything except the host side of the register port. ``host_rst_n`` resets the host side. Each is asserted asynchronously and released through a two-stage synchronizer on its own clock. During scan shift (``test_mode`` at 1) both synchronizers pass their reset input straight through.
 
 ``rst_n`` alone
-    Every run, bank, counter and register of the clk domain returns to its reset value. Code RAM and profile RAM contents are kept. ``prof_valid`` is 0. A host request held across the reset is executed once after the reset ends. ``reg_ack`` is never driven by ``rst_n`` directly. If the clk-side acknowledge is cleared while the host still holds ``reg_req``, ``reg_ack`` falls on a host_clk edge and rises again when the repeated access completes. The read data register of the clk side has no reset, so a read acknowledged before the reset still returns its data.
+    Every run, bank, counter and register of the clk domain returns to its reset value. Code RAM and profile RAM contents are kept. ``prof_valid`` is 0. A host request held across the reset is executed once after the reset ends. ``reg_ack`` is never driven by ``rst_n``. Once ``reg_ack`` has risen it stays 1 until the host has dropped ``reg_req`` and the clk side has seen the request fall, even if the clk side's acknowledge was cleared by the reset in between. A request whose acknowledge was already given may then be executed a second time, which changes nothing because no register has a side effect on read and a repeated write stores the same value. The read data register of the clk side has no reset, so a read acknowledged before the reset still returns its data.
 
 ``host_rst_n`` alone
     ``reg_ack`` and ``reg_rdata`` go to 0 and the host-side request register is cleared. The clk side sees the request fall and completes the access in progress, if any, without acknowledging it again. The held request fields have no reset, so a host reset never changes them while the clk side samples them.

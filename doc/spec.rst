@@ -82,7 +82,7 @@ Segment s is tracked when ``loop enable`` is 1, the segment is not its pixel's f
 For a tracked segment the angle theta of its unrotated partial at the tracking lag is found by a vectoring CORDIC:
 
 1. Fold. If I < 0, then (x, y) = (-I, -Q) and z = 32768, else (x, y) = (I, Q) and z = 0. Then x and y are multiplied by 4.
-2. For i = 0 to 10: if y >= 0, then x' = x + (y >>> i), y' = y - (x >>> i), z' = z + A[i], else x' = x - (y >>> i), y' = y + (x >>> i), z' = z - A[i].
+2. For i = 0 to 8: if y >= 0, then x' = x + (y >>> i), y' = y - (x >>> i), z' = z + A[i], else x' = x - (y >>> i), y' = y + (x >>> i), z' = z - A[i].
 3. theta = z mod 65536.
 
 The error is e = theta - phi_s, taken mod 65536 as a signed 16-bit value. The first tracked segment of a pixel stores e as the pixel's offset o and has an effective error of 0. Later tracked segments of the pixel have an effective error e_eff = e - o, again mod 65536 and signed. Segments that are not tracked have e_eff = 0.
@@ -129,12 +129,12 @@ Edge  Level    Step
 1     part     Dump bank loaded. Tracking partial in the owner's dump output register if the owner is P3
 1-4   part     Owner p puts its partial on the dump bus at edge 4 - p, and P2, P1 and P0 register it on the way south
 5     top      Receive register, with no logic between P0's pins and it
-6-9   top      Vectoring CORDIC, fold and two iterations in the first stage, three in each of the others
-10    top      Error, offset, loop filter, new phase in the downlink launch register
-11-14 part     Entry registers of P0 to P3, then equalized, so that all four hold it at edge 14
+6-10  top      Vectoring CORDIC, fold and one iteration in the first stage, two in each of the others
+11    top      Error, offset, loop filter, new phase in the downlink launch register
+12-15 part     Entry registers of P0 to P3, then equalized, so that all four hold it at edge 15
 ===== ======== ===============================================================================
 
-Segment end to the new phase in all four partitions is 14 cycles (limit 16). Both latencies are measured by ``tb/latency_tb.sv`` on RTL and netlists.
+Segment end to the new phase in all four partitions is 15 cycles (limit 16). One vectoring iteration takes about 2.6 ns at the slow corner once placed, because the kit has no full adder and each iteration waits for the previous sign, so a stage holds two iterations. Nine iterations leave an angle error below 0.23 degree, which is far below the phase noise that the loop follows. Both latencies are measured by ``tb/latency_tb.sv`` on RTL and netlists.
 
 Partition
 ~~~~~~~~~
@@ -173,7 +173,7 @@ peak      south 33    peak_out     peak_in      Bits 24:0 magnitude, 29:25 lag, 
 readout   south 49    rd_out       rd_in        Bits 47:0 profile word (I in 23:0), 48 valid
 ========= ===== ===== ============ ============ ==========================================================
 
-``code_out`` carries ``code_in`` shifted down by one slot, with 0 in slot 3. ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]`` and ``part_index[1:0]`` are on the west edge. The top ties ``part_index`` of ``u_partN`` to N. P3's north outputs are left open and its north inputs are tied to 0 in the channel north of it.
+The sample bus holds chip A's I in bits 8:0 and Q in bits 17:9, and chip B's I in bits 26:18 and Q in bits 35:27. Slot k of the code bus is bits 2k + 1 to 2k, with the code chip for chip A in bit 2k and for chip B in bit 2k + 1. Slot k launched with chip pair (n, n + 1) carries code chips n - k x LAGS and n + 1 - k x LAGS. ``code_out`` carries ``code_in`` shifted down by one slot, with 0 in slot 3. ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]`` and ``part_index[1:0]`` are on the west edge. The top ties ``part_index`` of ``u_partN`` to N. P3's north outputs are left open and its north inputs are tied to 0 in the channel north of it.
 
 Control bus, launched with the chip pair it belongs to:
 
@@ -197,7 +197,7 @@ Bits   Field        Meaning
 30     rd_bank      Profile bank
 ====== ============ =====================================================================
 
-The phase strobe is 1 in the cycle that carries a new phase, and partitions load their phase register from the equalized copy when it is 1.
+The top holds the phase on the bus between updates, so the equalized copy of the phase field is each partition's phase register. The strobe is 1 in the cycle that carries a new phase, for observers of the bus.
 
 Clocks, modes and resets
 ------------------------

@@ -1,0 +1,72 @@
+SHELL := /bin/bash
+NUM_CORES ?= 8
+TOP_CORES ?= 4
+PYTHON ?= python3
+
+export TMPDIR := /tmp
+
+.PHONY: help ci test cases bench bench-part bench-top mutants mutants-part mutants-top \
+        latency latency-fail fourstate early early-part early-top check-floorplan \
+        signoff signoff-part signoff-top clean
+
+help:
+	@echo "make ci          the checks that run on every landing (README, Tests)"
+	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make bench       sign-off bench runs at both levels"
+	@echo "make latency     latency testbench on RTL"
+	@echo "make fourstate   four-state reset simulation in Icarus"
+	@echo "make part-place  partition through placement; part-route, part-final follow"
+	@echo "make top-place   top through placement"
+	@echo "make signoff     every level from a clean build to GDS, then sign-off"
+
+# tests and checks
+
+ci test:
+	scripts/ci.sh
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+bench: bench-part bench-top
+
+bench-part:
+	signoff run signoff/corr_part.toml --only lock,design,bench --out build/signoff/bench-corr_part
+
+bench-top:
+	signoff run signoff/corr_top.toml --only lock,design,bench --out build/signoff/bench-corr_top
+
+mutants: mutants-part mutants-top
+
+mutants-part:
+	signoff run signoff/corr_part.toml --only mutants -j $(NUM_CORES) --out build/signoff/mutants-corr_part
+
+mutants-top:
+	signoff run signoff/corr_top.toml --only mutants -j $(NUM_CORES) --out build/signoff/mutants-corr_top
+
+latency:
+	scripts/latency.sh rtl
+
+latency-fail:
+	scripts/latency.sh rtl --expect-adc 7
+
+fourstate:
+	scripts/fourstate.sh rtl
+
+check-floorplan: part-place
+	scripts/check_floorplan.py build/corr_part
+
+early: early-part early-top
+
+early-part: part-place
+	signoff run signoff/corr_part.toml --early $(PART_PLACED_ODB) --out build/signoff/early-corr_part
+
+early-top: top-synth
+	signoff run signoff/corr_top.toml --early $(TOP_SYNTH_V) --out build/signoff/early-corr_top
+
+# physical design, one fragment a level
+
+-include flow/flow.mk
+-include flow/top.mk
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,3 @@
+set here [file dirname [info script]]
+source $here/scan_replace.tcl
+source $here/pins.tcl

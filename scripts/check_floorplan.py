@@ -1,0 +1,338 @@
+#!/usr/bin/env python3
+"""Hold the placed corr_part database to its floorplan and scan plan.
+
+usage: scripts/check_floorplan.py BUILD_DIR | DATABASE.odb
+
+Exit status 0 when every rule holds, 1 on a violation, 2 when the database or the flow
+settings cannot be read.
+"""
+
+import os
+import re
+import subprocess
+import sys
+
+try:
+    import odb
+except ImportError:
+    os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", "-no_init",
+                           os.path.abspath(__file__), *sys.argv[1:]])
+
+CONFIG = "flow/corr_part/config.mk"
+PLACED = "results/ihp-sg13g2/corr_part/base/3_place.odb"
+
+# The outline is sized for 52% once the flops are scan flops. Port and fanout buffers add about
+# four points by the end of placement, hence the band.
+UTILIZATION = 0.52
+UTILIZATION_BAND = 0.05
+
+BUSES = [("smp_in", "smp_out"), ("code_in", "code_out"), ("ctl_in", "ctl_out"),
+         ("phase_in", "phase_out"), ("dump_out", "dump_in"), ("peak_out", "peak_in"),
+         ("rd_out", "rd_in")]
+WEST = ["clk", "rst_n", "scan_en", "test_mode", "scan_in[0]", "scan_in[1]",
+        "scan_out[0]", "scan_out[1]", "part_index[0]", "part_index[1]"]
+VERTICAL_LAYERS = {"Metal2", "Metal4"}
+PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def flow_settings(names):
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    command = ["make", "--no-print-directory", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
+               "DESIGN_CONFIG=" + CONFIG, "WORK_HOME=/tmp"] + ["print-" + name for name in names]
+    result = subprocess.run(command, cwd=root, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise Unreadable("flow settings: " + result.stderr.strip())
+    values = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition(": ")
+        values[name] = value.strip()
+    missing = [name for name in names if not values.get(name)]
+    if missing:
+        raise Unreadable("flow settings lack " + ", ".join(missing))
+    return values
+
+
+def sequential_cells(liberty_files):
+    cells = set()
+    for path in liberty_files:
+        cell = None
+        with open(path) as liberty:
+            for line in liberty:
+                found = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)", line)
+                if found:
+                    cell = found.group(1)
+                elif cell and re.match(r"\s*(ff|latch)\s*\(", line):
+                    cells.add(cell)
+    if not cells:
+        raise Unreadable("no flip-flop in " + " ".join(liberty_files))
+    return cells
+
+
+class Check:
+    def __init__(self):
+        self.failures = 0
+
+    def rule(self, held, text, details=()):
+        if held:
+            print("ok    " + text)
+        else:
+            print("FAIL  " + text + (": " + ", ".join(map(str, details[:5])) if details else ""))
+            self.failures += 1
+
+
+def pin_box(bterm):
+    boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    if not boxes:
+        return None
+    return boxes[0]
+
+
+def loads(net):
+    """Input pins and output ports reached from a net, through buffers and delay cells."""
+    found, stack, seen = [], [net], set()
+    while stack:
+        net = stack.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        found.extend(bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT")
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if PASS_THROUGH.match(inst.getMaster().getName()):
+                stack.extend(out.getNet() for out in inst.getITerms() if out.isOutputSignal())
+            else:
+                found.append(iterm)
+    return found
+
+
+def check_utilization(check, block, core):
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
+    utilization = area / (core.dx() * core.dy())
+    low, high = UTILIZATION - UTILIZATION_BAND, UTILIZATION + UTILIZATION_BAND
+    check.rule(low <= utilization <= high,
+               f"utilization {utilization:.1%} of the core (cells and macros), band {low:.0%} to {high:.0%}")
+
+
+def check_macros(check, block, core, settings):
+    tolerance = block.getDbUnitsPerMicron()
+    keepout = round(float(settings["PART_MACRO_KEEPOUT"]) * block.getDbUnitsPerMicron())
+    srams = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == settings["PART_SRAM"]),
+                   key=lambda inst: inst.getBBox().yMin())
+    check.rule(len(srams) == 2, f"{len(srams)} instances of {settings['PART_SRAM']}, 2 expected")
+    if len(srams) != 2:
+        return None
+    for sram, side in zip(srams, ("south", "north")):
+        box = sram.getBBox()
+        name = sram.getName()
+        check.rule(sram.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"),
+                   f"{name} is fixed ({sram.getPlacementStatus()})")
+        check.rule(core.xMin() <= box.xMin() and box.xMax() <= core.xMax()
+                   and core.yMin() <= box.yMin() and box.yMax() <= core.yMax(), f"{name} lies inside the core")
+        check.rule(core.xMax() - box.xMax() <= tolerance, f"{name} is flush with the east edge of the core")
+        pin_y = [iterm.getBBox().yMin() for iterm in sram.getITerms() if iterm.getSigType() == "SIGNAL"]
+        if side == "south":
+            check.rule(box.yMin() - core.yMin() <= tolerance, f"{name} is flush with the south edge of the core")
+            check.rule(sram.getOrient() == "MX" and min(pin_y) >= box.yMax() - tolerance,
+                       f"{name} at the south edge is mirrored ({sram.getOrient()}) with its pins facing north")
+            wanted = (box.xMin() - keepout, box.yMin(), box.xMax(), box.yMax() + keepout)
+        else:
+            check.rule(core.yMax() - box.yMax() <= tolerance, f"{name} is flush with the north edge of the core")
+            check.rule(sram.getOrient() == "R0" and max(pin_y) <= box.yMin() + tolerance,
+                       f"{name} at the north edge is unmirrored ({sram.getOrient()}) with its pins facing south")
+            wanted = (box.xMin() - keepout, box.yMin() - keepout, box.xMax(), box.yMax())
+        covered = any(blockage.getBBox().xMin() <= wanted[0] and blockage.getBBox().yMin() <= wanted[1]
+                      and blockage.getBBox().xMax() >= wanted[2] and blockage.getBBox().yMax() >= wanted[3]
+                      for blockage in block.getBlockages())
+        check.rule(covered, f"{name} has a placement blockage {settings['PART_MACRO_KEEPOUT']} um wide "
+                            "on its pin side and its west side")
+        intruders = [inst.getName() for inst in block.getInsts()
+                     if not inst.getMaster().isBlock() and inst.isPlaced()
+                     and inst.getBBox().xMax() > wanted[0] and inst.getBBox().xMin() < wanted[2]
+                     and inst.getBBox().yMax() > wanted[1] and inst.getBBox().yMin() < wanted[3]]
+        check.rule(not intruders, f"no cell inside the keep-out of {name}", intruders)
+    return min(sram.getBBox().xMin() for sram in srams) - keepout
+
+
+def check_pins(check, block, die, column_end):
+    ports = {bterm.getName(): bterm for bterm in block.getBTerms()}
+    for south, north in BUSES:
+        width = len([name for name in ports if re.fullmatch(re.escape(south) + r"\[\d+\]", name)])
+        twins = len([name for name in ports if re.fullmatch(re.escape(north) + r"\[\d+\]", name)])
+        check.rule(width > 0 and width == twins, f"{south} and {north} have {width} and {twins} bits")
+        problems = []
+        last_x = None
+        for bit in range(width):
+            lower = pin_box(ports[f"{south}[{bit}]"])
+            upper = pin_box(ports.get(f"{north}[{bit}]"))
+            if lower is None or upper is None:
+                problems.append(f"bit {bit} unplaced")
+                continue
+            x = (lower.xMin() + lower.xMax()) // 2
+            if lower.yMin() != die.yMin():
+                problems.append(f"{south}[{bit}] off the south edge")
+            if upper.yMax() != die.yMax():
+                problems.append(f"{north}[{bit}] off the north edge")
+            if (upper.xMin() + upper.xMax()) // 2 != x:
+                problems.append(f"bit {bit} twins at different x")
+            if lower.getTechLayer().getName() not in VERTICAL_LAYERS:
+                problems.append(f"{south}[{bit}] on {lower.getTechLayer().getName()}")
+            if last_x is not None and x <= last_x:
+                problems.append(f"bit {bit} west of bit {bit - 1}")
+            if column_end is not None and lower.xMax() > column_end:
+                problems.append(f"bit {bit} east of the feedthrough column")
+            last_x = x
+        check.rule(not problems, f"{south}/{north} on the south and north edges, twins at equal x, "
+                                 "bit 0 west", problems)
+    misplaced = []
+    for name in WEST:
+        box = pin_box(ports[name]) if name in ports else None
+        if box is None or box.xMin() != die.xMin():
+            misplaced.append(name)
+    check.rule(not misplaced, "clock, reset, scan and strap ports on the west edge", misplaced)
+    bus_names = {name for pair in BUSES for name in pair}
+    others = [name for name, bterm in ports.items() if bterm.getSigType() == "SIGNAL"
+              and name not in WEST and name.split("[")[0] not in bus_names]
+    check.rule(not others, "no port outside the pin plan", others)
+
+
+def check_layers(check, block, settings):
+    layers = (settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"])
+    check.rule(layers == ("Metal1", "TopMetal1"), "signal routing from Metal1 to TopMetal1", layers)
+    above = set()
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                if box.getTechLayer().getName() == "TopMetal2":
+                    above.add(bterm.getName())
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == "TopMetal2":
+                    above.add(net.getName())
+    check.rule(not above, "nothing on TopMetal2", sorted(above))
+    for supply in ("VDD", "VSS"):
+        bterm = block.findBTerm(supply)
+        layers = {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()} \
+            if bterm else set()
+        check.rule(layers == {"TopMetal1"}, f"{supply} pins on TopMetal1", sorted(layers))
+
+
+def check_scan(check, block, sequential):
+    flops = [inst for inst in block.getInsts()
+             if inst.getMaster().getName() in sequential and not inst.getMaster().isBlock()]
+    plain = [inst.getName() for inst in flops
+             if inst.findITerm("SCD") is None or inst.findITerm("SCE") is None]
+    check.rule(bool(flops) and not plain, f"{len(flops)} flops, every one a scan flop", plain)
+    if plain or not flops:
+        return
+
+    enable = block.findBTerm("scan_en")
+    enabled = {iterm.getInst().getId() for iterm in loads(enable.getNet()) if not isinstance(iterm, odb.dbBTerm)
+               and iterm.getMTerm().getName() == "SCE"} if enable else set()
+    unenabled = [inst.getName() for inst in flops if inst.getId() not in enabled]
+    check.rule(not unenabled, "scan_en reaches every scan enable", unenabled)
+
+    successor = {}
+    chained = set()
+    for chain in (0, 1):
+        start = block.findBTerm(f"scan_in[{chain}]")
+        net = start.getNet() if start else None
+        length, problem, previous = 0, None, None
+        while net is not None:
+            steps = [item for item in loads(net)
+                     if (isinstance(item, odb.dbBTerm) and item.getName().startswith("scan_out"))
+                     or (not isinstance(item, odb.dbBTerm) and item.getMTerm().getName() == "SCD")]
+            if len(steps) != 1:
+                problem = f"{len(steps)} scan loads after {length} flops"
+                break
+            step = steps[0]
+            if isinstance(step, odb.dbBTerm):
+                if step.getName() != f"scan_out[{chain}]":
+                    problem = f"ends on {step.getName()}"
+                break
+            inst = step.getInst()
+            if inst.getId() in chained:
+                problem = f"reaches {inst.getName()} twice"
+                break
+            if previous is not None:
+                successor[previous.getId()] = inst
+            chained.add(inst.getId())
+            previous = inst
+            length += 1
+            q = inst.findITerm("Q")
+            net = q.getNet() if q else None
+        else:
+            problem = f"broken after {length} flops"
+        if previous is not None and problem is None:
+            successor[previous.getId()] = None
+        check.rule(problem is None and length > 0,
+                   f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] through {length} flops"
+                   + (f" ({problem})" if problem else ""))
+    missing = [inst.getName() for inst in flops if inst.getId() not in chained]
+    check.rule(not missing, "every scan flop is on a chain", missing)
+
+    reset = block.findBTerm("rst_n")
+    reset_nets, stack = set(), [reset.getNet()] if reset else []
+    while stack:
+        net = stack.pop()
+        if net is None or net.getId() in reset_nets:
+            continue
+        reset_nets.add(net.getId())
+        for iterm in net.getITerms():
+            if iterm.isInputSignal() and PASS_THROUGH.match(iterm.getInst().getMaster().getName()):
+                stack.extend(out.getNet() for out in iterm.getInst().getITerms() if out.isOutputSignal())
+    synchronizer = [inst for inst in flops if inst.findITerm("RESET_B") and inst.findITerm("RESET_B").getNet()
+                    and inst.findITerm("RESET_B").getNet().getId() in reset_nets]
+    check.rule(len(synchronizer) == 2, f"{len(synchronizer)} reset synchronizer flops on rst_n, 2 expected")
+    for first in synchronizer:
+        q = first.findITerm("Q").getNet()
+        members = {inst.getId() for inst in synchronizer}
+        seconds = [item.getInst() for item in loads(q) if not isinstance(item, odb.dbBTerm)
+                   and item.getMTerm().getName() == "D" and item.getInst().getId() in members]
+        if not seconds:
+            continue
+        after = successor.get(first.getId())
+        check.rule(after is not None and after.getId() == seconds[0].getId(),
+                   f"synchronizer first stage {first.getName()} shifts straight into its second stage "
+                   "and ends no chain")
+
+
+def main():
+    if len(sys.argv) != 2:
+        print(__doc__.strip().splitlines()[2], file=sys.stderr)
+        return 2
+    target = sys.argv[1]
+    path = target if target.endswith(".odb") else os.path.join(target, PLACED)
+    try:
+        if not os.path.isfile(path):
+            raise Unreadable(f"no database at {path}")
+        settings = flow_settings(["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PART_SRAM",
+                                  "PART_MACRO_KEEPOUT", "SLOW_LIB_FILES"])
+        sequential = sequential_cells(settings["SLOW_LIB_FILES"].split())
+        db = odb.dbDatabase.create()
+        if odb.read_db(db, path) is None or db.getChip() is None or db.getChip().getBlock() is None:
+            raise Unreadable(f"{path} holds no design")
+        block = db.getChip().getBlock()
+        print(f"check_floorplan: {path}")
+        check = Check()
+        core, die = block.getCoreArea(), block.getDieArea()
+        check_utilization(check, block, core)
+        column_end = check_macros(check, block, core, settings)
+        check_pins(check, block, die, column_end)
+        check_layers(check, block, settings)
+        check_scan(check, block, sequential)
+    except (Unreadable, OSError, KeyError, AttributeError, TypeError) as error:
+        print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
+        return 2
+    print(f"check_floorplan: {check.failures} violations")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -38,7 +38,7 @@ module corr_part #(
 
   // downlink
   wire [1:0]  index;
-  wire [35:0] own_smp;
+  wire [39:0] own_sums;
   wire [1:0]  own_code;
   wire [30:0] own_ctl;
   wire [15:0] phase;
@@ -56,7 +56,7 @@ module corr_part #(
     .ctl_out    (ctl_out),
     .phase_out  (phase_out),
     .index      (index),
-    .own_smp    (own_smp),
+    .own_sums   (own_sums),
     .own_code   (own_code),
     .own_ctl    (own_ctl),
     .phase      (phase)
@@ -88,7 +88,7 @@ module corr_part #(
     .clk       (clk),
     .rst_n     (rst_local_n),
     .test_mode (test_mode),
-    .own_smp   (own_smp),
+    .own_sums  (own_sums),
     .own_code  (own_code),
     .seg_start (seg_start),
     .dump      (dump),

@@ -11,7 +11,7 @@ module downlink_stage (
   output wire [30:0] ctl_out,
   output wire [16:0] phase_out,
   output wire [1:0]  index,
-  output wire [35:0] own_smp,
+  output wire [39:0] own_sums,
   output wire [1:0]  own_code,
   output wire [30:0] own_ctl,
   output wire [15:0] phase
@@ -46,16 +46,25 @@ module downlink_stage (
   assign ctl_out   = ctl_q;
   assign phase_out = phase_q;
 
+  // pair sums, formed ahead of the equalizer so that its static select
+  // does not lead into the adders of the lag array
+  wire [9:0] i_a = {smp_q[8], smp_q[8:0]};
+  wire [9:0] q_a = {smp_q[17], smp_q[17:9]};
+  wire [9:0] i_b = {smp_q[26], smp_q[26:18]};
+  wire [9:0] q_b = {smp_q[35], smp_q[35:27]};
+
+  wire [39:0] sums_now = {q_a - q_b, q_a + q_b, i_a - i_b, i_a + i_b};
+
   // equalizer delay line
   wire [31:0] control_now = {phase_q[16], ctl_q};
-  wire [53:0] data_now    = {phase_q[15:0], code_q[1:0], smp_q};
+  wire [57:0] data_now    = {phase_q[15:0], code_q[1:0], sums_now};
 
   reg [31:0] control_d1;
   reg [31:0] control_d2;
   reg [31:0] control_d3;
-  reg [53:0] data_d1;
-  reg [53:0] data_d2;
-  reg [53:0] data_d3;
+  reg [57:0] data_d1;
+  reg [57:0] data_d2;
+  reg [57:0] data_d3;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,7 +86,7 @@ module downlink_stage (
 
   // partition p takes its copy 3 - p cycles late
   reg [31:0] control_eq;
-  reg [53:0] data_eq;
+  reg [57:0] data_eq;
 
   always @(*) begin
     case (index_q)
@@ -94,13 +103,13 @@ module downlink_stage (
     endcase
   end
 
-  assign own_smp  = data_eq[35:0];
-  assign own_code = data_eq[37:36];
+  assign own_sums = data_eq[39:0];
+  assign own_code = data_eq[41:40];
   assign own_ctl  = control_eq[30:0];
 
   // phase in force
   // The top holds the phase on the bus between updates, so the equalized
   // copy is the phase register and the strobe needs no load enable here.
-  assign phase = data_eq[53:38];
+  assign phase = data_eq[57:42];
 
 endmodule

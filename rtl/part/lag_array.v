@@ -4,7 +4,7 @@ module lag_array #(
   input  wire               clk,
   input  wire               rst_n,
   input  wire               test_mode,
-  input  wire [35:0]        own_smp,
+  input  wire [39:0]        own_sums,
   input  wire [1:0]         own_code,
   input  wire               seg_start,
   input  wire               dump,
@@ -41,15 +41,10 @@ module lag_array #(
   end
 
   // shared sums of the chip pair
-  wire [9:0] i_a = {own_smp[8], own_smp[8:0]};
-  wire [9:0] q_a = {own_smp[17], own_smp[17:9]};
-  wire [9:0] i_b = {own_smp[26], own_smp[26:18]};
-  wire [9:0] q_b = {own_smp[35], own_smp[35:27]};
-
-  wire [9:0] sum_i  = i_a + i_b;
-  wire [9:0] diff_i = i_a - i_b;
-  wire [9:0] sum_q  = q_a + q_b;
-  wire [9:0] diff_q = q_a - q_b;
+  wire [9:0] sum_i  = own_sums[9:0];
+  wire [9:0] diff_i = own_sums[19:10];
+  wire [9:0] sum_q  = own_sums[29:20];
+  wire [9:0] diff_q = own_sums[39:30];
 
   // lag l takes chip n - l for chip A and n + 1 - l for chip B
   genvar lag;

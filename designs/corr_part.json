@@ -29,7 +29,18 @@
     ],
     "seconds": 40,
     "instance": "dut.u_part0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=handover",
+      "+test=phase",
+      "+test=swap",
+      "+test=sync",
+      "+test=resets",
+      "+test=overflow",
+      "+test=saturation",
+      "+test=tracking",
+      "+test=registers"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/corr_model.py",

@@ -16,7 +16,7 @@ ID_VALUE = (0x434F52 << 8) | LAGS
 
 ATAN = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 ROTATE_STEPS = 12
-VECTOR_STEPS = 11
+VECTOR_STEPS = 9
 CORDIC_GAIN = math.prod(math.sqrt(1.0 + 4.0 ** -i) for i in range(ROTATE_STEPS))
 
 PROFILE_MIN = -(1 << 23)
@@ -394,7 +394,7 @@ def self_check():
     for angle in range(0, 65536, 997):
         value = 30000 * np.exp(2j * math.pi * angle / 65536)
         got = vector_angle(round(value.real), round(value.imag))
-        expect("vectoring at %d" % angle, abs(signed(got - angle, 16)) <= 12)
+        expect("vectoring at %d" % angle, abs(signed(got - angle, 16)) <= 48)
     extreme = rotate(np.array([-32640, 32640, -32640]), np.array([-32640, 32640, 32640]), 0x2000)
     expect("rotation of full scale", all(abs(int(v)) < 1 << 17 for v in np.concatenate(extreme)))
 

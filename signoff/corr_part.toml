@@ -17,6 +17,10 @@ sdc = ["constraints/corr_part.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# the code SRAM is not in the partition, but the top's RTL around it in the bench uses it
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # port budgets, derived in the specification under Port budgets: a crossing's
 # 7.293 ns is split 4.893 ns to the sender and 2.293 ns to the receiver
 [[timing.port]]

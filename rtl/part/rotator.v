@@ -108,9 +108,12 @@ module rotator #(
       angle <= angle_next;
   end
 
+  integer pair;
+
   always @(posedge clk) begin
-    if (angle_step)
-      direction[{feed_count[3:1], 1'b0} +: 2] <= {positive_odd, positive_even};
+    for (pair = 0; pair < 6; pair = pair + 1)
+      if (angle_step && feed_count[3:1] == pair)
+        direction[2 * pair +: 2] <= {positive_odd, positive_even};
   end
 
   // quadrant pre-rotation, then times four

@@ -153,18 +153,18 @@ Run, segments and pixels
 
 The first ``adc_sync`` after ``run`` is set starts the run. That ADC word is chip pair 0 of the code period, and its period starts there. ``adc_sync`` must then be 1 exactly at every period start. The block keeps its own count of the period, so a wrong or missing sync only sets ``sync_error``.
 
-Segment 0 of the run begins with chip 128 (64 cycles after the starting sync), so that the farthest lag correlates against code chips of the run alone. Segment s covers chips 128(s + 1) to 128(s + 1) + 127. Pixel j is made of segments jS to jS + S - 1, where S is the number of segments per pixel.
+Segment 0 of the run begins with chip 128 (64 cycles after the starting sync), so that every lag, the farthest (4 x LAGS - 1) included, correlates against code chips of the run alone. Segment s covers chips 128(s + 1) to 128(s + 1) + 127. Pixel j is made of segments jS to jS + S - 1, where S is the number of segments per pixel.
 
 Banks and delivery
 ------------------
 
-The block has two profile banks, each holding floor(256 / LAGS) pixels (8 at LAGS 32). A pixel is accumulated into the bank that is filling. When a pixel begins and no bank is filling, a free bank starts filling at pixel index 0. When a pixel begins and no bank is free or filling with room, the whole pixel is dropped and counted in DROPPED. A bank stops filling when it holds floor(256 / LAGS) pixels, or at the end of the run, and waits for delivery. A bank waiting for delivery is delivered when the other bank is not being delivered, and not earlier than 112 cycles after its last segment end. A delivered bank is free again. A bank that holds no pixel at the end of a run stays free.
+The block has two profile banks, each holding floor(256 / LAGS) pixels (10 at LAGS 24). A pixel is accumulated into the bank that is filling. When a pixel begins and no bank is filling, a free bank starts filling at pixel index 0. When a pixel begins and no bank is free or filling with room, the whole pixel is dropped and counted in DROPPED. A bank stops filling when it holds floor(256 / LAGS) pixels, or at the end of the run, and waits for delivery. A bank waiting for delivery is delivered when the other bank is not being delivered, and not earlier than 112 cycles after its last segment end. A delivered bank is free again. A bank that holds no pixel at the end of a run stays free.
 
 With ``prof_ready`` held at 1, a full bank is delivered in about 4 x LAGS x pixels + 140 cycles. The drain of one bank must end before the other bank has filled, so operation is lossless when
 
     4 x LAGS x P / d + 150 <= 64 x S x P
 
-with P pixels a bank, S segments a pixel and d the fraction of cycles in which ``prof_ready`` is 1. At LAGS 32 this gives S >= 3 for d = 1 and S >= 5 for d = 0.5.
+with P pixels a bank, S segments a pixel and d the fraction of cycles in which ``prof_ready`` is 1. At LAGS 24 this gives S >= 2 for d = 1 and S >= 4 for d = 0.5.
 
 Order where requests meet
 -------------------------

@@ -8,12 +8,14 @@ The block is built at two levels. The partition ``corr_part`` holds LAGS lags an
 Parameters
 ----------
 
+LAGS sets the size of the partition. The RTL accepts 24 to 32. Trial synthesis of the partition in the project's flow gave 20,315 logic cells at LAGS 32, 18,779 at 28 and 17,081 at 24 (buffers and tie cells aside), so LAGS is 24, the value nearest the estimate of 17,000 cells. The range window and the pixels a bank follow from it.
+
 ========= ================================ ====================================================
 Name      Value                            Notes
 ========= ================================ ====================================================
-LAGS      32                               Lags per partition. The RTL accepts 24 to 32
-P         floor(256 / LAGS) = 8            Pixels per profile bank
-lags      4 x LAGS = 128                   Range window of 72.2 m at 0.5637 m a chip
+LAGS      24                               Lags per partition, chosen by trial synthesis
+P         floor(256 / LAGS) = 10           Pixels per profile bank
+lags      4 x LAGS = 96                    Range window of 54.1 m at 0.5637 m a chip
 segment   128 chips, 64 cycles             One dump of every lag
 ========= ================================ ====================================================
 
@@ -147,7 +149,7 @@ Dump bank. At a segment end the accumulators are copied into a dump bank of 2 x 
 
 Rotator. The CORDIC direction bits depend on the phase alone, so they are computed once a segment, two iterations a cycle. The rotator then takes one lag every two cycles from the dump bank, through a pipeline of two iterations a stage.
 
-Profile bank. Two ``profile_ram`` macros (256 x 48) hold the two banks, at address pixel x LAGS + lag. The filling bank is read at even slots and written at odd slots, so LAGS lags fill the 64 slots of a segment. A read is registered at the macro's pins, summed with the rotated partial and saturated into the write-data register, and written two cycles after its read. The first segment of a pixel writes without reading. The last write of a segment lands within 90 cycles of the dump. The other bank serves drain reads.
+Profile bank. Two ``profile_ram`` macros (256 x 48) hold the two banks, at address pixel x LAGS + lag. The filling bank is read at even slots and written at odd slots, so LAGS lags take 2 x LAGS of the 64 slots of a segment. A read is registered at the macro's pins, summed with the rotated partial and saturated into the write-data register, and written two cycles after its read. The first segment of a pixel writes without reading. The last write of a segment lands within 90 cycles of the dump. The other bank serves drain reads.
 
 Peak. During the last segment of a pixel the partition keeps the running maximum of |I| + |Q| over the words it writes. When the segment is done it sends its peak south. Each partition passes on the larger of its own peak and the one from the north, its own on a tie, so the top receives the pixel's peak within 110 cycles of its last segment end.
 
@@ -228,3 +230,45 @@ profile_ram             RM_IHPSG13_1P_256x48_c2_bm_bist  8      Profile banks, t
 ======================= ================================ ====== ==================================
 
 BIST inputs are tied inactive and ``A_DLY`` is tied to 1. Read data is registered at the macro's pins, because clock to ``A_DOUT`` is 5.3 ns at the slow corner. Every driven macro input comes from a register, and the flow adds delay cells for its hold time of 0.7 to 1.4 ns at the slow corner.
+
+Floorplan
+---------
+
+The block is a tall rectangle with every port on its south edge. The top strip holds the ADC front end, the code SRAMs and the shared logic at the south, and the four partitions are stacked north of it with 20 um channels between them and north of P3. A 20 um service channel along the west edge carries the clock spine, the resets and the scan chains between partitions. The top's numbers are derived in the top's flow (``flow/corr_top/plan.tcl``) from the partition's abstract.
+
+Partition
+~~~~~~~~~
+
+The partition's instances at the floorplan, with scan flops and tie cells in, take 478,061 um2 at LAGS 24. At 52% of a core 1055.04 um wide this needs 871.4 um of rows, so the core has 231 rows of 3.78 um and the partition is 1065 x 888.4 um.
+
+============================ ==============================================================================
+Item                         Place
+============================ ==============================================================================
+Outline                      1065 x 888.4 um, core 4.8 to 1060.2 by 7.56 to 880.74 um
+South profile SRAM           At the core's south edge, east-aligned, mirrored (MX) so that its pins face north
+North profile SRAM           At the core's north edge, east-aligned, in R0 with its pins facing south
+SRAM keep-out                10 um on the pin side and the west side
+Bus pins                     From x = 12 um at 0.96 um, alternately Metal2 and Metal4, bus by bus with bit 0 furthest west, skipping the TopMetal1 straps; each north pin at the x of its south twin
+Other pins                   West edge, Metal3, about mid-height, ``clk`` in the middle
+Feedthrough column           The west 241 um, which the bus pins span; the lag array may use it under the wires
+============================ ==============================================================================
+
+The grid has Metal1 rails, Metal5 stripes of 1.6 um every 30.24 um along the rails, which also strap the SRAMs' Metal4 supply pins, and TopMetal1 stripes of 2.2 um at a pitch of 75.6 um for each net. The TopMetal1 stripes are the partition's supply pins. The partition routes signals on Metal1 to TopMetal1 and has no shape on TopMetal2.
+
+Port budgets
+~~~~~~~~~~~~
+
+A bus crosses from a register in one partition (or the top) to the entry register of the next, so each crossing has one period less the setup uncertainty, 7.518 - 0.225 = 7.293 ns. The sender drives its output from a register at its far edge, across its own height, while the receiver registers the input at its pin. The period is therefore split unevenly:
+
+============================== ============== ================================================
+Ports                          Budget (func)  Time left inside the partition
+============================== ============== ================================================
+smp_in, code_in, ctl_in,       5.0 ns input   2.293 ns from pin to entry register
+phase_in, dump_in, peak_in,
+rd_in
+smp_out, code_out, ctl_out,    2.4 ns output  4.893 ns from register to pin
+phase_out, dump_out,
+peak_out, rd_out
+============================== ============== ================================================
+
+Sender and receiver together use 7.186 ns, which leaves 0.107 ns for the 20 um channel and the difference of clock arrival between neighbours. The same budgets hold in every position, because the top's launch and receive registers face P0 as a partition faces its neighbour. Minimum delays are 0 ns. In shift mode every port has 10 ns. ``rst_n`` and ``part_index`` have no budget: ``rst_n`` is asynchronous and goes only to the reset synchronizer beside the west pins, and ``part_index`` is a strap tied to a constant for each instance, so both are bounded by a maximum delay with the reason in the SDC.

@@ -4,7 +4,7 @@ import math
 
 import numpy as np
 
-LAGS = 32
+LAGS = 24
 PARTS = 4
 NLAGS = PARTS * LAGS
 BANK_PIXELS = 256 // LAGS
@@ -368,7 +368,7 @@ def self_check():
 
     config = Config.make(pixel_segments=3, code_segments=2)
     code = _random_code(rng, config)
-    for lag, theta in ((0, 0.3), (37, -1.2), (127, 2.5)):
+    for lag, theta in ((0, 0.3), (37, -1.2), (NLAGS - 1, 2.5)):
         cycles = SEGMENT_CYCLES * (config.pixel_segments + 1)
         words = _echo_words(rng, code, config, cycles, lag, 60, theta, noise=1.0)
         result = run(words, lambda k: code, config, pixels=1)

@@ -275,6 +275,13 @@ def fixed_code(banks, bank, config):
     return lambda period: words
 
 
+def lossless_segments(duty):
+    """Fewest segments a pixel for which one bank drains before the other fills."""
+    pixels = model.BANK_PIXELS
+    drain = 4 * model.LAGS * pixels / duty + 150
+    return math.ceil(drain / (model.SEGMENT_CYCLES * pixels))
+
+
 def write_case(root, name, runs):
     folder = os.path.join(root, name)
     os.makedirs(folder)
@@ -286,9 +293,9 @@ def write_case(root, name, runs):
 # cases
 
 def case_workload():
-    config = model.Config.make(pixel_segments=5, code_segments=6, kp_shift=2, ki_shift=6)
+    config = model.Config.make(pixel_segments=lossless_segments(0.5), code_segments=6, kp_shift=2, ki_shift=6)
     banks = Banks()
-    run = Run(config, pixels=20, seed=101, threshold=4000, loop=True, phase=0x3A51)
+    run = Run(config, pixels=5 * model.BANK_PIXELS // 2, seed=101, threshold=4000, loop=True, phase=0x3A51)
     code = random_code(run.rng, config.period_words)
     run.standard_setup(banks, code)
     run.echoes = random_echoes(run.rng, run.pixels, hold=5)
@@ -305,7 +312,7 @@ def case_workload():
 def case_handover():
     config = model.Config.make(pixel_segments=3, code_segments=3, kp_shift=2, ki_shift=5)
     banks = Banks()
-    run = Run(config, pixels=19, seed=202, threshold=3000, loop=True, phase=0x0100)
+    run = Run(config, pixels=2 * model.BANK_PIXELS + 3, seed=202, threshold=3000, loop=True, phase=0x0100)
     code = random_code(run.rng, config.period_words)
     run.standard_setup(banks, code)
     run.echoes = random_echoes(run.rng, run.pixels, hold=6)
@@ -315,12 +322,27 @@ def case_handover():
     run.evaluate(fixed_code(banks, 1, config))
     run.stop()
     # the third bank closes while the second is still being delivered
-    second_closed = run.pixel_start(16)
-    assert run.pixel_start(19) < second_closed + 112 + 4 * model.LAGS * model.BANK_PIXELS
+    second_closed = run.pixel_start(2 * model.BANK_PIXELS)
+    assert second_closed + 112 < run.pixel_start(run.pixels) < second_closed + 112 + 4 * model.LAGS * model.BANK_PIXELS
     # prof_ready falls for the last beats, which are then queued but not delivered
     run.stall = (len(run.result.beats) - 8, 300)
     run.standard_post(banks, 0)
-    return [run]
+
+    # the same hand-over at the shortest lossless pixel for prof_ready at 1
+    config = model.Config.make(pixel_segments=lossless_segments(1.0), code_segments=3)
+    short = Run(config, pixels=2 * model.BANK_PIXELS + 3, seed=203)
+    short.setup += [Event(WRITE, CONFIG, config.word),
+                    Event(WRITE, PHASE, short.phase),
+                    Event(WRITE, CTRL, 1)]
+    short.echoes = random_echoes(short.rng, short.pixels)
+    short.ready = (READY_ALWAYS, 0)
+    short.synthesize(fixed_code(banks, 1, config))
+    short.evaluate(fixed_code(banks, 1, config))
+    short.stop()
+    second_closed = short.pixel_start(2 * model.BANK_PIXELS)
+    assert second_closed + 112 < short.pixel_start(short.pixels) < second_closed + 112 + 4 * model.LAGS * model.BANK_PIXELS
+    short.standard_post(banks, 0)
+    return [run, short]
 
 
 def case_phase():
@@ -466,13 +488,13 @@ def case_sync():
     # an adc_sync while the block is idle starts nothing and is no error
     idle = [Event(SYNC_PULSE), Event(READ, STATUS, expect=0)]
     edges.standard_setup(banks, code, extra=idle)
-    edges.echoes = [[(0, 30.0, 0.7), (127, 30.0, -2.1)]] + random_echoes(edges.rng, 2)
+    edges.echoes = [[(0, 30.0, 0.7), (model.NLAGS - 1, 30.0, -2.1)]] + random_echoes(edges.rng, 2)
     edges.junk_chips = model.SEGMENT_CHIPS
     edges.synthesize(fixed_code(banks, 1, config))
     result = edges.evaluate(fixed_code(banks, 1, config))
     first = result.pixels[0]
     lags = np.argsort(first.magnitudes)[-2:]
-    assert sorted(lags) == [0, 127], lags
+    assert sorted(lags) == [0, model.NLAGS - 1], lags
     edges.stop()
     edges.standard_post(banks, 0)
 
@@ -505,14 +527,15 @@ def case_sync():
 def case_resets():
     banks = Banks()
     config = model.Config.make(pixel_segments=3, code_segments=2)
-    cut = Run(config, pixels=12, seed=606, threshold=1000, loop=True, phase=0x2000)
+    cut = Run(config, pixels=model.BANK_PIXELS + 4, seed=606, threshold=1000, loop=True, phase=0x2000)
     code = random_code(cut.rng, config.period_words)
     cut.standard_setup(banks, code)
     cut.echoes = random_echoes(cut.rng, cut.pixels, hold=4)
     cut.drift = (0.05 / model.SEGMENT_CHIPS, 0.0, 1.0)
     cut.synthesize(fixed_code(banks, 1, config))
     cut.evaluate(fixed_code(banks, 1, config))
-    reset_at = cut.pixel_start(10) + 50
+    # rst_n while the first bank drains and the second fills
+    reset_at = cut.pixel_start(model.BANK_PIXELS + 2) + 50
     cut.events.append(Event(CLOCK_RESET, cycle=reset_at, aux2=6))
     banks.active = 0
 
@@ -581,21 +604,22 @@ def case_resets():
 def case_overflow():
     config = model.Config.make(pixel_segments=4, code_segments=3)
     banks = Banks()
-    run = Run(config, pixels=31, seed=707)
+    full = 2 * model.BANK_PIXELS
+    run = Run(config, pixels=full + 5 + model.BANK_PIXELS + 2, seed=707)
     code = random_code(run.rng, config.period_words)
     run.standard_setup(banks, code, extra=[Event(WRITE, DROPPED, 0)])
     lags = run.rng.permutation(model.NLAGS)[:run.pixels]
     run.echoes = [[(int(lag), 45.0 + (n % 4) * 3, float(run.rng.uniform(-np.pi, np.pi)))]
                   for n, lag in enumerate(lags)]
     pixel = config.pixel_cycles
-    # both banks are full when pixel 16 begins; prof_ready rises so that the
-    # first bank is free in the middle of pixel 20
+    # both banks are full when pixel 20 begins, and prof_ready rises so that the
+    # first bank is free in the middle of pixel 24
     drain = 4 * model.LAGS * model.BANK_PIXELS
-    release = run.pixel_start(20) + pixel // 2 - drain + 10
-    assert release > run.pixel_start(16)
+    release = run.pixel_start(full + 4) + pixel // 2 - drain + 10
+    assert release > run.pixel_start(full)
     run.ready = (READY_LOW_UNTIL, release)
-    run.free_window = (run.pixel_start(20) + 24, run.pixel_start(21) - 24)
-    run.dropped = range(16, 21)
+    run.free_window = (run.pixel_start(full + 4) + 24, run.pixel_start(full + 5) - 24)
+    run.dropped = range(full, full + 5)
     run.synthesize(fixed_code(banks, 1, config))
     run.evaluate(fixed_code(banks, 1, config))
     run.stop()
@@ -625,9 +649,9 @@ def case_saturation():
 def case_tracking():
     config = model.Config.make(pixel_segments=4, code_segments=2, kp_shift=1, ki_shift=4)
     banks = Banks()
-    strong = [(5, 120), (120, 5), (31, 96), (96, 31), (64, 33), (33, 127), (127, 63)]
+    strong = [(5, 90), (90, 5), (23, 72), (72, 23), (48, 25), (25, 95), (95, 47)]
     runs = []
-    for number, pixels in enumerate((11, 3)):
+    for number, pixels in enumerate((13, 3)):
         run = Run(config, pixels=pixels, seed=900 + number, loop=True, phase=0x1111)
         rng = run.rng
         echoes = []
@@ -639,9 +663,13 @@ def case_tracking():
         echoes[0][0] = (echoes[0][0][0], 30.0, 0.05)
         if pixels > 8:
             echoes[7] = []
-            echoes[8] = [(100, 48.0, -0.4), (20, 20.0, 2.0)]
-            echoes[9] = [(20, 50.0, 1.0), (100, 50.0, 1.0)]
-            echoes[10] = [(20, 48.0, 0.3), (96, 20.0, -1.0)]
+            echoes[8] = [(80, 48.0, -0.4), (20, 20.0, 2.0)]
+            echoes[9] = [(20, 50.0, 1.0), (80, 50.0, 1.0)]
+            echoes[10] = [(20, 48.0, 0.3), (72, 20.0, -1.0)]
+            # the last lag of P0 and then of P1 is nearly as strong as the peak,
+            # so a peak lag taken later than the pixel's last write shows up
+            echoes[11] = [(20, 48.0, 0.6), (23, 44.0, -0.9)]
+            echoes[12] = [(44, 48.0, -2.2), (47, 44.0, 1.3)]
         run.echoes = echoes
         run.drift = (0.1 / model.SEGMENT_CHIPS, 0.4, 30 * model.SEGMENT_CHIPS)
         if number == 0:
@@ -672,10 +700,11 @@ def case_tracking():
         assert tracked[per + 1] == (number == 0)
         if pixels > 8:
             tie = result.pixels[9]
-            assert tie.magnitudes[20] == tie.magnitudes[100] == tie.peak and tie.peak_lag == 20
+            assert tie.magnitudes[20] == tie.magnitudes[80] == tie.peak and tie.peak_lag == 20
             assert result.pixels[7].peak < run.threshold and not any(tracked[8 * per:9 * per])
             parts = {s.track_lag // model.LAGS for s in result.segments if s.tracked}
             assert parts == {0, 1, 2, 3}, parts
+            assert result.pixels[11].peak_lag == 20 and result.pixels[12].peak_lag == 44
         run.stop()
         run.standard_post(banks, 0)
         runs.append(run)

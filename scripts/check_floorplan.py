@@ -303,6 +303,37 @@ def check_scan(check, block, sequential):
                    "and ends no chain")
 
 
+def check_legality(check, block, core):
+    grid = 5  # manufacturing grid in database units (5 nm)
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    outside = [inst.getName() for inst in macros
+               if not (core.xMin() <= inst.getBBox().xMin() and inst.getBBox().xMax() <= core.xMax()
+                       and core.yMin() <= inst.getBBox().yMin() and inst.getBBox().yMax() <= core.yMax())]
+    check.rule(not outside, "every macro lies inside the core", outside)
+    off_grid = [inst.getName() for inst in macros
+                if inst.getLocation()[0] % grid or inst.getLocation()[1] % grid]
+    check.rule(not off_grid, "every macro sits on the manufacturing grid", off_grid)
+    overlaps = []
+    for first in range(len(macros)):
+        for second in range(first + 1, len(macros)):
+            a, b = macros[first].getBBox(), macros[second].getBBox()
+            if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
+                overlaps.append(macros[first].getName() + "/" + macros[second].getName())
+    check.rule(not overlaps, "no two macros overlap", overlaps)
+    unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
+    check.rule(not unplaced, "every instance is placed", unplaced)
+
+    # supplies: every power and ground pin of every instance on a supply net
+    floating = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                net = iterm.getNet()
+                if net is None or not net.isSpecial() or net.getSigType() not in ("POWER", "GROUND"):
+                    floating.append(inst.getName() + "/" + iterm.getMTerm().getName())
+    check.rule(not floating, "every supply pin is on a supply net", floating)
+
+
 def main():
     if len(sys.argv) != 2:
         print(__doc__.strip().splitlines()[2], file=sys.stderr)
@@ -323,6 +354,7 @@ def main():
         check = Check()
         core, die = block.getCoreArea(), block.getDieArea()
         check_utilization(check, block, core)
+        check_legality(check, block, core)
         column_end = check_macros(check, block, core, settings)
         check_pins(check, block, die, column_end)
         check_layers(check, block, settings)

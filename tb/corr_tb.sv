@@ -2,7 +2,7 @@
 
 module corr_tb;
 
-  localparam int LAGS = 32;
+  localparam int LAGS = 24;
   localparam int NLAGS = 4 * LAGS;
   localparam int MAX_WORDS = 16384;
   localparam int MAX_BEATS = 8192;

@@ -4,3 +4,6 @@ source [file join [file dirname [info script]] chains.tcl]
 estimate_parasitics -placement
 repair_timing_helper -setup
 remove_rebuffer_chains
+
+# repair buffers come without supply connections
+global_connect

@@ -1,5 +1,5 @@
 module corr_part #(
-  parameter LAGS = 32
+  parameter LAGS = 24
 ) (
   input  wire        clk,
   input  wire        rst_n,

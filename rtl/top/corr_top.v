@@ -21,7 +21,7 @@ module corr_top (
 );
 
   // must equal the default of corr_part, which is not overridden
-  localparam LAGS = 32;
+  localparam LAGS = 24;
 
   // resets
   wire rst_sync_n;

@@ -1,5 +1,5 @@
 module sequencer #(
-  parameter LAGS = 32
+  parameter LAGS = 24
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -6,7 +6,7 @@ PYTHON ?= python3
 export TMPDIR := /tmp
 
 .PHONY: help ci test cases bench bench-part bench-top mutants mutants-part mutants-top \
-        latency latency-fail fourstate early early-part early-top check-floorplan \
+        latency latency-fail fourstate early early-part early-top check-floorplan check-floorplan-top \
         signoff signoff-part signoff-top clean
 
 help:
@@ -54,6 +54,9 @@ fourstate:
 
 check-floorplan: part-place
 	scripts/check_floorplan.py build/corr_part
+
+check-floorplan-top: top-place
+	scripts/check_floorplan_top.py build/corr_top
 
 early: early-part early-top
 

@@ -234,7 +234,7 @@ BIST inputs are tied inactive and ``A_DLY`` is tied to 1. Read data is registere
 Floorplan
 ---------
 
-The block is a tall rectangle with every port on its south edge. The top strip holds the ADC front end, the code SRAMs and the shared logic at the south, and the four partitions are stacked north of it with 20 um channels between them and north of P3. A 20 um service channel along the west edge carries the clock spine, the resets and the scan chains between partitions. The top's numbers are derived in the top's flow (``flow/corr_top/plan.tcl``) from the partition's abstract.
+The block is a tall rectangle with every port on its south edge. The top strip holds the ADC front end, the code SRAMs and the shared logic at the south, and the four partitions are stacked north of it with 20 um channels between them and north of P3. A 20 um service channel along the west edge carries the clock spine, the resets and the scan chains between partitions. The top's outline, strip height and SRAM places are derived in the chapter Top-level floorplan, and the top's flow computes them from the partition's abstract (``flow/corr_top/plan.tcl``).
 
 Partition
 ~~~~~~~~~

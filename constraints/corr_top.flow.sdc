@@ -1,0 +1,25 @@
+source constraints/corr_top.func.sdc
+
+# The flow leaves scan_en and the scan ports free, so that hold is repaired on the shift
+# paths as well.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+
+# test ports
+# Sign-off times the scan ports in shift mode only. Here they get the whole period, so that hold
+# is repaired on them while setup costs no area. Chain 3 belongs to host_clk.
+set_input_delay {*}$outside -max 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_output_delay {*}$outside -max 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$host_outside -max 0.0 [get_ports {scan_in[3]}]
+set_input_delay {*}$host_outside -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay {*}$host_outside -max 0.0 [get_ports {scan_out[3]}]
+set_output_delay {*}$host_outside -min 0.0 [get_ports {scan_out[3]}]
+
+# scan_en reaches the flops of both clocks and is held in both sign-off modes, so its tree
+# is only bounded to settle within a clk period.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] $clk_period
+# No clock launches scan_en, so there is no hold relation.
+set_false_path -hold -from [get_ports scan_en]

@@ -1,0 +1,83 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = corr_top
+export DESIGN_NICKNAME = corr_top
+
+export TOP_FLOW_DIR = flow/corr_top
+
+# sources and constraints
+export VERILOG_FILES = $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/part/*.v)) $(sort $(wildcard rtl/top/*.v))
+export SYNTH_BLACKBOXES = corr_part
+export SDC_FILE = constraints/corr_top.flow.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# SRAM views from the kit, the partition's from its abstract
+# The platform's copy of the SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, which
+# stops repair_design (RSZ-0169); the kit's gives 0.064 pF.
+CODE_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+PROFILE_SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export PART_VIEWS ?= build/corr_part/abstract
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(CODE_SRAM).lef $(SRAM_DIR)/lef/$(PROFILE_SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(CODE_SRAM).gds $(SRAM_DIR)/gds/$(PROFILE_SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(CODE_SRAM)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(PROFILE_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(CODE_SRAM)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(PROFILE_SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(CODE_SRAM)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(PROFILE_SRAM)_typ_1p20V_25C.lib
+
+# Synthesis takes the partition from its RTL as a black box, so it never needs the views.
+ifneq ($(wildcard $(PART_VIEWS)/corr_part.lef),)
+  export ADDITIONAL_LEFS += $(PART_VIEWS)/corr_part.lef
+  export ADDITIONAL_SLOW_LIBS += $(PART_VIEWS)/corr_part_slow.lib
+  export ADDITIONAL_FAST_LIBS += $(PART_VIEWS)/corr_part_fast.lib
+  export ADDITIONAL_TYP_LIBS += $(PART_VIEWS)/corr_part_typ.lib
+endif
+export CORNERS = slow fast
+
+# no pad ring, so the platform's pad views stay out
+export LOAD_ADDITIONAL_FILES = 0
+
+# synthesis
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+# The strip was sized at placement. The 52% rule over the whole own area gives 141 rows, but it
+# counts the channel rows beside and between the partitions as room for logic, and the phase loop
+# spilled into them (global route overflow 18,045, WNS -3.3 ns). At 180 rows both are clean.
+export TOP_STRIP_ROWS ?= 180
+export TOP_SERVICE_WIDTH = 20
+export TOP_CHANNEL = 20
+export TOP_EAST_MARGIN = 20
+export TOP_SRAM_GAP = 75
+export TOP_SRAM_KEEPOUT = 5
+export TOP_PIN_PITCH = 4.8
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+# every macro is fixed by the hook, and the macro placer must not see them grown past the core
+export MACRO_PLACE_HALO = 1 1
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# placement
+export PLACE_DENSITY ?= 0.66
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
+export TOP_SCAN_COLUMN = 40
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,10 @@
+# Port budgets count from the mean clock arrival once the tree exists, so the constraints are
+# read again before timing is repaired. SDC_FILE is unset at this stage, hence TOP_SDC_FILE.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose

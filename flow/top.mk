@@ -1,0 +1,72 @@
+TOP_CORES ?= 4
+TOP_CONFIG = flow/corr_top/config.mk
+TOP_WORK = build/corr_top
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/corr_top/base
+TOP_SYNTH_V = $(TOP_RESULTS)/1_2_yosys.v
+TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
+PART_VIEWS ?= build/corr_part/abstract
+
+# ORFS runs from the project's root, so that the SDC and the hooks find their files by relative
+# paths. NUM_CORES is pinned, because runs repeat exactly only at a fixed thread count.
+TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) PART_VIEWS=$(PART_VIEWS)
+
+TOP_HOOK_DIR = flow/corr_top
+TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,plan.tcl floorplan.tcl tracks.tcl fastroute.tcl pins.tcl \
+	scan_replace.tcl macros.tcl rows.tcl pdn.tcl) \
+	constraints/corr_top.flow.sdc constraints/corr_top.func.sdc constraints/corr_top.common.sdc
+TOP_PLACE_HOOKS = $(TOP_HOOK_DIR)/place.tcl
+TOP_CTS_HOOKS = $(TOP_HOOK_DIR)/cts.tcl
+TOP_ROUTE_HOOKS = $(TOP_HOOK_DIR)/antennas.tcl
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views top-clean
+
+# ORFS follows the RTL and the views but not the settings, hooks and constraints. A change to the
+# settings starts the top again from synthesis, and a change to a hook from the stage that sources it.
+$(TOP_WORK)/settings.stamp: $(TOP_CONFIG)
+	rm -f $(TOP_RESULTS)/[1-6]_*
+	mkdir -p $(TOP_WORK)
+	touch $@
+
+$(TOP_WORK)/floorplan.stamp: $(TOP_FLOORPLAN_HOOKS) $(TOP_WORK)/settings.stamp
+	rm -f $(TOP_RESULTS)/[2-6]_*
+	touch $@
+
+$(TOP_WORK)/place.stamp: $(TOP_PLACE_HOOKS) $(TOP_WORK)/floorplan.stamp
+	rm -f $(TOP_RESULTS)/[3-6]_*
+	touch $@
+
+$(TOP_WORK)/cts.stamp: $(TOP_CTS_HOOKS) $(TOP_WORK)/place.stamp
+	rm -f $(TOP_RESULTS)/[4-6]_*
+	touch $@
+
+$(TOP_WORK)/route.stamp: $(TOP_ROUTE_HOOKS) $(TOP_WORK)/cts.stamp
+	rm -f $(TOP_RESULTS)/[5-6]_*
+	touch $@
+
+# Synthesis takes the partition as a black box from its RTL; every later stage needs its views.
+top-views:
+	@for view in corr_part.lef corr_part_slow.lib corr_part_fast.lib corr_part_typ.lib; do \
+	  test -s $(PART_VIEWS)/$$view || { echo "missing partition view $(PART_VIEWS)/$$view"; exit 1; }; \
+	done
+
+top-synth: $(TOP_WORK)/settings.stamp
+	$(TOP_MAKE) synth
+
+top-floorplan: top-views $(TOP_WORK)/floorplan.stamp
+	$(TOP_MAKE) floorplan
+
+top-place: top-views $(TOP_WORK)/place.stamp
+	$(TOP_MAKE) place
+
+top-cts: top-views $(TOP_WORK)/cts.stamp
+	$(TOP_MAKE) cts
+
+top-route: top-views $(TOP_WORK)/route.stamp
+	$(TOP_MAKE) route
+
+top-final: top-views $(TOP_WORK)/route.stamp
+	$(TOP_MAKE) finish
+
+top-clean:
+	rm -rf $(TOP_WORK)

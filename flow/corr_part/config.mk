@@ -32,8 +32,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 7518
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan: 52% of the core once the flops are scan flops
-export DIE_AREA = 0 0 1065 998
-export CORE_AREA = 4.8 7.56 1060.2 990.36
+export DIE_AREA = 0 0 1065 888.4
+export CORE_AREA = 4.8 7.56 1060.2 880.74
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(PART_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(PART_DIR)/fastroute.tcl
@@ -61,6 +61,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PART_DIR)/sram_clocks.tcl
 export POST_CTS_TCL = $(PART_DIR)/cts.tcl
 
 # routing and finishing

@@ -63,7 +63,7 @@ early: early-part early-top
 early-part: part-place
 	signoff run signoff/corr_part.toml --early $(PART_PLACED_ODB) --out build/signoff/early-corr_part
 
-early-top: top-synth
+early-top: top-netlist
 	signoff run signoff/corr_top.toml --early $(TOP_SYNTH_V) --out build/signoff/early-corr_top
 
 # physical design, one fragment a level

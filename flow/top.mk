@@ -19,7 +19,7 @@ TOP_PLACE_HOOKS = $(TOP_HOOK_DIR)/place.tcl
 TOP_CTS_HOOKS = $(TOP_HOOK_DIR)/cts.tcl
 TOP_ROUTE_HOOKS = $(TOP_HOOK_DIR)/antennas.tcl
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views top-clean
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-route top-final top-views top-clean
 
 # ORFS follows the RTL and the views but not the settings, hooks and constraints. A change to the
 # settings starts the top again from synthesis, and a change to a hook from the stage that sources it.

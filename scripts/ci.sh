@@ -28,7 +28,7 @@ check() {
 # background builds
 make part-place NUM_CORES=8 >"$logs/part-place.log" 2>&1 &
 part_job=$!
-make top-synth >"$logs/top-synth.log" 2>&1 &
+make top-netlist >"$logs/top-netlist.log" 2>&1 &
 top_job=$!
 
 # function checks on the sources
@@ -41,7 +41,7 @@ check fourstate-rtl make fourstate
 
 # checks on the placed partition and the synthesized top
 check part-place wait $part_job
-check top-synth wait $top_job
+check top-netlist wait $top_job
 check check-floorplan make check-floorplan
 check early-corr_part make early-part
 check early-corr_top make early-top

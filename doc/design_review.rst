@@ -18,13 +18,13 @@ First review
    * - R1
      - At LAGS 32 and three segments a pixel, a drain that starts at the bank swap reads the single-port profile RAM in the same cycles as the last read-modify-write (14 times in P0, 16 in P1). A run stopped after 20 pixels strands pixels 16 to 19 in a bank that never fills.
      - high
-     - Flags are latched with each dump. A bank passes to the drain 112 cycles after its last segment end, when full or when the run stops, and beats carry the pixel count.
+     - Flags are latched with each dump. A bank passes to the drain 112 cycles after its last segment end, when full or when the run stops, and beats carry the pixel count. The case is the same at LAGS 24, with 48 of the 64 slots used.
      - Bench run ``handover`` (swap at three segments a pixel, ``prof_ready`` high, run stopped with a part-filled bank), beats compared with the model.
    * - R2
      - The loop locks to the laser phase plus the target's phase, which changes at each pixel. A 180 degree step at three segments a pixel sums to 1 instead of 3 (9.5 dB lost) and the integrator takes the step as a frequency.
      - high
      - The first tracked segment of a pixel stores its error as the pixel's offset and changes nothing else. Later segments feed error minus offset.
-     - Bench run ``phase_loop`` with a random target phase per pixel and a slow drift, each pixel's peak checked against the coherent sum.
+     - Bench run ``phase`` with a random target phase per pixel and a slow drift, each pixel's peak checked against the coherent sum.
    * - R3
      - Shifting a random pattern through a chain that holds both flops of a reset synchronizer clears the domain about half the time.
      - high
@@ -33,18 +33,18 @@ First review
    * - R4
      - Four vectoring iterations a stage take 6.8 to 7.7 ns at the slow corner against 7.29 ns, and feeding the first stage from P0's pins gives P0 another dump budget than P1 to P3.
      - medium
-     - A receive register with no logic in front, at most three iterations a stage, 14 cycles from segment end to the new phase.
-     - Placed timing of the top at the slow corner, and the latency testbench (14 cycles on RTL and both netlists).
+     - A receive register with no logic in front. A placed estimate put one iteration at 2.6 ns, so three a stage still missed by up to 2.2 ns: the CORDIC has nine iterations at two a stage, and segment end to the new phase is 15 cycles (limit 16).
+     - Placed timing of the top at the slow corner, and the latency testbench (15 cycles on RTL, and on both netlists with ``make latency-synth latency-final``).
    * - R5
      - The code store reads word 0 of the next bank before the period start while that bank still counts as inactive, so a host write can meet the read on the single port, or be acknowledged and unused for a period.
      - medium
      - From the swap request on, the pending bank counts as active. Writes to it are refused and flagged, and the code store's reads have priority.
-     - Bench run ``code_swap`` (writes at each cycle offset around a swap, refusal flag, code in use).
+     - Bench run ``swap`` (writes at each cycle offset around a swap, refusal flag, code in use).
    * - R6
      - With ``adc_sync`` captured at edge 1 and chips launched at edge 3, word 0 can be launched at edge 4 at the earliest, so lag 0 sits 1.13 m off zero range.
      - medium
      - The first sync after the run bit starts the run and must repeat once a code period. Word 0 is read ahead, and a sync at another cycle sets a sticky flag.
-     - Bench run ``sync`` (echo at lag 0 and lag 127, sync at a wrong cycle).
+     - Bench run ``sync`` (echo at lag 0 and at the last lag, 95, and a sync at a wrong cycle).
    * - R7
      - A clk reset 45 ns after the clk side acknowledged a read clears the read data, and the host still sees ``reg_ack`` with zero as valid data. A host reset alone can clear the held fields while the clk side samples them.
      - medium
@@ -87,7 +87,7 @@ Second review
      - At three segments a pixel the first correction comes from the third segment and is used in the next pixel, whose offset cancels it. All three partials of a pixel share one phase, a steady drift is never tracked out, and the integrator grows without limit.
      - high
      - The phase advances by the integrator at every segment end, untracked and offset segments included. Only the error terms are withheld there.
-     - Bench runs ``workload`` and ``phase_loop`` with a steady drift, beats and phase trace compared with the model.
+     - Bench runs ``workload`` and ``phase`` with a steady drift, beats and phase trace compared with the model.
    * - S2
      - A run stopped while the other bank is still delivering has no defined waiting state, and the overflow rule drops a completed pixel although the RAM is no longer needed.
      - medium
@@ -97,7 +97,7 @@ Second review
      - In the first segment of a run the far lags correlate against code chips that were never loaded, so the first pixel loses a third of its far-range signal and depends on the previous run.
      - medium
      - The code starts at the first sync, and segment 0 begins 64 cycles later, when the delay lines hold 128 valid chips.
-     - Bench run ``sync`` (echo at lag 127 in the first pixel).
+     - Bench run ``sync`` (echo at lag 95, the farthest, in the first pixel).
    * - S4
      - Clearing ``reg_ack`` asynchronously by ``rst_n`` can make it fall inside the setup window of the host's flops.
      - medium

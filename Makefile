@@ -5,7 +5,7 @@ PYTHON ?= python3
 
 export TMPDIR := /tmp
 
-.PHONY: help ci test cases bench bench-part bench-top mutants mutants-part mutants-top \
+.PHONY: help ci test cases bench bench-part bench-top coverage coverage-part coverage-top mutants mutants-part mutants-top \
         latency latency-fail fourstate early early-part early-top check-floorplan check-floorplan-top \
         signoff signoff-part signoff-top clean
 
@@ -34,6 +34,14 @@ bench-part:
 
 bench-top:
 	signoff run signoff/corr_top.toml --only lock,design,bench --out build/signoff/bench-corr_top
+
+coverage: coverage-part coverage-top
+
+coverage-part:
+	signoff run signoff/corr_part.toml --only coverage -j 2 --out build/signoff/coverage-corr_part
+
+coverage-top:
+	signoff run signoff/corr_top.toml --only coverage -j 2 --out build/signoff/coverage-corr_top
 
 mutants: mutants-part mutants-top
 

@@ -74,6 +74,31 @@ early-part: part-place
 early-top: top-netlist
 	signoff run signoff/corr_top.toml --early $(TOP_SYNTH_V) --out build/signoff/early-corr_top
 
+# netlist checks, on the final layouts unless PART_STAGE or TOP_STAGE names another stage
+
+.PHONY: scan-shift scan-shift-fail flat-timing latency-synth latency-final fourstate-final
+
+PART_STAGE ?= final
+TOP_STAGE ?= final
+
+scan-shift:
+	scripts/scan_shift.sh --part-stage $(PART_STAGE) --top-stage $(TOP_STAGE)
+
+scan-shift-fail:
+	scripts/scan_shift.sh part --part-stage $(PART_STAGE) --break enable
+
+flat-timing:
+	scripts/flat_timing.sh --part-stage $(PART_STAGE) --top-stage $(TOP_STAGE)
+
+latency-synth:
+	scripts/latency.sh synth
+
+latency-final:
+	scripts/latency.sh final
+
+fourstate-final:
+	scripts/fourstate.sh final
+
 # physical design, one fragment a level
 
 -include flow/flow.mk

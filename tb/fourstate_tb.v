@@ -37,13 +37,21 @@ module fourstate_tb;
     .scan_out   (scan_out)
   );
 
+  // Once the chains are stitched, each scan_out is driven by the last flop of its chain, which
+  // need not have a reset and carries nothing in functional mode, so netlists leave them out.
+`ifdef NETLIST
+  localparam [1:0] SCAN_CHECKED = 2'b00;
+`else
+  localparam [1:0] SCAN_CHECKED = 2'b11;
+`endif
+
   // each partition's control outputs as its neighbours see them
   wire [31:0] part_control [0:3];
 
-  assign part_control[0] = {dut.u_part0.dump_out[32], dut.u_part0.peak_out[32], dut.u_part0.rd_out[48], dut.u_part0.phase_out[16], dut.u_part0.ctl_out[4:0], dut.u_part0.ctl_out[18], dut.u_part0.scan_out};
-  assign part_control[1] = {dut.u_part1.dump_out[32], dut.u_part1.peak_out[32], dut.u_part1.rd_out[48], dut.u_part1.phase_out[16], dut.u_part1.ctl_out[4:0], dut.u_part1.ctl_out[18], dut.u_part1.scan_out};
-  assign part_control[2] = {dut.u_part2.dump_out[32], dut.u_part2.peak_out[32], dut.u_part2.rd_out[48], dut.u_part2.phase_out[16], dut.u_part2.ctl_out[4:0], dut.u_part2.ctl_out[18], dut.u_part2.scan_out};
-  assign part_control[3] = {dut.u_part3.dump_out[32], dut.u_part3.peak_out[32], dut.u_part3.rd_out[48], dut.u_part3.phase_out[16], dut.u_part3.ctl_out[4:0], dut.u_part3.ctl_out[18], dut.u_part3.scan_out};
+  assign part_control[0] = {dut.u_part0.dump_out[32], dut.u_part0.peak_out[32], dut.u_part0.rd_out[48], dut.u_part0.phase_out[16], dut.u_part0.ctl_out[4:0], dut.u_part0.ctl_out[18], dut.u_part0.scan_out & SCAN_CHECKED};
+  assign part_control[1] = {dut.u_part1.dump_out[32], dut.u_part1.peak_out[32], dut.u_part1.rd_out[48], dut.u_part1.phase_out[16], dut.u_part1.ctl_out[4:0], dut.u_part1.ctl_out[18], dut.u_part1.scan_out & SCAN_CHECKED};
+  assign part_control[2] = {dut.u_part2.dump_out[32], dut.u_part2.peak_out[32], dut.u_part2.rd_out[48], dut.u_part2.phase_out[16], dut.u_part2.ctl_out[4:0], dut.u_part2.ctl_out[18], dut.u_part2.scan_out & SCAN_CHECKED};
+  assign part_control[3] = {dut.u_part3.dump_out[32], dut.u_part3.peak_out[32], dut.u_part3.rd_out[48], dut.u_part3.phase_out[16], dut.u_part3.ctl_out[4:0], dut.u_part3.ctl_out[18], dut.u_part3.scan_out & SCAN_CHECKED};
 
   always #3.759 clk = ~clk;
   always #10 host_clk = ~host_clk;
@@ -64,7 +72,7 @@ module fourstate_tb;
         rst_n = 1;
         host_rst_n = 1;
       end
-      if (^{prof_valid, reg_ack, scan_out} === 1'bx) begin
+      if (^{prof_valid, reg_ack, scan_out & {2{SCAN_CHECKED}}} === 1'bx) begin
         unknown = unknown + 1;
         if (unknown < 10)
           $display("cycle %0d: top control output unknown: prof_valid %b reg_ack %b scan_out %b", cycle, prof_valid, reg_ack, scan_out);

@@ -67,7 +67,14 @@ module latency_tb;
   // probes
   wire [15:0] acc [0:3];
   wire [15:0] phase [0:3];
-  wire        dump_seen = dut.u_part0.u_downlink.own_ctl[1];
+  wire        dump_seen;
+
+`ifdef NETLIST
+  // Netlists keep the register names, and scripts/latency.sh writes the same probes on the flops'
+  // outputs. The equalized phase of partition p is the delay stage 3 - p, or the entry register for P3.
+  `include "latency_probes.svh"
+`else
+  assign dump_seen = dut.u_part0.u_downlink.own_ctl[1];
 
   assign acc[0]   = dut.u_part0.u_lags.acc[15:0];
   assign acc[1]   = dut.u_part1.u_lags.acc[15:0];
@@ -77,6 +84,7 @@ module latency_tb;
   assign phase[1] = dut.u_part1.u_downlink.phase;
   assign phase[2] = dut.u_part2.u_downlink.phase;
   assign phase[3] = dut.u_part3.u_downlink.phase;
+`endif
 
   integer cycle = 0;
   integer sync_cycle = -1;

@@ -99,6 +99,19 @@ latency-final:
 fourstate-final:
 	scripts/fourstate.sh final
 
+# release: every level from a clean build to GDS, the sign-off runs, then the project's own checks
+# on the final layouts; the partition's whole run must come first, since the top's run reads it
+
+signoff: signoff-part signoff-top
+	$(MAKE) scan-shift flat-timing latency-synth latency-final fourstate-final check-floorplan-top
+
+signoff-part: part-abstract
+	scripts/check_floorplan.py build/corr_part
+	signoff run signoff/corr_part.toml -j $(NUM_CORES)
+
+signoff-top: signoff-part top-final
+	signoff run signoff/corr_top.toml -j $(NUM_CORES)
+
 # physical design, one fragment a level
 
 -include flow/flow.mk

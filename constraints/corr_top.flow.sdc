@@ -3,6 +3,9 @@ source constraints/corr_top.func.sdc
 # The flow leaves scan_en and the scan ports free, so that hold is repaired on the shift
 # paths as well.
 unset_case_analysis [get_ports scan_en]
+# test_mode is left free too, because a net held constant is never buffered, and its net runs
+# from the east end of the south edge to every partition's west pins.
+unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports {scan_in[*]}]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
 

@@ -8,44 +8,94 @@ PART_PLACED_ODB = $(PART_RESULTS)/3_place.odb
 PART_CTS_ODB = $(PART_RESULTS)/4_cts.odb
 PART_ROUTED_ODB = $(PART_RESULTS)/5_route.odb
 PART_FINAL_ODB = $(PART_RESULTS)/6_final.odb
+PART_ECO_RESULTS = $(PART_WORK)/results/ihp-sg13g2/corr_part/eco
+PART_ECO_ODB = $(PART_ECO_RESULTS)/6_final.odb
+PART_ABSTRACT = $(PART_WORK)/abstract
 
 # ORFS runs from the project's root, so that the SDC and the hooks find their files by relative paths
 PART_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) NUM_CORES=$(NUM_CORES)
 
-PART_HOOKS = $(wildcard flow/corr_part/*.tcl) \
-	constraints/corr_part.flow.sdc constraints/corr_part.func.sdc constraints/corr_part.common.sdc
+PART_HOOK_DIR = flow/corr_part
+PART_CONSTRAINTS = constraints/corr_part.flow.sdc constraints/corr_part.func.sdc constraints/corr_part.common.sdc
+PART_FLOORPLAN_HOOKS = $(addprefix $(PART_HOOK_DIR)/,floorplan.tcl scan_replace.tcl pins.tcl macros.tcl pdn.tcl tracks.tcl fastroute.tcl) \
+	$(PART_CONSTRAINTS)
+PART_PLACE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,scan_stitch.tcl resize.tcl chains.tcl)
+PART_CTS_HOOKS = $(addprefix $(PART_HOOK_DIR)/,sram_clocks.tcl cts.tcl chains.tcl)
+PART_ROUTE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,decap.tcl)
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-clean
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-eco part-abstract part-clean
 
-# ORFS follows the RTL but not the settings, hooks and constraints, so a change to the settings
-# starts the partition again from synthesis and a change to a hook or an SDC from the floorplan
+# ORFS follows the RTL but not the settings, hooks and constraints. A change to the settings starts
+# the partition again from synthesis, and a change to a hook from the stage that sources it. The
+# tracks and the global-route layers are set in the floorplan, and the constraints are first read there.
 $(PART_WORK)/settings.stamp: $(PART_CONFIG)
 	rm -f $(PART_RESULTS)/[1-6]_*
 	mkdir -p $(PART_WORK)
 	touch $@
 
-$(PART_WORK)/hooks.stamp: $(PART_HOOKS) $(PART_WORK)/settings.stamp
+$(PART_WORK)/floorplan.stamp: $(PART_FLOORPLAN_HOOKS) $(PART_WORK)/settings.stamp
 	rm -f $(PART_RESULTS)/[2-6]_*
+	touch $@
+
+$(PART_WORK)/place.stamp: $(PART_PLACE_HOOKS) $(PART_WORK)/floorplan.stamp
+	rm -f $(PART_RESULTS)/[3-6]_*
+	touch $@
+
+$(PART_WORK)/cts.stamp: $(PART_CTS_HOOKS) $(PART_WORK)/place.stamp
+	rm -f $(PART_RESULTS)/[4-6]_*
+	touch $@
+
+$(PART_WORK)/route.stamp: $(PART_ROUTE_HOOKS) $(PART_WORK)/cts.stamp
+	rm -f $(PART_RESULTS)/[5-6]_*
 	touch $@
 
 part-synth: $(PART_WORK)/settings.stamp
 	$(PART_MAKE) synth
 
-part-floorplan: $(PART_WORK)/hooks.stamp
+part-floorplan: $(PART_WORK)/floorplan.stamp
 	$(PART_MAKE) floorplan
 
-part-place: $(PART_WORK)/hooks.stamp
+part-place: $(PART_WORK)/place.stamp
 	$(PART_MAKE) place
 
-part-cts: $(PART_WORK)/hooks.stamp
+part-cts: $(PART_WORK)/cts.stamp
 	$(PART_MAKE) cts
 
-part-route: $(PART_WORK)/hooks.stamp
+# global route alone, where congestion and timing are judged before detailed routing
+part-grt: $(PART_WORK)/route.stamp
+	$(PART_MAKE) 5_1_grt
+
+part-route: $(PART_WORK)/route.stamp
 	$(PART_MAKE) route
 
-part-final: $(PART_WORK)/hooks.stamp
+part-final: $(PART_WORK)/route.stamp
 	$(PART_MAKE) finish
+
+# ECO on the finished partition, as the flow variant eco: the script writes 6_1_fill.odb, and the
+# flow's own final report and GDS steps make 6_final.* from it
+$(PART_ECO_ODB): $(PART_FINAL_ODB) $(addprefix $(PART_HOOK_DIR)/,eco.tcl extract.tcl fill.tcl)
+	rm -f $(PART_ECO_RESULTS)/6_*
+	$(PART_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(PART_HOOK_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		PART_ECO_SOURCE=$(PART_FINAL_ODB) run
+	test -s $(PART_ECO_RESULTS)/6_1_fill.odb
+	cp $(PART_ECO_RESULTS)/6_1_fill.sdc $(PART_ECO_RESULTS)/6_final.sdc
+	$(PART_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+
+part-eco: part-final $(PART_ECO_ODB)
+
+# timing views, one corner per session, and the LEF with the slow one
+PART_ABSTRACT_FILES = $(PART_ABSTRACT)/corr_part.lef $(foreach corner,slow typ fast,$(PART_ABSTRACT)/corr_part_$(corner).lib)
+
+$(PART_ABSTRACT)/corr_part_%.lib: $(PART_ECO_ODB) $(PART_HOOK_DIR)/abstract.tcl $(PART_CONSTRAINTS)
+	rm -f $@
+	$(PART_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(PART_HOOK_DIR)/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$* \
+		PART_ABSTRACT_CORNER=$* PART_ABSTRACT_DIR=$(PART_ABSTRACT) run
+	test -s $@
+
+$(PART_ABSTRACT)/corr_part.lef: $(PART_ABSTRACT)/corr_part_slow.lib
+
+part-abstract: part-eco $(PART_ABSTRACT_FILES)
 
 part-clean:
 	rm -rf $(PART_WORK)

@@ -16,8 +16,8 @@ TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,plan.tcl floorplan.tcl tracks
 	scan_replace.tcl macros.tcl rows.tcl pdn.tcl) \
 	constraints/corr_top.flow.sdc constraints/corr_top.func.sdc constraints/corr_top.common.sdc
 TOP_PLACE_HOOKS = $(TOP_HOOK_DIR)/place.tcl
-TOP_CTS_HOOKS = $(TOP_HOOK_DIR)/cts.tcl
-TOP_ROUTE_HOOKS = $(TOP_HOOK_DIR)/antennas.tcl
+TOP_CTS_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,clock_sinks.tcl clock_tree.tcl cts.tcl)
+TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,global_route.tcl antennas.tcl)
 
 .PHONY: top-netlist top-synth top-floorplan top-place top-cts top-route top-final top-views top-clean
 
@@ -49,6 +49,11 @@ top-views:
 	@for view in corr_part.lef corr_part_slow.lib corr_part_fast.lib corr_part_typ.lib; do \
 	  test -s $(PART_VIEWS)/$$view || { echo "missing partition view $(PART_VIEWS)/$$view"; exit 1; }; \
 	done
+
+# the netlist alone needs no partition view, so CI can judge the top's constraints on it
+top-netlist: $(TOP_WORK)/settings.stamp
+	$(TOP_MAKE) $(TOP_SYNTH_V)
+	test -s $(TOP_SYNTH_V)
 
 top-synth: $(TOP_WORK)/settings.stamp
 	$(TOP_MAKE) synth

@@ -76,8 +76,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_sinks.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,3 +1,5 @@
+source $::env(TOP_FLOW_DIR)/clock_tree.tcl
+
 # Port budgets count from the mean clock arrival once the tree exists, so the constraints are
 # read again before timing is repaired. SDC_FILE is unset at this stage, hence TOP_SDC_FILE.
 set ::clock_tree_built 1

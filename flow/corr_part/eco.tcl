@@ -1,0 +1,224 @@
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(PART_ECO_SOURCE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# parasitics as sign-off extracts them
+# The kit's rules are nominal, and the slow and fast corners take 12% more and 12% less capacitance.
+set here [file dirname [info script]]
+proc read_extracted_parasitics {odb} {
+  global here
+  set nominal $::env(OBJECTS_DIR)/eco_nominal.spef
+  set ::env(PART_EXTRACT_ODB) $odb
+  set ::env(PART_EXTRACT_SPEF) $nominal
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $here/extract.tcl >& $::env(LOG_DIR)/6_eco_extract.log
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set in [open $nominal]
+    set spef $::env(OBJECTS_DIR)/eco_$corner.spef
+    set out [open $spef w]
+    puts -nonewline $out [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] [read $in]]
+    close $in
+    close $out
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_violations {stage} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  puts [format "eco %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
+    $stage $setup $hold $slew $capacitance]
+  return [list $setup $hold $slew $capacitance]
+}
+
+read_extracted_parasitics $::env(PART_ECO_SOURCE)
+
+# constraints as sign-off reads them, after the parasitics and with the tree built
+set ::clock_tree_built 1
+source $::env(PART_SDC_FILE)
+set_propagated_clock [all_clocks]
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+lassign [report_violations before] setup hold slew capacitance
+set antennas [check_antennas]
+if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $antennas == 0} {
+  puts "eco: nothing to repair"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# netlist and placement before the edits
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+proc placement_of {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+set before_nets [dict create]
+foreach net [$block getNets] {
+  dict set before_nets [$net getName] [net_pins $net]
+}
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [placement_of $inst]
+}
+
+# spacer cells by 20 um bins, so that room can be made next to a new cell
+set bin [expr {20 * $dbu}]
+set spacers [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    set box [$inst getBBox]
+    dict lappend spacers "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+  }
+}
+
+# Fillers and decap cells within 20 um of a point give way, which reaches past the SRAM keep-out
+# of 10 um. Decap cells do not come back, because decap cells placed after routing can break the
+# spacing to the wires around them.
+proc clear_spacers {x y} {
+  global spacers bin dbu
+  set reach [expr {20 * $dbu}]
+  for {set i [expr {($x - $reach) / $bin}]} {$i <= ($x + $reach) / $bin} {incr i} {
+    for {set j [expr {($y - $reach) / $bin}]} {$j <= ($y + $reach) / $bin} {incr j} {
+      if {![dict exists $spacers "$i,$j"]} {
+        continue
+      }
+      set kept {}
+      foreach inst [dict get $spacers "$i,$j"] {
+        set box [$inst getBBox]
+        if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
+          odb::dbInst_destroy $inst
+        } else {
+          lappend kept $inst
+        }
+      }
+      dict set spacers "$i,$j" $kept
+    }
+  }
+}
+
+# legalize new and resized cells, with every other cell locked in place
+proc place_changed {} {
+  global block before_insts
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lassign [$inst getLocation] x y
+      clear_spacers $x $y
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again. The resizer has already
+# dropped the wires of the nets that it split.
+proc destroy_touched_wires {} {
+  global block before_nets before_insts
+  set unrouted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {$changed || ![dict exists $before_insts $inst_name] || [dict get $before_insts $inst_name] ne [placement_of [$iterm getInst]]} {
+        set changed 1
+        break
+      }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts "eco: $unrouted nets to route"
+}
+
+# repair
+global_route -start_incremental
+if {$slew || $capacitance} {
+  repair_design -match_cell_footprint -verbose
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+place_changed
+check_placement -verbose
+destroy_touched_wires
+global_route -end_incremental
+
+# Diodes need room beside the gates that break the antenna rules, so the spacers there give way.
+proc clear_spacers_at_antennas {report} {
+  global block
+  set pin ""
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {$pin ne "" && [string match *VIOLATED* $line]} {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst ne "NULL"} {
+        clear_spacers {*}[$inst getLocation]
+      }
+      set pin ""
+    }
+  }
+  close $file
+}
+
+# routing, with antenna rounds
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+set antenna_report $::env(REPORTS_DIR)/6_eco_antennas.log
+detailed_route {*}$route_args
+for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report]} {incr round} {
+  clear_spacers_at_antennas $antenna_report
+  repair_antennas
+  detailed_route {*}$route_args
+}
+if {[check_antennas -report_file $antenna_report]} {
+  error "eco: antenna violations remain, see $antenna_report"
+}
+
+global_connect
+write_db $::env(OBJECTS_DIR)/6_eco_unfilled.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Fillers go in from a session of their own, because filler_placement had not ended after ten
+# minutes in this one, where a fresh session places all 30,000 in under a second.
+set ::env(PART_FILL_ODB) $::env(OBJECTS_DIR)/6_eco_unfilled.odb
+set ::env(PART_FILL_OUT) $::env(RESULTS_DIR)/6_1_fill.odb
+exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $here/fill.tcl >& $::env(LOG_DIR)/6_eco_fill.log
+
+read_extracted_parasitics $::env(RESULTS_DIR)/6_1_fill.odb
+report_violations after

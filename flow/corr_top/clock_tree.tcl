@@ -1,0 +1,253 @@
+source $::env(TOP_FLOW_DIR)/plan.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc add_clock_buffer {name master x y input output} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  # parasitics are estimated with the clock wire's resistance only on nets typed CLOCK
+  $output setSigType CLOCK
+  return $inst
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { return $iterm }
+  }
+  error "[$inst getName] has no clock input"
+}
+
+proc is_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm SCD] ne "NULL"}]
+}
+
+# Flop clock pins below a net, through buffers and clock gates. With leaves, the nets that drive
+# flops directly instead, those behind a clock gate left out.
+proc tree_sinks {net {leaves 0}} {
+  set found {}
+  set drives_flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || (!$leaves && [string match sg13g2_*lgcp* $master])} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend found {*}[tree_sinks [$out getNet] $leaves]
+        }
+      }
+    } elseif {[is_flop $inst]} {
+      if {!$leaves} { lappend found $iterm }
+      set drives_flops 1
+    }
+  }
+  if {$leaves && $drives_flops} { lappend found $net }
+  return $found
+}
+
+# arrival of the rising clock at a pin at one corner, midway between early and late
+proc clock_arrival {iterm corner} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  sta::worst_slack_cmd max
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ clk \^} [$path tag] -> scene] && $scene eq $corner} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    error "no clk arrival at [sta::get_full_name $pin] at $corner"
+  }
+  return [expr {1e9 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# The partition's flops sit this far inside its clk pin, by its timing view. The top's registers
+# are balanced against the latest of them.
+proc partition_insertion {corner} {
+  set file [open $::env(PART_VIEWS)/corr_part_$corner.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "corr_part_$corner.lib gives no clock insertion delay"
+  }
+  return $value
+}
+
+# code SRAMs onto the register tree
+# Each goes on the nearest leaf that still has room under the fanout limit of 8.
+set port_net [[$block findBTerm clk] getNet]
+set leaves [tree_sinks $port_net 1]
+set partition_pins {}
+foreach entry $::held_clock_pins {
+  set pin [lindex $entry 0]
+  if {[[[$pin getInst] getMaster] getName] eq "corr_part"} {
+    lappend partition_pins $pin
+    continue
+  }
+  lassign [$pin getAvgXY] found x y
+  set best NULL
+  foreach net $leaves {
+    if {[llength [$net getITerms]] > 8} continue
+    lassign [[$net getFirstOutput] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "clock tree: no leaf has room for [[$pin getInst] getName]"
+  }
+  $pin connect $best
+  puts [format "clock tree: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# root
+# A buffer beside the port takes the branches of the tree and the spine, so that the long net to
+# the middle of the strip is not left to the driver outside.
+set root_net [odb::dbNet_create $block clock_root]
+set branches {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set head [$iterm getInst]
+  set sinks {}
+  foreach out [$head getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { set sinks [tree_sinks [$out getNet]] }
+  }
+  lappend branches [list [$head getName] $head $sinks]
+  $iterm disconnect
+  $iterm connect $root_net
+}
+lassign [lrange [[$block findBTerm clk] getFirstPinLocation] 1 2] port_x port_y
+set port_x [expr {$port_x / double($dbu)}]
+add_clock_buffer clock_root sg13g2_buf_16 $port_x [expr {2 * $::plan(row)}] $port_net $root_net
+
+# spine
+# The spine rises through the service channel on TopMetal1 (a trunk of the tree, so routed on the
+# clock layers), and a buffer in the channel's rows beside each partition's clk pin drives it.
+set spine_net [odb::dbNet_create $block clock_spine]
+set spine [add_clock_buffer clock_spine_driver sg13g2_buf_16 0.0 [expr {4 * $::plan(row)}] $root_net $spine_net]
+if {[llength $partition_pins] != 4} {
+  error "clock tree: expected four partition clk pins, found [llength $partition_pins]"
+}
+foreach pin $partition_pins {
+  set name [[$pin getInst] getName]
+  set tap_net [odb::dbNet_create $block clock_$name]
+  set tap_y [expr {[[$pin getBBox] yMin] / double($dbu) - $::plan(row)}]
+  add_clock_buffer clock_tap_$name sg13g2_buf_8 [expr {$::plan(part_x) - 8.0}] $tap_y $spine_net $tap_net
+  $pin connect $tap_net
+}
+lappend branches [list spine $spine $partition_pins]
+global_connect
+
+# balance
+# Each branch is delayed by buffers at its head until its registers meet the latest branch at the
+# slow corner. A partition counts by its clk pin and its insertion delay.
+set stage_cell sg13g2_buf_8
+set half_stage 0.045
+proc branch_arrival {branch corner} {
+  lassign $branch name head sinks
+  set times {}
+  foreach iterm $sinks {
+    set time [clock_arrival $iterm $corner]
+    if {[[[$iterm getInst] getMaster] getName] eq "corr_part"} {
+      set time [expr {$time + [partition_insertion $corner]}]
+    }
+    lappend times $time
+  }
+  return [mean $times]
+}
+
+proc add_delay {branches index name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set head [lindex $branches $index 1]
+  set input [clock_input $head]
+  set net [$input getNet]
+  set delayed [odb::dbNet_create $block $name]
+  $input disconnect
+  $input connect $delayed
+  lassign [$head getLocation] x y
+  return [add_clock_buffer $name $::stage_cell [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net $delayed]
+}
+
+# A delay that would leave its branch further from the latest than before is taken out again,
+# and that branch is left as it is.
+proc remove_delay {delay head} {
+  set input [clock_input $head]
+  set delayed [$input getNet]
+  set net [[$delay findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $delayed
+  $input connect $net
+}
+
+set ::stage_cell sg13g2_buf_8
+set half_stage 0.045
+set delays 0
+set settled {}
+while 1 {
+  estimate_parasitics -placement
+  set arrivals [lmap branch $branches { branch_arrival $branch slow }]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set early ""
+  set deficit $half_stage
+  for {set index 0} {$index < [llength $branches]} {incr index} {
+    if {$index ni $settled && $latest - [lindex $arrivals $index] > $deficit} {
+      set deficit [expr {$latest - [lindex $arrivals $index]}]
+      set early $index
+    }
+  }
+  if {$early eq ""} break
+  if {[incr delays] > 40} {
+    error "clock tree: branches still [format %.3f $deficit] ns apart after 40 delay buffers"
+  }
+  set head [lindex $branches $early 1]
+  set delay [add_delay $branches $early clock_delay_$delays]
+  lset branches $early 1 $delay
+  estimate_parasitics -placement
+  set error [expr {abs($latest - [branch_arrival [lindex $branches $early] slow])}]
+  if {$error > $deficit} {
+    remove_delay $delay $head
+    lset branches $early 1 $head
+    lappend settled $early
+    incr delays -1
+    continue
+  }
+  puts [format "clock tree: branch %s %.3f ns early, delay buffer %d" [lindex $branches $early 0] $deficit $delays]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# report
+foreach corner {slow fast} {
+  foreach branch $branches {
+    lassign $branch name head sinks
+    set times [lmap iterm $sinks { clock_arrival $iterm $corner }]
+    puts [format "clock tree: %s %-28s %4d sinks, arrival %.3f to %.3f ns, mean %.3f" $corner $name [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+  }
+  foreach pin $partition_pins {
+    set arrival [clock_arrival $pin $corner]
+    puts [format "clock tree: %s %s/clk at %.3f ns, its flops at %.3f ns" $corner [[$pin getInst] getName] $arrival \
+      [expr {$arrival + [partition_insertion $corner]}]]
+  }
+}

@@ -17,9 +17,9 @@ TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,plan.tcl floorplan.tcl tracks
 	constraints/corr_top.flow.sdc constraints/corr_top.func.sdc constraints/corr_top.common.sdc
 TOP_PLACE_HOOKS = $(TOP_HOOK_DIR)/place.tcl
 TOP_CTS_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,clock_sinks.tcl clock_tree.tcl cts.tcl)
-TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,global_route.tcl antennas.tcl)
+TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,antennas.tcl global_route.tcl spine_guides.tcl)
 
-.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-route top-final top-views top-clean
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-route top-final top-eco top-picture top-views top-clean
 
 # ORFS follows the RTL and the views but not the settings, hooks and constraints. A change to the
 # settings starts the top again from synthesis, and a change to a hook from the stage that sources it.
@@ -72,6 +72,25 @@ top-route: top-views $(TOP_WORK)/route.stamp
 
 top-final: top-views $(TOP_WORK)/route.stamp
 	$(TOP_MAKE) finish
+
+# ECO on the finished top, as the flow variant eco: the script writes 6_1_fill.odb, and the flow's
+# own final report and GDS steps make 6_final.* from it
+TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/corr_top/eco
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_FINAL_ODB) $(TOP_HOOK_DIR)/eco.tcl
+	rm -f $(TOP_ECO_RESULTS)/6_*
+	$(TOP_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(TOP_HOOK_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		TOP_ECO_SOURCE=$(TOP_FINAL_ODB) run
+	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	test -s $@
+
+top-eco: top-final $(TOP_ECO_RESULTS)/6_final.gds
+
+top-picture: $(TOP_ECO_RESULTS)/6_final.gds
+	klayout -zz -r $(TOP_HOOK_DIR)/picture.py -rd gds=$< -rd png=runs/corr_top_layout.png
 
 top-clean:
 	rm -rf $(TOP_WORK)

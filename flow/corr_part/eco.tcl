@@ -93,6 +93,7 @@ foreach inst [$block getInsts] {
 # Fillers and decap cells within 20 um of a point give way, which reaches past the SRAM keep-out
 # of 10 um. Decap cells do not come back, because decap cells placed after routing can break the
 # spacing to the wires around them.
+set cleared {}
 proc clear_spacers {x y} {
   global spacers bin dbu
   set reach [expr {20 * $dbu}]
@@ -105,6 +106,7 @@ proc clear_spacers {x y} {
       foreach inst [dict get $spacers "$i,$j"] {
         set box [$inst getBBox]
         if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
+          lappend ::cleared [list [$box yMin] [$box xMin] [$box xMax] [$inst getOrient]]
           odb::dbInst_destroy $inst
         } else {
           lappend kept $inst
@@ -210,15 +212,46 @@ if {[check_antennas -report_file $antenna_report]} {
   error "eco: antenna violations remain, see $antenna_report"
 }
 
+# fillers where spacers gave way
+# The cleared stretches are filled again around the cells now in them, with the spacers' own row
+# orientation. filler_placement is not used: on this database it had not ended after twenty
+# minutes, in this session or a fresh one, where the route stage's database fills in a second.
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set fill_2 [[ord::get_db] findMaster sg13g2_fill_2]
+set fill_1 [[ord::get_db] findMaster sg13g2_fill_1]
+set fillers 0
+foreach stretch $cleared {
+  lassign $stretch y left right orient
+  set cells [lsort -integer -index 0 [dict get $occupied $y]]
+  set x $left
+  foreach cell [concat $cells [list [list $right $right]]] {
+    lassign $cell cell_left cell_right
+    if {$cell_right <= $x || $cell_left >= $right && $x >= $right} {
+      continue
+    }
+    while {$x + $site <= min($cell_left, $right)} {
+      set master [expr {$x + 2 * $site <= min($cell_left, $right) ? $fill_2 : $fill_1}]
+      set filler [odb::dbInst_create $block $master "ECO_FILLER_[incr fillers]"]
+      $filler setOrient $orient
+      $filler setLocation $x $y
+      $filler setPlacementStatus PLACED
+      dict lappend occupied $y [list $x [expr {$x + [$master getWidth]}]]
+      set x [expr {$x + [$master getWidth]}]
+    }
+    set x [expr {max($x, $cell_right)}]
+  }
+}
+puts "eco: $fillers fillers"
 global_connect
-write_db $::env(OBJECTS_DIR)/6_eco_unfilled.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+check_placement
 
-# Fillers go in from a session of their own, because filler_placement had not ended after ten
-# minutes in this one, where a fresh session places all 30,000 in under a second.
-set ::env(PART_FILL_ODB) $::env(OBJECTS_DIR)/6_eco_unfilled.odb
-set ::env(PART_FILL_OUT) $::env(RESULTS_DIR)/6_1_fill.odb
-exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $here/fill.tcl >& $::env(LOG_DIR)/6_eco_fill.log
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 read_extracted_parasitics $::env(RESULTS_DIR)/6_1_fill.odb
 report_violations after

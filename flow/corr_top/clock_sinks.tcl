@@ -87,6 +87,7 @@ puts "clock sinks: $copies clock gate copies"
 global_connect
 detailed_placement
 
-# Trunks of the tree are routed on Metal5 and TopMetal1 (the clock layers set before global
-# routing), so the tree is built and timed with their resistance rather than the platform's.
+# The spine is routed on TopMetal1 (spine_guides.tcl), and the trunks of the tree mostly on
+# Metal4 and Metal5. The platform's clock wire (2.5 ohm/um) would put the spine 2 ns late, so
+# the tree is built and timed with Metal5 across and TopMetal1 upright.
 set_wire_rc -clock -layers {Metal5 TopMetal1}

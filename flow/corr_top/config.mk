@@ -80,5 +80,8 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_sinks.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
+# timing is repaired in the hook after global routing, with the spine's parasitics on TopMetal1
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
+repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

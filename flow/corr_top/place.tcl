@@ -3,11 +3,64 @@ source $::env(TOP_FLOW_DIR)/plan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# test_mode is held by case analysis in the flow, so buffer_ports left it alone. This comes
-# first, while the parasitics still match the netlist.
-set test_pin [lrange [[$block findBTerm test_mode] getFirstPinLocation] 1 2]
-insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 -buffer_name test_mode_buffer \
-  -location [list [expr {[lindex $test_pin 0] / double($dbu)}] 2.0]
+# nets between the strip and the partitions' west pins
+# Timing-driven placement buffers a long net along its straight line, and the scan nets of P0 and
+# P3 run to the east end of the south edge, so their buffers landed in the channels and the east
+# margin, and the routes between them crossed the partitions, where there is no room. Those
+# buffers are taken out, and a buffer at the foot of the service channel makes each net turn
+# there, so that repair_design buffers it along the strip and up the channel. Port buffers stay,
+# and a tie that drives a west pin goes beside it.
+proc port_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} { return 1 }
+  }
+  return 0
+}
+
+proc far_end {iterm} {
+  set chain {}
+  while 1 {
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} { return [list $iterm $chain] }
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} { set next $other }
+    }
+    set inst [$next getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [port_buffer $inst]} {
+      return [list $next $chain]
+    }
+    lappend chain [$inst getName]
+    set iterm [$inst findITerm [expr {[[$next getMTerm] getName] eq "A" ? "X" : "A"}]]
+  }
+}
+
+set foot_x [expr {$::plan(part_x) / 2.0}]
+set foot_y [expr {$::plan(strip_height) - 2 * $::plan(row)}]
+set turns 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "corr_part"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$pin_x > ($::plan(part_x) + 2.0) * $dbu} continue
+    lassign [far_end $iterm] end chain
+    lassign [$end getAvgXY] found end_x end_y
+    set end_master [[[$end getInst] getMaster] getName]
+    if {$end_master eq "corr_part" || $end_x < $::plan(part_x) * $dbu} continue
+    if {[string match sg13g2_tie* $end_master]} {
+      [$end getInst] setLocation [expr {round($foot_x * $dbu)}] $pin_y
+      continue
+    }
+    if {[llength $chain]} {
+      remove_buffers {*}$chain
+    }
+    insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_4 -location [list $foot_x $foot_y] \
+      -buffer_name "[$inst getName]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]_turn"
+    incr turns
+  }
+}
+puts "place: $turns port nets turned at the foot of the service channel"
 
 # ties of P3's north inputs
 # Each tie goes into the channel north of P3, below the pin it drives, and detailed placement

@@ -72,9 +72,9 @@ part-route: $(PART_WORK)/route.stamp
 part-final: $(PART_WORK)/route.stamp
 	$(PART_MAKE) finish
 
-# ECO on the finished partition, as the flow variant eco: the script writes 6_1_fill.odb, and the
-# flow's own final report and GDS steps make 6_final.* from it
-$(PART_ECO_ODB): $(PART_FINAL_ODB) $(addprefix $(PART_HOOK_DIR)/,eco.tcl extract.tcl)
+# ECO on the finished partition, in the flow variant eco. The script writes 6_1_fill.odb, and the
+# flow's own final report and GDS steps make 6_final.* from it.
+$(PART_ECO_ODB): $(PART_FINAL_ODB) $(addprefix $(PART_HOOK_DIR)/,eco.tcl extract.tcl fill.tcl)
 	rm -f $(PART_ECO_RESULTS)/6_*
 	$(PART_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(PART_HOOK_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		PART_ECO_SOURCE=$(PART_FINAL_ODB) run

@@ -50,17 +50,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+[[allow]]
+what = "constant_output"
+names = ["code_out[6]", "code_out[7]"]
+reason = "slot 3 of the code bus leaves north as 0, since code_out is code_in shifted down by one slot"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset, released through the partition's reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "held high in scan shift, and the synchronizer passes it straight through under test_mode"
 
 [[crossing]]
 scheme = "static"

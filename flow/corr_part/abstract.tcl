@@ -1,5 +1,5 @@
-# one corner per session: with several loaded, write_timing_model gives every view the slow
-# corner's clock-to-output, which would hide hold misses at the top
+# One corner is loaded per session. With several, write_timing_model gives every view the slow
+# corner's clock-to-output, which would hide hold misses at the top.
 set corner $::env(PART_ABSTRACT_CORNER)
 set libraries [dict get {slow SLOW_LIB_FILES typ TYP_LIB_FILES fast FAST_LIB_FILES} $corner]
 foreach library $::env($libraries) {

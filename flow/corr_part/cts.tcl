@@ -29,8 +29,7 @@ proc register_tree_leaves {net} {
 }
 
 set leaves [register_tree_leaves [[[ord::get_db_block] findBTerm clk] getNet]]
-foreach entry $::sram_clocks {
-  lassign $entry pin root
+foreach pin $::sram_clocks {
   lassign [$pin getAvgXY] found x y
   set best NULL
   foreach net $leaves {

@@ -49,9 +49,31 @@ set_propagated_clock [all_clocks]
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
+# Outputs that switch need a buffer of their own. The scan stitch puts the scan outputs straight
+# on the last flops' nets, which also feed logic.
+proc unbuffered_outputs {} {
+  global block
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master] || ([string match sg13g2_buf_* $master] && [llength [$net getITerms]] == 1)} {
+      continue
+    }
+    lappend found $bterm
+  }
+  return $found
+}
+
 lassign [report_violations before] setup hold slew capacitance
 set antennas [check_antennas]
-if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $antennas == 0} {
+set outputs [unbuffered_outputs]
+puts "eco before: $antennas antenna violations, [llength $outputs] outputs without a buffer"
+if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $antennas == 0 && ![llength $outputs]} {
   puts "eco: nothing to repair"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -91,9 +113,8 @@ foreach inst [$block getInsts] {
 }
 
 # Fillers and decap cells within 20 um of a point give way, which reaches past the SRAM keep-out
-# of 10 um. Decap cells do not come back, because decap cells placed after routing can break the
+# of 10 um. Only fillers come back, because decap cells placed after routing can break the
 # spacing to the wires around them.
-set cleared {}
 proc clear_spacers {x y} {
   global spacers bin dbu
   set reach [expr {20 * $dbu}]
@@ -106,7 +127,6 @@ proc clear_spacers {x y} {
       foreach inst [dict get $spacers "$i,$j"] {
         set box [$inst getBBox]
         if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
-          lappend ::cleared [list [$box yMin] [$box xMin] [$box xMax] [$inst getOrient]]
           odb::dbInst_destroy $inst
         } else {
           lappend kept $inst
@@ -169,6 +189,11 @@ proc destroy_touched_wires {} {
 
 # repair
 global_route -start_incremental
+foreach bterm $outputs {
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [[$bterm getNet] getName] -load_pins [get_ports [$bterm getName]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name output_buffer
+}
 if {$slew || $capacitance} {
   repair_design -match_cell_footprint -verbose
 }
@@ -212,46 +237,16 @@ if {[check_antennas -report_file $antenna_report]} {
   error "eco: antenna violations remain, see $antenna_report"
 }
 
-# fillers where spacers gave way
-# The cleared stretches are filled again around the cells now in them, with the spacers' own row
-# orientation. filler_placement is not used: on this database it had not ended after twenty
-# minutes, in this session or a fresh one, where the route stage's database fills in a second.
-set occupied [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set site [[[lindex [$block getRows] 0] getSite] getWidth]
-set fill_2 [[ord::get_db] findMaster sg13g2_fill_2]
-set fill_1 [[ord::get_db] findMaster sg13g2_fill_1]
-set fillers 0
-foreach stretch $cleared {
-  lassign $stretch y left right orient
-  set cells [lsort -integer -index 0 [dict get $occupied $y]]
-  set x $left
-  foreach cell [concat $cells [list [list $right $right]]] {
-    lassign $cell cell_left cell_right
-    if {$cell_right <= $x || $cell_left >= $right && $x >= $right} {
-      continue
-    }
-    while {$x + $site <= min($cell_left, $right)} {
-      set master [expr {$x + 2 * $site <= min($cell_left, $right) ? $fill_2 : $fill_1}]
-      set filler [odb::dbInst_create $block $master "ECO_FILLER_[incr fillers]"]
-      $filler setOrient $orient
-      $filler setLocation $x $y
-      $filler setPlacementStatus PLACED
-      dict lappend occupied $y [list $x [expr {$x + [$master getWidth]}]]
-      set x [expr {$x + [$master getWidth]}]
-    }
-    set x [expr {max($x, $cell_right)}]
-  }
-}
-puts "eco: $fillers fillers"
+# fillers, from a session of their own (fill.tcl)
 global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_def $::env(OBJECTS_DIR)/6_eco_unfilled.def
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+set ::env(PART_FILL_DEF) $::env(OBJECTS_DIR)/6_eco_unfilled.def
+set ::env(PART_FILL_OUT) $::env(RESULTS_DIR)/6_1_fill.odb
+exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $here/fill.tcl >& $::env(LOG_DIR)/6_eco_fill.log
 
 read_extracted_parasitics $::env(RESULTS_DIR)/6_1_fill.odb
 report_violations after
+if {[llength [unbuffered_outputs]]} {
+  error "eco: outputs without a buffer remain: [lmap bterm [unbuffered_outputs] {$bterm getName}]"
+}

@@ -7,7 +7,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set pin [$inst findITerm A_CLK]
-  lappend ::sram_clocks [list $pin [$pin getNet]]
+  lappend ::sram_clocks $pin
   $pin disconnect
 }
 puts "sram clocks: [llength $::sram_clocks] pins taken off the clock net"

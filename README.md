@@ -6,13 +6,14 @@
 
 The top as placed (`runs/corr_top_layout.png`), with the four partitions stacked north of the strip. The routed partition is in `runs/corr_part_layout.png`.
 
-**The block is not signed off.** Both levels are placed at full size on the designed floorplan, and the partition is routed to a GDS with no routing violation. The partition's ECO and abstracts, the top's clock tree, routing and GDS, and the whole sign-off runs of both levels have not been completed, and the open items stand in `signoff/pending`. The RTL is not frozen yet.
+**The block is not signed off.** Both levels are placed at full size on the designed floorplan, and the partition is routed, repaired by its ECO stage and streamed to GDS. The partition's whole sign-off run passes every layout, timing and logic check and is open on mutants and on its run record. The top's clock tree, routing, GDS and whole sign-off run have not been completed, and the open items stand in `signoff/pending`. The RTL is not frozen yet.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), partition | 7.518 ns | routed WNS 0.00 ns, hold -0.03 ns (flow reports) | `runs/part_first_route.rst` |
+| Core clock, slow corner (1.08 V, 125 C), partition | 7.518 ns | setup +0.383 ns slow, hold +0.072 ns fast, after ECO | whole sign-off run of `corr_part` |
+| Static IR drop inside the partition | 1.5% a rail | VDD 0.335%, VSS 0.117% | whole sign-off run of `corr_part` |
 | Core clock, slow corner, top | 7.518 ns | placed WNS -0.111 ns | `doc/top_floorplan.rst` |
 | ADC pins to the lag accumulators, all partitions alike | at most 11 cycles | 8 cycles (RTL, synthesized and routed partition netlists) | `make latency`, `scripts/latency.sh` |
 | Segment end to the new phase in all four partitions | at most 16 cycles | 15 cycles (same views) | `make latency`, `scripts/latency.sh` |

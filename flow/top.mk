@@ -1,4 +1,4 @@
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 TOP_CONFIG = flow/corr_top/config.mk
 TOP_WORK = build/corr_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/corr_top/base
@@ -17,7 +17,8 @@ TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,plan.tcl floorplan.tcl tracks
 	constraints/corr_top.flow.sdc constraints/corr_top.func.sdc constraints/corr_top.common.sdc
 TOP_PLACE_HOOKS = $(TOP_HOOK_DIR)/place.tcl
 TOP_CTS_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,clock_sinks.tcl clock_tree.tcl cts.tcl)
-TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,antennas.tcl global_route.tcl spine_guides.tcl)
+TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,global_route.tcl topmetal1_columns.tcl antennas.tcl \
+	after_global_route.tcl spine_guides.tcl global_repair.tcl)
 
 .PHONY: top-netlist top-synth top-floorplan top-place top-cts top-route top-final top-eco top-picture top-views top-clean
 

@@ -17,8 +17,10 @@ puts "clock sinks: [llength $::held_clock_pins] macro clock pins taken off clk"
 # clock gates of the FIFO
 # Each FIFO entry has one gate for its 64 flops, which the placer spreads over the readout's bit
 # slices, so the tree builder ran 16 trees across the same area (280 mm of clock wire, and global
-# route overflowed on Metal5 and TopMetal1). Each gate is copied once for every 8 flops that lie
-# together, and the copies become sinks of the one tree.
+# route overflowed). Each gate is copied once for every 8 flops that lie together, and the copies
+# become sinks of the one tree. A buffer beside each gate drives its 8 flops, because the gate
+# has drive strength 1, and the tree builder is kept off these nets (CTS_ARGS), where it would
+# have put three buffers.
 proc nearest_group {seed others size} {
   lassign $seed seed_x seed_y
   set ranked [lmap other $others {
@@ -28,9 +30,29 @@ proc nearest_group {seed others size} {
   return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$size - 1}]] { lindex $entry 1 }]
 }
 
+proc place_at_middle {inst group} {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $group {
+    incr sum_x [lindex $flop 0]
+    incr sum_y [lindex $flop 1]
+  }
+  $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $inst setPlacementStatus PLACED
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
 set copies 0
-foreach gate [$block getInsts] {
-  if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} continue
+foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set flops {}
   foreach iterm [$gated getITerms] {
@@ -39,8 +61,7 @@ foreach gate [$block getInsts] {
       lappend flops [list $x $y $iterm]
     }
   }
-  if {[llength $flops] <= 8} continue
-  set first 1
+  set index 0
   while {[llength $flops]} {
     set seed [lindex [lsort -integer -index 0 [lsort -integer -index 1 $flops]] 0]
     set group [nearest_group $seed $flops 8]
@@ -49,41 +70,34 @@ foreach gate [$block getInsts] {
       if {$flop ni $group} { lappend rest $flop }
     }
     set flops $rest
-    if {$first} {
-      set first 0
-      set kept $group
-      continue
+
+    if {$index == 0} {
+      set copy $gate
+      set copy_net $gated
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      set copy_net [new_clock_net "[$gated getName]_copy$index"]
+      foreach pin {GATE SCE CLK} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $copy_net
+      incr copies
     }
-    incr copies
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copies"]
-    set net [odb::dbNet_create $block "[$gated getName]_copy$copies"]
-    $net setSigType CLOCK
-    foreach pin {GATE SCE CLK} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    [$copy findITerm GCLK] connect $net
-    set sum_x 0
-    set sum_y 0
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "[$gate getName]_buffer$index"]
+    set leaf [new_clock_net "[$gated getName]_leaf$index"]
+    [$buffer findITerm A] connect $copy_net
+    [$buffer findITerm X] connect $leaf
     foreach flop $group {
-      lassign $flop x y iterm
+      set iterm [lindex $flop 2]
       $iterm disconnect
-      $iterm connect $net
-      incr sum_x $x
-      incr sum_y $y
+      $iterm connect $leaf
     }
-    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $copy setPlacementStatus PLACED
+    place_at_middle $copy $group
+    place_at_middle $buffer $group
+    incr index
   }
-  lassign [$gate getLocation] x y
-  set sum_x 0
-  set sum_y 0
-  foreach flop $kept {
-    incr sum_x [lindex $flop 0]
-    incr sum_y [lindex $flop 1]
-  }
-  $gate setLocation [expr {$sum_x / [llength $kept]}] [expr {$sum_y / [llength $kept]}]
 }
-puts "clock sinks: $copies clock gate copies"
+puts "clock sinks: [llength $gates] clock gates, $copies copies"
 global_connect
 detailed_placement
 

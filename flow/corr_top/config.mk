@@ -73,15 +73,20 @@ export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Only clk and host_clk get a tree. Behind each FIFO clock gate a buffer placed with it drives its
+# 8 flops (clock_sinks.tcl). The kit's fanout limit of 8 binds the clock too.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+	-distance_between_buffers 100 -clk_nets {clk host_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_sinks.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
-# timing is repaired in the hook after global routing, with the spine's parasitics on TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# The router takes the spine to Metal2 or Metal4, where it reads up to 2 ns late at P3, so the
+# flow's repair after global routing would work on false partition clocks. The spine's guides
+# are moved to TopMetal1 first, and timing is repaired at the start of the route step.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/after_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_repair.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

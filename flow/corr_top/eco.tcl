@@ -76,6 +76,8 @@ foreach inst [$block getInsts] {
 # Fill comes out first, so that new and resized cells find room, and goes back in at the end.
 # Unchanged cells are locked while the changed ones are legalized.
 remove_fillers
+source $::env(TOP_FLOW_DIR)/topmetal1_columns.tcl
+add_topmetal1_keepouts
 global_route -start_incremental
 if {$slew || $capacitance} {
   repair_design -match_cell_footprint -verbose
@@ -118,6 +120,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental
+remove_topmetal1_keepouts
 
 # routing, with the antenna rounds of the route stage
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]

@@ -1,8 +1,7 @@
-# The spine is routed on TopMetal1
 # The router's clock layer range covers every trunk of the tree, and narrowed to Metal5 and
 # TopMetal1 it overflowed there. The spine alone is given guides on TopMetal1 up the service
-# channel, with a stack of every layer at each of its pins, where it costs 50 ohm instead of the
-# 2.4 kohm of the Metal4 route that the router chose.
+# channel, with a stack of every layer at each of its pins, where its 3.9 mm cost 50 ohm
+# instead of the kilohms of the Metal2 or Metal4 route that the router chose.
 set block [ord::get_db_block]
 set spine [$block findNet clock_spine]
 if {$spine eq "NULL"} {
@@ -46,14 +45,14 @@ foreach iterm [$spine getITerms] {
   set pins([$iterm getInst]) [list $left $right $bottom $top]
 }
 lassign $trunk_x trunk_left trunk_right
+# The nearest TopMetal1 track may lie just east of the taps' column, so the trunk spans both.
+set trunk_right [lindex $grid_x [expr {[lsearch -integer -sorted $grid_x $trunk_right] + 1}]]
 foreach {inst box} [array get pins] {
   lassign $box left right bottom top
-  if {$left != $trunk_left} {
-    set west [expr {min($left, $trunk_left)}]
-    set east [expr {max($right, $trunk_right)}]
-    odb::dbGuide_create $spine $metal5 $topmetal1 [odb::new_Rect $west $bottom $east $top] 0
-    odb::dbGuide_create $spine $topmetal1 $topmetal1 [odb::new_Rect $trunk_left $bottom $trunk_right $top] 0
-  }
+  set west [expr {min($left, $trunk_left)}]
+  set east [expr {max($right, $trunk_right)}]
+  odb::dbGuide_create $spine $metal5 $topmetal1 [odb::new_Rect $west $bottom $east $top] 0
+  odb::dbGuide_create $spine $topmetal1 $topmetal1 [odb::new_Rect $trunk_left $bottom $trunk_right $top] 0
 }
 set low [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 0 }]]
 set high [tcl::mathfunc::max {*}[lmap row $rows { lindex $row 1 }]]

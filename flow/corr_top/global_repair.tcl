@@ -1,0 +1,22 @@
+# Timing is repaired on global routes here, at the start of the route step, because only now are
+# the routes read back from guides in which the spine lies on TopMetal1 (spine_guides.tcl).
+estimate_parasitics -global_routing
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+source $::env(TOP_FLOW_DIR)/topmetal1_columns.tcl
+add_topmetal1_keepouts
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+remove_topmetal1_keepouts
+check_placement -verbose
+
+# The spine's guides are written again, in case a moved neighbour had it routed afresh.
+source $::env(TOP_FLOW_DIR)/spine_guides.tcl
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb

@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 NUM_CORES ?= 8
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 PYTHON ?= python3
 
 export TMPDIR := /tmp
@@ -76,7 +76,7 @@ early-top: top-netlist
 
 # netlist checks, on the final layouts unless PART_STAGE or TOP_STAGE names another stage
 
-.PHONY: scan-shift scan-shift-fail flat-timing latency-synth latency-final fourstate-final
+.PHONY: scan-shift scan-shift-fail flat-timing latency-synth latency-final fourstate-final utilization
 
 PART_STAGE ?= final
 TOP_STAGE ?= final
@@ -103,7 +103,13 @@ fourstate-final:
 # on the final layouts; the partition's whole run must come first, since the top's run reads it
 
 signoff: signoff-part signoff-top
-	$(MAKE) scan-shift flat-timing latency-synth latency-final fourstate-final check-floorplan-top
+	$(MAKE) scan-shift flat-timing latency-synth latency-final fourstate-final utilization
+
+# utilization of each level's finished database (fill left out) against the 52% target, and the
+# top's channels and floorplan rules on its final layout
+utilization:
+	scripts/check_floorplan.py --final $(PART_ECO_ODB)
+	scripts/check_floorplan_top.py $(TOP_ECO_RESULTS)/6_final.odb
 
 signoff-part: part-abstract
 	scripts/check_floorplan.py build/corr_part

@@ -10,6 +10,7 @@ PART_ROUTED_ODB = $(PART_RESULTS)/5_route.odb
 PART_FINAL_ODB = $(PART_RESULTS)/6_final.odb
 PART_ECO_RESULTS = $(PART_WORK)/results/ihp-sg13g2/corr_part/eco
 PART_ECO_ODB = $(PART_ECO_RESULTS)/6_final.odb
+PART_SDC_FILE = constraints/corr_part.flow.sdc
 PART_ABSTRACT = $(PART_WORK)/abstract
 
 # ORFS runs from the project's root, so that the SDC and the hooks find their files by relative paths
@@ -74,10 +75,12 @@ part-final: $(PART_WORK)/route.stamp
 
 # ECO on the finished partition, in the flow variant eco. The script writes 6_1_fill.odb, and the
 # flow's own final report and GDS steps make 6_final.* from it.
-$(PART_ECO_ODB): $(PART_FINAL_ODB) $(addprefix $(PART_HOOK_DIR)/,eco.tcl extract.tcl fill.tcl)
+ECO_SCRIPTS = $(addprefix flow/common/,eco.tcl extract.tcl fill.tcl)
+
+$(PART_ECO_ODB): $(PART_FINAL_ODB) $(ECO_SCRIPTS)
 	rm -f $(PART_ECO_RESULTS)/6_*
-	$(PART_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(PART_HOOK_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		PART_ECO_SOURCE=$(PART_FINAL_ODB) run
+	$(PART_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ECO_SOURCE=$(PART_FINAL_ODB) ECO_SDC_FILE=$(PART_SDC_FILE) run
 	test -s $(PART_ECO_RESULTS)/6_1_fill.odb
 	cp $(PART_ECO_RESULTS)/6_1_fill.sdc $(PART_ECO_RESULTS)/6_final.sdc
 	$(PART_MAKE) FLOW_VARIANT=eco do-6_report do-gds

@@ -71,18 +71,29 @@ top-cts: top-views $(TOP_WORK)/cts.stamp
 top-route: top-views $(TOP_WORK)/route.stamp
 	$(TOP_MAKE) route
 
+PART_GDS ?= build/corr_part/results/ihp-sg13g2/corr_part/eco/6_final.gds
+
 top-final: top-views $(TOP_WORK)/route.stamp
-	$(TOP_MAKE) finish
+	test -s $(PART_GDS) || { echo "missing partition layout $(PART_GDS)"; exit 1; }
+	$(TOP_MAKE) PART_GDS=$(PART_GDS) finish
+
+# The strip's long nets leave slews of 1.0 to 1.5 ns within the Liberty limit of 2.51 ns, which
+# cost up to 1.3 ns of setup on the first routed top, so its ECO buffers against margins.
+TOP_SDC_FILE = constraints/corr_top.flow.sdc
+TOP_ECO_SLEW_MARGIN ?= 50
+TOP_ECO_CAP_MARGIN ?= 20
 
 # ECO on the finished top, as the flow variant eco: the script writes 6_1_fill.odb, and the flow's
 # own final report and GDS steps make 6_final.* from it
 TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/corr_top/eco
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_FINAL_ODB) $(TOP_HOOK_DIR)/eco.tcl
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_FINAL_ODB) $(ECO_SCRIPTS) $(addprefix $(TOP_HOOK_DIR)/,eco_before_grt.tcl eco_after_grt.tcl topmetal1_columns.tcl)
 	rm -f $(TOP_ECO_RESULTS)/6_*
-	$(TOP_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(TOP_HOOK_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		TOP_ECO_SOURCE=$(TOP_FINAL_ODB) run
+	$(TOP_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ECO_SOURCE=$(TOP_FINAL_ODB) ECO_SDC_FILE=$(TOP_SDC_FILE) \
+		ECO_BEFORE_GRT_TCL=$(TOP_HOOK_DIR)/eco_before_grt.tcl ECO_AFTER_GRT_TCL=$(TOP_HOOK_DIR)/eco_after_grt.tcl \
+		ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) run
 	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_MAKE) FLOW_VARIANT=eco do-6_report do-gds

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Hold the placed corr_part database to its floorplan and scan plan.
 
-usage: scripts/check_floorplan.py BUILD_DIR | DATABASE.odb
+usage: scripts/check_floorplan.py [--final] BUILD_DIR | DATABASE.odb
 
 Exit status 0 when every rule holds, 1 on a violation, 2 when the database or the flow
-settings cannot be read.
+settings cannot be read. With --final the database is a finished one: its utilization (fill
+cells left out) is printed against the 52% target instead of being held to the placement band,
+since the clock tree and the repairs that follow placement add to it.
 """
 
 import os
@@ -111,9 +113,14 @@ def loads(net):
     return found
 
 
-def check_utilization(check, block, core):
-    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
+def check_utilization(check, block, core, final):
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+               if inst.getMaster().getType() != "CORE_SPACER")
     utilization = area / (core.dx() * core.dy())
+    if final:
+        print(f"info  utilization {utilization:.1%} of the core (cells and macros, fill left out), "
+              f"target {UTILIZATION:.0%}")
+        return
     low, high = UTILIZATION - UTILIZATION_BAND, UTILIZATION + UTILIZATION_BAND
     check.rule(low <= utilization <= high,
                f"utilization {utilization:.1%} of the core (cells and macros), band {low:.0%} to {high:.0%}")
@@ -335,10 +342,13 @@ def check_legality(check, block, core):
 
 
 def main():
-    if len(sys.argv) != 2:
+    arguments = sys.argv[1:]
+    final = "--final" in arguments
+    arguments = [argument for argument in arguments if argument != "--final"]
+    if len(arguments) != 1:
         print(__doc__.strip().splitlines()[2], file=sys.stderr)
         return 2
-    target = sys.argv[1]
+    target = arguments[0]
     path = target if target.endswith(".odb") else os.path.join(target, PLACED)
     try:
         if not os.path.isfile(path):
@@ -353,7 +363,7 @@ def main():
         print(f"check_floorplan: {path}")
         check = Check()
         core, die = block.getCoreArea(), block.getDieArea()
-        check_utilization(check, block, core)
+        check_utilization(check, block, core, final)
         check_legality(check, block, core)
         column_end = check_macros(check, block, core, settings)
         check_pins(check, block, die, column_end)

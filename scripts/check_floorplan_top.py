@@ -419,7 +419,7 @@ def report_utilization(check, block, die, parts):
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight()
-        if master.getName() == PARTITION:
+        if master.getName() == PARTITION or master.getType() == "CORE_SPACER":
             continue
         if master.isBlock():
             macros += area

@@ -17,6 +17,8 @@ CODE_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 PROFILE_SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export PART_VIEWS ?= build/corr_part/abstract
+# the partition's layout, streamed into the top's GDS in place of its abstract
+export PART_GDS ?= build/corr_part/results/ihp-sg13g2/corr_part/eco/6_final.gds
 
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(CODE_SRAM).lef $(SRAM_DIR)/lef/$(PROFILE_SRAM).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(CODE_SRAM).gds $(SRAM_DIR)/gds/$(PROFILE_SRAM).gds
@@ -30,6 +32,9 @@ ifneq ($(wildcard $(PART_VIEWS)/corr_part.lef),)
   export ADDITIONAL_SLOW_LIBS += $(PART_VIEWS)/corr_part_slow.lib
   export ADDITIONAL_FAST_LIBS += $(PART_VIEWS)/corr_part_fast.lib
   export ADDITIONAL_TYP_LIBS += $(PART_VIEWS)/corr_part_typ.lib
+endif
+ifneq ($(wildcard $(PART_GDS)),)
+  export ADDITIONAL_GDS += $(PART_GDS)
 endif
 export CORNERS = slow fast
 

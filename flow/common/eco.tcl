@@ -1,10 +1,14 @@
+# ECO on a finished database, for either level. The level's make rule names its database
+# (ECO_SOURCE) and its flow SDC (ECO_SDC_FILE). ECO_BEFORE_GRT_TCL and ECO_AFTER_GRT_TCL, when
+# set, are sourced around the incremental global route, and ECO_SLEW_MARGIN and ECO_CAP_MARGIN,
+# when set, make the design repair buffer against those margins even without a Liberty violation.
 define_corners slow fast
 foreach corner {slow fast} {
   foreach library $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $library
   }
 }
-read_db $::env(PART_ECO_SOURCE)
+read_db $::env(ECO_SOURCE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -16,8 +20,8 @@ set here [file dirname [info script]]
 proc read_extracted_parasitics {odb} {
   global here
   set nominal $::env(OBJECTS_DIR)/eco_nominal.spef
-  set ::env(PART_EXTRACT_ODB) $odb
-  set ::env(PART_EXTRACT_SPEF) $nominal
+  set ::env(ECO_EXTRACT_ODB) $odb
+  set ::env(ECO_EXTRACT_SPEF) $nominal
   exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $here/extract.tcl >& $::env(LOG_DIR)/6_eco_extract.log
   foreach {corner scale} {slow 1.12 fast 0.88} {
     set in [open $nominal]
@@ -40,11 +44,11 @@ proc report_violations {stage} {
   return [list $setup $hold $slew $capacitance]
 }
 
-read_extracted_parasitics $::env(PART_ECO_SOURCE)
+read_extracted_parasitics $::env(ECO_SOURCE)
 
 # constraints as sign-off reads them, after the parasitics and with the tree built
 set ::clock_tree_built 1
-source $::env(PART_SDC_FILE)
+source $::env(ECO_SDC_FILE)
 set_propagated_clock [all_clocks]
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
@@ -187,14 +191,30 @@ proc destroy_touched_wires {} {
   puts "eco: $unrouted nets to route"
 }
 
+proc source_hook {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    uplevel #0 [list source $::env($name)]
+  }
+}
+
+proc margin {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
+}
+
 # repair
+source_hook ECO_BEFORE_GRT_TCL
 global_route -start_incremental
 foreach bterm $outputs {
   lassign [$bterm getFirstPinLocation] found x y
   insert_buffer -buffer_cell sg13g2_buf_1 -net [[$bterm getNet] getName] -load_pins [get_ports [$bterm getName]] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name output_buffer
 }
-if {$slew || $capacitance} {
+if {[margin ECO_SLEW_MARGIN] || [margin ECO_CAP_MARGIN]} {
+  set margins {}
+  if {[margin ECO_SLEW_MARGIN]} { lappend margins -slew_margin $::env(ECO_SLEW_MARGIN) }
+  if {[margin ECO_CAP_MARGIN]} { lappend margins -cap_margin $::env(ECO_CAP_MARGIN) }
+  repair_design {*}$margins -match_cell_footprint -verbose
+} elseif {$slew || $capacitance} {
   repair_design -match_cell_footprint -verbose
 }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
@@ -203,6 +223,7 @@ place_changed
 check_placement -verbose
 destroy_touched_wires
 global_route -end_incremental
+source_hook ECO_AFTER_GRT_TCL
 
 # Diodes need room beside the gates that break the antenna rules, so the spacers there give way.
 proc clear_spacers_at_antennas {report} {
@@ -241,8 +262,8 @@ if {[check_antennas -report_file $antenna_report]} {
 global_connect
 write_def $::env(OBJECTS_DIR)/6_eco_unfilled.def
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-set ::env(PART_FILL_DEF) $::env(OBJECTS_DIR)/6_eco_unfilled.def
-set ::env(PART_FILL_OUT) $::env(RESULTS_DIR)/6_1_fill.odb
+set ::env(ECO_FILL_DEF) $::env(OBJECTS_DIR)/6_eco_unfilled.def
+set ::env(ECO_FILL_OUT) $::env(RESULTS_DIR)/6_1_fill.odb
 exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $here/fill.tcl >& $::env(LOG_DIR)/6_eco_fill.log
 
 read_extracted_parasitics $::env(RESULTS_DIR)/6_1_fill.odb

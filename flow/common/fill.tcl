@@ -6,7 +6,7 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(PART_FILL_DEF)
+read_def $::env(ECO_FILL_DEF)
 
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -19,4 +19,4 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 
-write_db $::env(PART_FILL_OUT)
+write_db $::env(ECO_FILL_OUT)

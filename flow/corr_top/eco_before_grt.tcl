@@ -1,0 +1,4 @@
+# ECO hook: TopMetal1 is kept off along the grid's stripes while the global router runs, as in
+# the route stage (topmetal1_columns.tcl).
+source $::env(TOP_FLOW_DIR)/topmetal1_columns.tcl
+add_topmetal1_keepouts

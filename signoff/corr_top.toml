@@ -24,7 +24,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "corr_part"
 lef = "build/corr_part/abstract/corr_part.lef"
-gds = "build/corr_part/results/ihp-sg13g2/corr_part/base/6_final.gds"
+gds = "build/corr_part/results/ihp-sg13g2/corr_part/eco/6_final.gds"
 lib = { slow = "build/corr_part/abstract/corr_part_slow.lib", fast = "build/corr_part/abstract/corr_part_fast.lib", typical = "build/corr_part/abstract/corr_part_typ.lib" }
 
 [[inserted]]

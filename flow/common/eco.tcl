@@ -258,6 +258,44 @@ if {[check_antennas -report_file $antenna_report]} {
   error "eco: antenna violations remain, see $antenna_report"
 }
 
+# Violations that the router leaves in its last iterations stay where they are. The nets in them
+# lose their wires and are routed again from their guides, at most twice.
+proc routing_violations {report} {
+  set count 0
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+    # names keep the backslashes of the database, so the line is not read as a Tcl list
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend nets $name
+    }
+  }
+  close $file
+  return [list $count [lsort -unique $nets]]
+}
+
+set drc_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [routing_violations $drc_report] count names
+  if {$count == 0} {
+    break
+  }
+  set ripped 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
+  }
+  puts "eco: $count routing violations left, $ripped of their nets routed again"
+  detailed_route {*}$route_args
+}
+puts "eco: [lindex [routing_violations $drc_report] 0] routing violations at the end"
+
 # fillers, from a session of their own (fill.tcl)
 global_connect
 write_def $::env(OBJECTS_DIR)/6_eco_unfilled.def

@@ -3,6 +3,8 @@ source $::env(TOP_FLOW_DIR)/plan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# A net never takes its buffer's name: OpenSTA reads the SPEF node NET:1 of a net named like an
+# instance as a pin of that instance, and drops the net's parasitics (STA-1652).
 proc add_clock_buffer {name master x y input output} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -121,7 +123,7 @@ foreach entry $::held_clock_pins {
 # root
 # A buffer beside the port takes the branches of the tree and the spine, so that the long net to
 # the middle of the strip is not left to the driver outside.
-set root_net [odb::dbNet_create $block clock_root]
+set root_net [odb::dbNet_create $block clock_root_net]
 set branches {}
 foreach iterm [$port_net getITerms] {
   if {[$iterm isOutputSignal]} continue
@@ -180,7 +182,7 @@ proc add_delay {branches index name} {
   set head [lindex $branches $index 1]
   set input [clock_input $head]
   set net [$input getNet]
-  set delayed [odb::dbNet_create $block $name]
+  set delayed [odb::dbNet_create $block ${name}_net]
   $input disconnect
   $input connect $delayed
   lassign [$head getLocation] x y

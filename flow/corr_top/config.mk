@@ -76,6 +76,11 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 export TOP_SCAN_COLUMN = 40
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
+# The strip's long nets came out of the first routed top with slews up to 2.9 ns (limit 2.51)
+# and weak drivers at 1.0 to 1.5 ns that cost up to 1.3 ns of setup, all under global-route
+# estimates that had met the limit. Every design repair keeps these margins.
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
 
 # clock tree
 # Only clk and host_clk get a tree. Behind each FIFO clock gate a buffer placed with it drives its

@@ -58,17 +58,20 @@ from = ["u_register_file.read_data"]
 reason = "read data, loaded a clk cycle before the acknowledge rises and held until the next request; reg_rdata takes it on the synchronized acknowledge"
 
 # resets
+# rst_n also goes straight to each partition's rst_n pin, where the partition's own synchronizer
+# (u_reset_sync) releases it; that crossing is judged in the partition's own sign-off run, and
+# the partition is a black box here.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part0.rst_n", "u_part1.rst_n", "u_part2.rst_n", "u_part3.rst_n"]
+reason = "asynchronous reset into each partition, released there by the partition's reset synchronizer, which the partition's sign-off run checks as a reset crossing"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "host_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through u_reset_sync and u_host_reset_sync and, for rst_n, through each partition's own synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "host_rst_n"]
-modes = ["shift"]
-reason = "held high in scan shift, where the synchronizers pass them straight through under test_mode"
+reason = "asynchronous resets, released through u_reset_sync and u_host_reset_sync"
 
 # The TopMetal2 straps run from the west to the east die edge and are fed at both ends, 1 um
 # inside the edges at the strap centres, as the floorplan check prints them.

@@ -21,14 +21,20 @@ puts "clock sinks: [llength $::held_clock_pins] macro clock pins taken off clk"
 # become sinks of the one tree. A buffer beside each gate drives its 8 flops, because the gate
 # has drive strength 1, and the tree builder is kept off these nets (CTS_ARGS), where it would
 # have put three buffers.
-proc nearest_group {seed others size} {
+# A group takes at most 8 flops, and only those within TOP_GATE_REACH (Manhattan) of its seed: the
+# first routed tops grouped the last flops of an entry across up to 500 um, and 247 flop clock
+# pins there had slews up to 569 ps at the typical corner, against sign-off's 150 ps.
+proc nearest_group {seed others size reach} {
   lassign $seed seed_x seed_y
-  set ranked [lmap other $others {
+  set ranked {}
+  foreach other $others {
     lassign $other x y
-    list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $other
-  }]
+    set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+    if {$distance <= $reach} { lappend ranked [list $distance $other] }
+  }
   return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$size - 1}]] { lindex $entry 1 }]
 }
+set reach [expr {round($::env(TOP_GATE_REACH) * [$block getDbUnitsPerMicron])}]
 
 proc place_at_middle {inst group} {
   set sum_x 0
@@ -64,7 +70,7 @@ foreach gate $gates {
   set index 0
   while {[llength $flops]} {
     set seed [lindex [lsort -integer -index 0 [lsort -integer -index 1 $flops]] 0]
-    set group [nearest_group $seed $flops 8]
+    set group [nearest_group $seed $flops 8 $reach]
     set rest {}
     foreach flop $flops {
       if {$flop ni $group} { lappend rest $flop }

@@ -56,6 +56,9 @@ export TOP_CHANNEL = 20
 export TOP_EAST_MARGIN = 20
 export TOP_SRAM_GAP = 75
 export TOP_SRAM_KEEPOUT = 5
+# rows stop this far from the code SRAMs' sides (rows.tcl)
+export TOP_SRAM_SIDE_GAP = 5.0
+export CODE_SRAM
 export TOP_PIN_PITCH = 4.8
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
@@ -67,6 +70,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_vias.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
@@ -89,6 +93,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 	-distance_between_buffers 100 -clk_nets {clk host_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_sinks.tcl
+# reach of a FIFO clock gate copy and its buffer over their flops, um (clock_sinks.tcl)
+export TOP_GATE_REACH = 50
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 
 # routing

@@ -272,3 +272,22 @@ peak_out, rd_out
 ============================== ============== ================================================
 
 Sender and receiver together use 7.186 ns, which leaves 0.107 ns for the 20 um channel and the difference of clock arrival between neighbours. The same budgets hold in every position, because the top's launch and receive registers face P0 as a partition faces its neighbour. Minimum delays are 0 ns. In shift mode every port has 10 ns. ``rst_n`` and ``part_index`` have no budget: ``rst_n`` is asynchronous and goes only to the reset synchronizer beside the west pins, and ``part_index`` is a strap tied to a constant for each instance, so both are bounded by a maximum delay with the reason in the SDC.
+
+RTL freeze and final outline
+----------------------------
+
+The RTL is frozen at commit ``01eb291`` (Set LAGS to 24), the last commit that changed ``rtl/``. The first full pass of both levels through routing, ECO and whole sign-off runs called for no RTL change: every miss that its runs found lay in the flows, the constraints or the sign-off configuration. A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
+
+The final outline, derived from 52% utilization:
+
+================= ===================== ==================================================================
+Item              Size, um              Derivation
+================= ===================== ==================================================================
+Partition         1065 x 888.4          Instances at the floorplan (scan flops and ties in) take 478,061 um2. At 52% of a core 1055.04 wide they need 871.4 of rows, hence 231 rows of 3.78 (873.18) and the core margins. 51.9% at the floorplan.
+Partition pitch   910.98                Partition height and a channel of at least 20, in whole rows (241)
+Channels          22.58 (22.16 north)   At most 25
+Top strip         680.40                180 rows. 52% of the top's own area gives 141 rows (531.3), which overflowed global routing and missed setup by 3.32 ns; see the chapter Top-level floorplan. The top is therefore at 44.9% of its own area, an open item.
+Die               1105.44 x 4324.32     Width: service channel 20.16, partition 1065 and east margin 20.28. Height: strip and four partition pitches. Aspect 1:3.9.
+================= ===================== ==================================================================
+
+Utilization of the finished databases, fill left out, is in the README with the run that measured it.

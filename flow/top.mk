@@ -1,4 +1,4 @@
-TOP_CORES ?= 8
+TOP_CORES ?= 7
 TOP_CONFIG = flow/corr_top/config.mk
 TOP_WORK = build/corr_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/corr_top/base

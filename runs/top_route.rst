@@ -47,3 +47,39 @@ Diagnosis: weak drivers on the strip's long nets, with slews of 1.0 to 1.5 ns th
 The sign-off run on this database (see below) also found ``STA-1652`` on 894 lines of its SPEF: the tree's root and delay nets were named like their buffers (``clock_root``, ``clock_delay_N``), so OpenSTA read their nodes as pins and dropped the nets' parasitics.
 
 Fixes for run 2: every design repair of the top keeps a 50% slew and 20% capacitance margin (``SLEW_MARGIN``, ``CAP_MARGIN``); the tree's nets are named apart from their buffers; the ECO routes the nets of leftover routing violations again, twice at most.
+
+Run 2: design repair margins, clock nets renamed
+------------------------------------------------
+
+Clock tree as in run 1 (spine 0.647 to 0.654 ns slow, partition flops 2.214 to 2.221 ns, top register branches at means of 2.215 and 2.243 ns). Global route: no overflow; repair at the start of the route step left WNS -0.24 ns, TNS -2.85 ns and hold -0.12 ns under the global-route estimate (run 1: -0.52 ns). Detailed routing ended with 0 violations after 11 min 40 s. The flow's final report read WNS -0.67 ns and TNS -2.40 ns.
+
+=================== ============== ============== ============ ================== ==================
+ECO                 Setup, slow    Hold, fast     Slew misses  Capacitance misses Routing violations
+=================== ============== ============== ============ ================== ==================
+before              -1.174         -0.116         0            2                  0
+after               +0.002         +0.051         4            0                  0
+=================== ============== ============== ============ ================== ==================
+
+Whole sign-off run (``signoff run signoff/corr_top.toml -j 8 --record``), SIGNOFF FAIL, 24 checks passed. Setup +0.004 ns (func, slow), hold +0.051 ns (func, fast), IR drop 0.385%, clock latency 2.439 ns, power 191 mW (166 mW of it in the macros' views). Failed:
+
+- crossings: ``rst_n reaches u_part0.rst_n, which is no flip-flop`` (and u_part1 to u_part3), and the shift-mode entry matched nothing. The partition synchronizes its rst_n itself and its own run checks that crossing; the top now lists those pins as a crossing of scheme other, and ``--only crossings`` passed on this database.
+- clocks: ``slew/func/typ_1p20V_25C: 568.58 ps (at most 150), u_readout.fifo[14].entry[46]$_DFF_P_/CLK; 247 of 2440 pins over``. The buf_4 under a FIFO gate copy drove 8 flops spread over up to 500 um (0.35 pF of wire).
+- electrical: ``u_code_store.u_bank0.u_macro/A_DIN[1] 0.7952 ns (at most 0.5952)``, both SRAMs, fed by one buf_1 400 um away.
+- drc: NW.b1 (64), NBL.d (35) and NBL.c (9) beside both code SRAMs' west and east sides, where rows stopped 1 um from the SRAM, and TV1.a (56) in the channels (below).
+- levels: the partition's report then said FAIL (its stale record row); its run since says OPEN.
+
+TV1.a: at each such place pdngen wrote two TopVia1 arrays, one for the Metal5 mesh's own connection and one at the top of the rail's via stack (``via5_6_2200_1430`` and ``via5_6_2200_440``), whose cuts lay 85 nm apart where the channel's TopMetal1 stub is clipped, and merged into a cut wider than 0.42 um.
+
+Fixes: rows stop 5 um from the code SRAMs' sides (``rows.tcl``, 128 rows trimmed); the smaller of two overlapping TopVia1 arrays is removed after pdngen (``pdn_vias.tcl``: 2192 removed on the floorplan, none overlapping left); the ECO gives each code SRAM input slower than 0.45 ns a buf_4 beside the pin.
+
+Runs 3 and 4: the FIFO clock gates
+----------------------------------
+
+Run 3 held each gate copy's group to flops within 50 um of its seed. That took 626 copies of the 16 gates, and their enables and the tree to them overflowed global routing::
+
+    Metal4   176689   42941   24.30%   1 /  4 / 1037
+    TopMetal1 30856    9019   29.23%   1 /  3 /  741
+    Total    571209  177756   31.12%  10 / 10 / 1951
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Run 4 kept groups of the 8 nearest flops (112 copies) and let the tree builder build a tree under each copy (the copies' nets added to ``-clk_nets``). The gated registers' arrivals then spread 2.171 to 2.260 ns at the slow corner, but global routing overflowed by 86 (70 on Metal5), with 12% more wire than run 2, and reported ``GRT-0273 Disabled NDR (to reduce congestion)`` on many of the new trees' root nets.

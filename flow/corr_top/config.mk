@@ -87,14 +87,16 @@ export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
 
 # clock tree
-# Only clk and host_clk get a tree. Behind each FIFO clock gate a buffer placed with it drives its
-# 8 flops (clock_sinks.tcl). The kit's fanout limit of 8 binds the clock too.
+# clk and host_clk get a tree, and so does the net below each copy of a FIFO clock gate, which
+# clock_sinks.tcl adds to -clk_nets. The kit's fanout limit of 8 binds the clock too.
+# The tree's nets carry no non-default rule: with one on the root of each gate copy's tree,
+# global routing overflowed by 86, mostly on Metal5, and dropped the rule on many of them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-	-distance_between_buffers 100 -clk_nets {clk host_clk}
+	-distance_between_buffers 100 -apply_ndr none -clk_nets {clk host_clk}
+# what drives the flops below a FIFO clock gate copy: tree, or a buffer master (clock_sinks.tcl)
+export TOP_GATE_LEAF ?= tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_sinks.tcl
-# reach of a FIFO clock gate copy and its buffer over their flops, um (clock_sinks.tcl)
-export TOP_GATE_REACH = 50
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 
 # routing

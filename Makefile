@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 NUM_CORES ?= 8
-TOP_CORES ?= 7
+TOP_CORES ?= 8
 PYTHON ?= python3
 
 export TMPDIR := /tmp

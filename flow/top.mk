@@ -1,4 +1,4 @@
-TOP_CORES ?= 7
+TOP_CORES ?= 8
 TOP_CONFIG = flow/corr_top/config.mk
 TOP_WORK = build/corr_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/corr_top/base
@@ -13,7 +13,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_HOOK_DIR = flow/corr_top
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,plan.tcl floorplan.tcl tracks.tcl fastroute.tcl pins.tcl \
-	scan_replace.tcl macros.tcl rows.tcl pdn.tcl pdn_vias.tcl) \
+	scan_replace.tcl macros.tcl rows.tcl pdn.tcl) \
 	constraints/corr_top.flow.sdc constraints/corr_top.func.sdc constraints/corr_top.common.sdc
 TOP_PLACE_HOOKS = $(TOP_HOOK_DIR)/place.tcl
 TOP_CTS_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,clock_sinks.tcl clock_tree.tcl cts.tcl)
@@ -82,8 +82,6 @@ top-final: top-views $(TOP_WORK)/route.stamp
 TOP_SDC_FILE = constraints/corr_top.flow.sdc
 TOP_ECO_SLEW_MARGIN ?= 50
 TOP_ECO_CAP_MARGIN ?= 20
-# the code SRAMs' inputs allow 0.6 ns, and sign-off reads about 0.5952 at the slow corner
-TOP_ECO_MACRO_SLEW ?= 0.45
 
 # ECO on the finished top, as the flow variant eco: the script writes 6_1_fill.odb, and the flow's
 # own final report and GDS steps make 6_final.* from it
@@ -95,8 +93,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_FINAL_ODB) $(ECO_SCRIPTS) $(addprefix $(TO
 	$(TOP_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ECO_SOURCE=$(TOP_FINAL_ODB) ECO_SDC_FILE=$(TOP_SDC_FILE) \
 		ECO_BEFORE_GRT_TCL=$(TOP_HOOK_DIR)/eco_before_grt.tcl ECO_AFTER_GRT_TCL=$(TOP_HOOK_DIR)/eco_after_grt.tcl \
-		ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
-		ECO_SLOW_MACROS='RM_IHPSG13_*' ECO_MACRO_SLEW=$(TOP_ECO_MACRO_SLEW) run
+		ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) run
 	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_MAKE) FLOW_VARIANT=eco do-6_report do-gds

@@ -3,6 +3,49 @@ Flat timing across the partition boundaries
 
 ``scripts/flat_timing.sh`` (``make flat-timing``) times ``corr_top`` flat with its four partitions in OpenSTA, in one session for each mode and corner. It writes each level's netlist and SPEF from its database, links the partition's netlist once under ``u_part0`` to ``u_part3``, reads the partition's SPEF once for each instance with ``-path``, and reads ``constraints/corr_top.func.sdc`` or ``corr_top.shift.sdc`` from the project's root as sign-off does. Its func sessions end with the clock report (``scripts/clock_report.tcl``). A session fails on a negative slack, a crossing without a path or with a path from the wrong level, a loaded net without parasitics, and any warning or error of the timer, which covers unlinked cells and SDC names that match nothing.
 
+Final layouts
+-------------
+
+``make flat-timing`` on the final databases: the partition's ECO database and the top's second routed run after its ECO (``build/corr_top``, see ``top_route.rst``). Both were extracted with the kit's nominal rules, the slow and fast corners with 12% more and 12% less capacitance. Each session took 40 to 50 s.
+
+============ ============ ============ ============ ============ =========================================
+Mode         Setup slow   Hold slow    Setup fast   Hold fast    Result
+============ ============ ============ ============ ============ =========================================
+func         -0.062       +0.041       +4.264       +0.021       FAIL: setup inside the top
+shift        +32.420      +0.041       +36.746      +0.021       pass
+============ ============ ============ ============ ============ =========================================
+
+Internal paths only. The setup miss is inside the top (2 endpoints, TNS -0.094 ns); sign-off's own extraction of the same database reads +0.004 ns there. Every crossing meets setup and hold at both corners in both modes. Worst hold of each crossing, func:
+
+===================== ============ ============ ==============================================================================
+Crossing              Hold slow    Hold fast    Path (fast)
+===================== ============ ============ ==============================================================================
+top > P0              0.817        0.322        u_adc_frontend.samples[21]$_DFF_P_/Q -> u_part0/u_downlink.smp_q[21]$_DFF_PN0_/D
+P0 > P1               1.026        0.311        u_part0/u_downlink.code_q[4]$_DFF_PN0_/Q -> u_part1/u_downlink.code_q[2]$_DFF_PN0_/D
+P1 > P2               1.028        0.312        same registers in P1 and P2
+P2 > P3               1.027        0.311        same registers in P2 and P3
+P3 > P2               1.150        0.425        u_part3/u_uplink.peak_out[2]$_DFF_PN0_/Q -> u_part2/u_uplink.peak_q[2]$_DFF_PN0_/D
+P2 > P1               1.150        0.425        same registers in P2 and P1
+P1 > P0               1.152        0.427        same registers in P1 and P0
+P0 > top              0.365        0.026        u_part0/u_uplink.peak_out[4]$_DFF_PN0_/Q -> u_phase_loop.peak_word[4]$_DFF_P_/D
+===================== ============ ============ ==============================================================================
+
+The clock report of the first routed top (same tree, run 1), late arrival in ns:
+
+=============================== ========================== ==========================
+Clock pins                      Slow                       Fast
+=============================== ========================== ==========================
+Partition clk pins              0.795 to 0.815             0.312 to 0.329
+Partition registers             2.256 to 2.498             0.963 to 1.083
+Top registers                   2.423 to 3.024 (skew 0.602) 1.057 to 1.382 (skew 0.325)
+All clk registers, skew         0.768                      0.419
+=============================== ========================== ==========================
+
+The four pins now lie within 0.020 ns of each other, against 1.3 ns with the trial tree below, and the top's registers sit at the partitions' registers on average. The top's own skew is widest at the FIFO, whose gated leaves are slow (``signoff/pending``).
+
+Trial clock tree (before the final layouts)
+-------------------------------------------
+
 Neither final database existed when these runs were made, so they read the stages below. A session took 25 to 50 s, and four took 2 to 3.5 minutes.
 
 ============ ========================================================== =============================================
@@ -84,7 +127,6 @@ the placed top                                 negative slack, exit 1
 Not checked
 -----------
 
-- The final databases (the partition's ECO and the top's 6_final.odb) and a routed top, which did not exist.
-- The top's parasitics came from placement, so its channel and spine wires are estimates.
+- In the trial runs above, the final databases, which did not exist then; the final layouts were read in the section Final layouts.
 - The partition was extracted with the kit's nominal rules scaled by 12%, not with sign-off's extraction corners.
 - The typical corner.

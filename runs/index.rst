@@ -12,6 +12,15 @@ LAGS 32 sums moved      corr_part placement -0.06    -0.23    n/a      n/a      
 180-row strip           corr_top  placement -0.111   -0.111   -0.378   0         n/a        45% own   ../doc/top_floorplan.rst
 LAGS 24 first route     corr_part finish    0.00     0.00     -0.03    0         0          61%      part_first_route.rst
 LAGS 24 after ECO       corr_part sign-off  +0.383   0.00     +0.072   0         0          60.65%   part_first_route.rst
+top run 1 route         corr_top  finish    -0.65    -7.46    n/a      0         0          n/a       top_route.rst
+top run 1 ECO           corr_top  ECO       -0.006   n/a      -0.110   n/a       5          n/a       top_route.rst
+top run 2 route         corr_top  finish    -0.67    -2.40    n/a      0         0          n/a       top_route.rst
+top run 2 ECO           corr_top  sign-off  +0.004   0.00     +0.051   0         0          49.1% own top_route.rst
+top run 3               corr_top  grt       n/a      n/a      n/a      1,951     n/a        n/a       top_route.rst
+top run 4               corr_top  grt       n/a      n/a      n/a      86        n/a        n/a       top_route.rst
+top runs 5, 6, 7        corr_top  grt       n/a      n/a      n/a      83/51/45  n/a        n/a       top_route.rst
 ======================= ========= ========= ======== ======== ======== ========= ========== ======== ============================
 
-The top's placements used partition views made from the partition's clock-tree database at LAGS 24, not yet its final abstract.
+The top's placements used partition views made from the partition's clock-tree database at LAGS 24, not yet its final abstract; the top's routed runs used the final views. Top rows after routing: ECO and sign-off slack are extracted (sign-off's own extraction for the sign-off row), DRC is the router's count, and the run 2 sign-off row's DRC count is the router's; the KLayout deck found the wells and TopVia1 markers listed in ``signoff/pending``.
+
+Netlist checks on the final layouts (partition ECO database, top run 2), ``make scan-shift latency-final fourstate-final latency-synth``: every scan chain shifts 128 pattern bits with none wrong (partition chains of 1,449 and 1,448 flops; top chains of 5,796, 5,792, 2,357 and 83 flops through all four partitions); ADC to accumulators 8 cycles and segment end to new phase 15 cycles in all four partitions, on the synthesized and the final netlists; four-state reset simulation passes. ``make utilization``: partition 60.7% of its core, top 49.1% of its own area (fill left out).

@@ -83,3 +83,24 @@ Run 3 held each gate copy's group to flops within 50 um of its seed. That took 6
     [ERROR GRT-0116] Global routing finished with congestion.
 
 Run 4 kept groups of the 8 nearest flops (112 copies) and let the tree builder build a tree under each copy (the copies' nets added to ``-clk_nets``). The gated registers' arrivals then spread 2.171 to 2.260 ns at the slow corner, but global routing overflowed by 86 (70 on Metal5), with 12% more wire than run 2, and reported ``GRT-0273 Disabled NDR (to reduce congestion)`` on many of the new trees' root nets.
+
+Runs 5 to 7: global routing
+---------------------------
+
+All three carried the rows trimmed to 5 um beside the code SRAMs, the TopVia1 clean-up, the ECO's buffers for slow SRAM inputs and seven threads, and all three stopped at global routing (``GRT-0116``):
+
+======= ============================================================ =========== ==================
+Run     Change                                                       Overflow    Wire, mm
+======= ============================================================ =========== ==================
+2       (reference: rows 1 um from the SRAMs, eight threads)         0           1,280
+5       tree under each gate copy, no non-default rule on the tree   83          1,430
+6       one buf_16 under each gate copy                              51 (36 M5)  1,395
+7       as run 5, Metal3 and Metal5 derated 0.4 and 0.05             45          1,421
+======= ============================================================ =========== ==================
+
+The congestion report of run 6 puts every overflowing gcell at the code SRAMs' west ends (x 288 to 338 um, y 230 to 446 um), where the strip's horizontal wires cross over the SRAMs to their pins on Metal3 and Metal5. Only the runs with the trimmed rows overflowed there, so the trim is taken as the cause, though the thread count also changed placement; this was not separated. The wire grew by 9 to 12% against run 2 with the same netlist.
+
+Outcome
+-------
+
+The top stays at run 2, and the flow in the repository is the one that built run 2: the trimmed rows, the TopVia1 clean-up, the gate-copy trees and the SRAM-input buffers went out again, since none of them reached a routed top. Run 2's misses (FIFO clock slew, the SRAMs' A_DIN slew, the wells beside the SRAMs and TV1.a) are open in ``signoff/pending`` with the fixes that were tried. The crossing entries of the top's configuration, which ``--only crossings`` passed on run 2, are kept.

@@ -115,7 +115,8 @@ def source(net, passing):
 
 
 def loads(net):
-    """Input pins and output ports reached from a net, through buffers and delay cells."""
+    """Input pins and output ports reached from a net, through buffers and delay cells. Antenna
+    diodes, which the route stage adds beside the partitions' pins, are no loads."""
     found, stack, seen = [], [net], set()
     while stack:
         net = stack.pop()
@@ -127,6 +128,8 @@ def loads(net):
             if not iterm.isInputSignal():
                 continue
             inst = iterm.getInst()
+            if inst.getMaster().getName() == "sg13g2_antennanp":
+                continue
             if PASS_THROUGH.match(inst.getMaster().getName()):
                 stack.extend(out.getNet() for out in inst.getITerms() if out.isOutputSignal())
             else:

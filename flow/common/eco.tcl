@@ -2,7 +2,6 @@
 # (ECO_SOURCE) and its flow SDC (ECO_SDC_FILE). ECO_BEFORE_GRT_TCL and ECO_AFTER_GRT_TCL, when
 # set, are sourced around the incremental global route, and ECO_SLEW_MARGIN and ECO_CAP_MARGIN,
 # when set, make the design repair buffer against those margins even without a Liberty violation.
-# ECO_SLOW_MACROS and ECO_MACRO_SLEW, when set, give slow inputs of those macros a buffer.
 define_corners slow fast
 foreach corner {slow fast} {
   foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -14,17 +13,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
-
-# optional settings and hooks of the level
-proc source_hook {name} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    uplevel #0 [list source $::env($name)]
-  }
-}
-
-proc margin {name} {
-  return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
-}
 
 # parasitics as sign-off extracts them
 # The kit's rules are nominal, and the slow and fast corners take 12% more and 12% less capacitance.
@@ -85,42 +73,11 @@ proc unbuffered_outputs {} {
   return $found
 }
 
-# Inputs of the macros that ECO_SLOW_MACROS names (a glob on the master) whose slew exceeds
-# ECO_MACRO_SLEW ns at any corner. A long net that feeds a macro pin gets a buffer beside that
-# pin: on the top, a buffer 400 um from both code SRAMs gave their A_DIN[1] 0.795 ns against the
-# SRAM's limit of 0.6 ns, which the design repair here, blind to wires it has not estimated, had
-# left alone.
-proc slow_macro_inputs {} {
-  global block
-  set found {}
-  if {![margin ECO_SLOW_MACROS]} {
-    return $found
-  }
-  foreach inst [$block getInsts] {
-    if {![string match $::env(ECO_SLOW_MACROS) [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {$pin ne "NULL" && [get_property $pin slew_max] > $::env(ECO_MACRO_SLEW)} {
-        lappend found $iterm
-      }
-    }
-  }
-  return $found
-}
-
 lassign [report_violations before] setup hold slew capacitance
 set antennas [check_antennas]
 set outputs [unbuffered_outputs]
-set macro_inputs [slow_macro_inputs]
-puts "eco before: $antennas antenna violations, [llength $outputs] outputs without a buffer, [llength $macro_inputs] slow macro inputs"
-if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $antennas == 0 && ![llength $outputs]
-    && ![llength $macro_inputs]} {
+puts "eco before: $antennas antenna violations, [llength $outputs] outputs without a buffer"
+if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $antennas == 0 && ![llength $outputs]} {
   puts "eco: nothing to repair"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -234,6 +191,16 @@ proc destroy_touched_wires {} {
   puts "eco: $unrouted nets to route"
 }
 
+proc source_hook {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    uplevel #0 [list source $::env($name)]
+  }
+}
+
+proc margin {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
+}
+
 # repair
 source_hook ECO_BEFORE_GRT_TCL
 global_route -start_incremental
@@ -241,12 +208,6 @@ foreach bterm $outputs {
   lassign [$bterm getFirstPinLocation] found x y
   insert_buffer -buffer_cell sg13g2_buf_1 -net [[$bterm getNet] getName] -load_pins [get_ports [$bterm getName]] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name output_buffer
-}
-foreach iterm $macro_inputs {
-  lassign [$iterm getAvgXY] found x y
-  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] -load_pins [sta::find_pin $pin] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name macro_input_buffer
 }
 if {[margin ECO_SLEW_MARGIN] || [margin ECO_CAP_MARGIN]} {
   set margins {}
@@ -345,9 +306,6 @@ exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $here/fill.t
 
 read_extracted_parasitics $::env(RESULTS_DIR)/6_1_fill.odb
 report_violations after
-if {[llength [slow_macro_inputs]]} {
-  puts "eco: slow macro inputs remain: [lmap iterm [slow_macro_inputs] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]"
-}
 if {[llength [unbuffered_outputs]]} {
   error "eco: outputs without a buffer remain: [lmap bterm [unbuffered_outputs] {$bterm getName}]"
 }

@@ -17,14 +17,10 @@ puts "clock sinks: [llength $::held_clock_pins] macro clock pins taken off clk"
 # clock gates of the FIFO
 # Each FIFO entry has one gate for its 64 flops, which the placer spreads over the readout's bit
 # slices, so the tree builder ran 16 trees across the same area (280 mm of clock wire, and global
-# route overflowed). Each gate is copied once for every 8 flops that lie nearest together, and the
-# copies become sinks of the one tree.
-# With TOP_GATE_LEAF = tree, the tree builder builds a tree of its own below each copy: the
-# copies' nets are added to the -clk_nets of CTS_ARGS, which the flow reads after this hook.
-# Otherwise TOP_GATE_LEAF names the buffer that drives each group from beside it. A buf_4 there left
-# 247 flop clock pins at up to 569 ps at the typical corner (sign-off allows 150), where a group's
-# flops lay up to 500 um apart, and groups held to 50 um took 626 copies, whose enables overflowed
-# global routing (1,951).
+# route overflowed). Each gate is copied once for every 8 flops that lie together, and the copies
+# become sinks of the one tree. A buffer beside each gate drives its 8 flops, because the gate
+# has drive strength 1, and the tree builder is kept off these nets (CTS_ARGS), where it would
+# have put three buffers.
 proc nearest_group {seed others size} {
   lassign $seed seed_x seed_y
   set ranked [lmap other $others {
@@ -45,12 +41,17 @@ proc place_at_middle {inst group} {
   $inst setPlacementStatus PLACED
 }
 
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
 set copies 0
-set gated_nets {}
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set flops {}
@@ -75,48 +76,28 @@ foreach gate $gates {
       set copy_net $gated
     } else {
       set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
-      set copy_net [odb::dbNet_create $block "[$gated getName]_copy$index"]
-      $copy_net setSigType CLOCK
+      set copy_net [new_clock_net "[$gated getName]_copy$index"]
       foreach pin {GATE SCE CLK} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
       [$copy findITerm GCLK] connect $copy_net
-      foreach flop $group {
-        set iterm [lindex $flop 2]
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
       incr copies
     }
-    if {$::env(TOP_GATE_LEAF) eq "tree"} {
-      lappend gated_nets [$copy_net getName]
-    } else {
-      # one buffer of the named master, beside the copy, drives the group
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_GATE_LEAF)] "[$gate getName]_buffer$index"]
-      set leaf [odb::dbNet_create $block "[$gated getName]_leaf$index"]
-      $leaf setSigType CLOCK
-      foreach flop $group {
-        set iterm [lindex $flop 2]
-        $iterm disconnect
-        $iterm connect $leaf
-      }
-      [$buffer findITerm A] connect $copy_net
-      [$buffer findITerm X] connect $leaf
-      place_at_middle $buffer $group
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "[$gate getName]_buffer$index"]
+    set leaf [new_clock_net "[$gated getName]_leaf$index"]
+    [$buffer findITerm A] connect $copy_net
+    [$buffer findITerm X] connect $leaf
+    foreach flop $group {
+      set iterm [lindex $flop 2]
+      $iterm disconnect
+      $iterm connect $leaf
     }
     place_at_middle $copy $group
+    place_at_middle $buffer $group
     incr index
   }
 }
-# With TOP_GATE_LEAF = tree, the copies' nets go to the tree builder. The names keep the
-# database's backslashes, so they go into the list as plain text.
-set clk_nets_at [string first "-clk_nets \{" $::env(CTS_ARGS)]
-if {$clk_nets_at < 0} {
-  error "clock sinks: CTS_ARGS has no -clk_nets {...}"
-}
-set list_end [string first "\}" $::env(CTS_ARGS) $clk_nets_at]
-set ::env(CTS_ARGS) "[string range $::env(CTS_ARGS) 0 [expr {$list_end - 1}]] [join $gated_nets { }][string range $::env(CTS_ARGS) $list_end end]"
-puts "clock sinks: [llength $gates] clock gates, $copies copies, [llength $gated_nets] gated nets for the tree builder"
+puts "clock sinks: [llength $gates] clock gates, $copies copies"
 global_connect
 detailed_placement
 

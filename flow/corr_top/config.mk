@@ -56,9 +56,6 @@ export TOP_CHANNEL = 20
 export TOP_EAST_MARGIN = 20
 export TOP_SRAM_GAP = 75
 export TOP_SRAM_KEEPOUT = 5
-# rows stop this far from the code SRAMs' sides (rows.tcl)
-export TOP_SRAM_SIDE_GAP = 5.0
-export CODE_SRAM
 export TOP_PIN_PITCH = 4.8
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
@@ -70,7 +67,6 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_vias.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
@@ -87,14 +83,10 @@ export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
 
 # clock tree
-# clk and host_clk get a tree, and so does the net below each copy of a FIFO clock gate, which
-# clock_sinks.tcl adds to -clk_nets. The kit's fanout limit of 8 binds the clock too.
-# The tree's nets carry no non-default rule: with one on the root of each gate copy's tree,
-# global routing overflowed by 86, mostly on Metal5, and dropped the rule on many of them.
+# Only clk and host_clk get a tree. Behind each FIFO clock gate a buffer placed with it drives its
+# 8 flops (clock_sinks.tcl). The kit's fanout limit of 8 binds the clock too.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-	-distance_between_buffers 100 -apply_ndr none -clk_nets {clk host_clk}
-# what drives the flops below a FIFO clock gate copy: tree, or a buffer master (clock_sinks.tcl)
-export TOP_GATE_LEAF ?= tree
+	-distance_between_buffers 100 -clk_nets {clk host_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_sinks.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl

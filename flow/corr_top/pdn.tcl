@@ -71,4 +71,3 @@ add_pdn_connect -grid code_sram -layers {Metal4 Metal5}
 # partitions, joined from the straps to their own TopMetal1 stripes
 define_pdn_grid -name partition -macro -cells corr_part -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
-

@@ -6,7 +6,7 @@
 
 The routed top (`runs/corr_top_layout.png`, second routed run after its ECO), with the four partitions stacked north of the strip. The routed partition is in `runs/corr_part_layout.png`.
 
-**The block is not signed off.** Both levels are routed, repaired by their ECO stages, streamed to GDS and judged by whole sign-off runs. The partition's run (`SIGNOFF OPEN`) passes every check but mutants. The top's run passes timing at every corner and mode, routing, LVS, IR drop, equivalence and gate-level simulation, and fails on the FIFO's clock slew, the code SRAMs' input slew, wells beside the code SRAMs and TopVia1 cuts in the channels; these and the other open items stand in `signoff/pending`, with the fixes tried. The RTL is frozen at commit `01eb291` (specification, RTL freeze and final outline).
+**The block is not signed off.** Both levels are routed, repaired by their ECO stages, streamed to GDS and judged by whole sign-off runs. The partition's run (`SIGNOFF OPEN`) passes every check but mutants. The top's run passes timing at every corner and mode, routing, LVS, IR drop, equivalence and gate-level simulation, and is open (`SIGNOFF OPEN`) on the FIFO's clock slew, the code SRAMs' input slew, wells beside the code SRAMs and TopVia1 cuts in the channels, besides mutants; these and the other open items stand in `signoff/pending`, with the fixes tried. The RTL is frozen at commit `01eb291` (specification, RTL freeze and final outline).
 
 ## Targets and results
 
@@ -63,7 +63,7 @@ It runs the testbench at both levels, the mutants, the latency testbench, the fo
 - `doc/top_floorplan.rst`: the top's outline and its derivation.
 - `doc/spec.rst`, RTL freeze and final outline: the frozen commit and the outline's derivation from 52%.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
-- `runs/`: the record of the runs that decided something (`runs/index.rst`), among them the top's routed runs (`runs/top_route.rst`) and flat timing (`runs/flat_timing.rst`), and `runs/signoff.csv`, written by `signoff run --record`.
+- `runs/`: the record of the runs that decided something (`runs/index.rst`), among them the whole sign-off runs (`runs/signoff_verdicts.rst`), the top's routed runs (`runs/top_route.rst`) and flat timing (`runs/flat_timing.rst`), and `runs/signoff.csv`, written by `signoff run --record`.
 
 ## Known weaknesses and what was not run
 

@@ -115,7 +115,7 @@ signoff-part: part-abstract
 	scripts/check_floorplan.py build/corr_part
 	signoff run signoff/corr_part.toml -j $(NUM_CORES)
 
-signoff-top: signoff-part top-final
+signoff-top: signoff-part top-eco
 	signoff run signoff/corr_top.toml -j $(NUM_CORES)
 
 # physical design, one fragment a level

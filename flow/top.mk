@@ -82,18 +82,39 @@ top-final: top-views $(TOP_WORK)/route.stamp
 TOP_SDC_FILE = constraints/corr_top.flow.sdc
 TOP_ECO_SLEW_MARGIN ?= 50
 TOP_ECO_CAP_MARGIN ?= 20
+# Flat timing of the second routed top read the top's own paths 0.066 ns worse than the ECO's
+# timer (-0.062 against +0.004 ns), so the ECO repairs setup to a margin.
+TOP_ECO_SETUP_MARGIN ?= 0.1
+# the code SRAMs' inputs allow 0.6 ns, and sign-off read 0.5952 ns at the slow corner as the limit
+TOP_ECO_MACRO_SLEW ?= 0.45
+# rows stop this far from the code SRAMs' sides, and the cells in a band this wide beside them
+# are placed again, um (sram_sides.tcl)
+TOP_SRAM_SIDE_GAP ?= 4.0
+TOP_SRAM_SIDE_BAND ?= 30
+# FIFO leaves wider than TOP_LEAF_SPAN are split into parts of TOP_LEAF_PART at most, um (fifo_leaves.tcl)
+TOP_LEAF_SPAN ?= 300
+TOP_LEAF_PART ?= 150
+# the code SRAM, as flow/corr_top/config.mk names it
+TOP_CODE_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_ECO_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,eco_edits.tcl eco_before_grt.tcl eco_after_grt.tcl \
+	topmetal1_columns.tcl pdn_vias.tcl sram_sides.tcl fifo_leaves.tcl)
 
-# ECO on the finished top, as the flow variant eco: the script writes 6_1_fill.odb, and the flow's
-# own final report and GDS steps make 6_final.* from it
+# ECO on the finished top, as the flow variant eco: its edits (eco_edits.tcl) and up to four rounds of
+# repair, each from the one before's extracted layout. The script writes 6_1_fill.odb, and the
+# flow's own final report and GDS steps make 6_final.* from it.
 TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/corr_top/eco
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_FINAL_ODB) $(ECO_SCRIPTS) $(addprefix $(TOP_HOOK_DIR)/,eco_before_grt.tcl eco_after_grt.tcl topmetal1_columns.tcl)
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_FINAL_ODB) $(ECO_SCRIPTS) $(TOP_ECO_HOOKS)
 	rm -f $(TOP_ECO_RESULTS)/6_*
 	$(TOP_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ECO_SOURCE=$(TOP_FINAL_ODB) ECO_SDC_FILE=$(TOP_SDC_FILE) \
-		ECO_BEFORE_GRT_TCL=$(TOP_HOOK_DIR)/eco_before_grt.tcl ECO_AFTER_GRT_TCL=$(TOP_HOOK_DIR)/eco_after_grt.tcl \
-		ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) run
+		ECO_SOURCE=$(TOP_FINAL_ODB) ECO_SDC_FILE=$(TOP_SDC_FILE) ECO_ALWAYS=1 ECO_ROUNDS=4 \
+		ECO_EDITS_TCL=$(TOP_HOOK_DIR)/eco_edits.tcl ECO_BEFORE_GRT_TCL=$(TOP_HOOK_DIR)/eco_before_grt.tcl \
+		ECO_AFTER_GRT_TCL=$(TOP_HOOK_DIR)/eco_after_grt.tcl ECO_OFF_MACROS=1 \
+		ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
+		SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLOW_MACROS='RM_IHPSG13_*' ECO_MACRO_SLEW=$(TOP_ECO_MACRO_SLEW) \
+		CODE_SRAM=$(TOP_CODE_SRAM) TOP_SRAM_SIDE_GAP=$(TOP_SRAM_SIDE_GAP) TOP_SRAM_SIDE_BAND=$(TOP_SRAM_SIDE_BAND) \
+		TOP_LEAF_SPAN=$(TOP_LEAF_SPAN) TOP_LEAF_PART=$(TOP_LEAF_PART) run
 	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_MAKE) FLOW_VARIANT=eco do-6_report do-gds

@@ -2,6 +2,11 @@
 # (ECO_SOURCE) and its flow SDC (ECO_SDC_FILE). ECO_BEFORE_GRT_TCL and ECO_AFTER_GRT_TCL, when
 # set, are sourced around the incremental global route, and ECO_SLEW_MARGIN and ECO_CAP_MARGIN,
 # when set, make the design repair buffer against those margins even without a Liberty violation.
+# ECO_SLOW_MACROS and ECO_MACRO_SLEW, when set, give slow inputs of those macros a buffer, and
+# ECO_ALWAYS makes the ECO run even with nothing to repair, for the edits of its hooks (ECO_EDITS_TCL,
+# sourced before the first round's repairs). ECO_ROUNDS sets the rounds of repair. A hook
+# that moves an existing cell removes it from before_insts, so that it is legalized and its nets
+# are routed again like those of a new cell.
 define_corners slow fast
 foreach corner {slow fast} {
   foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -13,6 +18,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# optional settings and hooks of the level
+proc source_hook {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    uplevel #0 [list source $::env($name)]
+  }
+}
+
+proc margin {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
+}
 
 # parasitics as sign-off extracts them
 # The kit's rules are nominal, and the slow and fast corners take 12% more and 12% less capacitance.
@@ -73,11 +89,42 @@ proc unbuffered_outputs {} {
   return $found
 }
 
+# Inputs of the macros that ECO_SLOW_MACROS names (a glob on the master) whose slew exceeds
+# ECO_MACRO_SLEW ns at any corner. A long net that feeds a macro pin gets a buffer beside that
+# pin: on the top, a buffer 400 um from both code SRAMs gave their A_DIN[1] 0.795 ns against the
+# SRAM's limit of 0.6 ns, which the design repair here, blind to wires it has not estimated, had
+# left alone.
+proc slow_macro_inputs {} {
+  global block
+  set found {}
+  if {![margin ECO_SLOW_MACROS]} {
+    return $found
+  }
+  foreach inst [$block getInsts] {
+    if {![string match $::env(ECO_SLOW_MACROS) [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "NULL" && [get_property $pin slew_max] > $::env(ECO_MACRO_SLEW)} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
 lassign [report_violations before] setup hold slew capacitance
 set antennas [check_antennas]
 set outputs [unbuffered_outputs]
-puts "eco before: $antennas antenna violations, [llength $outputs] outputs without a buffer"
-if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $antennas == 0 && ![llength $outputs]} {
+set macro_inputs [slow_macro_inputs]
+puts "eco before: $antennas antenna violations, [llength $outputs] outputs without a buffer, [llength $macro_inputs] slow macro inputs"
+if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $antennas == 0 && ![llength $outputs]
+    && ![llength $macro_inputs] && ![margin ECO_ALWAYS]} {
   puts "eco: nothing to repair"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -97,24 +144,33 @@ proc placement_of {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-set before_nets [dict create]
-foreach net [$block getNets] {
-  dict set before_nets [$net getName] [net_pins $net]
-}
-set before_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] [placement_of $inst]
-}
-
-# spacer cells by 20 um bins, so that room can be made next to a new cell
-set bin [expr {20 * $dbu}]
-set spacers [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    set box [$inst getBBox]
-    dict lappend spacers "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+proc snapshot {} {
+  global block before_nets before_insts
+  set before_nets [dict create]
+  foreach net [$block getNets] {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+  set before_insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [placement_of $inst]
   }
 }
+snapshot
+
+# spacer cells by 20 um bins, so that room can be made next to a new cell; a hook that destroys
+# spacers itself calls index_spacers again
+set bin [expr {20 * $dbu}]
+proc index_spacers {} {
+  global block bin spacers
+  set spacers [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      set box [$inst getBBox]
+      dict lappend spacers "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+    }
+  }
+}
+index_spacers
 
 # Fillers and decap cells within 20 um of a point give way, which reaches past the SRAM keep-out
 # of 10 um. Only fillers come back, because decap cells placed after routing can break the
@@ -141,20 +197,71 @@ proc clear_spacers {x y} {
   }
 }
 
-# legalize new and resized cells, with every other cell locked in place
+# With ECO_OFF_MACROS set, a new cell that the resizer put over a macro goes first to the nearest
+# side of that macro's keep-out, since no spacer within reach would give way for it there
+# (DPL-0036 on a repair buffer over a code SRAM in the top's second ECO round). The partition's
+# ECO never met it and runs without.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc off_macros {inst} {
+  global dbu macro_boxes
+  set halo [expr {5 * $dbu}]
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  set w [$master getWidth]
+  set h [$master getHeight]
+  foreach box $macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    set x0 [expr {$bx0 - $halo - $w}]
+    set y0 [expr {$by0 - $halo - $h}]
+    set x1 [expr {$bx1 + $halo}]
+    set y1 [expr {$by1 + $halo}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set ways [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -integer -index 0 $ways] 0] distance x y
+    $inst setLocation $x $y
+    return 1
+  }
+  return 0
+}
+
+# Legalize new and resized cells, with every other cell locked in place. Room is made first, and
+# the cells are locked after that from a fresh list, since clear_spacers destroys instances.
 proc place_changed {} {
   global block before_insts
-  set locked {}
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      lassign [$inst getLocation] x y
-      clear_spacers $x $y
+      continue
+    }
+    if {![[$inst getMaster] isBlock]} {
+      lappend changed $inst
+    }
+  }
+  set shifted 0
+  foreach inst $changed {
+    if {[margin ECO_OFF_MACROS] && [$inst getPlacementStatus] eq "PLACED"} {
+      incr shifted [off_macros $inst]
+    }
+    lassign [$inst getLocation] x y
+    clear_spacers $x $y
+  }
+  puts "eco: [llength $changed] cells to legalize, $shifted of them taken off macros first"
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   detailed_placement
@@ -191,121 +298,161 @@ proc destroy_touched_wires {} {
   puts "eco: $unrouted nets to route"
 }
 
-proc source_hook {name} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    uplevel #0 [list source $::env($name)]
-  }
-}
-
-proc margin {name} {
-  return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
-}
-
-# repair
-source_hook ECO_BEFORE_GRT_TCL
-global_route -start_incremental
-foreach bterm $outputs {
-  lassign [$bterm getFirstPinLocation] found x y
-  insert_buffer -buffer_cell sg13g2_buf_1 -net [[$bterm getNet] getName] -load_pins [get_ports [$bterm getName]] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name output_buffer
-}
-if {[margin ECO_SLEW_MARGIN] || [margin ECO_CAP_MARGIN]} {
-  set margins {}
-  if {[margin ECO_SLEW_MARGIN]} { lappend margins -slew_margin $::env(ECO_SLEW_MARGIN) }
-  if {[margin ECO_CAP_MARGIN]} { lappend margins -cap_margin $::env(ECO_CAP_MARGIN) }
-  repair_design {*}$margins -match_cell_footprint -verbose
-} elseif {$slew || $capacitance} {
-  repair_design -match_cell_footprint -verbose
-}
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
-place_changed
-check_placement -verbose
-destroy_touched_wires
-global_route -end_incremental
-source_hook ECO_AFTER_GRT_TCL
-
-# Diodes need room beside the gates that break the antenna rules, so the spacers there give way.
-proc clear_spacers_at_antennas {report} {
-  global block
-  set pin ""
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
-      continue
+# Repair rounds. ECO_ROUNDS (default 1) rounds at most, fewer once nothing is left to repair
+# (eco_round, apart from the antenna and rip-up loops' round): each later round starts from the layout
+# that the one before routed, filled and extracted, in this session, since its repairs saw new
+# nets only without parasitics (on the top, the first round's split clock leaves left hold misses
+# of up to 0.44 ns once extracted). A second ECO run from the written database, tried first,
+# kept 112 Metal2 shorts in detailed routing. ECO_EDITS_TCL, the level's edits, runs in the first
+# round only.
+set rounds [expr {[margin ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 1}]
+for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
+  if {$eco_round > 1} {
+    lassign [report_violations "before round $eco_round"] setup hold slew capacitance
+    set outputs [unbuffered_outputs]
+    set macro_inputs [slow_macro_inputs]
+    if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && ![llength $outputs] && ![llength $macro_inputs]} {
+      puts "eco: nothing to repair in round $eco_round"
+      break
     }
-    if {$pin ne "" && [string match *VIOLATED* $line]} {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst ne "NULL"} {
-        clear_spacers {*}[$inst getLocation]
+    snapshot
+    index_spacers
+  } else {
+    source_hook ECO_EDITS_TCL
+  }
+  puts "eco: round $eco_round, [llength $macro_inputs] slow macro inputs"
+  source_hook ECO_BEFORE_GRT_TCL
+  global_route -start_incremental
+  # Slow macro inputs of the extracted layout get a buffer of their own, one for each net, amid the
+  # net's slow pins: on the top, each such net feeds the same pin of both code SRAMs, which face
+  # each other across a 78 um channel. A buffer beside each pin, tried first, crowded the SRAMs'
+  # pin rows, and detailed routing kept 112 violations there. Pins that this round's repairs make
+  # slow are found by the next round, or listed at the end.
+  set slow_nets [dict create]
+  foreach iterm $macro_inputs {
+    dict lappend slow_nets [[$iterm getNet] getName] $iterm
+  }
+  dict for {name iterms} $slow_nets {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set x [expr {$sum_x / double([llength $iterms]) / $dbu}]
+    set y [expr {$sum_y / double([llength $iterms]) / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins $pins -location [list $x $y] \
+      -buffer_name macro_input_buffer
+  }
+  foreach bterm $outputs {
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -buffer_cell sg13g2_buf_1 -net [[$bterm getNet] getName] -load_pins [get_ports [$bterm getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name output_buffer
+  }
+  if {[margin ECO_SLEW_MARGIN] || [margin ECO_CAP_MARGIN]} {
+    set margins {}
+    if {[margin ECO_SLEW_MARGIN]} { lappend margins -slew_margin $::env(ECO_SLEW_MARGIN) }
+    if {[margin ECO_CAP_MARGIN]} { lappend margins -cap_margin $::env(ECO_CAP_MARGIN) }
+    repair_design {*}$margins -match_cell_footprint -verbose
+  } elseif {$slew || $capacitance} {
+    repair_design -match_cell_footprint -verbose
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+  place_changed
+  check_placement -verbose
+  destroy_touched_wires
+  global_route -end_incremental
+  source_hook ECO_AFTER_GRT_TCL
+
+  # Diodes need room beside the gates that break the antenna rules, so the spacers there give way.
+  proc clear_spacers_at_antennas {report} {
+    global block
+    set pin ""
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+        continue
       }
-      set pin ""
+      if {$pin ne "" && [string match *VIOLATED* $line]} {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst ne "NULL"} {
+          clear_spacers {*}[$inst getLocation]
+        }
+        set pin ""
+      }
     }
+    close $file
   }
-  close $file
-}
 
-# routing, with antenna rounds
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-set antenna_report $::env(REPORTS_DIR)/6_eco_antennas.log
-detailed_route {*}$route_args
-for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report]} {incr round} {
-  clear_spacers_at_antennas $antenna_report
-  repair_antennas
+  # routing, with antenna rounds
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+  set antenna_report $::env(REPORTS_DIR)/6_eco_antennas.log
   detailed_route {*}$route_args
-}
-if {[check_antennas -report_file $antenna_report]} {
-  error "eco: antenna violations remain, see $antenna_report"
-}
-
-# Violations that the router leaves in its last iterations stay where they are. The nets in them
-# lose their wires and are routed again from their guides, at most twice.
-proc routing_violations {report} {
-  set count 0
-  set nets {}
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    }
-    # names keep the backslashes of the database, so the line is not read as a Tcl list
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      lappend nets $name
-    }
+  for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report]} {incr round} {
+    clear_spacers_at_antennas $antenna_report
+    repair_antennas
+    detailed_route {*}$route_args
   }
-  close $file
-  return [list $count [lsort -unique $nets]]
-}
-
-set drc_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
-for {set round 1} {$round <= 2} {incr round} {
-  lassign [routing_violations $drc_report] count names
-  if {$count == 0} {
-    break
+  if {[check_antennas -report_file $antenna_report]} {
+    error "eco: antenna violations remain, see $antenna_report"
   }
-  set ripped 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr ripped
+
+  # Violations that the router leaves in its last iterations stay where they are. The nets in them
+  # lose their wires and are routed again from their guides, at most twice.
+  proc routing_violations {report} {
+    set count 0
+    set nets {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+      # names keep the backslashes of the database, so the line is not read as a Tcl list
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend nets $name
+      }
     }
+    close $file
+    return [list $count [lsort -unique $nets]]
   }
-  puts "eco: $count routing violations left, $ripped of their nets routed again"
-  detailed_route {*}$route_args
+
+  set drc_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
+  for {set round 1} {$round <= 2} {incr round} {
+    lassign [routing_violations $drc_report] count names
+    if {$count == 0} {
+      break
+    }
+    set ripped 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+      }
+    }
+    puts "eco: $count routing violations left, $ripped of their nets routed again"
+    detailed_route {*}$route_args
+  }
+  puts "eco: [lindex [routing_violations $drc_report] 0] routing violations at the end"
+
+  # fillers, from a session of their own (fill.tcl)
+  global_connect
+  write_def $::env(OBJECTS_DIR)/6_eco_unfilled.def
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  set ::env(ECO_FILL_DEF) $::env(OBJECTS_DIR)/6_eco_unfilled.def
+  set ::env(ECO_FILL_OUT) $::env(RESULTS_DIR)/6_1_fill.odb
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $here/fill.tcl >& $::env(LOG_DIR)/6_eco_fill.log
+
+  read_extracted_parasitics $::env(RESULTS_DIR)/6_1_fill.odb
+  report_violations "after round $eco_round"
 }
-puts "eco: [lindex [routing_violations $drc_report] 0] routing violations at the end"
-
-# fillers, from a session of their own (fill.tcl)
-global_connect
-write_def $::env(OBJECTS_DIR)/6_eco_unfilled.def
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-set ::env(ECO_FILL_DEF) $::env(OBJECTS_DIR)/6_eco_unfilled.def
-set ::env(ECO_FILL_OUT) $::env(RESULTS_DIR)/6_1_fill.odb
-exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $here/fill.tcl >& $::env(LOG_DIR)/6_eco_fill.log
-
-read_extracted_parasitics $::env(RESULTS_DIR)/6_1_fill.odb
-report_violations after
+if {[llength [slow_macro_inputs]]} {
+  puts "eco: slow macro inputs remain: [lmap iterm [slow_macro_inputs] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]"
+}
 if {[llength [unbuffered_outputs]]} {
   error "eco: outputs without a buffer remain: [lmap bterm [unbuffered_outputs] {$bterm getName}]"
 }

@@ -317,12 +317,16 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
     }
     snapshot
     index_spacers
-  } else {
-    source_hook ECO_EDITS_TCL
   }
   puts "eco: round $eco_round, [llength $macro_inputs] slow macro inputs"
   source_hook ECO_BEFORE_GRT_TCL
   global_route -start_incremental
+  # The edits come once the global router watches the netlist: made before, 38 of the 192 nets
+  # that the FIFO leaves' split created got no guides where dpl had moved none of their cells,
+  # and detailed routing left them without wires and without a violation.
+  if {$eco_round == 1} {
+    source_hook ECO_EDITS_TCL
+  }
   # Slow macro inputs of the extracted layout get a buffer of their own, one for each net, amid the
   # net's slow pins: on the top, each such net feeds the same pin of both code SRAMs, which face
   # each other across a 78 um channel. A buffer beside each pin, tried first, crowded the SRAMs'
@@ -438,6 +442,19 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
     detailed_route {*}$route_args
   }
   puts "eco: [lindex [routing_violations $drc_report] 0] routing violations at the end"
+  # every net with a driver and a load has wires
+  set unwired {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unwired [$net getName]
+    }
+  }
+  if {[llength $unwired]} {
+    error "eco: [llength $unwired] nets without wires after routing, such as [lrange $unwired 0 4]"
+  }
 
   # fillers, from a session of their own (fill.tcl)
   global_connect

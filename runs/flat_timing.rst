@@ -6,29 +6,35 @@ Flat timing across the partition boundaries
 Final layouts
 -------------
 
-``make flat-timing`` on the final databases: the partition's ECO database and the top's second routed run after its ECO (``build/corr_top``, see ``top_route.rst``). Both were extracted with the kit's nominal rules, the slow and fast corners with 12% more and 12% less capacitance. Each session took 40 to 50 s.
+``make flat-timing`` on the final databases: the partition's ECO database and the top's second routed run after its ECO with edits (ECO D in ``top_route.rst``). Both were extracted with the kit's nominal rules, the slow and fast corners with 12% more and 12% less capacitance.
 
 ============ ============ ============ ============ ============ =========================================
 Mode         Setup slow   Hold slow    Setup fast   Hold fast    Result
 ============ ============ ============ ============ ============ =========================================
-func         -0.062       +0.041       +4.264       +0.021       FAIL: setup inside the top
-shift        +32.420      +0.041       +36.746      +0.021       pass
+func         -0.144       +0.085       +4.263       +0.021       FAIL: setup inside the top
+shift        +32.338      +0.085       +36.745      +0.021       pass
 ============ ============ ============ ============ ============ =========================================
 
-Internal paths only. The setup miss is inside the top (2 endpoints, TNS -0.094 ns); sign-off's own extraction of the same database reads +0.004 ns there. Every crossing meets setup and hold at both corners in both modes. Worst hold of each crossing, func:
+Internal paths only. The setup miss is one path inside the top, ``u_adc_frontend.sync_seen`` to ``u_code_store.code_word[13]``, where sign-off's own extraction reads +0.016 ns; the data path reads 0.16 ns longer here (9.270 ns arrival against 9.109 ns). Every crossing meets setup and hold at both corners in both modes. Worst hold of each crossing, func:
 
 ===================== ============ ============ ==============================================================================
 Crossing              Hold slow    Hold fast    Path (fast)
 ===================== ============ ============ ==============================================================================
-top > P0              0.817        0.322        u_adc_frontend.samples[21]$_DFF_P_/Q -> u_part0/u_downlink.smp_q[21]$_DFF_PN0_/D
+top > P0              0.794        0.309        u_adc_frontend.samples[21]$_DFF_P_/Q -> u_part0/u_downlink.smp_q[21]$_DFF_PN0_/D
 P0 > P1               1.026        0.311        u_part0/u_downlink.code_q[4]$_DFF_PN0_/Q -> u_part1/u_downlink.code_q[2]$_DFF_PN0_/D
 P1 > P2               1.028        0.312        same registers in P1 and P2
 P2 > P3               1.027        0.311        same registers in P2 and P3
 P3 > P2               1.150        0.425        u_part3/u_uplink.peak_out[2]$_DFF_PN0_/Q -> u_part2/u_uplink.peak_q[2]$_DFF_PN0_/D
 P2 > P1               1.150        0.425        same registers in P2 and P1
 P1 > P0               1.152        0.427        same registers in P1 and P0
-P0 > top              0.365        0.026        u_part0/u_uplink.peak_out[4]$_DFF_PN0_/Q -> u_phase_loop.peak_word[4]$_DFF_P_/D
+P0 > top              0.390        0.040        u_part0/u_uplink.peak_out[4]$_DFF_PN0_/Q -> u_phase_loop.peak_word[4]$_DFF_P_/D
 ===================== ============ ============ ==============================================================================
+
+Clock report of the same session, late arrival at the slow corner: partition clk pins 0.810 to 0.830 ns, partition registers 2.271 to 2.513 ns, top registers 2.430 to 3.476 ns (skew 1.045 ns, the late end at the FIFO flops behind the ECO's part buffers), all clk registers 1.205 ns of skew.
+
+The same script on ECO C stopped on 38 loaded nets without parasitics, the nets that sign-off found open there.
+
+Before the ECO's edits (run 2 after its first ECO), func read setup -0.062 ns slow and hold +0.021 ns fast, with the worst crossing hold P0 > top +0.026 ns.
 
 The clock report of the first routed top (same tree, run 1), late arrival in ns:
 

@@ -19,8 +19,11 @@ top run 2 ECO           corr_top  sign-off  +0.004   0.00     +0.051   0        
 top run 3               corr_top  grt       n/a      n/a      n/a      1,951     n/a        n/a       top_route.rst
 top run 4               corr_top  grt       n/a      n/a      n/a      86        n/a        n/a       top_route.rst
 top runs 5, 6, 7        corr_top  grt       n/a      n/a      n/a      83/51/45  n/a        n/a       top_route.rst
+top run 2 ECO A         corr_top  ECO       +0.228   n/a      -0.156   n/a       0          n/a       top_route.rst
+top run 2 ECO C         corr_top  sign-off  fail     n/a      n/a      n/a       38 opens   n/a       top_route.rst
+top run 2 ECO D         corr_top  sign-off  +0.016   0.00     +0.051   0         0          49.6% own top_route.rst
 ======================= ========= ========= ======== ======== ======== ========= ========== ======== ============================
 
-The top's placements used partition views made from the partition's clock-tree database at LAGS 24, not yet its final abstract; the top's routed runs used the final views. Top rows after routing: ECO and sign-off slack are extracted (sign-off's own extraction for the sign-off row), DRC is the router's count, and the run 2 sign-off row's DRC count is the router's; the KLayout deck found the wells and TopVia1 markers listed in ``signoff/pending``.
+The top's placements used partition views made from the partition's clock-tree database at LAGS 24, not yet its final abstract; the top's routed runs used the final views. Top rows after routing: ECO and sign-off slack are extracted (the ECO's own extraction for ECO rows, sign-off's for sign-off rows), and DRC is the router's count. On the run 2 ECO row the KLayout decks found the wells and TopVia1 markers that ECO D removed; on ECO D they found none. ECO B stopped in detailed routing and has no row.
 
-Netlist checks on the final layouts (partition ECO database, top run 2), ``make scan-shift latency-final fourstate-final latency-synth``: every scan chain shifts 128 pattern bits with none wrong (partition chains of 1,449 and 1,448 flops; top chains of 5,796, 5,792, 2,357 and 83 flops through all four partitions); ADC to accumulators 8 cycles and segment end to new phase 15 cycles in all four partitions, on the synthesized and the final netlists; four-state reset simulation passes. ``make utilization``: partition 60.7% of its core, top 49.1% of its own area (fill left out).
+Netlist checks on the final layouts (partition ECO database, top run 2 after ECO D; ``top_route.rst`` has the figures) and, before it, on top run 2 after its first ECO, ``make scan-shift latency-final fourstate-final latency-synth``: every scan chain shifts 128 pattern bits with none wrong (partition chains of 1,449 and 1,448 flops; top chains of 5,796, 5,792, 2,357 and 83 flops through all four partitions); ADC to accumulators 8 cycles and segment end to new phase 15 cycles in all four partitions, on the synthesized and the final netlists; four-state reset simulation passes. ``make utilization``: partition 60.7% of its core, top 49.1% of its own area after the first ECO and 49.6% after ECO D (fill left out).

@@ -100,7 +100,50 @@ Run     Change                                                       Overflow   
 
 The congestion report of run 6 puts every overflowing gcell at the code SRAMs' west ends (x 288 to 338 um, y 230 to 446 um), where the strip's horizontal wires cross over the SRAMs to their pins on Metal3 and Metal5. Only the runs with the trimmed rows overflowed there, so the trim is taken as the cause, though the thread count also changed placement; this was not separated. The wire grew by 9 to 12% against run 2 with the same netlist.
 
-Outcome
--------
+Outcome of runs 3 to 7
+----------------------
 
-The top stays at run 2, and the flow in the repository is the one that built run 2: the trimmed rows, the TopVia1 clean-up, the gate-copy trees and the SRAM-input buffers went out again, since none of them reached a routed top. Run 2's misses (FIFO clock slew, the SRAMs' A_DIN slew, the wells beside the SRAMs and TV1.a) are open in ``signoff/pending`` with the fixes that were tried. The crossing entries of the top's configuration, which ``--only crossings`` passed on run 2, are kept.
+The top stayed at run 2, and its base flow is still the one that built run 2: the trimmed rows, the TopVia1 clean-up, the gate-copy trees and the SRAM-input buffers went out again, since none of them reached a routed top. Run 2's misses (FIFO clock slew, the SRAMs' A_DIN slew, the wells beside the SRAMs and TV1.a) are open in ``signoff/pending`` with the fixes that were tried. The crossing entries of the top's configuration, which ``--only crossings`` passed on run 2, are kept.
+
+Run 2's misses mended on the routed database
+--------------------------------------------
+
+Since every fix at the floorplan or the tree moved placement and overflowed global routing, the fixes act on run 2's routed database instead, in the top's ECO stage (``make top-eco``, ``flow/top.mk``). Its first round sources ``flow/corr_top/eco_edits.tcl``:
+
+- ``pdn_vias.tcl``: of two overlapping TopVia1 arrays on one supply net, the smaller goes (2,208 removed; they only take cuts away).
+- ``sram_sides.tcl``: rows beside the code SRAMs' west and east sides are trimmed to 4 um from the SRAM (128 rows), the 278 spacers there go, and the 56 cells there and the 267 in a 30 um band beside them are placed again. The wells' markers of run 2 reached from the SRAM's edge to the cells' NWell 1.04 to 1.2 um away; NBL.c needs 3.2 um.
+- ``fifo_leaves.tcl``: the 46 FIFO leaves whose clock pins span more than 300 um are cut across their longer side until each part spans 150 um at most; each part gets a buf_4 at its flop nearest the middle, driven by the leaf's buffer (192 buffers). On run 2, leaves under 350 um had at most 133 ps at the typical corner, and a buf_16 in place of the buf_4 still left 421 ps.
+
+Then each round repairs design rules with the 50% slew and 20% capacitance margins, setup to a margin of 0.1 ns and hold to 0.05 ns, gives each slow code SRAM input net (over 0.45 ns) a buf_4 amid its SRAM pins, legalizes, routes incrementally with antenna rounds, fills and extracts; a later round starts from that extracted layout, in the same session, until nothing is left to repair (four rounds at most).
+
+Tries on the way, all from run 2's database:
+
+========= =========================================================== ==============================================================
+ECO       Change                                                      Outcome
+========= =========================================================== ==============================================================
+A         edits and one round; only the strip's cells free            routed clean; hold -0.156 ns extracted; 4 SRAM input slews; scan flops legalized up to 282 um away
+B         band of 30 um freed; a second ECO run from A's result       second run: DPL-0036 on a repair buffer over a code SRAM; with cells taken off macros first, detailed routing kept 112 to 124 Metal2 shorts and was stopped
+C         rounds in one session (three ran)                           setup +0.184 ns, hold +0.053 ns; sign-off: 38 of the split leaves' nets had no wires (routing, LVS, parasitics failed; flat timing failed on the same nets)
+D         the edits after the global router's incremental start       final, below
+========= =========================================================== ==============================================================
+
+In C the edits ran before ``global_route -start_incremental``, so the global router never saw the new nets whose cells detailed placement left where they were; detailed routing gave them no wires and no violation. The ECO now makes the edits once the router watches the netlist, and stops with an error if a net with a driver and a load has no wires after routing. C also ran with a round counter that the antenna and rip-up loops shared; it repeated rounds until nothing was left, which the committed version does within four rounds.
+
+ECO D (``build/corr_top_eco6``, copied to ``build/corr_top``), extracted by the ECO:
+
+======= ============== ============== ============ ================ ==================
+Round   Setup, slow    Hold, fast     Slew misses  Slow SRAM inputs Routing violations
+======= ============== ============== ============ ================ ==================
+before  -1.174         -0.116         0            0                n/a
+1       -0.024         -0.379         4            10               0
+2       +0.020         -0.009         0            2                0
+3       +0.016         +0.051         0            0                0
+======= ============== ============== ============ ================ ==================
+
+Round 1 inserted 12 repair buffers, 69 hold buffers and 59 diodes; round 2 12 repair buffers and 67 hold buffers; round 3 three hold buffers. Detailed placement moved new cells up to 150 um (round 2); against run 2, 116 existing cells moved more than 5 um, the farthest 85 um (a resized gate, ``_16187_``) and the next 47 um. FIFO clock slew at the typical corner, OpenSTA with the nominal extraction: at most 116 ps, none over 150 ps (run 2: 569 ps, 247 pins).
+
+Whole sign-off run on ECO D (``runs/signoff_verdicts.rst``): ``SIGNOFF OPEN``, 28 checks passed, open only mutants and the partition's level; setup +0.016 ns (func, slow), hold +0.051 ns (func, fast), IR drop 0.392%. The wells beside the code SRAMs, TV1.a, the FIFO clock slew and the SRAM input slew all pass.
+
+The split leaves cost clock balance: the top's registers now arrive from 2.430 to 3.476 ns at the slow corner (flat timing's clock report), the late end at the FIFO flops behind a part buffer, against 2.423 to 3.024 ns on run 1. The FIFO's write and read paths met timing with that skew in every mode and corner. The partition clk pins lie within 0.020 ns (0.810 to 0.830 ns).
+
+Netlist checks on ECO D, ``make scan-shift latency-final fourstate-final utilization``: every chain shifts 128 bits with none wrong (top 5,796, 5,792, 2,357 and 83 flops), latencies 8 and 15 cycles, four-state reset passes, top 49.6% of its own area, channels 22.58 um (22.16 north of P3).

@@ -67,7 +67,7 @@ It runs the testbench at both levels, the mutants, the latency testbench, the fo
 
 ## Known weaknesses and what was not run
 
-- `make signoff`, the rebuild of every level from a clean checkout, has not been run to its end. The figures above come from the builds in the working folder, made stage by stage with the same committed flow (the partition's ECO database by its ECO script before that script moved to `flow/common/eco.tcl` unchanged in what it does for the partition).
+- `make signoff` ran from a clean clone of commit `8ee8a96` with `build/` on an empty folder, eight threads: both levels rebuilt to GDS, and every sign-off figure of both levels equals that of the stage-by-stage builds above (the run time of the RTL simulation aside). The partition's run read `SIGNOFF OPEN` (mutants); the top's read `SIGNOFF FAIL` only because that commit still held the pending rows of the misses that its ECO mends ("nothing fails under the pending row", eight rows), which the next commit removed, and `make` stopped there. The project's own checks (`make scan-shift flat-timing latency-synth latency-final fourstate-final utilization`) were then run in the same folder by hand (`runs/index.rst`).
 - The top's fixes for the wells beside the code SRAMs, TV1.a and the FIFO clock slew act on the routed database in the ECO stage, not in the floorplan or the tree: every run that put them there overflowed global routing (`runs/top_route.rst`). The split FIFO leaves leave the top's registers with 1.045 ns of clock skew at the slow corner (flat timing's clock report); timing is met with it.
 - Flat timing reads one top path 0.144 ns short of setup where sign-off reads +0.016 ns on the same path; the two extract differently (the kit's nominal rules scaled by 12% against sign-off's corners).
 - The partition flow reads the kit's technology LEF, while the top and the sign-off command read the platform's. Their TopMetal1 pitches differ.

@@ -76,7 +76,7 @@ early-top: top-netlist
 
 # netlist checks, on the final layouts unless PART_STAGE or TOP_STAGE names another stage
 
-.PHONY: scan-shift scan-shift-fail flat-timing latency-synth latency-final fourstate-final utilization
+.PHONY: scan-shift scan-shift-fail flat-timing flat-timing-kit latency-synth latency-final fourstate-final utilization
 
 PART_STAGE ?= final
 TOP_STAGE ?= final
@@ -87,8 +87,15 @@ scan-shift:
 scan-shift-fail:
 	scripts/scan_shift.sh part --part-stage $(PART_STAGE) --break enable
 
+# Flat timing reads the whole sign-off runs' netlists and extraction (stage signoff) and, like
+# them, the platform's cell Liberty; flat-timing-kit reads the kit's later revision instead.
+FLAT_STAGE ?= signoff
+
 flat-timing:
-	scripts/flat_timing.sh --part-stage $(PART_STAGE) --top-stage $(TOP_STAGE)
+	scripts/flat_timing.sh --stage $(FLAT_STAGE)
+
+flat-timing-kit:
+	scripts/flat_timing.sh --stage $(FLAT_STAGE) --liberty kit
 
 latency-synth:
 	scripts/latency.sh synth

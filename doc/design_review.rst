@@ -29,7 +29,7 @@ First review
      - Shifting a random pattern through a chain that holds both flops of a reset synchronizer clears the domain about half the time.
      - high
      - ``reset_sync`` passes its input straight through while ``test_mode`` is 1, and shift mode holds both resets high.
-     - Scan shift simulation through every chain of both levels' final netlists.
+     - Scan shift simulation through every chain of both levels' final netlists, and the partition bench's run ``resets`` (with ``test_mode`` at 1 the partition's registers load on the first edge after ``rst_n`` rises).
    * - R4
      - Four vectoring iterations a stage take 6.8 to 7.7 ns at the slow corner against 7.29 ns, and feeding the first stage from P0's pins gives P0 another dump budget than P1 to P3.
      - medium

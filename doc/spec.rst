@@ -141,9 +141,11 @@ Segment end to the new phase in all four partitions is 15 cycles (limit 16). One
 Partition
 ~~~~~~~~~
 
-Every downlink bus is captured by an entry register at the south edge and forwarded north from that register. The own copy is equalized. Every uplink bus is captured at the north edge, and the south output is driven by a merge multiplexer right after that register and the partition's own output register.
+Every downlink bus is captured by an entry register at the south edge and forwarded north from that register. The own copy is equalized. Every uplink bus is captured at the north edge, and the south output is driven by a merge multiplexer right after that register and the partition's own output register. The peak's merge compares magnitudes and is itself a register, so the peak bus takes two cycles a hop.
 
 Despread. The lag array holds two 16-bit accumulators for each of the LAGS lags. The partition keeps the last LAGS - 1 chips of its own code slot, so lag l uses code chip n - p x LAGS - l for chip n. The sums I0 + I1 and I0 - I1 (and the same for Q) are formed once, so each lag adds one of four values. At a segment start every accumulator restarts with the segment's first chip pair.
+
+The accumulators are clocked through a clock gate that is open from a segment start up to the chip pair before the next dump. Between a dump and the next segment start they hold, so a dump that follows another dump without a segment start between them loads the same accumulators again.
 
 Dump bank. At a segment end the accumulators are copied into a dump bank of 2 x 16 bits a lag, loaded through a clock gate once a segment. The segment's flags (write, first, last, pixel, bank, tracking lag) and the phase in force are latched with it, because the control bus already describes the next segment.
 
@@ -154,6 +156,8 @@ Profile bank. Two ``profile_ram`` macros (256 x 48) hold the two banks, at addre
 Peak. During the last segment of a pixel the partition keeps the running maximum of |I| + |Q| over the words it writes. When the segment is done it sends its peak south. Each partition passes on the larger of its own peak and the one from the north, its own on a tie, so the top receives the pixel's peak within 110 cycles of its last segment end.
 
 Readout. A drain request on the control bus names partition, lag, pixel and bank. All partitions see it in the same cycle after equalization, at edge E. The addressed partition p delays the request by 3 - p cycles and reads its RAM, and its answer is in its own readout output register at edge E + 7 - p. Every answer therefore reaches the top's readout receive register 12 cycles after its request was launched, and answers never meet in a merge.
+
+At the macro port a read-modify-write write comes first, then its read, then a drain read. The top drains only a bank that is waiting for delivery, so its drains never meet another access. A drain of the filling bank is served in the slots that the read-modify-write leaves free, and in a busy slot it returns the word of the other access. A pixel's first segment therefore leaves its LAGS read slots free.
 
 Top
 ~~~
@@ -218,6 +222,8 @@ Every flop is a scan flop. Chains stay within one clock domain. Each partition h
 The register port crosses between the clocks by a four-phase handshake. The host side registers ``reg_req`` and, with it, the request fields, which then hold until the request falls. The request reaches the clk side through a ``sync_bit``, and the fields are taken when the synchronized request rises. The clk side loads its read data register, which has no reset, and raises its acknowledge one cycle later. The acknowledge reaches the host side through a ``sync_bit``, which loads ``reg_rdata`` and raises ``reg_ack`` on the same host_clk edge. No flop of the host side is reset by ``rst_n``, so ``reg_ack`` changes only on host_clk edges.
 
 Each partition synchronizes ``rst_n`` itself and does nothing until the control bus starts a segment, so releases that differ by a cycle between partitions are harmless.
+
+The partition's reset is asserted asynchronously. As soon as ``rst_n`` falls, every bus output of the partition is 0, before any clock edge. Its registers first load on the third ``clk`` edge after ``rst_n`` rises, since the synchronizer takes the first two, or on the first edge while ``test_mode`` is 1. While ``test_mode`` is 1 the clock gates of the lag array and the dump bank pass every edge, so the accumulators also add between a dump and the next segment start.
 
 Memories
 --------

@@ -147,3 +147,34 @@ Whole sign-off run on ECO D (``runs/signoff_verdicts.rst``): ``SIGNOFF OPEN``, 2
 The split leaves cost clock balance: the top's registers now arrive from 2.430 to 3.476 ns at the slow corner (flat timing's clock report), the late end at the FIFO flops behind a part buffer, against 2.423 to 3.024 ns on run 1. The FIFO's write and read paths met timing with that skew in every mode and corner. The partition clk pins lie within 0.020 ns (0.810 to 0.830 ns).
 
 Netlist checks on ECO D, ``make scan-shift latency-final fourstate-final utilization``: every chain shifts 128 bits with none wrong (top 5,796, 5,792, 2,357 and 83 flops), latencies 8 and 15 cycles, four-state reset passes, top 49.6% of its own area, channels 22.58 um (22.16 north of P3).
+
+Strip of 168 rows
+-----------------
+
+With ECO D's cell area, 168 rows (strip 635.04 um) would bring the top to 52.2% of its own area, against 49.6% at 180 rows. Four tries ran from the same synthesized netlist in ``build/corr_top_r168``, eight threads, with ``TOP_STRIP_ROWS=168``. None reached detailed routing, so the top stays at 180 rows and the utilization miss stays open.
+
+======= ====================================================== ============================ ===============================================
+Try     Change                                                 Cells north of the strip     Outcome
+======= ====================================================== ============================ ===============================================
+A       none                                                   321 (180 rows: 176)          global route overflow 161
+B       placement density 0.60 in place of 0.66                761                          tree balancing did not settle, then overflow 6,190
+C       soft blockage over the die north of the strip           n/a                          global placement diverged, stopped
+D       soft blockages over the free areas only (channels)      n/a                          global placement as in C, stopped
+======= ====================================================== ============================ ===============================================
+
+Try A placed and built its tree as run 2 did (setup +0.008 ns and hold +0.052 ns after the tree's repair), but global routing ended with congestion::
+
+    Metal2     66009   30017   45.47%   1 /  2 / 23
+    Metal3    107601   45246   42.05%   3 /  1 / 47
+    Metal4    161954   33658   20.78%   1 /  3 / 44
+    Metal5    165275   33619   20.34%   2 /  0 / 43
+    Total     529542  146170   27.60%   7 /  7 / 161
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Of the 127 congested gcells, 80 lie at P0's south-west corner (x 0 to 80 um, y 626 to 705 um), on the downlink launch nets (``code_launch``, ``smp_launch``), the clock spine and two leaves of the register tree, several of them routed across P0. Most of the rest lie at the code SRAMs' west ends, where runs 5 to 7 overflowed too. Global placement had put 84 flops and 89 ties into the service channel beside P0, next to the strip's crowded north-west corner.
+
+Try B spread the strip (densest 100 um bins 67% against 75%) but sent 761 cells north of the strip. Its tree's balancing loop then stopped after 40 delay buffers, with the two register branches and the spine within one stage of each other and overtaking each other in turn. With the loop changed to keep a delay only where it narrows the spread, global routing overflowed by 6,190 (wire 1,543 mm against 1,400 mm in try A), across P0 on the nets to its south pins.
+
+Tries C and D kept global placement out of the area north of the strip with soft blockages, taken out again after it. In both the routability iterations ended with an estimated overflow of 110 and the placer's overflow then stalled (0.96 after 19,750 iterations in C, with a density penalty of 4e29) and was stopped.
+
+In every try the strip is densest west of the code SRAMs and under P0's south-west pins, while its last 100 um to the east, north and south of the SRAMs, stays nearly empty. A smaller strip needs that logic spread east, for example by regions for the downlink launch and the phase loop east of P0's pin columns. This was not tried. The changes of tries B to D were taken out again, so the committed flow is the one that built run 2.

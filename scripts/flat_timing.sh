@@ -8,6 +8,7 @@ part_stage=final
 top_stage=final
 modes=(func shift)
 corners=(slow fast)
+liberty=platform
 while [ $# -gt 0 ]; do
     case $1 in
         --stage) part_stage=$2; top_stage=$2; shift 2 ;;
@@ -15,6 +16,7 @@ while [ $# -gt 0 ]; do
         --top-stage) top_stage=$2; shift 2 ;;
         --mode) modes=("$2"); shift 2 ;;
         --corner) corners=("$2"); shift 2 ;;
+        --liberty) liberty=$2; shift 2 ;;
         *) echo "unknown argument $1"; exit 2 ;;
     esac
 done
@@ -22,15 +24,16 @@ done
 part_view=$(export_view corr_part "$part_stage" yes)
 top_view=$(export_view corr_top "$top_stage" yes)
 case $top_stage in
-    cts|grt|route|final) propagated=1 ;;
+    cts|grt|route|final|signoff) propagated=1 ;;
     *) propagated=0 ;;
 esac
-out=build/netlist_checks/flat_timing/top_${top_stage}-part_${part_stage}
+out=build/netlist_checks/flat_timing/top_${top_stage}-part_${part_stage}-$liberty
 mkdir -p "$out"
 {
     echo "top: $(head -1 "$top_view/source.txt"), $(tail -1 "$top_view/source.txt")"
     echo "partition: $(head -1 "$part_view/source.txt"), $(tail -1 "$part_view/source.txt")"
     echo "clocks: $([ $propagated = 1 ] && echo propagated || echo ideal)"
+    echo "cell liberty: $liberty"
 } | tee "$out/sources.txt"
 
 failed=()
@@ -42,11 +45,11 @@ for mode in "${modes[@]}"; do
         echo "== $mode at $corner"
         start=$SECONDS
         status=0
-        FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$reports FLAT_PROPAGATED=$propagated \
+        FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$reports FLAT_PROPAGATED=$propagated FLAT_LIBERTY=$liberty \
             FLAT_PART_NETLIST=$part_view/corr_part.v FLAT_TOP_NETLIST=$top_view/corr_top.v \
             FLAT_PART_SPEF=$part_view/$corner.spef FLAT_TOP_SPEF=$top_view/$corner.spef \
             timeout 3600 sta -no_splash -exit scripts/flat_timing.tcl >"$log" 2>&1 || status=$?
-        grep -E "^(setup|hold|crossing|clock|clocks|parasitics|FAIL|FLAT TIMING)" "$log" || true
+        grep -E "^(liberty|setup|hold|crossing|clock|clocks|parasitics|FAIL|FLAT TIMING)" "$log" || true
 
         # Anything the timer warns about (an unlinked cell, an SDC object that matches nothing, a
         # SPEF name it can't place) fails the session, as does a crash or a time-out.

@@ -9,13 +9,29 @@ proc fail {message} {
 }
 
 # libraries of the corner
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The flow and sign-off read the platform's copy of the cell Liberty (revision 0.1.3). The kit's
+# own is a later revision (0.1.4) with slower cells, which FLAT_LIBERTY=kit selects.
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-foreach macro {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
+switch $::env(FLAT_LIBERTY) {
+  platform {
+    set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+    set sram_dir $cell_dir
+  }
+  kit {
+    set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+    set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+  }
+  default {
+    fail "unknown FLAT_LIBERTY $::env(FLAT_LIBERTY)"
+    exit 1
+  }
 }
+read_liberty $cell_dir/sg13g2_stdcell_$cell_corner.lib
+foreach macro {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  read_liberty $sram_dir/${macro}_$sram_corner.lib
+}
+puts "liberty: [file join $cell_dir sg13g2_stdcell_$cell_corner.lib]"
 
 # both levels, the partition linked under the top four times
 read_verilog $::env(FLAT_PART_NETLIST)

@@ -4,7 +4,7 @@
 part_results=${PART_RESULTS:-build/corr_part/results/ihp-sg13g2/corr_part/base}
 top_results=${TOP_RESULTS:-build/corr_top/results/ihp-sg13g2/corr_top/base}
 views=build/netlist_checks/views
-stages="synth place cts grt route final"
+stages="synth place cts grt route final signoff"
 
 stage_file() {
     local level=$1 stage=$2 results
@@ -19,7 +19,7 @@ stage_file() {
         cts) echo "$results/4_cts.odb" ;;
         grt) echo "$results/5_1_grt.odb" ;;
         route) echo "$results/5_route.odb" ;;
-        final) python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["odb"])' "signoff/$level.toml" ;;
+        final|signoff) python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["odb"])' "signoff/$level.toml" ;;
         *) echo "unknown stage $stage, one of: $stages" >&2; return 2 ;;
     esac
 }
@@ -35,6 +35,10 @@ export_view() {
         return 1
     fi
     dir=$views/$level/$stage
+    if [ "$stage" = signoff ]; then
+        signoff_view "$level" "$source" "$dir"
+        return
+    fi
     if [ "$stage" = synth ]; then
         if [ "$parasitics" = yes ]; then
             echo "$level has no parasitics at stage synth" >&2
@@ -77,6 +81,31 @@ export_view() {
     { echo "$source"; date -r "$source" '+%Y-%m-%d %H:%M'; echo "parasitics $mode"; } >"$dir.new/source.txt"
     rm -rf "$dir"
     mv "$dir.new" "$dir"
+    echo "$dir"
+}
+
+# The whole sign-off run's own netlist and extraction of the final database (build/signoff/LEVEL),
+# linked into a view folder. The run must have read the database that stands there now.
+signoff_view() {
+    local level=$1 source=$2 dir=$3
+    local run=build/signoff/$level
+    local recorded actual corner file
+    recorded=$(python3 -c 'import sys, json; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
+        "$run/report.json" "$source" 2>/dev/null) || { echo "no sign-off report $run/report.json" >&2; return 1; }
+    actual=$(sha256sum "$source" | cut -d' ' -f1)
+    if [ -z "$recorded" ] || [ "$recorded" != "$actual" ]; then
+        echo "the sign-off run in $run did not read the current $source" >&2
+        return 1
+    fi
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    for file in "$run/layout/final.v" "$run/parasitics/slow_1p08V_125C.spef" "$run/parasitics/fast_1p32V_m40C.spef"; do
+        [ -s "$file" ] || { echo "missing $file" >&2; return 1; }
+    done
+    ln -s "$(realpath "$run/layout/final.v")" "$dir/$level.v"
+    ln -s "$(realpath "$run/parasitics/slow_1p08V_125C.spef")" "$dir/slow.spef"
+    ln -s "$(realpath "$run/parasitics/fast_1p32V_m40C.spef")" "$dir/fast.spef"
+    { echo "$source"; date -r "$source" '+%Y-%m-%d %H:%M'; echo "parasitics of the sign-off run $run"; } >"$dir/source.txt"
     echo "$dir"
 }
 

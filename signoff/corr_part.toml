@@ -44,6 +44,13 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# The partition's own bench drives its ports directly: reset assertion and release, the
+# accumulators between segments with test_mode at 0 and 1, and drains of the filling bank.
+[[extra_bench]]
+top = "part_tb"
+files = ["tb/part_tb.sv"]
+plusargs = ["+test=resets", "+test=hold", "+test=drain"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

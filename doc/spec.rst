@@ -50,7 +50,7 @@ For segment s, starting at chip n0 = 128(s + 1), the partial of global lag g (0 
 
     I_s[g] = sum over n = n0 to n0 + 127 of s(c[n - g]) x I[n]
 
-and Q_s[g] alike. Both are 16-bit two's complement and exact, since |I| <= 255 x 128 = 32640. Lag g is lag g mod LAGS of partition g div LAGS.
+and Q_s[g] alike. Both are 16-bit two's complement and exact, since \|I\| <= 255 x 128 = 32640. Lag g is lag g mod LAGS of partition g div LAGS.
 
 Rotation
 ~~~~~~~~
@@ -72,7 +72,7 @@ The first segment of a pixel writes the rotated partial, sign-extended to 24 bit
 Peak
 ~~~~
 
-After a pixel's last segment the magnitude of each lag is |I| + |Q| of its profile word (25 bits). The pixel's peak is the largest magnitude, at the lowest lag among equals.
+After a pixel's last segment the magnitude of each lag is \|I\| + \|Q\| of its profile word (25 bits). The pixel's peak is the largest magnitude, at the lowest lag among equals.
 
 Phase loop
 ~~~~~~~~~~
@@ -153,7 +153,7 @@ Rotator. The CORDIC direction bits depend on the phase alone, so they are comput
 
 Profile bank. Two ``profile_ram`` macros (256 x 48) hold the two banks, at address pixel x LAGS + lag. The filling bank is read at even slots and written at odd slots, so LAGS lags take 2 x LAGS of the 64 slots of a segment. A read is registered at the macro's pins, summed with the rotated partial and saturated into the write-data register, and written two cycles after its read. The first segment of a pixel writes without reading. The last write of a segment lands within 90 cycles of the dump. The other bank serves drain reads.
 
-Peak. During the last segment of a pixel the partition keeps the running maximum of |I| + |Q| over the words it writes. When the segment is done it sends its peak south. Each partition passes on the larger of its own peak and the one from the north, its own on a tie, so the top receives the pixel's peak within 110 cycles of its last segment end.
+Peak. During the last segment of a pixel the partition keeps the running maximum of \|I\| + \|Q\| over the words it writes. When the segment is done it sends its peak south. Each partition passes on the larger of its own peak and the one from the north, its own on a tie, so the top receives the pixel's peak within 110 cycles of its last segment end.
 
 Readout. A drain request on the control bus names partition, lag, pixel and bank. All partitions see it in the same cycle after equalization, at edge E. The addressed partition p delays the request by 3 - p cycles and reads its RAM, and its answer is in its own readout output register at edge E + 7 - p. Every answer therefore reaches the top's readout receive register 12 cycles after its request was launched, and answers never meet in a merge.
 

@@ -41,7 +41,7 @@ Worst setup slack, slow        -3.32 ns     -0.11 ns
 Total negative slack, slow     -80.0 ns     -0.11 ns
 ============================== ============ ============
 
-At 141 rows the phase loop spilled into the service channel and was routed over P0. At 180 rows only ties, buffers and a few flops near the corner of P0 leave the strip, and cells and SRAMs fill 59% of the strip and 45% of the own area.
+At 141 rows the phase loop spilled into the service channel and was routed over P0. At 180 rows only ties, buffers and a few flops near the corner of P0 leave the strip, and cells and SRAMs fill 59% of the strip and 45% of the own area. After routing and the ECO the top holds 49.6% of its own area. A strip of 168 rows would hold 52.2% with the same cells, but its global route overflowed by 161 at P0's south-west corner and the code SRAMs' west ends (The top's first routed runs, Strip of 168 rows), so the strip stays at 180 rows and the 52% target is missed.
 
 Code SRAMs
 ----------

@@ -3,26 +3,31 @@ Runs
 
 Slack is at the slow corner in the func mode, from the flow's own reports (placement parasitics before routing), with 5% derating and 225 ps of setup uncertainty. Hold is at the fast corner. Area is the standard cells' area.
 
-======================= ========= ========= ======== ======== ======== ========= ========== ======== ============================
-Run                     Level     Stage     WNS, ns  TNS, ns  Hold, ns Overflow  DRC        Util     Record
-======================= ========= ========= ======== ======== ======== ========= ========== ======== ============================
-LAGS 32 first           corr_part placement -0.163   -1.06    n/a      n/a       n/a        55.9%    part_placement_lag_sums.rst
-LAGS 32 sums moved      corr_part placement -0.06    -0.23    n/a      n/a       n/a        55.0%    part_placement_lag_sums.rst
-141-row strip           corr_top  placement -3.32    -80.0    n/a      18,045    n/a        61% strip ../doc/top_floorplan.rst
-180-row strip           corr_top  placement -0.111   -0.111   -0.378   0         n/a        45% own   ../doc/top_floorplan.rst
-LAGS 24 first route     corr_part finish    0.00     0.00     -0.03    0         0          61%      part_first_route.rst
-LAGS 24 after ECO       corr_part sign-off  +0.383   0.00     +0.072   0         0          60.65%   part_first_route.rst
-top run 1 route         corr_top  finish    -0.65    -7.46    n/a      0         0          n/a       top_route.rst
-top run 1 ECO           corr_top  ECO       -0.006   n/a      -0.110   n/a       5          n/a       top_route.rst
-top run 2 route         corr_top  finish    -0.67    -2.40    n/a      0         0          n/a       top_route.rst
-top run 2 ECO           corr_top  sign-off  +0.004   0.00     +0.051   0         0          49.1% own top_route.rst
-top run 3               corr_top  grt       n/a      n/a      n/a      1,951     n/a        n/a       top_route.rst
-top run 4               corr_top  grt       n/a      n/a      n/a      86        n/a        n/a       top_route.rst
-top runs 5, 6, 7        corr_top  grt       n/a      n/a      n/a      83/51/45  n/a        n/a       top_route.rst
-top run 2 ECO A         corr_top  ECO       +0.228   n/a      -0.156   n/a       0          n/a       top_route.rst
-top run 2 ECO C         corr_top  sign-off  fail     n/a      n/a      n/a       38 opens   n/a       top_route.rst
-top run 2 ECO D         corr_top  sign-off  +0.016   0.00     +0.051   0         0          49.6% own top_route.rst
-======================= ========= ========= ======== ======== ======== ========= ========== ======== ============================
+======================= ========= ========= ======== ======== ======== ========= ========== ========== ============================
+Run                     Level     Stage     WNS, ns  TNS, ns  Hold, ns Overflow  DRC        Util       Record
+======================= ========= ========= ======== ======== ======== ========= ========== ========== ============================
+LAGS 32 first           corr_part placement -0.163   -1.06    n/a      n/a       n/a        55.9%      part_placement_lag_sums.rst
+LAGS 32 sums moved      corr_part placement -0.06    -0.23    n/a      n/a       n/a        55.0%      part_placement_lag_sums.rst
+141-row strip           corr_top  placement -3.32    -80.0    n/a      18,045    n/a        61% strip  ../doc/top_floorplan.rst
+180-row strip           corr_top  placement -0.111   -0.111   -0.378   0         n/a        45% own    ../doc/top_floorplan.rst
+LAGS 24 first route     corr_part finish    0.00     0.00     -0.03    0         0          61%        part_first_route.rst
+LAGS 24 after ECO       corr_part sign-off  +0.383   0.00     +0.072   0         0          60.65%     part_first_route.rst
+top run 1 route         corr_top  finish    -0.65    -7.46    n/a      0         0          n/a        top_route.rst
+top run 1 ECO           corr_top  ECO       -0.006   n/a      -0.110   n/a       5          n/a        top_route.rst
+top run 2 route         corr_top  finish    -0.67    -2.40    n/a      0         0          n/a        top_route.rst
+top run 2 ECO           corr_top  sign-off  +0.004   0.00     +0.051   0         0          49.1% own  top_route.rst
+top run 3               corr_top  grt       n/a      n/a      n/a      1,951     n/a        n/a        top_route.rst
+top run 4               corr_top  grt       n/a      n/a      n/a      86        n/a        n/a        top_route.rst
+top runs 5, 6, 7        corr_top  grt       n/a      n/a      n/a      83/51/45  n/a        n/a        top_route.rst
+top run 2 ECO A         corr_top  ECO       +0.228   n/a      -0.156   n/a       0          n/a        top_route.rst
+top run 2 ECO C         corr_top  sign-off  fail     n/a      n/a      n/a       38 opens   n/a        top_route.rst
+top run 2 ECO D         corr_top  sign-off  +0.016   0.00     +0.051   0         0          49.6% own  top_route.rst
+168 rows, try A         corr_top  grt       n/a      n/a      n/a      161       n/a        n/a        top_route.rst
+168 rows, try B         corr_top  grt       n/a      n/a      n/a      6,190     n/a        n/a        top_route.rst
+168 rows, tries C, D    corr_top  placement n/a      n/a      n/a      n/a       n/a        n/a        top_route.rst
+run 2 ECO, margin 0.25  corr_top  route     n/a      n/a      n/a      n/a       15 to 57   n/a        flat_timing.rst
+run 2 ECO, margin 0.2   corr_top  route     n/a      n/a      n/a      n/a       104        n/a        flat_timing.rst
+======================= ========= ========= ======== ======== ======== ========= ========== ========== ============================
 
 The top's placements used partition views made from the partition's clock-tree database at LAGS 24, not yet its final abstract; the top's routed runs used the final views. Top rows after routing: ECO and sign-off slack are extracted (the ECO's own extraction for ECO rows, sign-off's for sign-off rows), and DRC is the router's count. On the run 2 ECO row the KLayout decks found the wells and TopVia1 markers that ECO D removed; on ECO D they found none. ECO B stopped in detailed routing and has no row.
 

@@ -6,27 +6,38 @@ Whole sign-off runs
 corr_part
 ---------
 
-Verdict ``SIGNOFF OPEN corr_part (not signed off): 27 passed; open: mutants``.
+Verdict ``SIGNOFF PASS corr_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record``, ``signoff run signoff/corr_part.toml -j 6 --record`` on the partition's ECO database, with the partition's own bench (``tb/part_tb.sv``) as an extra bench.
 
 Figures: setup +0.383 ns, hold +0.072 ns, IR drop 0.335%, clock latency 1.710 ns, skew 0.209 ns, power 41.6 mW, cell area 417,062 um2, utilization 60.65%.
 
-Open item::
+Mutants::
 
-    mutants all  73.333 % (at least 85), 22 of 30 caught
+    PASS  mutants      2 of 2 items passed
+        note: all: 73.3% by the design's own bench alone, which is what binds at a release
+        note: survivor 0 (all): rtl/part/uplink_stage.v:55: u_uplink.send_d is never reset
+        note: survivor 1 (all): rtl/part/peak_track.v:58: u_peak.ready is never reset
+        note: survivor 13 (all): rtl/part/profile_bank.v:168: u_profile.answer_d1 is never reset
+        note: survivor 26 (all): rtl/part/peak_track.v:24: u_peak.magnitude_valid is never reset
+        note: survivor 106 (control): rtl/part/rotator.v:108: u_rotator.angle_step inverted as the condition of 'angle <= angle_next;', in the logic of u_rotator.angle
+
+26 of 30 are caught (86.7%, bar 85%) and 19 of 20 in control logic (95%, one set aside by the tool as a RAM-only change and redrawn). The partition bench's runs catch the four survivors of the run before it, which the top bench cannot reach: ``resets`` the reset synchronizer's second stage without its reset (the bus outputs must be 0 before the next edge after ``rst_n`` falls), ``hold`` the lag array's clock-gate enable stuck at 1 and its test enable stuck at 0 (the accumulators hold between a dump and the next segment start, and keep adding while ``test_mode`` is 1), and ``drain`` a read in a pixel's first segment (at most LAGS drains of the filling bank may meet another access). Each was first shown to fail its run on a hand-made copy of the RTL with the same change. The four survivors left lose a reset that every reset of the specified length makes up for. A release run (``--release``) counts the design's own bench alone, which reads 73.3% here; no release run was made.
+
+The run before the partition bench (same database, same figures) was ``SIGNOFF OPEN`` on mutants at 22 of 30 (73.3%).
 
 corr_top
 --------
 
-Run 2 after its ECO with edits (``runs/top_route.rst``, ECO D), ``signoff run signoff/corr_top.toml -j 6 --record``.
+Run 2 after its ECO with edits (``runs/top_route.rst``, ECO D), ``signoff run signoff/corr_top.toml -j 6 --record``, made again once the partition's run passed.
 
-Verdict ``SIGNOFF OPEN corr_top (not signed off): 28 passed; open: mutants, levels``. Passed: every check but those two, among them slack at every mode and corner, clocks (slew at the typical corner, port skew), electrical, routing, LVS, DRC (KLayout decks), IR drop, parasitics, crossings, equivalence, RTL comparison and gate-level simulation.
+Verdict ``SIGNOFF OPEN corr_top (not signed off): 29 passed; open: mutants``. Passed: every check but mutants, among them slack at every mode and corner, clocks (slew at the typical corner, port skew), electrical, routing, LVS, DRC (KLayout decks), IR drop, parasitics, crossings, equivalence, RTL comparison, gate-level simulation and levels (the partition's run says PASS on the same GDS and RTL).
 
 Figures: setup +0.016 ns (func, slow; ``u_adc_frontend.sync_seen`` to ``u_code_store.code_word[13]``), hold +0.051 ns (func, fast), IR drop 0.392% with supplies at the TopMetal2 strap ends only, clock latency 2.477 ns, skew 0.994 ns, port skew 0.229 ns, power 191 mW (166 mW in the macros' views), cell area 307,223 um2, wire 959 mm.
 
-Open items, each in ``signoff/pending``::
+Open item, in ``signoff/pending``::
 
     mutants     all        80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
-    levels      corr_part  build/signoff/corr_part/report.json says OPEN
+
+The survivors are ``u_part1.u_uplink.send_d`` and ``u_part3.u_rotator.feed_busy`` without reset, ``u_part3.u_reset_sync`` with its ``test_mode`` select inverted, ``u_part2.u_lags.seg_open`` held at 1, ``u_part1.u_lags.u_acc_gate`` enable stuck at 1, and a profile RAM read in ``u_part1``'s first segments. The partition bench's runs catch the last four kinds at the partition's ports (the select inversion was shown on a hand-made copy of the RTL too), but an extra bench of the partition does not count at the top. The run before this one read ``SIGNOFF OPEN`` with mutants and levels open, the partition's run being open then; every figure was the same.
 
 The run before it, on ECO C (same edits, edits made before the global router's incremental start), was ``SIGNOFF FAIL``: 38 of the split FIFO leaves' nets had no wires (routing, LVS and parasitics failed) and the four pending rows of the wells, TV1.a, clock slew and SRAM input slew no longer matched anything. Those rows are gone from ``signoff/pending``.
 

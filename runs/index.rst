@@ -33,4 +33,6 @@ The top's placements used partition views made from the partition's clock-tree d
 
 Netlist checks on the final layouts (partition ECO database, top run 2 after ECO D; ``top_route.rst`` has the figures) and, before it, on top run 2 after its first ECO, ``make scan-shift latency-final fourstate-final latency-synth``: every scan chain shifts 128 pattern bits with none wrong (partition chains of 1,449 and 1,448 flops; top chains of 5,796, 5,792, 2,357 and 83 flops through all four partitions); ADC to accumulators 8 cycles and segment end to new phase 15 cycles in all four partitions, on the synthesized and the final netlists; four-state reset simulation passes. ``make utilization``: partition 60.7% of its core, top 49.1% of its own area after the first ECO and 49.6% after ECO D (fill left out).
 
-Clean rebuild (``make signoff NUM_CORES=8 TOP_CORES=8`` in a fresh clone of commit ``8ee8a96``, ``build/`` on an empty folder): partition and top rebuilt from synthesis to GDS, including the top's ECO (three rounds, the same slacks round by round as ECO D). The partition's whole sign-off run read ``SIGNOFF OPEN`` (mutants) and the top's ``SIGNOFF FAIL``, only on eight pending rows that commit still held for the misses its ECO mends ("nothing fails under the pending row"); every figure of both runs equals the stage-by-stage builds' (the RTL simulation's run time aside). ``make`` stops at a failed sign-off, so the project's checks ran after it in the same folder at commit ``79d76e5``, which changed no flow file: scan shift passes on every chain, flat timing reads setup -0.144 ns (func, slow, the same top path as ``flat_timing.rst``) and hold +0.021 ns, the latency testbench passes on the synthesized and final netlists, four-state reset passes, utilization 60.7% (partition) and 49.6% (top).
+Clean rebuild (``make signoff NUM_CORES=8 TOP_CORES=8`` in a fresh clone of commit ``b03b975``, ``build/`` on an empty folder, 20:47 to 22:57): partition and top rebuilt from synthesis to GDS, the top's ECO with the same rounds as ECO D. The partition's whole run read ``SIGNOFF PASS`` (29 passed) and the top's ``SIGNOFF OPEN`` (30 passed, open only mutants), each with its record check equal to ``signoff.csv``. ``make`` then ran the project's checks: scan shift passes on every chain, flat timing passes (setup +0.016 ns, hold +0.051 ns, P0 > top hold +0.070 ns fast), the latency testbench passes on the synthesized and final netlists (8 and 15 cycles), four-state reset passes, utilization 60.7% (partition) and 49.6% (top). ``make`` exited 0.
+
+An earlier clean rebuild (``make signoff NUM_CORES=8 TOP_CORES=8`` in a fresh clone of commit ``8ee8a96``, ``build/`` on an empty folder): partition and top rebuilt from synthesis to GDS, including the top's ECO (three rounds, the same slacks round by round as ECO D). The partition's whole sign-off run read ``SIGNOFF OPEN`` (mutants) and the top's ``SIGNOFF FAIL``, only on eight pending rows that commit still held for the misses its ECO mends ("nothing fails under the pending row"); every figure of both runs equals the stage-by-stage builds' (the RTL simulation's run time aside). ``make`` stops at a failed sign-off, so the project's checks ran after it in the same folder at commit ``79d76e5``, which changed no flow file: scan shift passes on every chain, flat timing, then with its own extraction and the kit's cell Liberty, read setup -0.144 ns (func, slow, the same top path as ``flat_timing.rst``) and hold +0.021 ns, the latency testbench passes on the synthesized and final netlists, four-state reset passes, utilization 60.7% (partition) and 49.6% (top).

@@ -68,7 +68,7 @@ It runs the testbench at both levels, the mutants, the latency testbench, the fo
 
 ## Known weaknesses and what was not run
 
-- `make signoff` ran from a clean clone of commit `8ee8a96` with `build/` on an empty folder, eight threads: both levels rebuilt to GDS, and every sign-off figure of both levels equals that of the stage-by-stage builds above (the run time of the RTL simulation aside). The partition's run read `SIGNOFF OPEN` (mutants); the top's read `SIGNOFF FAIL` only because that commit still held the pending rows of the misses that its ECO mends ("nothing fails under the pending row", eight rows), which the next commit removed, and `make` stopped there. The project's own checks (`make scan-shift flat-timing latency-synth latency-final fourstate-final utilization`) were then run in the same folder by hand (`runs/index.rst`).
+- `make signoff NUM_CORES=8 TOP_CORES=8` ran from a clean clone of commit `b03b975` with `build/` on an empty folder and went through to the end (exit 0, 2 h 10 min): both levels rebuilt to GDS, the partition's whole run `SIGNOFF PASS`, the top's `SIGNOFF OPEN` on mutants alone with every other check passed, both runs' record check equal to `runs/signoff.csv`, then scan shift, flat timing, both latencies on the synthesized and final netlists, four-state reset and utilization, all passing with the figures above. Later commits changed documents and `signoff/pending` only. An earlier clean rebuild (commit `8ee8a96`) stopped at the top's run on stale pending rows.
 - The top's fixes for the wells beside the code SRAMs, TV1.a and the FIFO clock slew act on the routed database in the ECO stage, not in the floorplan or the tree: every run that put them there overflowed global routing (`runs/top_route.rst`). The split FIFO leaves leave the top's registers with 1.044 ns of clock skew at the slow corner (flat timing's clock report); timing is met with it.
 - The flow and the sign-off command read the platform's copy of the kit's cell Liberty (revision 0.1.3). The kit ships a later revision (0.1.4) whose cells are 3 to 6% slower on the top's worst path, and flat timing with it (`make flat-timing-kit`) misses setup on that one path by 0.144 ns (`u_adc_frontend.sync_seen` to `u_code_store.code_word[13]`; next worst +0.087 ns). Two top ECO runs that repaired setup to 0.2 and 0.25 ns of margin did not finish detailed routing after their antenna repair and were stopped (`runs/flat_timing.rst`).
 - The partition flow reads the kit's technology LEF, while the top and the sign-off command read the platform's. Their TopMetal1 pitches differ.

@@ -106,7 +106,7 @@ Writing 1 to ``run`` arms the block. The run starts at the next ``adc_sync``. Wr
 PHASE and FREQ
 ~~~~~~~~~~~~~~
 
-A read of PHASE returns the top's phase register, which the partitions apply to the following segment ends. A write sets the phase register and clears the integrator (FREQ) and the pixel offset. The written phase is in force in the partitions 5 cycles after the write is executed on the clk side.
+A read of PHASE returns the top's phase register, which the partitions apply to the following segment ends. A write sets the phase register and clears the integrator (FREQ) and the pixel offset, so that during a run the pixel's next tracked segment takes a new offset. The written phase is in force in the partitions 5 cycles after the write is executed on the clk side.
 
 CODE
 ~~~~
@@ -178,6 +178,7 @@ Swap request and period start                    As given under CODE, by the 8-c
 Second swap request while one is pending         Ignored
 STATUS flag set and cleared in one cycle         The flag stays set
 PHASE write and a loop update in one cycle       The write wins, the update is lost
+PHASE write between a segment end and its update The update may still add its correction to the written phase and take the offset from a measurement against the old phase. Clearing loop enable around the write avoids this.
 Run stop and a pixel in progress                 The pixel completes, then the bank is closed
 Bank full and the other bank still delivering    Pixels that begin meanwhile are dropped whole
 ``prof_ready`` low during a bank hand-over       No beat is lost, pixels may be dropped as above

@@ -87,14 +87,14 @@ For a tracked segment the angle theta of its unrotated partial at the tracking l
 2. For i = 0 to 8: if y >= 0, then x' = x + (y >>> i), y' = y - (x >>> i), z' = z + A[i], else x' = x - (y >>> i), y' = y + (x >>> i), z' = z - A[i].
 3. theta = z mod 65536.
 
-The error is e = theta - phi_s, taken mod 65536 as a signed 16-bit value. The first tracked segment of a pixel stores e as the pixel's offset o and has an effective error of 0. Later tracked segments of the pixel have an effective error e_eff = e - o, again mod 65536 and signed. Segments that are not tracked have e_eff = 0.
+The error is e = theta - phi_s, taken mod 65536 as a signed 16-bit value. The first tracked segment of a pixel, and the first tracked segment after a write of PHASE, stores e as the pixel's offset o and has an effective error of 0. Later tracked segments of the pixel have an effective error e_eff = e - o, again mod 65536 and signed. Segments that are not tracked have e_eff = 0.
 
 At every segment end of a run, with ``loop enable`` at 1, the integrator nu (24 bits, 8 of them fractional) and the phase are updated:
 
     nu'  = nu + ((e_eff << 8) >>> ki_shift)                 mod 2^24
     phi' = phi + (nu' >>> 8) + (e_eff >>> kp_shift)          mod 2^16
 
-so the phase advances by the integrator at every segment end, including untracked segments and the offset segment, and only the error terms are withheld there. The new phase is in force from the next segment end. With ``loop enable`` at 0 the phase and the integrator hold. The integrator and the offset are cleared at run start and by a write of PHASE.
+so the phase advances by the integrator at every segment end, including untracked segments and the offset segment, and only the error terms are withheld there. The new phase is in force from the next segment end. With ``loop enable`` at 0 the phase and the integrator hold. The integrator and the offset are cleared at run start. A write of PHASE sets the phase and clears the integrator and the offset. It applies from the first segment end at which the written phase is in force in the partitions, so that segment is rotated and measured against the written phase.
 
 Delivery
 ~~~~~~~~

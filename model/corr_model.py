@@ -225,16 +225,19 @@ class Result:
 
 
 def run(words, period_code, config, pixels, threshold=0, loop_enable=False,
-        phase=0, dropped=()):
+        phase=0, dropped=(), phase_writes=None):
     """Model one run of the given number of pixels.
 
     words start with the ADC word that carried the starting adc_sync and
     must cover every segment of the run. dropped lists the pixel numbers
-    (from 0 at run start) that found no bank.
+    (from 0 at run start) that found no bank. phase_writes maps a segment
+    number to the value of a PHASE write that is in force at its end and
+    comes after the loop update of the segment end before it.
     """
     if not isinstance(config, Config):
         config = Config(config)
     dropped = set(dropped)
+    phase_writes = dict(phase_writes or {})
     per_pixel = config.pixel_segments
     segments = pixels * per_pixel
     chips = SEGMENT_CHIPS * (segments + 1)
@@ -262,6 +265,10 @@ def run(words, period_code, config, pixels, threshold=0, loop_enable=False,
         offset_taken = False
         for step in range(per_pixel):
             index = number * per_pixel + step
+            if index in phase_writes:
+                phase = phase_writes[index] & 0xFFFF
+                freq = 0
+                offset_taken = False
             segment = Segment(index, number, phase)
             part_i, part_q = despread(chip_i, chip_q, signs, index)
             rot_i, rot_q = rotate(part_i, part_q, phase)

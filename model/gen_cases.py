@@ -100,6 +100,7 @@ class Run:
         self.figure = False
         self.stall = (0, 0)
         self.trace = False
+        self.phase_writes = {}
         self.result = None
 
     @property
@@ -158,7 +159,8 @@ class Run:
     def evaluate(self, period_code):
         self.result = model.run(self.words, period_code, self.config, self.pixels,
                                 threshold=self.threshold, loop_enable=self.loop,
-                                phase=self.phase, dropped=self.dropped)
+                                phase=self.phase, dropped=self.dropped,
+                                phase_writes=self.phase_writes)
         return self.result
 
     # host sequences
@@ -193,6 +195,21 @@ class Run:
                       Event(READ, FREQ, expect=model.freq_register(result.freq)),
                       Event(READ, CODE, expect=banks.active),
                       Event(READ, STATUS, expect=status)]
+
+    def write_phase(self, segment, value):
+        """Write PHASE after the update of the previous segment end and well before the segment's own end."""
+        end = model.SEGMENT_CYCLES * (segment + 1)
+        self.events.append(Event(WRITE, PHASE, value, cycle=end + TRACE_UPDATE[1] + 2,
+                                 aux1=end + TRACE_UPDATE[1] + 1, aux2=end + model.SEGMENT_CYCLES - 8))
+        self.phase_writes[segment] = value
+
+    def trace_read(self, segment, addr):
+        """Read PHASE or FREQ in the quiet part of a segment."""
+        end = model.SEGMENT_CYCLES * (segment + 1)
+        initial = self.phase if addr == PHASE else 0
+        self.events.append(Event(TRACE, addr, expect=initial, cycle=end + TRACE_UPDATE[1] + 2,
+                                 aux1=TRACE_UPDATE[0], aux2=TRACE_UPDATE[1]))
+        self.trace = True
 
     def trace_reads(self, every, start=2):
         """Read PHASE and FREQ in the quiet part of some segments."""
@@ -370,7 +387,38 @@ def case_phase():
     assert worst < run.coherence[0] / 1000, "the drift is too slow to need the loop"
     run.standard_post(banks, 0)
     run.post += [Event(WRITE, PHASE, 0x2468), Event(READ, PHASE, expect=0x2468), Event(READ, FREQ, expect=0)]
-    return [run]
+
+    # PHASE written in mid-run: after a pixel's offset, at a pixel's first segment and
+    # again after the new offset, so each write must drop the offset it finds
+    config = model.Config.make(pixel_segments=4, code_segments=2, kp_shift=1, ki_shift=3)
+    rewrite = Run(config, pixels=5, seed=304, threshold=2000, loop=True, phase=0x4000)
+    rewrite.setup += [Event(WRITE, CONFIG, config.word),
+                      Event(WRITE, THRESHOLD, rewrite.threshold),
+                      Event(WRITE, PHASE, rewrite.phase),
+                      Event(WRITE, CTRL, 3)]
+    rewrite.echoes = random_echoes(rewrite.rng, rewrite.pixels, amplitude=(40, 55), hold=rewrite.pixels)
+    rewrite.drift = (0.2 / model.SEGMENT_CHIPS, 0.3, 20 * model.SEGMENT_CHIPS)
+    rewrite.synthesize(fixed_code(banks, 1, config))
+    writes = {7: 0x9E37, 12: 0x1C40, 14: 0x6A0B}
+    for segment, value in writes.items():
+        rewrite.write_phase(segment, value)
+    for number, segment in enumerate((3, 5, 8, 9, 10, 13, 15, 16, 18)):
+        rewrite.trace_read(segment, PHASE if number % 2 == 0 else FREQ)
+    result = rewrite.evaluate(fixed_code(banks, 1, config))
+    segments = result.segments
+    per = config.pixel_segments
+    assert all(segments[s].tracked for s in range(per, 4 * per) if s % per)
+    for segment in writes:
+        assert segments[segment].phase == writes[segment]
+    # an offset of 0, or the offset from before the write, would give these segments a large error
+    for segment, offset_segment in ((7, 5), (14, 13)):
+        error = segments[segment].error
+        assert segments[segment].effective_error == 0
+        assert abs(error) > 4096, error
+        assert abs(model.signed(error - segments[offset_segment].error, 16)) > 1024
+    rewrite.stop()
+    rewrite.standard_post(banks, 0)
+    return [run, rewrite]
 
 
 def case_swap():

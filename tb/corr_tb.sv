@@ -54,6 +54,8 @@ module corr_tb;
   logic reg_write = 1'b0;
   logic [11:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
   wire prof_valid;
   wire [63:0] prof_data;
   wire reg_ack;
@@ -76,8 +78,8 @@ module corr_tb;
     .reg_rdata(reg_rdata),
     .host_clk(host_clk),
     .host_rst_n(host_rst_n),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .scan_in(4'b0000),
     .scan_out(scan_out)
   );
@@ -510,7 +512,14 @@ module corr_tb;
     aux1 = event_word(list, 8 * index + 6);
     aux2 = event_word(list, 8 * index + 7);
     case (kind)
-      WRITE: host_write(addr, data);
+      WRITE: begin
+        host_write(addr, data);
+        lo = window_lo();
+        hi = window_hi();
+        if (aux2 != 0 && (lo < longint'(aux1) || hi > longint'(aux2)))
+          fail($sformatf("write of 0x%03x executed in cycles %0d to %0d, outside %0d to %0d",
+                         addr, lo, hi, aux1, aux2));
+      end
       READ: expect_read(addr, expected, mask);
       SWAP: begin
         host_write(addr, data);
@@ -908,9 +917,25 @@ module corr_tb;
     end
   endtask
 
+  // both resets, then an access raised in the first host_clk cycle after them, timed
+  // in clk cycles from its capture to reg_ack
+  task automatic first_access(input bit test, output longint latency);
+    test_mode = test;
+    fork
+      clock_reset(4);
+      host_reset(4);
+    join
+    host_write(THRESHOLD, 32'h0000_0C35);
+    latency = access_ack - access_capture;
+    expect_read(THRESHOLD, 32'h0000_0C35);
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_resets();
     logic [31:0] values [3];
     logic [31:0] data;
+    longint func_latency;
+    longint test_latency;
     realtime released;
     run_label = "resets";
     expect_read(ID, ID_VALUE);
@@ -961,6 +986,29 @@ module corr_tb;
     since_release = 2;
     host_write(PHASE, 32'h0000_1357);
     expect_read(PHASE, 32'h0000_1357);
+
+    // test_mode without scan shift
+    run_label = "resets, test_mode";
+    first_access(1'b0, func_latency);
+    first_access(1'b1, test_latency);
+    $display("first access after both resets: %0d clk cycles in functional mode, %0d with test_mode",
+             func_latency, test_latency);
+    if (test_latency >= func_latency)
+      fail("host_rst_n is not passed straight through with test_mode at 1");
+    test_mode = 1'b1;
+    random_state(values);
+    @(posedge clk);
+    #1.0 rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    @(posedge host_clk);
+    #8.0 rst_n = 1'b1;
+    since_release = 2;
+    host_write(PHASE, 32'h0000_2B4D);
+    expect_read(PHASE, 32'h0000_2B4D);
+    expect_read(CONFIG, CONFIG_RESET);
+    expect_read(CTRL, 0);
+    expect_read(STATUS, 0);
+    test_mode = 1'b0;
 
     // minimum lengths, each alone and together
     run_label = "resets, minimum rst_n";

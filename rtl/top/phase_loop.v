@@ -175,6 +175,7 @@ module phase_loop #(
         phase_launch[15:0] <= phase_wdata;
         frequency          <= 24'd0;
         offset             <= 16'd0;
+        offset_valid       <= 1'b0;
       end else if (update) begin
         phase_launch[15:0] <= phase_new;
         frequency          <= frequency_new;

@@ -18,28 +18,23 @@
     "sync": false
   },
   "bench": {
-    "top": "corr_tb",
+    "top": "part_tb",
     "files": [
-      "rtl/top/*.v",
-      "tb/corr_tb.sv"
+      "tb/part_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/part_cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=handover",
-      "+test=phase",
-      "+test=swap",
-      "+test=sync",
       "+test=resets",
-      "+test=overflow",
+      "+test=hold",
+      "+test=drain",
       "+test=saturation",
-      "+test=tracking",
-      "+test=registers"
+      "+test=phase",
+      "+test=peak"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 """Hold the placed corr_part database to its floorplan and scan plan.
 
-usage: scripts/check_floorplan.py [--final] BUILD_DIR | DATABASE.odb
+usage: scripts/check_floorplan.py [--final --floorplan FLOORPLAN.odb] BUILD_DIR | DATABASE.odb
 
 Exit status 0 when every rule holds, 1 on a violation, 2 when the database or the flow
-settings cannot be read. With --final the database is a finished one: its utilization (fill
-cells left out) is printed against the 52% target instead of being held to the placement band,
-since the clock tree and the repairs that follow placement add to it.
+settings cannot be read. With --final the database is a finished one. Utilization is then held
+on the specification's basis, the instances at the floorplan (scan flops and ties in) over the
+core, read from FLOORPLAN.odb, and the finished figure (fill left out) is printed beside it.
 """
 
 import os
@@ -27,6 +27,7 @@ PLACED = "results/ihp-sg13g2/corr_part/base/3_place.odb"
 # four points by the end of placement, hence the band.
 UTILIZATION = 0.52
 UTILIZATION_BAND = 0.05
+FLOORPLAN_BAND = 0.01
 
 BUSES = [("smp_in", "smp_out"), ("code_in", "code_out"), ("ctl_in", "ctl_out"),
          ("phase_in", "phase_out"), ("dump_out", "dump_in"), ("peak_out", "peak_in"),
@@ -113,13 +114,20 @@ def loads(net):
     return found
 
 
-def check_utilization(check, block, core, final):
-    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+def instance_area(block):
+    return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
                if inst.getMaster().getType() != "CORE_SPACER")
-    utilization = area / (core.dx() * core.dy())
+
+
+def check_utilization(check, block, core, final, floorplan):
+    utilization = instance_area(block) / (core.dx() * core.dy())
     if final:
-        print(f"info  utilization {utilization:.1%} of the core (cells and macros, fill left out), "
-              f"target {UTILIZATION:.0%}")
+        planned = instance_area(floorplan) / (core.dx() * core.dy())
+        low, high = UTILIZATION - FLOORPLAN_BAND, UTILIZATION + FLOORPLAN_BAND
+        check.rule(low <= planned <= high,
+                   f"utilization {planned:.1%} of the core at the floorplan (instances with scan flops and "
+                   f"ties), target {UTILIZATION:.0%} within {FLOORPLAN_BAND:.0%}; {utilization:.1%} finished "
+                   f"(fill left out)")
         return
     low, high = UTILIZATION - UTILIZATION_BAND, UTILIZATION + UTILIZATION_BAND
     check.rule(low <= utilization <= high,
@@ -345,7 +353,12 @@ def main():
     arguments = sys.argv[1:]
     final = "--final" in arguments
     arguments = [argument for argument in arguments if argument != "--final"]
-    if len(arguments) != 1:
+    floorplan_path = None
+    if "--floorplan" in arguments:
+        at = arguments.index("--floorplan")
+        floorplan_path = arguments[at + 1] if at + 1 < len(arguments) else None
+        arguments = arguments[:at] + arguments[at + 2:]
+    if len(arguments) != 1 or (final and floorplan_path is None):
         print(__doc__.strip().splitlines()[2], file=sys.stderr)
         return 2
     target = arguments[0]
@@ -360,10 +373,18 @@ def main():
         if odb.read_db(db, path) is None or db.getChip() is None or db.getChip().getBlock() is None:
             raise Unreadable(f"{path} holds no design")
         block = db.getChip().getBlock()
+        floorplan = None
+        if final:
+            if not os.path.isfile(floorplan_path):
+                raise Unreadable(f"no database at {floorplan_path}")
+            planned_db = odb.dbDatabase.create()
+            if odb.read_db(planned_db, floorplan_path) is None or planned_db.getChip() is None:
+                raise Unreadable(f"{floorplan_path} holds no design")
+            floorplan = planned_db.getChip().getBlock()
         print(f"check_floorplan: {path}")
         check = Check()
         core, die = block.getCoreArea(), block.getDieArea()
-        check_utilization(check, block, core, final)
+        check_utilization(check, block, core, final, floorplan)
         check_legality(check, block, core)
         column_end = check_macros(check, block, core, settings)
         check_pins(check, block, die, column_end)

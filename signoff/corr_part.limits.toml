@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# outline at RTL freeze: 1065 x 888.4 um, sized for 52% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 946200.0

@@ -58,3 +58,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 8.0
+
+# outline at RTL freeze: four partitions of 946,146 um2 and the top's own area at 52%
+# utilization at the floorplan (432,061 um2 of cells and code SRAMs), 4,615,471 um2
+[[goal]]
+figure = "die_area_um2"
+max = 4616000.0

@@ -89,39 +89,19 @@ proc unbuffered_outputs {} {
   return $found
 }
 
-# Inputs of the macros that ECO_SLOW_MACROS names (a glob on the master) whose slew exceeds
-# ECO_MACRO_SLEW ns at any corner. A long net that feeds a macro pin gets a buffer beside that
-# pin: on the top, a buffer 400 um from both code SRAMs gave their A_DIN[1] 0.795 ns against the
-# SRAM's limit of 0.6 ns, which the design repair here, blind to wires it has not estimated, had
-# left alone.
-proc slow_macro_inputs {} {
-  global block
-  set found {}
+# slow inputs of the macros that ECO_SLOW_MACROS names (a glob on the master)
+source $here/macro_inputs.tcl
+proc slow_inputs {} {
   if {![margin ECO_SLOW_MACROS]} {
-    return $found
+    return {}
   }
-  foreach inst [$block getInsts] {
-    if {![string match $::env(ECO_SLOW_MACROS) [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {$pin ne "NULL" && [get_property $pin slew_max] > $::env(ECO_MACRO_SLEW)} {
-        lappend found $iterm
-      }
-    }
-  }
-  return $found
+  return [slow_macro_inputs $::env(ECO_SLOW_MACROS) $::env(ECO_MACRO_SLEW)]
 }
 
 lassign [report_violations before] setup hold slew capacitance
 set antennas [check_antennas]
 set outputs [unbuffered_outputs]
-set macro_inputs [slow_macro_inputs]
+set macro_inputs [slow_inputs]
 puts "eco before: $antennas antenna violations, [llength $outputs] outputs without a buffer, [llength $macro_inputs] slow macro inputs"
 if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $antennas == 0 && ![llength $outputs]
     && ![llength $macro_inputs] && ![margin ECO_ALWAYS]} {
@@ -310,7 +290,7 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
   if {$eco_round > 1} {
     lassign [report_violations "before round $eco_round"] setup hold slew capacitance
     set outputs [unbuffered_outputs]
-    set macro_inputs [slow_macro_inputs]
+    set macro_inputs [slow_inputs]
     if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && ![llength $outputs] && ![llength $macro_inputs]} {
       puts "eco: nothing to repair in round $eco_round"
       break
@@ -327,30 +307,9 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
   if {$eco_round == 1} {
     source_hook ECO_EDITS_TCL
   }
-  # Slow macro inputs of the extracted layout get a buffer of their own, one for each net, amid the
-  # net's slow pins: on the top, each such net feeds the same pin of both code SRAMs, which face
-  # each other across a 78 um channel. A buffer beside each pin, tried first, crowded the SRAMs'
-  # pin rows, and detailed routing kept 112 violations there. Pins that this round's repairs make
-  # slow are found by the next round, or listed at the end.
-  set slow_nets [dict create]
-  foreach iterm $macro_inputs {
-    dict lappend slow_nets [[$iterm getNet] getName] $iterm
-  }
-  dict for {name iterms} $slow_nets {
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-    set x [expr {$sum_x / double([llength $iterms]) / $dbu}]
-    set y [expr {$sum_y / double([llength $iterms]) / $dbu}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins $pins -location [list $x $y] \
-      -buffer_name macro_input_buffer
-  }
+  # slow macro inputs of the extracted layout; those that this round's repairs make slow are
+  # found by the next round, or listed at the end
+  buffer_macro_inputs $macro_inputs
   foreach bterm $outputs {
     lassign [$bterm getFirstPinLocation] found x y
     insert_buffer -buffer_cell sg13g2_buf_1 -net [[$bterm getNet] getName] -load_pins [get_ports [$bterm getName]] \
@@ -467,8 +426,8 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
   read_extracted_parasitics $::env(RESULTS_DIR)/6_1_fill.odb
   report_violations "after round $eco_round"
 }
-if {[llength [slow_macro_inputs]]} {
-  puts "eco: slow macro inputs remain: [lmap iterm [slow_macro_inputs] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]"
+if {[llength [slow_inputs]]} {
+  puts "eco: slow macro inputs remain: [lmap iterm [slow_inputs] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]"
 }
 if {[llength [unbuffered_outputs]]} {
   error "eco: outputs without a buffer remain: [lmap bterm [unbuffered_outputs] {$bterm getName}]"

@@ -9,14 +9,17 @@ export VERILOG_FILES ?= $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl
 export SDC_FILE = constraints/corr_part.flow.sdc
 export PART_SDC_FILE = $(SDC_FILE)
 
-# kit views, with the profile SRAM in every corner
+# Technology and cell LEF are the platform's, which the top and the sign-off read too (the kit's
+# own technology LEF gives TopMetal1 another pitch). The cell Liberty is the kit's later revision
+# (0.1.4), whose cells are 3 to 6% slower than the platform's copy (0.1.3) that sign-off reads,
+# so that the partition closes under both. The profile SRAM's views are the kit's in every corner.
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
 export PART_SRAM = $(SRAM)
-export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export SC_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+export SC_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
-export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+export GDS_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \

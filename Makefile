@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 NUM_CORES ?= 8
-TOP_CORES ?= 8
+TOP_CORES ?= 6
 PYTHON ?= python3
 
 export TMPDIR := /tmp
@@ -26,6 +26,7 @@ ci test:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/part_cases.py
 
 bench: bench-part bench-top
 
@@ -76,7 +77,7 @@ early-top: top-netlist
 
 # netlist checks, on the final layouts unless PART_STAGE or TOP_STAGE names another stage
 
-.PHONY: scan-shift scan-shift-fail flat-timing flat-timing-kit latency-synth latency-final fourstate-final utilization
+.PHONY: power-sources scan-shift scan-shift-fail flat-timing flat-timing-kit latency-synth latency-final fourstate-final utilization
 
 PART_STAGE ?= final
 TOP_STAGE ?= final
@@ -112,15 +113,19 @@ fourstate-final:
 signoff: signoff-part signoff-top
 	$(MAKE) scan-shift flat-timing latency-synth latency-final fourstate-final utilization
 
-# utilization of each level's finished database (fill left out) against the 52% target, and the
-# top's channels and floorplan rules on its final layout
+# utilization on the specification's basis (instances at the floorplan over the level's own area)
+# against the 52% target, the finished figure beside it, and the top's floorplan rules on its final layout
 utilization:
-	scripts/check_floorplan.py --final $(PART_ECO_ODB)
-	scripts/check_floorplan_top.py $(TOP_ECO_RESULTS)/6_final.odb
+	scripts/check_floorplan.py --final --floorplan $(PART_RESULTS)/2_floorplan.odb $(PART_ECO_ODB)
+	scripts/check_floorplan_top.py --floorplan $(TOP_RESULTS)/2_floorplan.odb $(TOP_ECO_RESULTS)/6_final.odb
 
-signoff-part: part-abstract
+signoff-part: part-abstract power-sources
 	scripts/check_floorplan.py build/corr_part
 	signoff run signoff/corr_part.toml -j $(NUM_CORES)
+
+# both levels' power sources follow the top's grid, so they are written from its floorplan
+power-sources: top-floorplan
+	scripts/power_sources.py $(TOP_RESULTS)/2_floorplan.odb
 
 signoff-top: signoff-part top-eco
 	signoff run signoff/corr_top.toml -j $(NUM_CORES)
@@ -129,6 +134,7 @@ signoff-top: signoff-part top-eco
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/handoff.mk
 
 clean:
 	rm -rf build/*

@@ -103,3 +103,58 @@ Second review
      - medium
      - No host-side flop is reset by ``rst_n``. The clk-side read data register has no reset, and the clk-side acknowledge rises one cycle after it is loaded.
      - Bench run ``resets`` (``reg_ack`` changes only on host_clk edges), and the clock-domain crossing check of the top.
+
+Review of the top's second outline
+----------------------------------
+
+The outline was sized again to the area of the RTL freeze (4,616,000 um2 at most), with channels sized from what they carry. Before its runs it was worked through with concrete cases against the requirements and the plan. Cases that held: the die of 4,613,112 um2 and 52.15% at the floorplan, every bus pin's twin at the same x and layer, no cell needed in a channel (worst crossing hold at the fast corner 0.339 ns between partitions and 0.338 ns from the top to P0 on the earlier outline), room for the 115 ties north of P3, the same strap crossings over every partition, and the spine's TopMetal1 track 2.88 um from the supply stripe and 1.80 um from the partitions against a spacing of 1.64 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - pdngen takes a stripe's offset as its centre, so the service channel's first TopMetal1 stripe, centred at x 1.0, fell off the die, and the TopMetal1 ends in the channel north of P3 had no TopMetal2 strap above them. pdngen stopped the floorplan (PDN-0178, PDN-0179).
+     - high
+     - The first stripe is centred 1.1 um further in (x 2.1). TopMetal1 is obstructed north of P3 while pdngen runs, and the rows there are fed through their rails from the service channel's pair.
+     - ``make top-floorplan`` without PDN-0178 or PDN-0179, and the sign-off power grid check of the top.
+   * - T2
+     - The strip's top VSS rail lies 0.42 um under P0, where neither the Metal5 mesh nor TopMetal1 reaches it, so it is fed from the service channel alone: about 25 mV (2.1%) at its east end, against the top's share of 1.5%.
+     - high
+     - The strip's top row keeps only its part west of P0's pin column (to x 264.5), where the buses' registers sit.
+     - Static IR drop of the top's whole sign-off run.
+   * - T3
+     - The specification and the floorplan chapter still gave the earlier outline, 4,780,277 um2, over the outline's area.
+     - medium
+     - Both give the new outline and its derivation.
+     - Reading, and ``make utilization`` on the final top.
+   * - T4
+     - The die leaves 2,888 um2 below the outline's area, less than one row across it, and the strip is 25.44 um narrower than the one that routed, with the rows beside the code SRAMs trimmed as in the runs that overflowed before.
+     - medium
+     - The strip keeps the earlier strip's area (184 rows). The outline is taken as final only after a global route without overflow.
+     - Global route of the top in the new outline.
+   * - T5
+     - FIFO leaves of at most 150 um at the clock tree give about 250 to 350 gate copies, and the late FIFO flops could pull the mean that the branches are balanced on, which would put the top's launch registers ahead of the partitions and cost hold into P0.
+     - medium
+     - None needed for the balance: the gate copies hang on a tree of their own, which is a branch of its own at the root, balanced on its flops against the register branch and the partitions. The copies' count and congestion are judged at global route.
+     - The clock tree log (375 gate copies), global route overflow, and the crossing and clock tables of flat timing.
+   * - T6
+     - The code SRAMs end 1.28 um and the partitions 1.08 um from the east die edge, inside NW.b1 and NBL.c of a neighbour's wells, and the rails and the mesh's first pair reached past the south edge.
+     - low
+     - The mesh's first pair starts a pitch inside the die. The keep-out that integration must leave around the block is given in the integration notes.
+     - The KLayout decks of the top's whole sign-off run, and the integration notes.
+   * - T7
+     - The service nets run up to 4.9 mm to partition pins, and the top's antenna check sees the gates inside only where the partition's view carries antenna data.
+     - low
+     - A diode beside each partition input, as the top's route stage already places.
+     - The kit's antenna deck on the top's GDS in the whole sign-off run.
+   * - T8
+     - The rows north of P3 are fed only through their rails, which suits ties alone, and nothing held other cells out.
+     - low
+     - The floorplan check fails on any cell there but a tie.
+     - ``scripts/check_floorplan_top.py`` on the placed and the final top.

@@ -240,7 +240,7 @@ BIST inputs are tied inactive and ``A_DLY`` is tied to 1. Read data is registere
 Floorplan
 ---------
 
-The block is a tall rectangle with every port on its south edge. The top strip holds the ADC front end, the code SRAMs and the shared logic at the south, and the four partitions are stacked north of it with 20 um channels between them and north of P3. A 20 um service channel along the west edge carries the clock spine, the resets and the scan chains between partitions. The top's outline, strip height and SRAM places are derived in the chapter Top-level floorplan, and the top's flow computes them from the partition's abstract (``flow/corr_top/plan.tcl``).
+The block is a tall rectangle with every port on its south edge. The top strip holds the ADC front end, the code SRAMs and the shared logic at the south, and the four partitions are stacked north of it with 4.52 um channels between them, which only the buses cross, and a 7.46 um channel north of P3 for the ties of its north inputs. A 13.92 um service channel along the west edge carries the clock spine, the resets and the scan chains between partitions. The top's outline, strip height and SRAM places are derived in the chapter Top-level floorplan, and the top's flow computes them from the partition's abstract (``flow/corr_top/plan.tcl``).
 
 Partition
 ~~~~~~~~~
@@ -277,23 +277,24 @@ phase_out, dump_out,
 peak_out, rd_out
 ============================== ============== ================================================
 
-Sender and receiver together use 7.186 ns, which leaves 0.107 ns for the 20 um channel and the difference of clock arrival between neighbours. The same budgets hold in every position, because the top's launch and receive registers face P0 as a partition faces its neighbour. Minimum delays are 0 ns. In shift mode every port has 10 ns. ``rst_n`` and ``part_index`` have no budget: ``rst_n`` is asynchronous and goes only to the reset synchronizer beside the west pins, and ``part_index`` is a strap tied to a constant for each instance, so both are bounded by a maximum delay with the reason in the SDC.
+Sender and receiver together use 7.186 ns, which leaves 0.107 ns for the channel and the difference of clock arrival between neighbours. The same budgets hold in every position, because the top's launch and receive registers face P0 as a partition faces its neighbour. Minimum delays are 0 ns. In shift mode every port has 10 ns. ``rst_n`` and ``part_index`` have no budget: ``rst_n`` is asynchronous and goes only to the reset synchronizer beside the west pins, and ``part_index`` is a strap tied to a constant for each instance, so both are bounded by a maximum delay with the reason in the SDC.
 
 RTL freeze and final outline
 ----------------------------
 
-The RTL is frozen at commit ``01eb291`` (Set LAGS to 24), the last commit that changed ``rtl/``. The first full pass of both levels through routing, ECO and whole sign-off runs called for no RTL change: every miss that its runs found lay in the flows, the constraints or the sign-off configuration. A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
+The RTL was frozen at commit ``01eb291`` (Set LAGS to 24). A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. One change followed: a write of PHASE during a run clears the offset-valid flag (commit ``9b0aa0b``), because the bench run ``phase`` failed on the frozen RTL once the specification had settled that write.
 
-The final outline, derived from 52% utilization:
+The final outline, derived from 52% utilization of the instances at the floorplan over each level's own area (the partition's core, and the top's die less the partitions):
 
 ================= ===================== ==================================================================
 Item              Size, um              Derivation
 ================= ===================== ==================================================================
 Partition         1065 x 888.4          Instances at the floorplan (scan flops and ties in) take 478,061 um2. At 52% of a core 1055.04 wide they need 871.4 of rows, hence 231 rows of 3.78 (873.18) and the core margins. 51.9% at the floorplan.
-Partition pitch   910.98                Partition height and a channel of at least 20, in whole rows (241)
-Channels          22.58 (22.16 north)   At most 25
-Top strip         680.40                180 rows. 52% of the top's own area gives 141 rows (531.3), which overflowed global routing and missed setup by 3.32 ns; see the chapter Top-level floorplan. The top is therefore at 44.9% of its own area, an open item.
-Die               1105.44 x 4324.32     Width: service channel 20.16, partition 1065 and east margin 20.28. Height: strip and four partition pitches. Aspect 1:3.9.
+Partition pitch   892.92                Partition height and a channel, on the Metal3 track grid. The channel's height and P0's lift of 1.26 above the strip put each channel's facing pins in one global-routing cell (chapter Top-level floorplan, Channels)
+Channels          4.52 (7.46 north)     Only the buses' straight wires between partitions. North of P3, one row for its ties
+Service channel   13.92                 A TopMetal1 supply pair, the spine's TopMetal1 track and rows for the taps and service buffers
+Top strip         695.52                184 rows. The top's instances at the floorplan (432,061 um2 of cells and code SRAMs) need 830,887 um2 at 52%, of which the channels and margins take 77,366, which leaves 697.7 for the strip. 52.15% at the floorplan.
+Die               1080.00 x 4271.40     Width: service channel, partition and east margin 1.08. Height: strip, P0's lift, three pitches, a partition and the north channel. 4,613,112 um2, aspect 1:4.0.
 ================= ===================== ==================================================================
 
 Utilization of the finished databases, fill left out, is in the README with the run that measured it.

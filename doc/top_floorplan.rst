@@ -6,29 +6,53 @@ The top ``corr_top`` is a tall die with its own logic and the two code SRAMs in 
 Outline
 -------
 
-All figures are in microns for a partition of 1065 x 888.4. A row is 3.78 and a site 0.48.
+All figures are in microns for a partition of 1065 x 888.4. A row is 3.78 and a site 0.48. Each item is sized from what it carries.
 
 =================== ========== ==================================================================
 Item                Size       Rule
 =================== ========== ==================================================================
-Die                 1105.44 x  Width: service channel, partition and a 20 margin, on whole sites.
-                    4324.32    Height: strip and four partition pitches
-Strip               680.40     180 rows (see Strip height)
-Service channel     20.16      West of the partitions, 42 sites
-East margin         20.28      East of the partitions, holds rows and the east supply pair
-Partition pitch     910.98     Partition height and 20, rounded up to whole rows (241)
-Channel             22.58      Between partitions, and 22.16 north of P3. At most 25
-Partition origin    x 20.16    y = strip + k x pitch + 0.42, with k = 0 for P0
+Die                 1080.00 x  Width: service channel, partition and east margin, on whole sites.
+                    4271.40    Height: strip, P0's lift, three pitches, a partition, the north channel
+Strip               695.52     184 rows (see Strip height)
+Service channel     13.92      West of the partitions, 29 sites (see Service channel)
+East margin         1.08       East of the partitions, the rest of the last site. Holds no rows
+Partition pitch     892.92     Partition height and 4.52, on the Metal3 track grid (0.42)
+Channel             4.52       Between partitions. Holds no rows, only the buses' straight wires
+North channel       7.46       North of P3: the rest of P3's top row and one row for the ties
+Partition origin    x 13.92    y = strip + 1.26 + k x pitch, with k = 0 for P0
 =================== ========== ==================================================================
 
-Partitions sit 0.42 (one Metal3 track) above a row boundary. The rail of the row beneath each partition then stays clear of its outline, while each channel keeps five whole rows. Rows stop 1.0 short of a macro at its sides and 0.3 above and below.
+Partitions sit on whole sites and on the Metal3 track grid, so that their west pins fall on the top's tracks. P0 sits 1.26 above the strip's top row boundary, which leaves the top rail clear of its outline. Rows stop 1.0 short of a macro at its sides and 0.3 above and below, and 4.0 short of the code SRAMs' west and east sides (see Code SRAMs). The die is 4,613,112 um2, within the outline's 4,616,000.
+
+Channels
+--------
+
+Every bus leaves a partition's north edge on Metal2 or Metal4 at the x of its twin on the next partition's south edge, so it crosses the channel as one straight wire 4.52 long. Each partition captures its inputs and launches its outputs in registers beside the pins, and the clock reaches neighbours within 0.02 ns of each other, so a crossing needs neither a repeater nor a hold buffer. Flat timing of the earlier outline gave every partition-to-partition crossing 0.339 ns of hold or more at the fast corner. The channels therefore hold no rows and no supply shapes, and no diode (``antennas.tcl``).
+
+The global router's cells are 7.2 square from the die's origin, and an edge between two cells that crosses a channel has no capacity, since the partitions block every layer on both sides of it. Each channel's facing pins must therefore lie within one cell row: the channel's height (4.52) sets the pitch's drift against that grid to 0.12 a channel, and P0's lift (1.26) puts the first channel's pins 0.18 above a cell edge, so the last channel's pins end 0.26 below the next. The floorplan check holds it. With 3.68 channels every bus crossed an edge and was routed round over the partitions (``runs/top_outline.rst``).
+
+Service channel
+---------------
+
+The service channel carries the clock spine to the four partitions' ``clk`` pins, and ``rst_n``, ``scan_en``, ``test_mode``, scan chains 0 and 1 and ``part_index`` to their west pins at mid-height. From the west edge it holds:
+
+============================ ================ =========================================================
+Item                         x                Rule
+============================ ================ =========================================================
+TopMetal1 VSS stripe         1.00 to 3.20     Feeds the service channel's rows from the TopMetal2 straps
+TopMetal1 VDD stripe         5.40 to 7.60
+Spine, TopMetal1             10.48 to 12.12   The track at 11.30; 2.88 from the VDD stripe and 1.80 from the partitions, against a spacing of 1.64
+Rows                         0 to 12.92       1.0 short of the partitions. A spine tap (buf_8, 6.24 wide) sits 8.0 west of each partition, one row below its clk pin, and the service nets' buffers share the rows
+============================ ================ =========================================================
+
+The service nets run on Metal2 to Metal5 under the stripes. The rows are too narrow for a scan flop, and the few cells that global placement puts there are moved back into the strip before legalization (``place.tcl``), ties with their loads.
 
 Strip height
 ------------
 
-The specification sizes the top at 52% utilization of cells and SRAMs over its own area, the die less the partitions. After scan replacement the cells take 245,700 um2 and the SRAMs 186,361 um2, which gives an own area of 830,900 um2. The channels, the service channel and the east margin already hold 243,600 um2 of it, so the strip would be 531.3 high (141 rows).
+The specification sizes the top at 52% utilization of its instances at the floorplan over its own area, the die less the partitions. After scan replacement the cells take 245,700 and the code SRAMs 186,361, 432,061 in all, which gives an own area of 830,900. The channels, the service channel, the east margin and the north channel now take 77,366 of it (in the earlier outline 243,600, which held almost no logic), which leaves 697.7 for the strip, hence 184 rows and 52.15% at the floorplan. Its area, 751,162, is that of the earlier outline's 180-row strip (752,141), which routed: the strip is 25.44 narrower and 15.12 taller. A strip of 178 rows with the earlier 20.16 service channel overflowed global routing by 2,454, over and between the code SRAMs as well as at P0's pin column (``runs/top_outline.rst``).
 
-That area counts the channel rows as room for logic, which they are not. The two strips were placed and globally routed with the same netlist and settings. Slacks are from placement, with ideal clocks and before timing repair:
+The earlier outline's trial of strips is kept below, because it showed that the strip itself needs this much room. The two strips were placed and globally routed with the same netlist and settings. Slacks are from placement, with ideal clocks and before timing repair:
 
 ============================== ============ ============
 Placement                      141 rows     180 rows
@@ -41,17 +65,17 @@ Worst setup slack, slow        -3.32 ns     -0.11 ns
 Total negative slack, slow     -80.0 ns     -0.11 ns
 ============================== ============ ============
 
-At 141 rows the phase loop spilled into the service channel and was routed over P0. At 180 rows only ties, buffers and a few flops near the corner of P0 leave the strip, and cells and SRAMs fill 59% of the strip and 45% of the own area. After routing and the ECO the top holds 49.6% of its own area. A strip of 168 rows would hold 52.2% with the same cells, but its global route overflowed by 161 at P0's south-west corner and the code SRAMs' west ends (The top's first routed runs, Strip of 168 rows), so the strip stays at 180 rows and the 52% target is missed.
+At 141 rows the phase loop spilled into the service channel and was routed over P0. A strip of 168 rows in the earlier outline overflowed global routing by 161 at P0's south-west corner and the code SRAMs' west ends (The top's first routed runs, Strip of 168 rows).
 
 Code SRAMs
 ----------
 
-Both ``RM_IHPSG13_1P_256x64_c2_bm_bist`` are east-aligned with the partitions at x 300.48, which leaves a west corridor of 280.3 for the buses into P0's west column. They are stacked about the middle of the strip with 75 between them for the code logic. The lower one (y 181.44) is mirrored so that its pins face north, the upper one (y 378.00) faces south. A placement blockage 5 wide runs along each pin edge.
+Both ``RM_IHPSG13_1P_256x64_c2_bm_bist`` are east-aligned with the partitions at x 294.24, which leaves a west corridor of 280.32 for the buses into P0's west column. They are stacked about the middle of the strip with 75 between them for the code logic. The lower one (y 189.00) is mirrored so that its pins face north, the upper one (y 385.56) faces south. A placement blockage 5 wide runs along each pin edge. Rows stop 4.0 from their west and east sides, because cells whose wells came within 1.2 of the SRAM's NWell and nBuLay broke NW.b1 (1.8), NBL.d (2.2) and NBL.c (3.2) on the earlier outline.
 
 Pins
 ----
 
-The 224 ports are placed on Metal4 at a pitch of 4.8, centred on the south edge, in the order of the interface chapter with bit 0 of a bus furthest west. The first port (``clk``) is at x 17.28.
+The 224 ports are placed on Metal4 at a pitch of 4.8, centred on the south edge, in the order of the interface chapter with bit 0 of a bus furthest west. The first port (``clk``) is at x 4.80.
 
 Power grid
 ----------
@@ -61,13 +85,13 @@ Layer        Width      Pitch     Use
 ============ ========== ========= ================================================================
 Metal1       0.44       rows      Rails
 Metal5       1.6        15.12     Pairs centred on rails of their own net, VSS below VDD
-TopMetal1    2.2        72.48     Pairs, the first in the service channel, the last in the east margin
-TopMetal2    5.0        75.915    Pairs over the whole die, twelve per partition pitch
+TopMetal1    2.2        76.32     Pairs from x 1.0, the first in the service channel, over the strip
+TopMetal2    5.0        74.41     Pairs over the whole die, twelve per partition pitch, the first VSS strap 10 above the strip
 ============ ========== ========= ================================================================
 
-Metal5 lies on the rails so that no rail-to-TopMetal1 via stack passes through the other net. It straps the SRAMs' Metal4 supply pins in a macro grid, and at four rows apart every channel holds a pair clear of both partitions. TopMetal1 stops short of the partitions. One TopMetal2 pair lies over each channel and feeds the TopMetal1 stubs there, and the straps are the only top-level shapes over a partition, joined to its TopMetal1 supply pins in a macro grid.
+Metal5 lies on the rails so that no rail-to-TopMetal1 via stack passes through the other net, and it straps the SRAMs' Metal4 supply pins in a macro grid. TopMetal1 stops short of the partitions, so the service channel's pair runs the whole height and feeds the rows there and, through their rails, the north channel's row. TopMetal1 is kept out of the north channel while pdngen runs, since no strap lies over it. The strip's top row keeps only its part west of P0's pin column (to x 264.5), because its upper rail, just under P0, is fed from the service channel alone. The straps are the only top-level shapes over a partition, joined to its TopMetal1 supply pins in a macro grid. Where a mesh stripe, its rail and a TopMetal1 stripe cross, pdngen writes two TopVia1 arrays whose cuts can merge beyond TV1.a. The smaller of the two is taken out after pdngen (``after_pdn.tcl``).
 
-Each TopMetal2 strap runs from the west to the east die edge and is fed at both ends. The feed points are 1.0 inside the edges (x 1.00 and 1104.44) at the strap centres, y = 67.21 + 75.915 k for VDD and y = 57.21 + 75.915 k for VSS, with k = 0 to 56. The floorplan check prints them in the form of power.sources.
+Each TopMetal2 strap runs from the west to the east die edge and is fed at both ends, 1.0 inside the edges (x 1.00 and 1079.00) at the strap centres. ``make power-sources`` writes those points into the top's sign-off configuration, and the points where the straps cross a partition's TopMetal1 stripes into the partition's, from the top's floorplan database.
 
 Scan
 ----

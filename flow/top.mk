@@ -1,4 +1,4 @@
-TOP_CORES ?= 8
+TOP_CORES ?= 6
 TOP_CONFIG = flow/corr_top/config.mk
 TOP_WORK = build/corr_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/corr_top/base
@@ -12,15 +12,15 @@ TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) PART_VIEWS=$(PART_VIEWS)
 
 TOP_HOOK_DIR = flow/corr_top
-TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,plan.tcl floorplan.tcl tracks.tcl fastroute.tcl pins.tcl \
+TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,plan.tcl floorplan.tcl tracks.tcl fastroute.tcl pins.tcl sram_sides.tcl pdn_vias.tcl after_pdn.tcl \
 	scan_replace.tcl macros.tcl rows.tcl pdn.tcl) \
 	constraints/corr_top.flow.sdc constraints/corr_top.func.sdc constraints/corr_top.common.sdc
 TOP_PLACE_HOOKS = $(TOP_HOOK_DIR)/place.tcl
 TOP_CTS_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,clock_sinks.tcl clock_tree.tcl cts.tcl)
 TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,global_route.tcl topmetal1_columns.tcl antennas.tcl \
-	after_global_route.tcl spine_guides.tcl global_repair.tcl)
+	after_global_route.tcl spine_guides.tcl global_repair.tcl congestion.tcl) flow/common/macro_inputs.tcl
 
-.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-route top-final top-eco top-picture top-views top-clean
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-picture top-views top-clean
 
 # ORFS follows the RTL and the views but not the settings, hooks and constraints. A change to the
 # settings starts the top again from synthesis, and a change to a hook from the stage that sources it.
@@ -68,6 +68,10 @@ top-place: top-views $(TOP_WORK)/place.stamp
 top-cts: top-views $(TOP_WORK)/cts.stamp
 	$(TOP_MAKE) cts
 
+# global route alone, where congestion and timing are judged before detailed routing
+top-grt: top-views $(TOP_WORK)/route.stamp
+	$(TOP_MAKE) 5_1_grt
+
 top-route: top-views $(TOP_WORK)/route.stamp
 	$(TOP_MAKE) route
 
@@ -87,15 +91,6 @@ TOP_ECO_CAP_MARGIN ?= 20
 TOP_ECO_SETUP_MARGIN ?= 0.1
 # the code SRAMs' inputs allow 0.6 ns, and sign-off read 0.5952 ns at the slow corner as the limit
 TOP_ECO_MACRO_SLEW ?= 0.45
-# rows stop this far from the code SRAMs' sides, and the cells in a band this wide beside them
-# are placed again, um (sram_sides.tcl)
-TOP_SRAM_SIDE_GAP ?= 4.0
-TOP_SRAM_SIDE_BAND ?= 30
-# FIFO leaves wider than TOP_LEAF_SPAN are split into parts of TOP_LEAF_PART at most, um (fifo_leaves.tcl)
-TOP_LEAF_SPAN ?= 300
-TOP_LEAF_PART ?= 150
-# the code SRAM, as flow/corr_top/config.mk names it
-TOP_CODE_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_ECO_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,eco_edits.tcl eco_before_grt.tcl eco_after_grt.tcl \
 	topmetal1_columns.tcl pdn_vias.tcl sram_sides.tcl fifo_leaves.tcl)
 
@@ -113,8 +108,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_FINAL_ODB) $(ECO_SCRIPTS) $(TOP_ECO_HOOKS)
 		ECO_AFTER_GRT_TCL=$(TOP_HOOK_DIR)/eco_after_grt.tcl ECO_OFF_MACROS=1 \
 		ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
 		SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLOW_MACROS='RM_IHPSG13_*' ECO_MACRO_SLEW=$(TOP_ECO_MACRO_SLEW) \
-		CODE_SRAM=$(TOP_CODE_SRAM) TOP_SRAM_SIDE_GAP=$(TOP_SRAM_SIDE_GAP) TOP_SRAM_SIDE_BAND=$(TOP_SRAM_SIDE_BAND) \
-		TOP_LEAF_SPAN=$(TOP_LEAF_SPAN) TOP_LEAF_PART=$(TOP_LEAF_PART) run
+		run
 	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_MAKE) FLOW_VARIANT=eco do-6_report do-gds

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Hold the placed corr_top database to its floorplan, power and scan plan.
 
-usage: scripts/check_floorplan_top.py BUILD_DIR | DATABASE.odb
+usage: scripts/check_floorplan_top.py [--floorplan FLOORPLAN.odb] BUILD_DIR | DATABASE.odb
 
 Exit status 0 when every rule holds, 1 on a violation, 2 when the database or the flow
-settings cannot be read.
+settings cannot be read. With --floorplan, utilization is held on the specification's basis,
+the instances at the floorplan (scan flops and ties in) over the top's own area (the die less
+the partitions), and the figure of the database itself (fill left out) is printed beside it.
 """
 
 import os
@@ -23,8 +25,12 @@ PLACED = "results/ihp-sg13g2/corr_top/base/3_place.odb"
 PARTITION = "corr_part"
 CODE_SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-SERVICE_CHANNEL = (20.0, 21.0)
-CHANNEL = (20.0, 25.0)
+SERVICE_CHANNEL = (13.0, 15.0)
+CHANNEL = (3.0, 25.0)
+# the global router's cell, 15 tracks of 0.48 um from the die's origin
+GCELL = 7.2
+UTILIZATION = 0.52
+UTILIZATION_BAND = 0.01
 LEAST_CORRIDOR = 250.0
 VERTICAL_LAYERS = {"Metal2", "Metal4", "TopMetal1"}
 SRAM_WIRE_LAYERS = {"Metal5", "TopMetal1", "TopMetal2"}
@@ -142,7 +148,7 @@ def pin_box(bterm):
     return boxes[0] if boxes else None
 
 
-def check_partitions(check, block, die):
+def check_partitions(check, block, die, settings):
     parts = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName() == PARTITION}
     names = [f"u_part{k}" for k in range(4)]
     check.rule(sorted(parts) == names, f"partitions {', '.join(names)}", sorted(parts))
@@ -165,12 +171,38 @@ def check_partitions(check, block, die):
     check.rule(all(CHANNEL[0] <= gap <= CHANNEL[1] for gap in gaps),
                f"channels of {', '.join(f'{gap:.2f}' for gap in gaps)} um above P0 to P3, "
                f"{CHANNEL[0]:.0f} to {CHANNEL[1]:.0f} um")
+
+    # Facing pins of a channel share one gcell row: an edge across a channel has no capacity.
+    split = []
+    gcell = round(GCELL * check.dbu)
+    for k, (lower, upper) in enumerate(zip(boxes, boxes[1:])):
+        low = lower.yMax() - check.dbu
+        high = upper.yMin() + check.dbu
+        if low // gcell != (high - 1) // gcell:
+            split.append(f"channel above u_part{k}")
+    check.rule(not split, "each channel's facing pins lie in one 7.2 um global-routing row", split)
+
+    # rows: none between the partitions east of the service channel, and whole rows north of P3
+    west, east = boxes[0].xMin(), boxes[0].xMax()
+    between, north = [], 0
+    for row in block.getRows():
+        box = row.getBBox()
+        if box.xMax() <= west or box.xMin() >= east:
+            continue
+        for lower, upper in zip(boxes, boxes[1:]):
+            if box.yMin() >= lower.yMax() and box.yMax() <= upper.yMin():
+                between.append(row.getName())
+        if box.yMin() >= boxes[-1].yMax():
+            north += 1
+    check.rule(not between, "no rows in the channels between the partitions", between)
+    north_rows = int(settings["TOP_NORTH_ROWS"])
+    check.rule(north >= north_rows, f"{north} rows north of P3, at least {north_rows}")
     print(f"info  strip {check.um(boxes[0].yMin() - die.yMin()):.2f} um, "
           f"die {check.um(die.dx()):.2f} x {check.um(die.dy()):.2f} um")
     return parts
 
 
-def check_srams(check, block, parts):
+def check_srams(check, block, parts, settings):
     srams = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == CODE_SRAM),
                    key=lambda inst: inst.getBBox().yMin())
     check.rule(len(srams) == 2, f"{len(srams)} code SRAMs, 2 expected")
@@ -206,6 +238,17 @@ def check_srams(check, block, parts):
                             and blockage.getBBox().yMax() > blockage.getBBox().yMin()
                             for blockage in block.getBlockages()))
     check.rule(all(keepouts), "placement keep-outs along both SRAMs' pin edges")
+    gap = round(float(settings["TOP_SRAM_SIDE_GAP"]) * check.dbu)
+    close = []
+    for sram in srams:
+        box = sram.getBBox()
+        for row in block.getRows():
+            rbox = row.getBBox()
+            if rbox.yMax() <= box.yMin() or rbox.yMin() >= box.yMax():
+                continue
+            if box.xMin() - gap < rbox.xMax() <= box.xMin() or box.xMax() <= rbox.xMin() < box.xMax() + gap:
+                close.append(f"{row.getName()} beside {sram.getName()}")
+    check.rule(not close, f"rows stop {settings['TOP_SRAM_SIDE_GAP']} um or more from the code SRAMs' sides", close)
 
 
 def check_pins(check, block, die):
@@ -283,13 +326,6 @@ def check_power(check, block, die, parts, settings):
     unjoined = [f"{supply} u_part{k}" for supply in ("VDD", "VSS") for k in range(4)
                 if joins.get((supply, k), 0) == 0]
     check.rule(not unjoined, "the straps join every partition on both supplies", unjoined)
-    for supply, boxes in straps.items():
-        points = []
-        for box in sorted(boxes, key=lambda b: b.yMin()):
-            y = check.um((box.yMin() + box.yMax()) / 2)
-            points.append(f'["TopMetal2", {check.um(die.xMin()) + 1.0:.2f}, {y:.2f}]')
-            points.append(f'["TopMetal2", {check.um(die.xMax()) - 1.0:.2f}, {y:.2f}]')
-        print(f"info  {supply} feed points, {len(points)}: " + ", ".join(points))
 
 
 def check_ties(check, block, die, parts):
@@ -310,6 +346,12 @@ def check_ties(check, block, die, parts):
         if box.yMin() < top or box.yMax() > die.yMax():
             problems.append(f"{out.getInst().getName()} at y {check.um(box.yMin()):.2f}")
     check.rule(count > 0 and not problems, f"{count} ties of P3's north inputs in the channel north of P3", problems)
+    # its rows are fed only through their rails, which suits ties alone
+    others = [inst.getName() for inst in block.getInsts()
+              if inst.getBBox().yMin() >= top and not inst.getMaster().isBlock()
+              and inst.getMaster().getType() not in ("CORE_SPACER", "CORE_ANTENNACELL")
+              and not inst.getMaster().getName().startswith("sg13g2_tie")]
+    check.rule(not others, "nothing but ties in the channel north of P3", others)
 
 
 def clock_of(inst):
@@ -414,53 +456,82 @@ def check_scan(check, block):
                [inst.getName() for inst in flops if inst.getId() not in chained])
 
 
-def report_utilization(check, block, die, parts):
-    if parts is None:
-        return
-    strip_top = parts["u_part0"].getBBox().yMin()
-    cells = macros = strip_cells = 0
+def own_area(die, parts):
+    return die.dx() * die.dy() - sum((part.getBBox().xMax() - part.getBBox().xMin())
+                                     * (part.getBBox().yMax() - part.getBBox().yMin()) for part in parts.values())
+
+
+def instance_area(block):
+    cells = macros = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        area = master.getWidth() * master.getHeight()
         if master.getName() == PARTITION or master.getType() == "CORE_SPACER":
             continue
+        area = master.getWidth() * master.getHeight()
         if master.isBlock():
             macros += area
         else:
             cells += area
-            if inst.getBBox().yMax() <= strip_top:
-                strip_cells += area
-    own = die.dx() * die.dy() - sum((part.getBBox().xMax() - part.getBBox().xMin())
-                                   * (part.getBBox().yMax() - part.getBBox().yMin()) for part in parts.values())
-    strip = die.dx() * (strip_top - die.yMin())
-    print(f"info  cells {cells / check.dbu ** 2:.0f} um2, code SRAMs {macros / check.dbu ** 2:.0f} um2, "
-          f"{(cells + macros) / own:.1%} of the top's own area, {(strip_cells + macros) / strip:.1%} of the strip")
+    return cells, macros
+
+
+def report_utilization(check, block, die, parts, floorplan):
+    if parts is None:
+        return
+    own = own_area(die, parts)
+    cells, macros = instance_area(block)
+    print(f"info  die {check.um(die.dx()) * check.um(die.dy()):.0f} um2, own area {own / check.dbu ** 2:.0f} um2, "
+          f"cells {cells / check.dbu ** 2:.0f} um2, code SRAMs {macros / check.dbu ** 2:.0f} um2, "
+          f"{(cells + macros) / own:.1%} of the own area (fill left out)")
+    if floorplan is None:
+        return
+    planned_cells, planned_macros = instance_area(floorplan)
+    planned = (planned_cells + planned_macros) / own
+    low, high = UTILIZATION - UTILIZATION_BAND, UTILIZATION + UTILIZATION_BAND
+    check.rule(low <= planned <= high,
+               f"utilization {planned:.1%} of the own area at the floorplan ({planned_cells / check.dbu ** 2:.0f} "
+               f"um2 of cells with scan flops and ties, {planned_macros / check.dbu ** 2:.0f} um2 of code SRAMs), "
+               f"target {UTILIZATION:.0%} within {UTILIZATION_BAND:.0%}; {(cells + macros) / own:.1%} in this database")
 
 
 def main():
-    if len(sys.argv) != 2:
+    arguments = sys.argv[1:]
+    floorplan_path = None
+    if "--floorplan" in arguments:
+        at = arguments.index("--floorplan")
+        floorplan_path = arguments[at + 1] if at + 1 < len(arguments) else ""
+        arguments = arguments[:at] + arguments[at + 2:]
+    if len(arguments) != 1:
         print(__doc__.strip().splitlines()[2], file=sys.stderr)
         return 2
-    target = sys.argv[1]
+    target = arguments[0]
     path = target if target.endswith(".odb") else os.path.join(target, PLACED)
     try:
         if not os.path.isfile(path):
             raise Unreadable(f"no database at {path}")
-        settings = flow_settings(["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"])
+        settings = flow_settings(["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "TOP_NORTH_ROWS", "TOP_SRAM_SIDE_GAP"])
         db = odb.dbDatabase.create()
         if odb.read_db(db, path) is None or db.getChip() is None or db.getChip().getBlock() is None:
             raise Unreadable(f"{path} holds no design")
         block = db.getChip().getBlock()
+        floorplan = None
+        if floorplan_path is not None:
+            if not os.path.isfile(floorplan_path):
+                raise Unreadable(f"no database at {floorplan_path}")
+            planned_db = odb.dbDatabase.create()
+            if odb.read_db(planned_db, floorplan_path) is None or planned_db.getChip() is None:
+                raise Unreadable(f"{floorplan_path} holds no design")
+            floorplan = planned_db.getChip().getBlock()
         print(f"check_floorplan_top: {path}")
         check = Check(block.getDbUnitsPerMicron())
         die = block.getDieArea()
-        parts = check_partitions(check, block, die)
-        check_srams(check, block, parts)
+        parts = check_partitions(check, block, die, settings)
+        check_srams(check, block, parts, settings)
         check_pins(check, block, die)
         check_power(check, block, die, parts, settings)
         check_ties(check, block, die, parts)
         check_scan(check, block)
-        report_utilization(check, block, die, parts)
+        report_utilization(check, block, die, parts, floorplan)
     except (Unreadable, OSError, KeyError, AttributeError, TypeError) as error:
         print(f"check_floorplan_top: cannot check: {error}", file=sys.stderr)
         return 2

@@ -1,5 +1,38 @@
 # The partition's abstract has no antenna values, so a diode goes beside each partition input
-# and beside each of the top's gates that a partition drives, before routing.
+# and beside each of the top's gates that a partition drives, before routing. A bus between two
+# partitions is a straight wire of 4.5 um across a channel, which has no rows: its diode would be
+# legalized into the service channel and drag the bus there, so it gets none. The scan chains
+# between partitions run up the service channel from west pin to west pin and keep theirs. A net
+# that a tie drives is joined to the tie's diffusion on its lowest metal and needs none. Nor does a
+# net that spans under 50 um: its top-level wire is at most about 10 um2 of metal, a ratio of 100
+# to the smallest input gate behind a partition pin, against the cumulative limit of 200. At P0's
+# pin column, where the launch and receive registers sit beside the pins, the diodes crowded the
+# most congested corner of the strip.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach other [$net getITerms] {
+    lassign [$other getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc needs_no_diode {iterm} {
+  set net [$iterm getNet]
+  if {[llength [$net getBTerms]] == 0 && [net_span $net] < 50.0} { return 1 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { return 1 }
+  }
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] getName] ne "corr_part"} { return 0 }
+  }
+  set west [[[$iterm getInst] getBBox] xMin]
+  return [expr {[llength [$net getBTerms]] == 0 && [[$iterm getBBox] xMin] > $west + 1000}]
+}
+
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
@@ -7,7 +40,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "corr_part"} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [needs_no_diode $iterm]} continue
     set pins {}
     if {[$iterm isInputSignal]} {
       lappend pins $iterm

@@ -2,6 +2,7 @@
 # clock pins are taken off clk here, and cts.tcl joins the SRAMs to the register tree and the
 # partitions to the spine.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set ::held_clock_pins {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
@@ -17,17 +18,23 @@ puts "clock sinks: [llength $::held_clock_pins] macro clock pins taken off clk"
 # clock gates of the FIFO
 # Each FIFO entry has one gate for its 64 flops, which the placer spreads over the readout's bit
 # slices, so the tree builder ran 16 trees across the same area (280 mm of clock wire, and global
-# route overflowed). Each gate is copied once for every 8 flops that lie together, and the copies
-# become sinks of the one tree. A buffer beside each gate drives its 8 flops, because the gate
-# has drive strength 1, and the tree builder is kept off these nets (CTS_ARGS), where it would
-# have put three buffers.
-proc nearest_group {seed others size} {
-  lassign $seed seed_x seed_y
-  set ranked [lmap other $others {
-    lassign $other x y
-    list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $other
-  }]
-  return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$size - 1}]] { lindex $entry 1 }]
+# route overflowed). Each gate is copied once for every group of at most 8 flops that spans at most
+# TOP_LEAF_PART um, and the copies become sinks of the one tree. Leaves of 8 nearest flops spanned
+# up to 800 um and gave their flops 569 ps of slew, against 150. A buffer beside each gate drives
+# its flops, because the gate has drive strength 1, and the tree builder is kept off these nets
+# (CTS_ARGS), where it would have put three buffers.
+proc leaf_groups {flops size limit} {
+  set xs [lsort -integer [lmap flop $flops { lindex $flop 0 }]]
+  set ys [lsort -integer [lmap flop $flops { lindex $flop 1 }]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $flops] < 2 || ([llength $flops] <= $size && $width + $height <= $limit)} {
+    return [list $flops]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $flops]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $size $limit] \
+    [leaf_groups [lrange $sorted $half end] $size $limit]]
 }
 
 proc place_at_middle {inst group} {
@@ -62,15 +69,7 @@ foreach gate $gates {
     }
   }
   set index 0
-  while {[llength $flops]} {
-    set seed [lindex [lsort -integer -index 0 [lsort -integer -index 1 $flops]] 0]
-    set group [nearest_group $seed $flops 8]
-    set rest {}
-    foreach flop $flops {
-      if {$flop ni $group} { lappend rest $flop }
-    }
-    set flops $rest
-
+  foreach group [leaf_groups $flops 8 [expr {round($::env(TOP_LEAF_PART) * $dbu)}]] {
     if {$index == 0} {
       set copy $gate
       set copy_net $gated

@@ -205,10 +205,13 @@ set ::stage_cell sg13g2_buf_8
 set half_stage 0.045
 set delays 0
 set settled {}
+# The target is the latest branch before any delay. Chasing the latest of each round let the
+# branches overtake each other in turn, a stage at a time, until the 40 buffers ran out.
+estimate_parasitics -placement
+set latest [tcl::mathfunc::max {*}[lmap branch $branches { branch_arrival $branch slow }]]
 while 1 {
   estimate_parasitics -placement
   set arrivals [lmap branch $branches { branch_arrival $branch slow }]
-  set latest [tcl::mathfunc::max {*}$arrivals]
   set early ""
   set deficit $half_stage
   for {set index 0} {$index < [llength $branches]} {incr index} {

@@ -13,7 +13,7 @@ export TOP_SDC_FILE = $(SDC_FILE)
 # SRAM views from the kit, the partition's from its abstract
 # The platform's copy of the SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, which
 # stops repair_design (RSZ-0169); the kit's gives 0.064 pF.
-CODE_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export CODE_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 PROFILE_SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export PART_VIEWS ?= build/corr_part/abstract
@@ -47,15 +47,24 @@ export ABC_CLOCK_PERIOD_IN_PS = 7518
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-# The strip was sized at placement. The 52% rule over the whole own area gives 141 rows, but it
-# counts the channel rows beside and between the partitions as room for logic, and the phase loop
-# spilled into them (global route overflow 18,045, WNS -3.3 ns). At 180 rows both are clean.
-export TOP_STRIP_ROWS ?= 180
-export TOP_SERVICE_WIDTH = 20
-export TOP_CHANNEL = 20
-export TOP_EAST_MARGIN = 20
+# The outline is derived in the specification (RTL freeze and final outline). The channels between
+# the partitions carry only the buses' straight wires and hold no rows. Their height and P0's lift
+# above the strip put each channel's facing pins in one global-routing cell (plan.tcl). The service
+# channel holds a TopMetal1 supply pair, the spine's TopMetal1 track and rows for the spine taps and
+# the service nets' buffers. The channel north of P3 holds a row for the ties of P3's north inputs.
+export TOP_STRIP_ROWS ?= 184
+export TOP_SERVICE_WIDTH = 13.92
+export TOP_CHANNEL = 4.52
+export TOP_PART_LIFT = 1.26
+export TOP_NORTH_ROWS = 1
+export TOP_EAST_MARGIN = 1.08
 export TOP_SRAM_GAP = 75
 export TOP_SRAM_KEEPOUT = 5
+# rows stop this far from the code SRAMs' west and east sides, um (NBL.c, 3.2 um, and the cells'
+# own well overhang)
+export TOP_SRAM_SIDE_GAP = 4.0
+# and the top's ECO places again the cells in a band this wide beside them where it trims rows
+export TOP_SRAM_SIDE_BAND = 30
 export TOP_PIN_PITCH = 4.8
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
@@ -67,6 +76,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/after_pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
@@ -87,6 +97,11 @@ export CAP_MARGIN = 20
 # 8 flops (clock_sinks.tcl). The kit's fanout limit of 8 binds the clock too.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
 	-distance_between_buffers 100 -clk_nets {clk host_clk}
+# A FIFO leaf is at most 8 flops spanning at most TOP_LEAF_PART um (clock_sinks.tcl): leaves under
+# 350 um kept their clock slew under 135 ps at the typical corner. The top's ECO splits any leaf
+# still wider than TOP_LEAF_SPAN um.
+export TOP_LEAF_PART ?= 300
+export TOP_LEAF_SPAN = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_sinks.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
@@ -99,4 +114,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/after_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_repair.tcl
+# The code SRAMs allow 0.6 ns at their inputs, and sign-off read 0.595 ns at the slow corner as the
+# limit. Inputs slower than this on global routes get a buffer amid the two SRAMs' pins.
+export TOP_SRAM_INPUT_SLEW = 0.45
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,7 +1,15 @@
+source $::env(TOP_FLOW_DIR)/congestion.tcl
 # Timing is repaired on global routes here, at the start of the route step, because only now are
 # the routes read back from guides in which the spine lies on TopMetal1 (spine_guides.tcl).
 estimate_parasitics -global_routing
 repair_design_helper
+
+# code SRAM inputs that the strip's long nets leave slow
+source [file dirname $::env(TOP_FLOW_DIR)]/common/macro_inputs.tcl
+set slow [slow_macro_inputs $::env(CODE_SRAM) $::env(TOP_SRAM_INPUT_SLEW)]
+puts "global repair: [buffer_macro_inputs $slow] code SRAM input nets over $::env(TOP_SRAM_INPUT_SLEW) ns buffered"
+estimate_parasitics -global_routing
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 

@@ -1,3 +1,4 @@
+source $::env(TOP_FLOW_DIR)/congestion.tcl
 source $::env(TOP_FLOW_DIR)/topmetal1_columns.tcl
 add_topmetal1_keepouts
 source $::env(TOP_FLOW_DIR)/antennas.tcl

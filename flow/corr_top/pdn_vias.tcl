@@ -3,8 +3,8 @@
 # Where the TopMetal1 stub in a channel is clipped, their cuts lie 85 nm apart and merge into cuts
 # wider than the 0.42 um that TV1.a allows (56 of them on the first two routed tops). Of two such
 # arrays on one net, the smaller goes: the stack still lands on the mesh stripe, which the larger
-# one joins to TopMetal1. Sourced by the top's ECO (eco_before_grt.tcl); it only takes cuts away,
-# so no signal wire moves.
+# one joins to TopMetal1. Sourced after pdngen (after_pdn.tcl) and again by the top's ECO, where it
+# only takes cuts away, so no signal wire moves.
 proc topvia1_boxes {} {
   set found {}
   foreach name {VDD VSS} {

@@ -3,6 +3,78 @@ source $::env(TOP_FLOW_DIR)/plan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# strays north of the strip
+# Global placement puts some of the strip's cells into the service channel beside P0. Its rows are
+# too narrow for a scan flop, and legalization then failed (DPL-0036), so every cell there wider
+# than the rows goes back to the strip's top rows below where it was, with its ties. The rest
+# stay: moved back too, they crowded the strip's north-west corner, which overflowed global
+# routing.
+proc drives_partition {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[[$load getInst] getMaster] getName] eq "corr_part"} { return 1 }
+    }
+  }
+  return 0
+}
+
+set strip_top [expr {round(($::plan(strip_height) - 2 * $::plan(row)) * $dbu)}]
+set row_width [expr {round(($::plan(part_x) - 1.0) * $dbu)}]
+set strays 0
+set stray_ties {}
+set stray_buffers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  lassign [$inst getLocation] x y
+  if {$y <= $strip_top} continue
+  if {[string match sg13g2_buf_* [$master getName]]} {
+    if {![drives_partition $inst]} { lappend stray_buffers $inst }
+    continue
+  }
+  if {[string match sg13g2_tie* [$master getName]]} {
+    if {![drives_partition $inst]} { lappend stray_ties $inst }
+    continue
+  }
+  if {[$master getWidth] <= $row_width} continue
+  $inst setLocation [expr {max($x, round(($::plan(part_x) + 1.0) * $dbu))}] $strip_top
+  incr strays
+}
+
+# A buffer that timing-driven placement left there while it drives only strip cells (scan_en's
+# tree, for one) goes amid its loads, so that its branch does not climb the service channel.
+foreach buffer $stray_buffers {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach load [[[$buffer findITerm X] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [[$load getInst] getLocation] load_x load_y
+    incr sum_x $load_x
+    incr sum_y $load_y
+    incr count
+  }
+  if {$count == 0} continue
+  $buffer setLocation [expr {$sum_x / $count}] [expr {min($sum_y / $count, $strip_top)}]
+  incr strays
+}
+
+# a tie follows its load where that lies in the strip
+foreach tie $stray_ties {
+  foreach output [$tie getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && [lindex [[$load getInst] getLocation] 1] <= $strip_top} {
+        $tie setLocation {*}[[$load getInst] getLocation]
+        incr strays
+        break
+      }
+    }
+  }
+}
+puts "place: $strays cells moved back into the strip"
+
 # nets between the strip and the partitions' west pins
 # Timing-driven placement buffers a long net along its straight line, and the scan nets of P0 and
 # P3 run to the east end of the south edge, so their buffers landed in the channels and the east
@@ -63,11 +135,12 @@ foreach inst [$block getInsts] {
 puts "place: $turns port nets turned at the foot of the service channel"
 
 # ties of P3's north inputs
-# Each tie goes into the channel north of P3, below the pin it drives, and detailed placement
-# puts it on the nearest free site there.
+# The 115 inputs sit 0.96 um apart, and one tie for each overflowed the single row north of P3
+# with their horizontal jogs. Each run of 8 neighbouring inputs tied alike shares one tie, which
+# goes below the run's middle, and detailed placement puts it on the nearest free site.
 set part3 [$block findInst u_part3]
-set channel_y [expr {round(($::plan(part_y,3) + $::plan(part_height) + 0.5 * ($::plan(part_pitch) - $::plan(part_height))) * $dbu)}]
-set ties 0
+set channel_y [expr {round(($::plan(die_height) - 0.5 * $::env(TOP_NORTH_ROWS) * $::plan(row)) * $dbu)}]
+set inputs {}
 foreach iterm [$part3 getITerms] {
   if {![regexp {^(dump_in|peak_in|rd_in)\[} [[$iterm getMTerm] getName]]} continue
   set net [$iterm getNet]
@@ -78,15 +151,35 @@ foreach iterm [$part3 getITerms] {
   foreach other [$net getITerms] {
     if {[$other isOutputSignal]} { set driver [$other getInst] }
   }
-  if {$driver eq "" || ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
-    error "u_part3/[[$iterm getMTerm] getName] is not driven by a tie cell"
+  if {$driver eq "" || ![string match sg13g2_tie* [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} {
+    error "u_part3/[[$iterm getMTerm] getName] is not driven by a tie cell of its own"
   }
-  set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
-  $driver setLocation $pin_x $channel_y
-  $driver setPlacementStatus PLACED
-  incr ties
+  lappend inputs [list [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}] $iterm $driver]
 }
-puts "place: $ties ties moved into the channel north of P3"
+set ties 0
+set run {}
+foreach input [concat [lsort -integer -index 0 $inputs] {{}}] {
+  lassign $input pin_x iterm driver
+  set same [expr {[llength $run] && $driver ne "" && [[$driver getMaster] getName] eq [[[lindex $run 0 2] getMaster] getName]}]
+  if {[llength $run] && ($driver eq "" || !$same || [llength $run] == 8)} {
+    set kept [lindex $run 0 2]
+    set kept_net [[lindex $run 0 1] getNet]
+    foreach member [lrange $run 1 end] {
+      lassign $member member_x member_iterm member_driver
+      set old_net [$member_iterm getNet]
+      $member_iterm disconnect
+      $member_iterm connect $kept_net
+      odb::dbInst_destroy $member_driver
+      odb::dbNet_destroy $old_net
+    }
+    $kept setLocation [lindex $run [expr {[llength $run] / 2}] 0] $channel_y
+    $kept setPlacementStatus PLACED
+    incr ties
+    set run {}
+  }
+  if {$driver ne ""} { lappend run $input }
+}
+puts "place: [llength $inputs] north inputs of P3 on $ties ties in the channel north of P3"
 
 # scan chains 2 (clk) and 3 (host_clk), stitched by location
 

@@ -1,32 +1,27 @@
-# Rows beside the code SRAMs' west and east sides stop TOP_SRAM_SIDE_GAP um from the SRAM. The
-# floorplan's rows stop 1 um from it (rows.tcl), and the wells of the cells there came within
-# 1.2 um of the SRAM's NWell and nBuLay: NW.b1 (1.8 um), NBL.d (2.2 um) and NBL.c (3.2 um) on the
-# second routed top. Trimming the rows at the floorplan moved placement, and the four runs that
-# did it overflowed global routing at these SRAMs' west ends, so the top's ECO trims them on the
-# routed database: the spacers in the strip go, and the cells there are legalized outside it and
-# their nets routed again. West of the SRAMs the cells fill 70 to 80% of the rows, and in a first
-# try, with only the strip's cells free, the legalizer found room for the wide scan flops up to
-# 282 um away; the cells in a band of band_um beside the strip are therefore placed again too.
-# Sourced by eco_edits.tcl, after eco.tcl has recorded the placement (before_insts) and indexed
-# the spacers.
-proc trim_rows_beside_code_srams {gap_um band_um} {
-  global block dbu before_insts
-  set gap [expr {round($gap_um * $dbu)}]
-  set band [expr {round($band_um * $dbu)}]
+# Rows beside the code SRAMs' west and east sides stop TOP_SRAM_SIDE_GAP um from the SRAM, since
+# the wells of cells 1 um from it came within 1.2 um of the SRAM's NWell and nBuLay (NW.b1 1.8 um,
+# NBL.d 2.2 um, NBL.c 3.2 um). The floorplan trims them (rows.tcl). The top's ECO trims them again
+# on its database, which finds nothing to do on a floorplan that did: where it does, the spacers
+# there go, and the cells there and in a band of band_um beside them are legalized again, because
+# the wide scan flops otherwise find room only far away.
+proc code_sram_sides {gap} {
+  set block [ord::get_db_block]
   set zones {}
-  set bands {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(CODE_SRAM)} continue
     set box [$inst getBBox]
     lappend zones [list [expr {[$box xMin] - $gap}] [$box yMin] [$box xMin] [$box yMax]]
     lappend zones [list [$box xMax] [$box yMin] [expr {[$box xMax] + $gap}] [$box yMax]]
-    lappend bands [list [expr {[$box xMin] - $gap - $band}] [$box yMin] [expr {[$box xMin] - $gap}] [$box yMax]]
-    lappend bands [list [expr {[$box xMax] + $gap}] [$box yMin] [expr {[$box xMax] + $gap + $band}] [$box yMax]]
   }
   if {![llength $zones]} {
     error "sram sides: no instance of $::env(CODE_SRAM)"
   }
-  # rows: the parts on either side of each zone stay, on the row's own site grid
+  return $zones
+}
+
+# the parts of a row on either side of each zone stay, on the row's own site grid
+proc trim_rows {zones} {
+  set block [ord::get_db_block]
   set trimmed 0
   foreach zone $zones {
     lassign $zone zx0 zy0 zx1 zy1
@@ -52,6 +47,22 @@ proc trim_rows_beside_code_srams {gap_um band_um} {
       incr trimmed
     }
   }
+  return $trimmed
+}
+
+proc trim_rows_beside_code_srams {gap_um band_um} {
+  global block dbu before_insts
+  set gap [expr {round($gap_um * $dbu)}]
+  set band [expr {round($band_um * $dbu)}]
+  set zones [code_sram_sides $gap]
+  set bands {}
+  foreach {west east} $zones {
+    lassign $west zx0 zy0 zx1 zy1
+    lappend bands [list [expr {$zx0 - $band}] $zy0 $zx0 $zy1]
+    lassign $east zx0 zy0 zx1 zy1
+    lappend bands [list $zx1 $zy0 [expr {$zx1 + $band}] $zy1]
+  }
+  set trimmed [trim_rows $zones]
   # cells in the zones: spacers go, the others are placed again, and so are those in the bands
   set removed 0
   set moved 0

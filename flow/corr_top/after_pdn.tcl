@@ -1,0 +1,5 @@
+odb::dbObstruction_destroy $::north_keepout
+
+# doubled TopVia1 arrays (TV1.a)
+source $::env(TOP_FLOW_DIR)/pdn_vias.tcl
+remove_doubled_topvia1

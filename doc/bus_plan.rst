@@ -42,9 +42,9 @@ P1 > P0  P1's south pin               P0's north pin
 P0 > top P0's south pin               receive register in the strip
 ======== ============================ =======================================
 
-Between two partitions a bus crosses the channel as one straight wire between twins, with no repeater and no hold buffer (Top-level floorplan, Channels). The wire is |FIGURE channel_wire| long. P3's north outputs are left open. Its north inputs (``dump_in``, ``peak_in`` and ``rd_in``) are held at 0 by tie cells in the channel north of P3, each below the pin it drives.
+Between two partitions a bus crosses the channel as one straight wire between twins, with no repeater and no hold buffer (Top-level floorplan, Channels). The wire is 4.52 um long plus the pins' depth. P3's north outputs are left open. Its north inputs (``dump_in``, ``peak_in`` and ``rd_in``) are held at 0 by tie cells in the channel north of P3, each below the pin it drives.
 
-The hops between the strip and P0 are the only long ones. Their wires leave the strip through the corridor west of the code SRAMs and rise to P0's south pins in the feedthrough column (Top-level floorplan, Code SRAMs). Routes, repeaters and wire by layer are listed in |FIGURE bus_plan_routes|.
+The hops between the strip and P0 are the only long ones. Their wires leave the strip through the corridor west of the code SRAMs and rise to P0's south pins in the feedthrough column (Top-level floorplan, Code SRAMs). Routes, repeaters and wire by layer come from the routed top, which does not exist yet (see Tables).
 
 Pipeline registers
 ------------------
@@ -63,12 +63,12 @@ peak    ``u_phase_loop.peak_valid``, ``peak_word``     ``u_uplink.peak_q``      
 readout ``u_readout.answer_valid``, ``answer_word``    ``u_uplink.rd_q``             merge multiplexer
 ======= ============================================== ============================= ===========================
 
-Where each register is placed, in the top and in partition coordinates, is listed in |FIGURE bus_plan_registers|.
+Where each register is placed, in the top and in partition coordinates, is listed in the tables of ``make bus-plan``.
 
 Timing
 ------
 
-Slack per hop is taken from flat timing, with the netlists and extraction that flat timing reads, in func mode for the buses and ``rst_n`` and in shift mode for the scan chains. Each figure is the worst path through the hop's receiving pins, or through P0's south pins for P0 > top. Slack is listed in |FIGURE bus_plan_slack|.
+Slack per hop is taken from flat timing, with the netlists and extraction that flat timing reads, in func mode for the buses and ``rst_n`` and in shift mode for the scan chains. Each figure is the worst path through the hop's receiving pins, or through P0's south pins for P0 > top. Slack is listed by ``make bus-plan-slack``.
 
 Service nets
 ------------
@@ -90,9 +90,9 @@ scan_out[0]    451.92 To the next partition's ``scan_in[0]``, from P3 to the top
 scan_out[1]    454.44 Alike for chain 1
 ============== ====== ====================================================================================
 
-The clock spine starts at a buffer (``clock_root``, sg13g2_buf_16) beside the ``clk`` port, which also drives the heads of the top's register branches. A second buf_16 (``clock_spine_driver``) drives the spine, which runs up the service channel on TopMetal1 on the track at x 11.30 um. Beside each partition a tap buffer (``clock_tap_u_partN``, sg13g2_buf_8) sits 8.0 um west of the partition and one row below its ``clk`` pin, and drives that pin alone. The router's guides keep the spine on TopMetal1 (Top-level floorplan, Service channel). Arrival at the four ``clk`` pins is given in |FIGURE spine_arrival|.
+The clock spine starts at a buffer (``clock_root``, sg13g2_buf_16) beside the ``clk`` port, which also drives the heads of the top's register branches. A second buf_16 (``clock_spine_driver``) drives the spine, which runs up the service channel on TopMetal1 on the track at x 11.30 um. Beside each partition a tap buffer (``clock_tap_u_partN``, sg13g2_buf_8) sits 8.0 um west of the partition and one row below its ``clk`` pin, and drives that pin alone. The router's guides keep the spine on TopMetal1 (Top-level floorplan, Service channel). On the placed top (``runs/top_outline.rst``) the spine reached the four ``clk`` pins at 0.643 to 0.649 ns at the slow corner, placement estimates.
 
-Timing-driven placement buffers a long net along its straight line, which took the scan nets of P0 and P3 across the partitions, since their ports are at the east end of the south edge. Those buffers are removed after global placement, and a buf_4 at the foot of the service channel turns each such net there, so that design repair buffers it along the strip and up the channel. ``rst_n``, ``scan_en`` and ``test_mode``, which also reach the strip's own cells, are buffered by design repair. The service nets run on Metal2 to Metal5 under the channel's TopMetal1 stripes. A tie cell that drives a west pin is placed beside that pin. Repeaters and wire of each service net are listed in |FIGURE bus_plan_services|.
+Timing-driven placement buffers a long net along its straight line, which took the scan nets of P0 and P3 across the partitions, since their ports are at the east end of the south edge. Those buffers are removed after global placement, and a buf_4 at the foot of the service channel turns each such net there, so that design repair buffers it along the strip and up the channel. ``rst_n``, ``scan_en`` and ``test_mode``, which also reach the strip's own cells, are buffered by design repair. The service nets run on Metal2 to Metal5 under the channel's TopMetal1 stripes. A tie cell that drives a west pin is placed beside that pin. Repeaters and wire of each service net are listed by ``make bus-plan``.
 
 ``rst_n`` reaches each partition's reset synchronizer without passing the top's, and is bounded by one clock period with ``set_max_delay -ignore_clock_latency``, so that the four partitions leave reset within a cycle of each other. ``scan_en`` and ``test_mode`` are held constant in both sign-off modes. ``part_index`` never changes while ``clk`` runs.
 
@@ -103,6 +103,4 @@ Tables
 
 ``make bus-plan-slack`` adds the slack per hop. It runs OpenSTA once for each mode and corner (func and shift, slow and fast) on the netlists and extraction of the whole sign-off runs, reading the top's SDC of the mode as flat timing does.
 
-The tables follow.
-
-|FIGURE bus_plan_tables|
+The top has no routed database in the outline of the RTL freeze (``signoff/pending``, row ``top_layout``), so the tables have not been written from a final database. The script was run on the placed top and on the top after its clock tree, where it reads no routing.

@@ -82,11 +82,11 @@ The top's supply pins are its TopMetal2 straps, 5.0 um wide and 5.0 um apart, in
 === ====================== ====================
 Net Strap centres, y in um Feed points, x in um
 === ====================== ====================
-VSS |FIGURE vss_strap_y|   1.00 and 1079.00
-VDD |FIGURE vdd_strap_y|   1.00 and 1079.00
+VSS 35.83 + 74.41 k      1.00 and 1079.00
+VDD 45.83 + 74.41 k      1.00 and 1079.00
 === ====================== ====================
 
-The top has |FIGURE strap_pairs| pairs. ``make power-sources`` writes the feed points into the top's sign-off configuration from the top's floorplan database.
+The top has 57 pairs (k = 0 to 56). ``make power-sources`` writes the feed points into the top's sign-off configuration from the top's floorplan database.
 
 Inside the top, the straps are the only shapes over a partition. They are joined to the partition's TopMetal1 supply stripes (2.2 um wide, 75.6 um apart for each net, VSS at x 42.6 + 75.6 n and VDD at x 80.4 + 75.6 n in partition coordinates) by the top's macro grid. The partition is fed at those crossings, which are its sign-off sources.
 
@@ -95,8 +95,8 @@ Each level is held to a static IR drop of 1.5% of the supply on each rail by its
 ========= ==================== ====================
 Level     VDD                  VSS
 ========= ==================== ====================
-corr_top  |FIGURE ir_top_vdd|  |FIGURE ir_top_vss|
-corr_part |FIGURE ir_part_vdd| |FIGURE ir_part_vss|
+corr_top  not measured         not measured        
+corr_part 0.31% (3.73 mV)      0.11% (1.35 mV)     
 ========= ==================== ====================
 
 Clocks
@@ -105,13 +105,13 @@ Clocks
 ============ ========= ============ ============= =======================================
 Clock        Port      Func period  Shift period  Insertion delay, slow and fast
 ============ ========= ============ ============= =======================================
-clk          clk       7.518 ns     40 ns         |FIGURE insertion clk|
-host_clk     host_clk  20 ns        40 ns         |FIGURE insertion host_clk|
+clk          clk       7.518 ns     40 ns         top registers 2.10 to 2.41 ns slow, partitions' registers 2.21 to 2.22 ns (placement estimates, see Open items)
+host_clk     host_clk  20 ns        40 ns         not measured (see Open items)
 ============ ========= ============ ============= =======================================
 
 The two clocks are asynchronous. The register port crosses between them by a four-phase handshake, and its crossings are bounded in the constraints rather than timed (Correlator specification, Clocks, modes and resets).
 
-Every view is written with its clocks propagated and a source latency of 0, so its arcs count from the clock pin and take in the tree inside the block. The partition's views give the insertion delay from ``clk`` to its registers as the view's clock tree path (|FIGURE insertion corr_part|). The top's tree balances the top's own registers against the partitions' registers, that is against the arrival at a partition's ``clk`` pin plus that insertion delay, and brings the four ``clk`` pins within |FIGURE spine_spread| of each other.
+Every view is written with its clocks propagated and a source latency of 0, so its arcs count from the clock pin and take in the tree inside the block. The partition's views give the insertion delay from ``clk`` to its registers as the view's clock tree path (1.567 ns slow, 1.024 ns typical, 0.720 ns fast). The top's tree balances the top's own registers against the partitions' registers, that is against the arrival at a partition's ``clk`` pin plus that insertion delay, and brings the four ``clk`` pins within 0.006 ns at the slow corner on the placed top (placement estimate) of each other.
 
 The port delays of both levels count from the register nearest the mean clock arrival of the level's own registers (``at_mean_arrival``). A block that drives a port of the top, or receives one, has to be clocked at about that arrival for the budgets to hold.
 
@@ -177,13 +177,13 @@ Every flop is a scan flop. Shifting runs at 40 ns on both clocks, with ``scan_en
 ====== ============== =============== ========== ================================== =======================
 Chain  Input          Output          Clock      Route                              Length, flops
 ====== ============== =============== ========== ================================== =======================
-0      scan_in[0]     scan_out[0]     clk        P0, P1, P2 and P3 in turn          |FIGURE chain 0|
-1      scan_in[1]     scan_out[1]     clk        P0, P1, P2 and P3 in turn          |FIGURE chain 1|
-2      scan_in[2]     scan_out[2]     clk        the top's clk flops                |FIGURE chain 2|
-3      scan_in[3]     scan_out[3]     host_clk   the top's host_clk flops           |FIGURE chain 3|
+0      scan_in[0]     scan_out[0]     clk        P0, P1, P2 and P3 in turn          5,796
+1      scan_in[1]     scan_out[1]     clk        P0, P1, P2 and P3 in turn          5,792
+2      scan_in[2]     scan_out[2]     clk        the top's clk flops                2,357
+3      scan_in[3]     scan_out[3]     host_clk   the top's host_clk flops           83
 ====== ============== =============== ========== ================================== =======================
 
-Each partition holds two chains on its own ports (``scan_in[1:0]`` to ``scan_out[1:0]``), of |FIGURE partition chains| flops. Chains stay within one clock domain, and none ends on the first stage of a synchronizer. ``make scan-shift`` shifts a pattern through every chain of both final netlists.
+Each partition holds two chains on its own ports (``scan_in[1:0]`` to ``scan_out[1:0]``), of 1,449 and 1,448 flops. Chains stay within one clock domain, and none ends on the first stage of a synchronizer. ``make scan-shift`` shifts a pattern through every chain of both final netlists.
 
 Hand-off views
 --------------
@@ -210,7 +210,9 @@ The top's views are written with the partition's views from its flow (``build/co
 Open items
 ----------
 
-- The specification sets no split of the chip's IR-drop budget between the chip's grid and the block. The block is held to 1.5% a rail by its sign-off configuration.
+- Of the 3% of IR drop a rail, the top takes 1.5% from its feed points to the partitions' pins and its own cells, and each partition 1.5% from its pins to its cells. The chip's grid up to the feed points must come on top of that, and the specification leaves no share for it.
 - The views are written from each level's flow constraints, which leave ``scan_en`` free (at the top also ``test_mode`` and ``scan_in``), so that the shift paths are held to the func period. No view is written for shift mode, which is timed by each level's sign-off and by flat timing.
-- The top's views and the sign-off read the platform's copy of the cell Liberty, revision 0.1.3. The kit's later revision is 3 to 6% slower, and flat timing with it reads |FIGURE flat_timing_kit| (Flat timing across the partition boundaries, The kit's Liberty).
-- The items still open in the top's sign-off are |FIGURE pending|.
+- The top's views and the sign-off read the platform's copy of the cell Liberty, revision 0.1.3. The kit's later revision is 3 to 6% slower. The partition is closed against the later revision.
+- The top has no routed database in the outline of the RTL freeze. Its views, its IR drop, its clock insertion after routing, flat timing and the top's hand-off therefore do not exist yet, and the figures above for the top are placement estimates. ``make handoff`` writes the partition's views and fails at the top.
+- The top's mutants stand at 24 of 30 (``signoff/pending``).
+- The code SRAMs end 1.28 um and the partitions 1.08 um from the top's east die edge, so a neighbour's wells must keep NW.b1 (1.8 um) and NBL.c (3.2 um) from them: integration must leave at least 2 um between the block's outline and any other well.

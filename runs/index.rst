@@ -27,12 +27,21 @@ top run 2 ECO D         corr_top  sign-off  +0.016   0.00     +0.051   0        
 168 rows, tries C, D    corr_top  placement n/a      n/a      n/a      n/a       n/a        n/a        top_route.rst
 run 2 ECO, margin 0.25  corr_top  route     n/a      n/a      n/a      n/a       15 to 57   n/a        flat_timing.rst
 run 2 ECO, margin 0.2   corr_top  route     n/a      n/a      n/a      n/a       104        n/a        flat_timing.rst
+partition platform LEF  corr_part sign-off  +0.384   0.00     +0.072   0         0          60.65%     signoff_verdicts.rst
+outline 2, try D        corr_top  grt       n/a      n/a      n/a      35,233    n/a        52.1% plan top_outline.rst
+outline 2, try G        corr_top  grt       n/a      n/a      n/a      1,007     n/a        52.1% plan top_outline.rst
+outline 2, try H        corr_top  grt       n/a      n/a      n/a      2,454     n/a        52.3% plan top_outline.rst
+outline 2, try J        corr_top  grt       n/a      n/a      n/a      218       n/a        52.1% plan top_outline.rst
+outline 2, try N        corr_top  grt       n/a      n/a      n/a      188       n/a        52.1% plan top_outline.rst
+outline 2, try P        corr_top  route     n/a      n/a      n/a      188       |P drc|    52.1% plan top_outline.rst
 ======================= ========= ========= ======== ======== ======== ========= ========== ========== ============================
 
-The top's placements used partition views made from the partition's clock-tree database at LAGS 24, not yet its final abstract; the top's routed runs used the final views. Top rows after routing: ECO and sign-off slack are extracted (the ECO's own extraction for ECO rows, sign-off's for sign-off rows), and DRC is the router's count. On the run 2 ECO row the KLayout decks found the wells and TopVia1 markers that ECO D removed; on ECO D they found none. ECO B stopped in detailed routing and has no row.
+Rows before "partition platform LEF" are of the earlier outline and the partition built with the kit's technology LEF. The top's placements there used partition views made from the partition's clock-tree database at LAGS 24, not yet its final abstract; the top's routed runs used the final views. Top rows after routing: ECO and sign-off slack are extracted (the ECO's own extraction for ECO rows, sign-off's for sign-off rows), and DRC is the router's count. On the run 2 ECO row the KLayout decks found the wells and TopVia1 markers that ECO D removed; on ECO D they found none. ECO B stopped in detailed routing and has no row.
 
 Netlist checks on the final layouts (partition ECO database, top run 2 after ECO D; ``top_route.rst`` has the figures) and, before it, on top run 2 after its first ECO, ``make scan-shift latency-final fourstate-final latency-synth``: every scan chain shifts 128 pattern bits with none wrong (partition chains of 1,449 and 1,448 flops; top chains of 5,796, 5,792, 2,357 and 83 flops through all four partitions); ADC to accumulators 8 cycles and segment end to new phase 15 cycles in all four partitions, on the synthesized and the final netlists; four-state reset simulation passes. ``make utilization``: partition 60.7% of its core, top 49.1% of its own area after the first ECO and 49.6% after ECO D (fill left out).
 
 Clean rebuild (``make signoff NUM_CORES=8 TOP_CORES=8`` in a fresh clone of commit ``b03b975``, ``build/`` on an empty folder, 20:47 to 22:57): partition and top rebuilt from synthesis to GDS, the top's ECO with the same rounds as ECO D. The partition's whole run read ``SIGNOFF PASS`` (29 passed) and the top's ``SIGNOFF OPEN`` (30 passed, open only mutants), each with its record check equal to ``signoff.csv``. ``make`` then ran the project's checks: scan shift passes on every chain, flat timing passes (setup +0.016 ns, hold +0.051 ns, P0 > top hold +0.070 ns fast), the latency testbench passes on the synthesized and final netlists (8 and 15 cycles), four-state reset passes, utilization 60.7% (partition) and 49.6% (top). ``make`` exited 0.
 
 An earlier clean rebuild (``make signoff NUM_CORES=8 TOP_CORES=8`` in a fresh clone of commit ``8ee8a96``, ``build/`` on an empty folder): partition and top rebuilt from synthesis to GDS, including the top's ECO (three rounds, the same slacks round by round as ECO D). The partition's whole sign-off run read ``SIGNOFF OPEN`` (mutants) and the top's ``SIGNOFF FAIL``, only on eight pending rows that commit still held for the misses its ECO mends ("nothing fails under the pending row"); every figure of both runs equals the stage-by-stage builds' (the RTL simulation's run time aside). ``make`` stops at a failed sign-off, so the project's checks ran after it in the same folder at commit ``79d76e5``, which changed no flow file: scan shift passes on every chain, flat timing, then with its own extraction and the kit's cell Liberty, read setup -0.144 ns (func, slow, the same top path as ``flat_timing.rst``) and hold +0.021 ns, the latency testbench passes on the synthesized and final netlists, four-state reset passes, utilization 60.7% (partition) and 49.6% (top).
+
+The partition rebuilt on the platform's technology and cell LEF (``make part-abstract NUM_CORES=8``, 30 min from synthesis to its views) went through its ECO with setup +0.224 ns (kit Liberty, extracted) and 43 hold buffers, and its whole run passed every check (``signoff_verdicts.rst``). ``scripts/scan_shift.sh part`` shifts 128 bits through both chains of its final netlist with none wrong (1,449 and 1,448 flops), ``make latency-synth`` gives 8 and 15 cycles on the synthesized netlists of both levels, and ``make handoff-part`` writes and reads back the partition's views. The top of outline 2 was placed and globally routed in sixteen tries (``top_outline.rst``), none of which routed cleanly, so the top's final-netlist checks, flat timing and utilization of a finished top were not run.

@@ -6,7 +6,11 @@ Whole sign-off runs
 corr_part
 ---------
 
-Verdict ``SIGNOFF PASS corr_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record``, ``signoff run signoff/corr_part.toml -j 6 --record`` on the partition's ECO database, with the partition's own bench (``tb/part_tb.sv``) as an extra bench.
+Verdict ``SIGNOFF PASS corr_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, ``signoff run signoff/corr_part.toml -j 4 --record`` on the partition rebuilt on the platform's technology and cell LEF, with its own bench (``tb/part_tb.sv``, 7 runs) as its design bench and no extra bench, and the power sources of the new outline. The outline goal (die at most 946,200 um2) passed at 946,146 um2.
+
+Figures: setup +0.384 ns (func, slow), hold +0.072 ns (func, fast), IR drop VDD 0.31% and VSS 0.11%, clock latency 1.709 ns, skew 0.209 ns, port skew 0.154 ns, clock slew 62 ps, power 42.0 mW in the workload run, cell area 417,062 um2, utilization 60.65%, coverage 100% of lines and branches, mutants 26 of 30 and 19 of 20. Survivors: four lost resets (``u_uplink.send_d``, ``u_peak.ready``, ``u_profile.answer_d1``, ``u_peak.magnitude_valid``), each fed only by reset registers and cleared within three edges of any reset of the specified length, and in the control draw ``u_rotator.angle_step`` inverted, which moves the angle's advance by one cycle while every direction bit is taken from the same value.
+
+The earlier run, on the partition built with the kit's technology LEF, with the top bench as design bench and the partition's bench as an extra bench:
 
 Figures: setup +0.383 ns, hold +0.072 ns, IR drop 0.335%, clock latency 1.710 ns, skew 0.209 ns, power 41.6 mW, cell area 417,062 um2, utilization 60.65%.
 
@@ -26,6 +30,8 @@ The run before the partition bench (same database, same figures) was ``SIGNOFF O
 
 corr_top
 --------
+
+The run below is of the earlier outline (1105.44 x 4324.32 um), whose die is over the outline locked at the RTL freeze. No routed top exists in the locked outline (``top_outline.rst``), so no whole run of the top was made on it.
 
 Run 2 after its ECO with edits (``runs/top_route.rst``, ECO D), ``signoff run signoff/corr_top.toml -j 6 --record``, made again once the partition's run passed.
 

@@ -10,6 +10,9 @@ from datetime import datetime, timezone
 from pathlib import Path
 
 SOURCE = re.compile(r"^\s*source\s+(\S+)\s*$")
+# The sign-off command's clock-arrival helper stays a reference: it belongs to that command, which
+# integration runs on its own machine.
+TOOL = Path("/opt/signoff")
 
 
 def fail(message):
@@ -33,7 +36,9 @@ def flatten(path, sources, depth=0):
     lines = []
     for line in path.read_text().splitlines():
         match = SOURCE.match(line)
-        if match:
+        if match and TOOL in Path(match.group(1)).parents:
+            lines.append(line)
+        elif match:
             lines.append(f"# from {match.group(1)}")
             lines.extend(flatten(Path(match.group(1)), sources, depth + 1))
             lines.append(f"# end of {match.group(1)}")

@@ -10,7 +10,7 @@ layout_view.zoom_fit()
 
 # The die is about four times taller than wide, so the picture follows its aspect.
 box = layout_view.active_cellview().cell.dbbox()
-height = 1600
+height = int(globals().get("height", 1600))
 width = int(round(height * box.width() / box.height()))
 layout_view.save_image(png, width, height)
 print(f"picture: {png}, {width} x {height} px")

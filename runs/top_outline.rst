@@ -1,0 +1,47 @@
+The top in the outline of the RTL freeze
+========================================
+
+The outline now carries an area limit of 4,616,000 um2, against the earlier 1105.44 x 4324.32 um (4,780,305 um2). The earlier outline's own area outside the strip held almost no logic: channels of 22.58 um, a 20.16 um service channel and a 20.28 um east margin. The tries below sized them from what they carry and kept the strip near the area of the 180-row strip that routed. Every try ran from a clean synthesis of the top against the rebuilt partition's views, eight threads, ``make top-grt``, and was judged at global route. The global router's cell is 7.2 um.
+
+Tries
+-----
+
+======= ========================================================= ====================== ==================================================================
+Try     Outline                                                   Reached                Outcome
+======= ========================================================= ====================== ==================================================================
+A       strip 184 rows, service channel 13.92, channels 3.68      floorplan              pdngen stopped (PDN-0179): see the third table of the design review
+B       as A, pdngen mended                                       detailed placement     DPL-0036 on three scan flops that global placement had put into the service channel, whose rows are 12.92 wide
+C       as B, the strip's cells in an inclusive region             global placement       routability overflow grew from 4,078 to 31,867 and HPWL to 1.78e9 (0.63e9 in B); stopped
+D       as B, strays moved back into the strip after placement     global route           overflow 35,233; buses between partitions routed over the partitions
+E       pitch 892.92 (channels 4.52), P0 lifted 1.26, north 1 row  global route           overflow 35,746; partition inputs' diodes legalized into the service channel
+F       as E, no diode on buses across a channel                   global route           overflow 5,530; ties left in the service channel, 115 ties north of P3
+G       as F, ties follow their loads, P3's inputs share 15 ties   global route           overflow 1,007 at the strip's north-west corner under P0's pin column
+H       service channel 20.16, strip 178 rows, P0 lifted 2.52      global route           overflow 2,454, over and between the code SRAMs and at P0's pin column
+I       as G, diodes on nets over 50 um, FIFO leaves to 300 um    clock tree             the branch balancing chased the latest branch round by round and ran out of its 40 delay buffers
+J       as I, balanced on the first latest branch                 global route           overflow 218 (186 gate copies, 204 diodes), at the foot of the service channel
+K       as J, placement density 0.60                              global route           overflow 230
+L       as J, Metal2 and Metal3 derated less in service channel  global route          the region adjustment gave Metal3 32 million tracks (the router's capacity wrapped round); stopped
+M       as J, 100 congestion iterations                           global route           overflow 310
+N       as J, strays moved back only if wider than the rows, and   global route           overflow 188
+        scan_en buffers that drive strip cells moved amid them
+O       as N, placement density 0.62                              global route           overflow 1,612
+P       as N, congestion accepted, detailed routing to resolve it  |P|                    |P outcome|
+======= ========================================================= ====================== ==================================================================
+
+Try D: channels. A 3.68 um channel lies within one global-routing cell or across an edge between two, and every edge across a channel had no capacity, because the partitions block every layer on both sides. The router took each bus around, over the partitions::
+
+    Metal2           56958         44602           78.31%             1 /  8 / 12347
+    Metal3           92821         69999           75.41%            24 /  1 / 19427
+    Total           456542        200606           43.94%            32 / 30 / 35233
+
+The channels are now 4.52 um, the partition pitch 892.92 um (on the Metal3 track grid, so the west pins stay on tracks) and P0 sits 1.26 um (later 2.52 um) above the strip's top row, which puts each channel's facing pins inside one gcell row. The floorplan check holds that.
+
+Tries E and F: diodes. ``antennas.tcl`` puts a diode beside every partition input, and with no rows in a channel the legalizer put each one into the service channel, so every bus went there and back (net ``rd_1[22]``: a diode at x 11.42 um for a pin at x 224.5 um). A bus across a channel is a 4.5 um wire and now gets no diode, nor does a net that a tie drives.
+
+Try G: ties. Global placement puts a few of the strip's cells into the service channel beside P0. They are moved back into the strip after placement, and their reset ties (``repair_tie_fanout`` gives every flop without a reset one) stayed behind, 300 um up the service channel. The ties now follow their loads. P3's 115 north inputs had one tie each, too many for the row north of P3 with their horizontal jogs, and each run of 8 neighbouring inputs now shares one tie (15 ties).
+
+Try G's overflow sat where the 168-row tries of the earlier outline overflowed: at the strip's top under P0's pin column and over P0 beside it (x 0 to 350 um, y 650 to 1000 um), on the downlink launch nets, the service nets and the clock spine, and a little at the code SRAMs' west ends. Against the outline that routed, the strip had lost 6 um of its corridor west of the code SRAMs and the service channel 6 um, and 76 strays from the service channel had joined the corner. Try H goes back to the earlier service channel and corridor and takes the area from the strip's height, which loses 2 rows against the 180-row strip, and from the east margin.
+
+Tries I to P: the service channel's foot. With the diodes of short nets gone (a net under 50 um carries at most about 10 um2 of top-level metal, a ratio of 100 to the smallest input gate behind a partition pin against the limit of 200) and the FIFO leaves back to at most 300 um (186 gate copies in place of 386), the overflow fell to 218. What was left sat where the service nets enter the service channel: the vertical edges at y 684 um, in the channel's two gcell columns, had a capacity of 7 and 16 against a use of 11 and 20, and the nets that did not fit went round over P0's south-west corner. Scan_en's tree had left some of its buffers in the service channel beside P0 while they drove strip cells, and their branches climbed the channel. Moving them amid their loads brought the overflow to 188. A lower density spread the strip's cells into the service channel (121 strays) and made it worse.
+
+The balancing of the tree's branches (``clock_tree.tcl``) aimed each round at the latest branch of that round. With three branches within one delay stage of each other they overtook each other in turn until the 40 delay buffers ran out (try I). It now aims at the latest branch before any delay.

@@ -79,12 +79,12 @@ Power
 
 The top's supply pins are its TopMetal2 straps, 5.0 um wide and 5.0 um apart, in VSS and VDD pairs, twelve pairs to a partition pitch (Top-level floorplan, Power grid). The pairs are aligned so that a VSS strap lies 10 um above the strip, and each VDD strap lies 10.0 um north of its VSS strap. Every strap runs from the west to the east die edge. The sign-off feeds each strap at both ends, 1.0 um inside the die edges, at its centre line, so the chip's grid must join every strap at both ends.
 
-=== ====================== ====================
-Net Strap centres, y in um Feed points, x in um
-=== ====================== ====================
-VSS 35.83 + 74.41 k      1.00 and 1079.00
-VDD 45.83 + 74.41 k      1.00 and 1079.00
-=== ====================== ====================
+=== ========================== ====================
+Net Strap centres, y in um     Feed points, x in um
+=== ========================== ====================
+VSS 35.83 + 74.41 k, k 0 to 56 1.00 and 1079.00
+VDD 45.83 + 74.41 k, k 0 to 56 1.00 and 1079.00
+=== ========================== ====================
 
 The top has 57 pairs (k = 0 to 56). ``make power-sources`` writes the feed points into the top's sign-off configuration from the top's floorplan database.
 

@@ -45,7 +45,7 @@ Spine, TopMetal1             10.48 to 12.12   The track at 11.30; 2.88 from the 
 Rows                         0 to 12.92       1.0 short of the partitions. A spine tap (buf_8, 6.24 wide) sits 8.0 west of each partition, one row below its clk pin, and the service nets' buffers share the rows
 ============================ ================ =========================================================
 
-The service nets run on Metal2 to Metal5 under the stripes. The rows are too narrow for a scan flop, and the few cells that global placement puts there are moved back into the strip before legalization (``place.tcl``), ties with their loads.
+The service nets run on Metal2 to Metal5 under the stripes. The pair's via stack to every rail takes nine of the channel's vertical tracks, so in the strip's top 15 rows, where the service nets leave the strip, the pair joins no rail but the strip's top one (``pdn.tcl``). The rows are too narrow for a scan flop, and the few cells that global placement puts there are moved back into the strip before legalization (``place.tcl``), ties with their loads.
 
 Strip height
 ------------

@@ -6,27 +6,27 @@ The outline now carries an area limit of 4,616,000 um2, against the earlier 1105
 Tries
 -----
 
-======= ========================================================= ====================== ==================================================================
-Try     Outline                                                   Reached                Outcome
-======= ========================================================= ====================== ==================================================================
-A       strip 184 rows, service channel 13.92, channels 3.68      floorplan              pdngen stopped (PDN-0179): see the third table of the design review
-B       as A, pdngen mended                                       detailed placement     DPL-0036 on three scan flops that global placement had put into the service channel, whose rows are 12.92 wide
-C       as B, the strip's cells in an inclusive region             global placement       routability overflow grew from 4,078 to 31,867 and HPWL to 1.78e9 (0.63e9 in B); stopped
-D       as B, strays moved back into the strip after placement     global route           overflow 35,233; buses between partitions routed over the partitions
-E       pitch 892.92 (channels 4.52), P0 lifted 1.26, north 1 row  global route           overflow 35,746; partition inputs' diodes legalized into the service channel
-F       as E, no diode on buses across a channel                   global route           overflow 5,530; ties left in the service channel, 115 ties north of P3
-G       as F, ties follow their loads, P3's inputs share 15 ties   global route           overflow 1,007 at the strip's north-west corner under P0's pin column
-H       service channel 20.16, strip 178 rows, P0 lifted 2.52      global route           overflow 2,454, over and between the code SRAMs and at P0's pin column
-I       as G, diodes on nets over 50 um, FIFO leaves to 300 um    clock tree             the branch balancing chased the latest branch round by round and ran out of its 40 delay buffers
-J       as I, balanced on the first latest branch                 global route           overflow 218 (186 gate copies, 204 diodes), at the foot of the service channel
-K       as J, placement density 0.60                              global route           overflow 230
-L       as J, Metal2 and Metal3 derated less in service channel  global route          the region adjustment gave Metal3 32 million tracks (the router's capacity wrapped round); stopped
-M       as J, 100 congestion iterations                           global route           overflow 310
-N       as J, strays moved back only if wider than the rows, and   global route           overflow 188
-        scan_en buffers that drive strip cells moved amid them
-O       as N, placement density 0.62                              global route           overflow 1,612
-P       as N, congestion accepted, detailed routing to resolve it  |P|                    |P outcome|
-======= ========================================================= ====================== ==================================================================
+=== =============================================================================================================== ================== ===========================================================================================================================
+Try Outline                                                                                                         Reached            Outcome
+=== =============================================================================================================== ================== ===========================================================================================================================
+A   strip 184 rows, service channel 13.92, channels 3.68                                                            floorplan          pdngen stopped (PDN-0179): see the third table of the design review
+B   as A, pdngen mended                                                                                             detailed placement DPL-0036 on three scan flops that global placement had put into the service channel, whose rows are 12.92 wide
+C   as B, the strip's cells in an inclusive region                                                                  global placement   routability overflow grew from 4,078 to 31,867 and HPWL to 1.78e9 (0.63e9 in B); stopped
+D   as B, strays moved back into the strip after placement                                                          global route       overflow 35,233; buses between partitions routed over the partitions
+E   pitch 892.92 (channels 4.52), P0 lifted 1.26, north 1 row                                                       global route       overflow 35,746; partition inputs' diodes legalized into the service channel
+F   as E, no diode on buses across a channel                                                                        global route       overflow 5,530; ties left in the service channel, 115 ties north of P3
+G   as F, ties follow their loads, P3's inputs share 15 ties                                                        global route       overflow 1,007 at the strip's north-west corner under P0's pin column
+H   service channel 20.16, strip 178 rows, P0 lifted 2.52                                                           global route       overflow 2,454, over and between the code SRAMs and at P0's pin column
+I   as G, diodes on nets over 50 um, FIFO leaves to 300 um                                                          clock tree         the branch balancing chased the latest branch round by round and ran out of its 40 delay buffers
+J   as I, balanced on the first latest branch                                                                       global route       overflow 218 (186 gate copies, 204 diodes), at the foot of the service channel
+K   as J, placement density 0.60                                                                                    global route       overflow 230
+L   as J, Metal2 and Metal3 derated less in service channel                                                         global route       the region adjustment gave Metal3 32 million tracks (the router's capacity wrapped round); stopped
+M   as J, 100 congestion iterations                                                                                 global route       overflow 310
+N   as J, strays moved back only if wider than the rows, and scan_en buffers that drive strip cells moved amid them global route       overflow 188
+O   as N, placement density 0.62                                                                                    global route       overflow 1,612
+P   as N, congestion accepted, detailed routing to resolve it                                                       detailed route     violations 6,149, 1,551, 345, 235, 202, 173, 168 after 13 iterations, and falling by 5 to 20 an iteration of 4 to 5 minutes
+Q   as P, the service pair joined to no rail in the strip's top 15 rows below its top rail (pdn.tcl)                detailed route     global route overflow 158, then 6,259 and 397 violations after 6 iterations, stopped
+=== =============================================================================================================== ================== ===========================================================================================================================
 
 Try D: channels. A 3.68 um channel lies within one global-routing cell or across an edge between two, and every edge across a channel had no capacity, because the partitions block every layer on both sides. The router took each bus around, over the partitions::
 
@@ -45,3 +45,5 @@ Try G's overflow sat where the 168-row tries of the earlier outline overflowed: 
 Tries I to P: the service channel's foot. With the diodes of short nets gone (a net under 50 um carries at most about 10 um2 of top-level metal, a ratio of 100 to the smallest input gate behind a partition pin against the limit of 200) and the FIFO leaves back to at most 300 um (186 gate copies in place of 386), the overflow fell to 218. What was left sat where the service nets enter the service channel: the vertical edges at y 684 um, in the channel's two gcell columns, had a capacity of 7 and 16 against a use of 11 and 20, and the nets that did not fit went round over P0's south-west corner. Scan_en's tree had left some of its buffers in the service channel beside P0 while they drove strip cells, and their branches climbed the channel. Moving them amid their loads brought the overflow to 188. A lower density spread the strip's cells into the service channel (121 strays) and made it worse.
 
 The balancing of the tree's branches (``clock_tree.tcl``) aimed each round at the latest branch of that round. With three branches within one delay stage of each other they overtook each other in turn until the 40 delay buffers ran out (try I). It now aims at the latest branch before any delay.
+
+Tries P and Q: routing with the congestion. ``congestion.tcl`` makes every global route of the flow accept congestion, and antenna repair at global route, which checks congestion again (GRT-0232), is left to the diodes of ``antennas.tcl``, the repair after detailed routing and the ECO. In P detailed routing came down from 6,149 violations to 168 in 13 iterations and was still falling by 5 to 20 an iteration when the session's time ran out; it was stopped there. In Q the service channel's pair was kept off the rails of the strip's top 15 rows, which took the global overflow to 158, but detailed routing stood at 397 after 6 iterations and was stopped for P. Neither reached a routed database, so the top's ECO and whole sign-off run were not made, and the outline of the RTL freeze is open (``signoff/pending``, ``top_layout``). The committed flow is that of try Q.

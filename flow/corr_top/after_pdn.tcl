@@ -1,4 +1,7 @@
 odb::dbObstruction_destroy $::north_keepout
+foreach obstruction $::foot_keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # doubled TopVia1 arrays (TV1.a)
 source $::env(TOP_FLOW_DIR)/pdn_vias.tcl

@@ -108,6 +108,10 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# Antenna repair at global route reroutes with a congestion check of its own, which the congestion
+# that this outline leaves fails (GRT-0232, congestion.tcl). The diodes of antennas.tcl, the repair
+# after detailed routing and the ECO's antenna rounds cover it.
+export SKIP_ANTENNA_REPAIR = 1
 # The router takes the spine to Metal2 or Metal4, where it reads up to 2 ns late at P3, so the
 # flow's repair after global routing would work on false partition clocks. The spine's guides
 # are moved to TopMetal1 first, and timing is repaired at the start of the route step.

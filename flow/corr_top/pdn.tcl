@@ -28,6 +28,18 @@ set ::north_keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLa
   [expr {round(($::plan(part_x) - 1.44) * $dbu)}] [expr {round($::plan(part_top) * $dbu)}] \
   [expr {round($::plan(die_width) * $dbu)}] [expr {round($::plan(die_height) * $dbu)}]]
 
+# The service channel's pair drops a via stack to every rail, which takes nine of its 29 vertical
+# tracks on Metal2 to Metal5. At the channel's foot, where the service nets leave the strip, global
+# routing overflowed there, so the pair is joined to no rail in the strip's top 15 rows, whose
+# rails reach the strip's next pair and its mesh instead. The strip's top rail keeps its stack,
+# since it is fed from here alone (rows.tcl).
+set ::foot_keepouts {}
+foreach layer {Metal2 Metal3 Metal4} {
+  lappend ::foot_keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round(($edge - 0.1) * $dbu)}] [expr {round(($::plan(strip_height) - 15 * $::plan(row)) * $dbu)}] \
+    [expr {round(($edge + $pair_width + 0.1) * $dbu)}] [expr {round(($::plan(strip_height) - 0.5) * $dbu)}]]
+}
+
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch $topmetal1_pitch -offset [expr {$edge + 1.1}] \

@@ -20,7 +20,7 @@ TOP_CTS_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,clock_sinks.tcl clock_tree.tcl cts.
 TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,global_route.tcl topmetal1_columns.tcl antennas.tcl \
 	after_global_route.tcl spine_guides.tcl global_repair.tcl congestion.tcl) flow/common/macro_inputs.tcl
 
-.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-picture top-views top-clean
+.PHONY: top-placement-picture top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-picture top-views top-clean
 
 # ORFS follows the RTL and the views but not the settings, hooks and constraints. A change to the
 # settings starts the top again from synthesis, and a change to a hook from the stage that sources it.
@@ -115,6 +115,12 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_FINAL_ODB) $(ECO_SCRIPTS) $(TOP_ECO_HOOKS)
 	test -s $@
 
 top-eco: top-final $(TOP_ECO_RESULTS)/6_final.gds
+
+# the top after its clock tree, drawn from its DEF, while no routed top exists
+top-placement-picture: $(TOP_RESULTS)/4_cts.odb
+	echo 'read_db $<; write_def $(TOP_WORK)/4_cts.def' | openroad -exit -no_splash -no_init
+	klayout -zz -r $(TOP_HOOK_DIR)/picture_def.py -rd def_file=$(TOP_WORK)/4_cts.def \
+		-rd part_lef=$(abspath $(PART_VIEWS))/corr_part.lef -rd png=runs/corr_top_placement.png
 
 top-picture: $(TOP_ECO_RESULTS)/6_final.gds
 	klayout -zz -r $(TOP_HOOK_DIR)/picture.py -rd gds=$< -rd png=runs/corr_top_layout.png

@@ -4,7 +4,7 @@
 
 ![corr_part routed, after its ECO](runs/corr_part_layout.png)
 
-The routed partition (`runs/corr_part_layout.png`, its ECO database). The top has no routed layout in the outline of the RTL freeze yet (see below).
+The routed partition (`runs/corr_part_layout.png`, its ECO database). The top has no routed layout in the outline of the RTL freeze yet (see below). `runs/corr_top_placement.png` shows it after its clock tree (try N, `make top-placement-picture`): the strip with the code SRAMs at the south and the four partitions stacked north of it.
 
 **The block is not signed off.** The partition is: its whole sign-off run reads `SIGNOFF PASS` with its own bench as its design bench. The top's outline was sized again to the area limit of the RTL freeze (4,616,000 um2), and the top has not routed in it: the best placements leave 158 to 188 global-routing cells over capacity at the foot of the service channel and between the code SRAMs, and detailed routing with that congestion accepted came down to 168 violations in 13 iterations and was stopped still falling (`runs/top_outline.rst`). The top's whole sign-off run, flat timing, scan shift through the top and the latencies on final netlists therefore could not be made. The open items stand in `signoff/pending`.
 
@@ -49,6 +49,7 @@ It runs the benches at both levels, coverage, mutants, the latency testbench, th
 | `make part-place`, `part-grt`, `part-route`, `part-final` | The partition's flow by stage, in `build/corr_part` |
 | `make part-eco`, `part-abstract` | The partition's ECO stage and its views (LEF, one Liberty view a corner, each from its own session) |
 | `make top-place`, `top-grt`, `top-route`, `top-final`, `top-eco` | The top's flow by stage, in `build/corr_top`, and its ECO stage (layout edits and up to four repair rounds) |
+| `make top-placement-picture`, `top-picture` | The top's picture after its clock tree, and of its final layout |
 | `make power-sources` | Writes the power sources of both levels' sign-off configurations from the top's floorplan |
 | `make check-floorplan`, `check-floorplan-top` | The floorplan and scan checks of each level |
 | `make latency`, `fourstate` | Latency testbench and four-state reset simulation on RTL |

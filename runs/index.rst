@@ -33,7 +33,7 @@ outline 2, try G        corr_top  grt       n/a      n/a      n/a      1,007    
 outline 2, try H        corr_top  grt       n/a      n/a      n/a      2,454     n/a        52.3% plan top_outline.rst
 outline 2, try J        corr_top  grt       n/a      n/a      n/a      218       n/a        52.1% plan top_outline.rst
 outline 2, try N        corr_top  grt       n/a      n/a      n/a      188       n/a        52.1% plan top_outline.rst
-outline 2, try P        corr_top  route     n/a      n/a      n/a      188       168        52.1% plan top_outline.rst
+outline 2, try P        corr_top  route     n/a      n/a      n/a      188       147        52.1% plan top_outline.rst
 outline 2, try Q        corr_top  route     n/a      n/a      n/a      158       397        52.1% plan top_outline.rst
 ======================= ========= ========= ======== ======== ======== ========= ========== ========== ============================
 

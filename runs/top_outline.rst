@@ -24,7 +24,7 @@ L   as J, Metal2 and Metal3 derated less in service channel                     
 M   as J, 100 congestion iterations                                                                                 global route       overflow 310
 N   as J, strays moved back only if wider than the rows, and scan_en buffers that drive strip cells moved amid them global route       overflow 188
 O   as N, placement density 0.62                                                                                    global route       overflow 1,612
-P   as N, congestion accepted, detailed routing to resolve it                                                       detailed route     violations 6,149, 1,551, 345, 235, 202, 173, 168 after 13 iterations, and falling by 5 to 20 an iteration of 4 to 5 minutes
+P   as N, congestion accepted, detailed routing to resolve it                                                       detailed route     violations 6,149, 1,551, 345, 235, 202, 173, 149, 147 after 15 iterations, falling by 2 to 20 an iteration of 4 to 15 minutes
 Q   as P, the service pair joined to no rail in the strip's top 15 rows below its top rail (pdn.tcl)                detailed route     global route overflow 158, then 6,259 and 397 violations after 6 iterations, stopped
 === =============================================================================================================== ================== ===========================================================================================================================
 
@@ -46,4 +46,4 @@ Tries I to P: the service channel's foot. With the diodes of short nets gone (a 
 
 The balancing of the tree's branches (``clock_tree.tcl``) aimed each round at the latest branch of that round. With three branches within one delay stage of each other they overtook each other in turn until the 40 delay buffers ran out (try I). It now aims at the latest branch before any delay.
 
-Tries P and Q: routing with the congestion. ``congestion.tcl`` makes every global route of the flow accept congestion, and antenna repair at global route, which checks congestion again (GRT-0232), is left to the diodes of ``antennas.tcl``, the repair after detailed routing and the ECO. In P detailed routing came down from 6,149 violations to 168 in 13 iterations and was still falling by 5 to 20 an iteration when the session's time ran out; it was stopped there. In Q the service channel's pair was kept off the rails of the strip's top 15 rows, which took the global overflow to 158, but detailed routing stood at 397 after 6 iterations and was stopped for P. Neither reached a routed database, so the top's ECO and whole sign-off run were not made, and the outline of the RTL freeze is open (``signoff/pending``, ``top_layout``). The committed flow is that of try Q.
+Tries P and Q: routing with the congestion. ``congestion.tcl`` makes every global route of the flow accept congestion, and antenna repair at global route, which checks congestion again (GRT-0232), is left to the diodes of ``antennas.tcl``, the repair after detailed routing and the ECO. In P detailed routing came down from 6,149 violations to 147 in 15 iterations and was still falling, by 2 in the last iteration, which took 15 minutes; it was stopped there. In Q the service channel's pair was kept off the rails of the strip's top 15 rows, which took the global overflow to 158, but detailed routing stood at 397 after 6 iterations and was stopped for P. Neither reached a routed database, so the top's ECO and whole sign-off run were not made, and the outline of the RTL freeze is open (``signoff/pending``, ``top_layout``). The committed flow is that of try Q.

@@ -6,7 +6,7 @@
 
 The routed partition (`runs/corr_part_layout.png`, its ECO database). The top has no routed layout in the outline of the RTL freeze yet (see below). `runs/corr_top_placement.png` shows it after its clock tree (try N, `make top-placement-picture`): the strip with the code SRAMs at the south and the four partitions stacked north of it.
 
-**The block is not signed off.** The partition is: its whole sign-off run reads `SIGNOFF PASS` with its own bench as its design bench. The top's outline was sized again to the area limit of the RTL freeze (4,616,000 um2), and the top has not routed in it: the best placements leave 158 to 188 global-routing cells over capacity at the foot of the service channel and between the code SRAMs, and detailed routing with that congestion accepted came down to 168 violations in 13 iterations and was stopped still falling (`runs/top_outline.rst`). The top's whole sign-off run, flat timing, scan shift through the top and the latencies on final netlists therefore could not be made. The open items stand in `signoff/pending`.
+**The block is not signed off.** The partition is: its whole sign-off run reads `SIGNOFF PASS` with its own bench as its design bench. The top's outline was sized again to the area limit of the RTL freeze (4,616,000 um2), and the top has not routed in it: the best placements leave 158 to 188 global-routing cells over capacity at the foot of the service channel and between the code SRAMs, and detailed routing with that congestion accepted came down to 147 violations in 15 iterations and was stopped still falling (`runs/top_outline.rst`). The top's whole sign-off run, flat timing, scan shift through the top and the latencies on final netlists therefore could not be made. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -77,7 +77,7 @@ Closed in this state: the partition on the platform's technology LEF, signed off
 
 Open (`signoff/pending`):
 
-- `top_layout`: the top has not routed in the outline of the RTL freeze. Best global route: 158 cells over capacity (try Q); best detailed routing: 168 violations after 13 iterations with the congestion accepted (try P), stopped.
+- `top_layout`: the top has not routed in the outline of the RTL freeze. Best global route: 158 cells over capacity (try Q); best detailed routing: 147 violations after 15 iterations with the congestion accepted (try P), stopped.
 - `corr_top:mutants:all`: 24 of 30. Three survivors are of the kinds the command sets aside, but its proofs stop at a fixed CPU limit of 20 s; three cannot show at the top's ports.
 
 ## Known weaknesses and what was not run

@@ -50,7 +50,8 @@
       "+test=overflow",
       "+test=saturation",
       "+test=tracking",
-      "+test=registers"
+      "+test=registers",
+      "+test=gates"
     ]
   },
   "spec": "doc/spec.rst",

@@ -19,7 +19,7 @@ ID, CTRL, CONFIG, THRESHOLD, PHASE, FREQ, CODE, STATUS, DROPPED, PIXELS, PEAK = 
 CODE_RAM = 0x800
 
 # event kinds
-WRITE, READ, SWAP, TRACE, POLL, HOST_RESET, CLOCK_RESET, SYNC_PULSE = range(8)
+WRITE, READ, SWAP, TRACE, POLL, HOST_RESET, CLOCK_RESET, SYNC_PULSE, TEST_MODE = range(9)
 
 # prof_ready modes
 READY_ALWAYS, READY_HALF, READY_LOW_UNTIL, READY_RANDOM = range(4)
@@ -777,6 +777,72 @@ def case_registers():
     return [run]
 
 
+def case_gates():
+    banks = Banks()
+    config = model.Config.make(pixel_segments=2, code_segments=1)
+
+    # hold after the last dump
+    held = Run(config, pixels=1, seed=1101, phase=0x2D41)
+    code = random_code(held.rng, config.period_words)
+    held.standard_setup(banks, code)
+    held.echoes = [[(33, 50.0, 1.1)]]
+    held.synthesize(fixed_code(banks, 1, config))
+    end = held.words_needed
+    # the last dump starts no segment, so the accumulators must ignore the chip pair at
+    # end + 3. They see only zero words once test_mode clocks them, so they keep their sums.
+    held.words[end:] = 0
+    held.words[end + 3] = model.pack_samples([100, -50, -100, 50, 0, 0, 0, 0])[0]
+    held.evaluate(fixed_code(banks, 1, config))
+    held.ready = (READY_ALWAYS, 0)
+    held.stop()
+    # lags 5 to 23 leave the reloaded dump bank while test_mode is 1, and the window
+    # closes before the first drain answer, since test_mode also opens the FIFO gates
+    held.events.append(Event(TEST_MODE, cycle=end + 16, aux2=48))
+    # the segment flags reload from the control bus too, which loses the last flag and the peak
+    held.standard_post(banks, 0)
+    held.post = [e for e in held.post if e.words[2] != PEAK]
+
+    # cut while pixel 1 is fed
+    cut = Run(config, pixels=2, seed=1102, phase=0x0C80)
+    cut.setup += [Event(WRITE, CONFIG, config.word),
+                  Event(WRITE, PHASE, cut.phase),
+                  Event(WRITE, CTRL, 1)]
+    cut.echoes = random_echoes(cut.rng, cut.pixels)
+    cut.synthesize(fixed_code(banks, 1, config))
+    kept = cut.evaluate(fixed_code(banks, 1, config)).pixels[0]
+    cut.stop()
+    cut.events.append(Event(CLOCK_RESET, cycle=cut.pixel_start(cut.pixels) + 24, aux2=4))
+
+    # first segment added to the kept words
+    config = model.Config.make(pixel_segments=3, code_segments=1)
+    first = Run(config, pixels=1, seed=1103, phase=0x5B00)
+    first.setup += [Event(WRITE, CONFIG, config.word),
+                    Event(WRITE, PHASE, first.phase),
+                    Event(WRITE, CODE, 0x100),
+                    Event(READ, CODE, expect=2),
+                    Event(WRITE, CTRL, 1)]
+    first.echoes = [[(61, 45.0, -0.6)]]
+    first.synthesize(fixed_code(banks, 1, config))
+    # test_mode over the feed of segment 0 clears its first flag, so it adds to the words
+    # of the cut run. Segments 0 and 1 are quiet to keep the dump bank at 0 meanwhile.
+    quiet = first.pixel_start(0)
+    first.words[quiet:quiet + 2 * model.SEGMENT_CYCLES + 8] = 0
+    result = first.evaluate(fixed_code(banks, 1, config))
+    pixel = result.pixels[0]
+    pixel.profile_i = np.clip(kept.profile_i + pixel.profile_i, model.PROFILE_MIN, model.PROFILE_MAX)
+    pixel.profile_q = np.clip(kept.profile_q + pixel.profile_q, model.PROFILE_MIN, model.PROFILE_MAX)
+    pixel.magnitudes = np.abs(pixel.profile_i) + np.abs(pixel.profile_q)
+    pixel.peak_lag = int(np.argmax(pixel.magnitudes))
+    pixel.peak = int(pixel.magnitudes[pixel.peak_lag])
+    result.beats = model.bank_beats([pixel])
+    result.peak_register = pixel.peak_register
+    first.ready = (READY_ALWAYS, 0)
+    first.events += [Event(WRITE, CTRL, 0, cycle=quiet + 8),
+                     Event(TEST_MODE, cycle=quiet + model.SEGMENT_CYCLES - 8, aux2=70)]
+    first.standard_post(banks, 0)
+    return [held, cut, first]
+
+
 CASES = {
     "workload": case_workload,
     "handover": case_handover,
@@ -788,6 +854,7 @@ CASES = {
     "saturation": case_saturation,
     "tracking": case_tracking,
     "registers": case_registers,
+    "gates": case_gates,
 }
 
 

@@ -37,6 +37,7 @@ module corr_tb;
   localparam int HOST_RESET = 5;
   localparam int CLOCK_RESET = 6;
   localparam int SYNC_PULSE = 7;
+  localparam int TEST_MODE = 8;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_HALF = 1;
@@ -593,6 +594,11 @@ module corr_tb;
         #1.0 force_sync = 1'b0;
         repeat (8) @(posedge clk);
       end
+      TEST_MODE: begin
+        #1.0 test_mode = 1'b1;
+        repeat (int'(aux2)) @(posedge clk);
+        #1.0 test_mode = 1'b0;
+      end
       default: fail($sformatf("unknown event kind %0d", kind));
     endcase
   endtask
@@ -1057,7 +1063,14 @@ module corr_tb;
       "resets": test_resets();
       default: begin
         read_case();
-        for (int k = 0; k < int'(case_info[1]); k++) run_case(k);
+        for (int k = 0; k < int'(case_info[1]); k++) begin
+          run_case(k);
+          if (run_aborted) begin
+            @(posedge host_clk);
+            #8.0 rst_n = 1'b1;
+            since_release = 2;
+          end
+        end
       end
     endcase
     repeat (20) @(posedge clk);

@@ -12,7 +12,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) PART_VIEWS=$(PART_VIEWS)
 
 TOP_HOOK_DIR = flow/corr_top
-TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,plan.tcl floorplan.tcl tracks.tcl fastroute.tcl pins.tcl sram_sides.tcl pdn_vias.tcl after_pdn.tcl \
+TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,plan.tcl floorplan.tcl tracks.tcl fastroute.tcl pins.tcl sram_sides.tcl pdn_vias.tcl after_pdn.tcl sram_mesh.tcl \
 	scan_replace.tcl macros.tcl rows.tcl pdn.tcl) \
 	constraints/corr_top.flow.sdc constraints/corr_top.func.sdc constraints/corr_top.common.sdc
 TOP_PLACE_HOOKS = $(TOP_HOOK_DIR)/place.tcl
@@ -91,7 +91,7 @@ TOP_ECO_CAP_MARGIN ?= 20
 TOP_ECO_SETUP_MARGIN ?= 0.1
 # the code SRAMs' inputs allow 0.6 ns, and sign-off read 0.5952 ns at the slow corner as the limit
 TOP_ECO_MACRO_SLEW ?= 0.45
-TOP_ECO_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,eco_edits.tcl eco_before_grt.tcl eco_after_grt.tcl \
+TOP_ECO_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,eco_edits.tcl eco_before_grt.tcl eco_after_grt.tcl congestion.tcl \
 	topmetal1_columns.tcl pdn_vias.tcl sram_sides.tcl fifo_leaves.tcl)
 
 # ECO on the finished top, as the flow variant eco: its edits (eco_edits.tcl) and up to four rounds of

@@ -58,7 +58,9 @@ export TOP_CHANNEL = 4.52
 export TOP_PART_LIFT = 1.26
 export TOP_NORTH_ROWS = 1
 export TOP_EAST_MARGIN = 1.08
-export TOP_SRAM_GAP = 75
+# The code logic between the code SRAMs leaves by the gap's west mouth to the west corridor. At 75
+# um the mouth overflowed global routing and held detailed routing's last violations.
+export TOP_SRAM_GAP = 90
 export TOP_SRAM_KEEPOUT = 5
 # rows stop this far from the code SRAMs' west and east sides, um (NBL.c, 3.2 um, and the cells'
 # own well overhang)
@@ -112,6 +114,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 # that this outline leaves fails (GRT-0232, congestion.tcl). The diodes of antennas.tcl, the repair
 # after detailed routing and the ECO's antenna rounds cover it.
 export SKIP_ANTENNA_REPAIR = 1
+# The route step's own repair after detailed routing is left out too, so that the routed database
+# is written as detailed routing leaves it; the ECO's antenna rounds follow.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The router takes the spine to Metal2 or Metal4, where it reads up to 2 ns late at P3, so the
 # flow's repair after global routing would work on false partition clocks. The spine's guides
 # are moved to TopMetal1 first, and timing is repaired at the start of the route step.

@@ -1,7 +1,7 @@
-# Global routing leaves about 190 gcells over capacity at the strip's north-west corner, where the
-# service nets enter the service channel beside P0's pin column, and detailed routing is left to
-# resolve them. Every global_route of the session therefore accepts congestion, the incremental
-# ones of the flow's own scripts too.
+# Global routing leaves 100 to 190 gcells over capacity, at the service channel's foot beside P0's
+# pin column and at the west mouth of the gap between the code SRAMs, and detailed routing is left
+# to resolve them. Every global_route of the session therefore accepts congestion, the incremental
+# ones of the flow's own scripts and of the ECO too.
 if {[info commands global_route_checked] eq ""} {
   rename global_route global_route_checked
   proc global_route {args} {
@@ -9,5 +9,14 @@ if {[info commands global_route_checked] eq ""} {
       return [global_route_checked {*}$args]
     }
     return [global_route_checked {*}$args -allow_congestion]
+  }
+}
+
+# Antenna repair reroutes its diodes' nets with the same check, and detailed routing then refuses
+# the congested guides (DRT-0352), so it accepts the congestion too.
+if {[info commands repair_antennas_checked] eq ""} {
+  rename repair_antennas repair_antennas_checked
+  proc repair_antennas {args} {
+    return [repair_antennas_checked {*}$args -allow_congestion]
   }
 }

@@ -1,3 +1,5 @@
+source $::env(TOP_FLOW_DIR)/congestion.tcl
+
 # ECO hook: TopMetal1 is kept off along the grid's stripes while the global router runs, as in
 # the route stage (topmetal1_columns.tcl).
 source $::env(TOP_FLOW_DIR)/topmetal1_columns.tcl

@@ -70,7 +70,7 @@ At 141 rows the phase loop spilled into the service channel and was routed over 
 Code SRAMs
 ----------
 
-Both ``RM_IHPSG13_1P_256x64_c2_bm_bist`` are east-aligned with the partitions at x 294.24, which leaves a west corridor of 280.32 for the buses into P0's west column. They are stacked about the middle of the strip with 75 between them for the code logic. The lower one (y 189.00) is mirrored so that its pins face north, the upper one (y 385.56) faces south. A placement blockage 5 wide runs along each pin edge. Rows stop 4.0 from their west and east sides, because cells whose wells came within 1.2 of the SRAM's NWell and nBuLay broke NW.b1 (1.8), NBL.d (2.2) and NBL.c (3.2) on the earlier outline.
+Both ``RM_IHPSG13_1P_256x64_c2_bm_bist`` are east-aligned with the partitions at x 294.24, which leaves a west corridor of 280.32 for the buses into P0's west column. They are stacked about the middle of the strip with 92.9 between them for the code logic, from a planned gap of 90 snapped to rows. The lower one (y 181.44) is mirrored so that its pins face north, the upper one (y 393.12) faces south. The code logic's wires leave the gap by its west mouth for the corridor, and at a gap of 75 that mouth overflowed global routing and held detailed routing's last violations (``runs/top_outline.rst``, tries P to S3). A placement blockage 5 wide runs along each pin edge. Rows stop 4.0 from their west and east sides, because cells whose wells came within 1.2 of the SRAM's NWell and nBuLay broke NW.b1 (1.8), NBL.d (2.2) and NBL.c (3.2) on the earlier outline.
 
 Pins
 ----
@@ -89,7 +89,7 @@ TopMetal1    2.2        76.32     Pairs from x 1.0, the first in the service cha
 TopMetal2    5.0        74.41     Pairs over the whole die, twelve per partition pitch, the first VSS strap 10 above the strip
 ============ ========== ========= ================================================================
 
-Metal5 lies on the rails so that no rail-to-TopMetal1 via stack passes through the other net, and it straps the SRAMs' Metal4 supply pins in a macro grid. TopMetal1 stops short of the partitions, so the service channel's pair runs the whole height and feeds the rows there and, through their rails, the north channel's row. TopMetal1 is kept out of the north channel while pdngen runs, since no strap lies over it. The strip's top row keeps only its part west of P0's pin column (to x 264.5), because its upper rail, just under P0, is fed from the service channel alone. The straps are the only top-level shapes over a partition, joined to its TopMetal1 supply pins in a macro grid. Where a mesh stripe, its rail and a TopMetal1 stripe cross, pdngen writes two TopVia1 arrays whose cuts can merge beyond TV1.a. The smaller of the two is taken out after pdngen (``after_pdn.tcl``).
+Metal5 lies on the rails so that no rail-to-TopMetal1 via stack passes through the other net, and it straps the SRAMs' Metal4 supply pins in a macro grid. Over a code SRAM, Metal5 and TopMetal1 are the only free layers for signals, so every other pair ends 2.0 west of each code SRAM (``sram_mesh.tcl``). The pairs left, 30.24 apart, still cross every segment of every supply pin (VDD! is 38.8 tall, VDDARRAY! 73.3, VSS! the full height). TopMetal1 stops short of the partitions, so the service channel's pair runs the whole height and feeds the rows there and, through their rails, the north channel's row. TopMetal1 is kept out of the north channel while pdngen runs, since no strap lies over it. The strip's top row keeps only its part west of P0's pin column (to x 264.5), because its upper rail, just under P0, is fed from the service channel alone. The straps are the only top-level shapes over a partition, joined to its TopMetal1 supply pins in a macro grid. Where a mesh stripe, its rail and a TopMetal1 stripe cross, pdngen writes two TopVia1 arrays whose cuts can merge beyond TV1.a. The smaller of the two is taken out after pdngen (``after_pdn.tcl``).
 
 Each TopMetal2 strap runs from the west to the east die edge and is fed at both ends, 1.0 inside the edges (x 1.00 and 1079.00) at the strap centres. ``make power-sources`` writes those points into the top's sign-off configuration, and the points where the straps cross a partition's TopMetal1 stripes into the partition's, from the top's floorplan database.
 

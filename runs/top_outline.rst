@@ -26,6 +26,10 @@ N   as J, strays moved back only if wider than the rows, and scan_en buffers tha
 O   as N, placement density 0.62                                                                                    global route       overflow 1,612
 P   as N, congestion accepted, detailed routing to resolve it                                                       detailed route     violations 6,149, 1,551, 345, 235, 202, 173, 149, 147 after 15 iterations, falling by 2 to 20 an iteration of 4 to 15 minutes
 Q   as P, the service pair joined to no rail in the strip's top 15 rows below its top rail (pdn.tcl)                detailed route     global route overflow 158, then 6,259 and 397 violations after 6 iterations, stopped
+R   as Q, code SRAMs 21.6 um west of the partitions' east edge (an east corridor)                                   global route       overflow 821, of which over 600 at the service channel's foot and over P0's south-west corner
+S1  as Q, every other Metal5 mesh pair ends at the code SRAMs' west sides (sram_mesh.tcl)                           global route       overflow 188 (foot 115, SRAM band 73); setup after the tree -1.1 ns behind rebuffer chains in the phase loop
+S2  as S1, SRAM gap 90 um                                                                                           detailed route     overflow 155 (foot 103, SRAM band 52); detailed routing 7,956, 1,682, 408, 209 (6), 111 (9), 45 (10), 14 (21), 0 (31)
+S3  as S1, SRAM gap 105 um                                                                                          global route       overflow 105 (foot 53, SRAM band 52); kept as a fallback
 === =============================================================================================================== ================== ===========================================================================================================================
 
 Try D: channels. A 3.68 um channel lies within one global-routing cell or across an edge between two, and every edge across a channel had no capacity, because the partitions block every layer on both sides. The router took each bus around, over the partitions::
@@ -47,3 +51,11 @@ Tries I to P: the service channel's foot. With the diodes of short nets gone (a 
 The balancing of the tree's branches (``clock_tree.tcl``) aimed each round at the latest branch of that round. With three branches within one delay stage of each other they overtook each other in turn until the 40 delay buffers ran out (try I). It now aims at the latest branch before any delay.
 
 Tries P and Q: routing with the congestion. ``congestion.tcl`` makes every global route of the flow accept congestion, and antenna repair at global route, which checks congestion again (GRT-0232), is left to the diodes of ``antennas.tcl``, the repair after detailed routing and the ECO. In P detailed routing came down from 6,149 violations to 147 in 15 iterations and was still falling, by 2 in the last iteration, which took 15 minutes; it was stopped there. In Q the service channel's pair was kept off the rails of the strip's top 15 rows, which took the global overflow to 158, but detailed routing stood at 397 after 6 iterations and was stopped for P. Neither reached a routed database, so the top's ECO and whole sign-off run were not made, and the outline of the RTL freeze is open (``signoff/pending``, ``top_layout``). The committed flow is that of try Q.
+
+Tries R to S3: the code SRAMs. Try P's last violations lay over the lower code SRAM's east half and at the gap's west mouth. Over an SRAM only Metal5 and TopMetal1 are free: Metal4 is its supply pins and obstructions, 0.26 um apart. Global routing took 124 nets over the lower SRAM on TopMetal1 in Q, two to a gcell in its east half, and a net that had to move north there needed a TopMetal1 jog at every Metal5 mesh pair. Where TopMetal1 was full, detailed routing dropped to Metal4 and shorted the SRAM's supply pins::
+
+    Short net:VDD net:net7554 725.6600 270.7550 725.8600 277.3450 Metal4
+    Short net:u_code_store.ram_wdata[24] net:VSS 729.9800 270.7550 730.1800 277.3450 Metal4
+    Short net:net9075 net:net9390 709.1200 269.1800 710.7600 270.8200 TopMetal1
+
+An east corridor (R) took the crossings that it offered, but the corridor west of the SRAMs lost the same width and the placement then overflowed at the service channel's foot; R was not routed. Over the SRAMs the mesh only straps their supply pins, so every other pair now ends at the SRAMs' west sides (S1). The pairs left, 30.24 um apart, still cross every segment of every supply pin. Global routing could not show the gain, since it does not see the jogs, and S1's placement lost 1.1 ns in the phase loop to repair's rebuffer chains. With the gap between the SRAMs at 90 um (S2) the mouth's overflow fell from 73 to 52 and detailed routing converged: 14 violations at iteration 21 and none at 31, in 32 minutes at six threads. Its own antenna repair then stopped the route step, because its reroute of the diodes' nets left guides that detailed routing refused as congested (DRT-0352). Antenna repair now accepts the congestion as global routing does, the route step writes its database as detailed routing leaves it, and the ECO's antenna rounds follow. A gap of 105 um (S3) left less overflow at global route (105) but was not routed, since S2 had converged.

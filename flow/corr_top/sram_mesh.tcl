@@ -61,4 +61,37 @@ proc thin_sram_mesh {} {
     error "sram mesh: no mesh stripe over the code SRAMs"
   }
   puts "sram mesh: $cut_stripes Metal5 stripes end at the code SRAMs' west sides, $cut_vias vias with them"
+  remove_mesh_stubs
+}
+
+# the stripe's pin shape at the die's east edge floats once the stripe ends at the SRAM (PSM-0069)
+proc remove_mesh_stubs {} {
+  set block [ord::get_db_block]
+  set margin [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set ends {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(CODE_SRAM)} { lappend ends [expr {[[$inst getBBox] xMin] - $margin}] }
+  }
+  set removed 0
+  foreach name {VSS VDD} {
+    set cut {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal5"} continue
+        if {[$box xMax] in $ends} { lappend cut "[$box yMin],[$box yMax]" }
+      }
+    }
+    foreach bterm [[$block findNet $name] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] ne "Metal5"} continue
+          if {"[$box yMin],[$box yMax]" in $cut && [$box xMin] >= [tcl::mathfunc::min {*}$ends]} {
+            odb::dbBox_destroy $box
+            incr removed
+          }
+        }
+      }
+    }
+  }
+  puts "sram mesh: $removed pin shapes removed from the stripes' east ends"
 }

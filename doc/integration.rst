@@ -213,6 +213,5 @@ Open items
 - Of the 3% of IR drop a rail, the top takes 1.5% from its feed points to the partitions' pins and its own cells, and each partition 1.5% from its pins to its cells. The chip's grid up to the feed points must come on top of that, and the specification leaves no share for it.
 - The views are written from each level's flow constraints, which leave ``scan_en`` free (at the top also ``test_mode`` and ``scan_in``), so that the shift paths are held to the func period. No view is written for shift mode, which is timed by each level's sign-off and by flat timing.
 - The top's views and the sign-off read the platform's copy of the cell Liberty, revision 0.1.3. The kit's later revision is 3 to 6% slower. The partition is closed against the later revision.
-- The top has no routed database in the outline of the RTL freeze. Its views, its IR drop, its clock insertion after routing, flat timing and the top's hand-off therefore do not exist yet, and the figures above for the top are placement estimates. ``make handoff`` writes the partition's views and fails at the top.
-- The top's mutants stand at 24 of 30 (``signoff/pending``).
+- The top is routed in the outline of the RTL freeze, but its ECO and whole sign-off run are not made (``signoff/pending``, row ``top_layout``). The figures of this chapter that name the top's placement are estimates from before routing.
 - The code SRAMs end 1.28 um and the partitions 1.08 um from the top's east die edge, so a neighbour's wells must keep NW.b1 (1.8 um) and NBL.c (3.2 um) from them: integration must leave at least 2 um between the block's outline and any other well.

@@ -1,7 +1,7 @@
 Whole sign-off runs
 ===================
 
-``signoff run signoff/NAME.toml --record`` (signoff 1.6d), every check, both modes, on the partition's ECO database and the second routed top after its ECO with edits. Excerpts of each run's report.json; the figures are also in ``signoff.csv``.
+``signoff run signoff/NAME.toml --record`` (signoff 1.6d), every check, both modes, on the partition's ECO database and the second routed top of the earlier outline after its ECO with edits, and a partial run of the top in the locked outline before its ECO. Excerpts of each run's report.json; the figures are also in ``signoff.csv``.
 
 corr_part
 ---------
@@ -31,7 +31,19 @@ The run before the partition bench (same database, same figures) was ``SIGNOFF O
 corr_top
 --------
 
-The run below is of the earlier outline (1105.44 x 4324.32 um), whose die is over the outline locked at the RTL freeze. No routed top exists in the locked outline (``top_outline.rst``), so no whole run of the top was made on it.
+Top of try S2, routed in the locked outline (``top_outline.rst``), before its ECO. ``signoff run`` on a copy of ``signoff/corr_top.toml`` that names the route stage's final database (``base/6_final``) instead of the ECO's, every check but drc, mutants and record, ``-j 6``, about 4.5 minutes. Not a whole run and not recorded.
+
+Verdict ``SIGNOFF FAIL corr_top_base (not signed off): 24 passed; failed: antenna, slack, clocks, electrical``. Passed among others: routing (0 router violations), LVS, IR drop (0.25%, 3.0 mV), grid, macros, parasitics, crossings, equivalence, RTL comparison, gate-level simulation, power, levels and goals (die 4,613,112 um2 against at most 4,616,000). Failed, each of them what the ECO stage repairs::
+
+    antenna     79 nets break an antenna rule, worst ratio 612.56 (Metal5 at _15432_/A)
+    slack       setup/func/slow -0.479 ns, u_phase_loop.stage3[41] to u_phase_loop.stage4[53], 23 endpoints
+                hold/func/fast -0.258 ns, u_part0/peak_out[12] to u_phase_loop.peak_word[12], 22 endpoints
+    clocks      slew/func/typ 811 ps (at most 150) at u_phase_loop.peak_word[9]/CLK, 92 of 2440 pins
+    electrical  scan_out[2] and scan_out[3] meet logic with no buffer
+
+Figures: power 191.7 mW (168.1 mW in the macros' views), cell area 304,874 um2, wire 1,104 mm, clock latency 2.597 ns, port skew 0.219 ns. The ECO stage (``make top-eco``) was started on this database; its first round's routing with antenna repair had not ended when this state was recorded, so no whole run of the top was made.
+
+The run below is of the earlier outline (1105.44 x 4324.32 um), whose die is over the outline locked at the RTL freeze.
 
 Run 2 after its ECO with edits (``runs/top_route.rst``, ECO D), ``signoff run signoff/corr_top.toml -j 6 --record``, made again once the partition's run passed.
 

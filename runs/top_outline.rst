@@ -59,3 +59,7 @@ Tries R to S3: the code SRAMs. Try P's last violations lay over the lower code S
     Short net:net9075 net:net9390 709.1200 269.1800 710.7600 270.8200 TopMetal1
 
 An east corridor (R) took the crossings that it offered, but the corridor west of the SRAMs lost the same width and the placement then overflowed at the service channel's foot; R was not routed. Over the SRAMs the mesh only straps their supply pins, so every other pair now ends at the SRAMs' west sides (S1). The pairs left, 30.24 um apart, still cross every segment of every supply pin. Global routing could not show the gain, since it does not see the jogs, and S1's placement lost 1.1 ns in the phase loop to repair's rebuffer chains. With the gap between the SRAMs at 90 um (S2) the mouth's overflow fell from 73 to 52 and detailed routing converged: 14 violations at iteration 21 and none at 31, in 32 minutes at six threads. Its own antenna repair then stopped the route step, because its reroute of the diodes' nets left guides that detailed routing refused as congested (DRT-0352). Antenna repair now accepts the congestion as global routing does, the route step writes its database as detailed routing leaves it, and the ECO's antenna rounds follow. A gap of 105 um (S3) left less overflow at global route (105) but was not routed, since S2 had converged.
+
+Try S2 to a routed top. Detailed routing of S2 was run again with antenna repair accepting the congestion and the route step's own antenna repair left out: 0 violations after 31 iterations, 29 minutes at six threads, the same trajectory as before. The flow's final report then stopped on the supply connectivity check (PSM-0069): pdngen gives each Metal5 stripe a pin shape at the die's east edge, and those of the 16 stripes that now end at the code SRAMs floated. ``sram_mesh.tcl`` now removes them with the stripes, and the routed database of S2 was mended by that same procedure (``remove_mesh_stubs``) instead of being run again from its floorplan; nothing else in it changed. Its final report read WNS -0.27 ns and TNS -2.12 ns at the slow corner against the flow's constraints, before the ECO.
+
+A rebuild of the top from the committed files (``make top-route`` in a fresh work folder, synthesis to detailed routing at six threads) repeated S2: global route overflow 155, slack after the route step's repair -0.89 ns (setup) and -0.47 ns (hold) under global-route estimates, and detailed routing 7,956, 2,092, 1,682 ... 14 (21) ... 0 violations after 30 iterations in 24 minutes.

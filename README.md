@@ -77,7 +77,7 @@ Closed in this state: the partition on the platform's technology LEF, signed off
 
 Open (`signoff/pending`):
 
-- `top_layout`: the top is routed in the outline of the RTL freeze, but its ECO had not finished, so no whole run of the top exists. Before the ECO: antenna 79 nets, setup -0.479 ns (phase loop), hold -0.258 ns (partition peak bus into the phase loop), clock slew 811 ps at the phase loop's `peak_word` flops, two unbuffered scan outputs.
+- `top_layout`: the top is routed in the outline of the RTL freeze, but its ECO had not finished, so no whole run of the top exists. Before the ECO: antenna 79 nets, setup -0.479 ns (phase loop), hold -0.258 ns (partition peak bus into the phase loop), clock slew 811 ps at the phase loop's `peak_word` flops, two unbuffered scan outputs. The slew comes from a register-tree leaf whose buffer sits between the code SRAMs and whose flops lie north of the upper one; the tree's clustering does not treat the SRAMs as a barrier, and the ECO's leaf split covers only FIFO leaves.
 
 ## Known weaknesses and what was not run
 

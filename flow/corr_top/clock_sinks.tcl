@@ -22,7 +22,9 @@ puts "clock sinks: [llength $::held_clock_pins] macro clock pins taken off clk"
 # TOP_LEAF_PART um, and the copies become sinks of the one tree. Leaves of 8 nearest flops spanned
 # up to 800 um and gave their flops 569 ps of slew, against 150. A buffer beside each gate drives
 # its flops, because the gate has drive strength 1, and the tree builder is kept off these nets
-# (CTS_ARGS), where it would have put three buffers.
+# (CTS_ARGS), where it would have put three buffers. The flops of one group lie in one band of
+# the strip (clock_bands.tcl), since a leaf across a code SRAM gave its far flops up to 407 ps.
+source $::env(TOP_FLOW_DIR)/clock_bands.tcl
 proc leaf_groups {flops size limit} {
   set xs [lsort -integer [lmap flop $flops { lindex $flop 0 }]]
   set ys [lsort -integer [lmap flop $flops { lindex $flop 1 }]]
@@ -68,8 +70,17 @@ foreach gate $gates {
       lappend flops [list $x $y $iterm]
     }
   }
+  # no leaf crosses a code SRAM (clock_bands.tcl): the flops are parted by band first
+  set bands [dict create]
+  foreach flop $flops {
+    dict lappend bands [clock_band {*}[lrange $flop 0 1]] $flop
+  }
+  set groups {}
+  dict for {band members} $bands {
+    lappend groups {*}[leaf_groups $members 8 [expr {round($::env(TOP_LEAF_PART) * $dbu)}]]
+  }
   set index 0
-  foreach group [leaf_groups $flops 8 [expr {round($::env(TOP_LEAF_PART) * $dbu)}]] {
+  foreach group $groups {
     if {$index == 0} {
       set copy $gate
       set copy_net $gated

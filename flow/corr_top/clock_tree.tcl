@@ -120,6 +120,12 @@ foreach entry $::held_clock_pins {
   puts [format "clock tree: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# sinks across a code SRAM from their driver get a buffer in their own band (clock_bands.tcl),
+# before the branches are balanced
+source $::env(TOP_FLOW_DIR)/clock_bands.tcl
+split_clock_bands
+global_connect
+
 # root
 # A buffer beside the port takes the branches of the tree and the spine, so that the long net to
 # the middle of the strip is not left to the driver outside.

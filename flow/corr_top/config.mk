@@ -110,9 +110,10 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
-# Antenna repair at global route reroutes with a congestion check of its own, which the congestion
-# that this outline leaves fails (GRT-0232, congestion.tcl). The diodes of antennas.tcl, the repair
-# after detailed routing and the ECO's antenna rounds cover it.
+# The flow's antenna repair at global route would come before the timing repair of the route
+# step (global_repair.tcl), whose buffers change the nets; global_repair.tcl repairs antennas on
+# the global routes after it instead, with congestion accepted (congestion.tcl). The diodes of
+# antennas.tcl and the ECO's antenna rounds cover the rest.
 export SKIP_ANTENNA_REPAIR = 1
 # The route step's own repair after detailed routing is left out too, so that the routed database
 # is written as detailed routing leaves it; the ECO's antenna rounds follow.

@@ -2,12 +2,12 @@
 # pin column and at the west mouth of the gap between the code SRAMs, and detailed routing is left
 # to resolve them. Every global_route of the session therefore accepts congestion, the incremental
 # ones of the flow's own scripts and of the ECO too.
+# The flag is given at the incremental start too: the router keeps the setting of its last call,
+# and detailed placement between start and end reroutes the nets of the cells that it moves with
+# it (GRT-0232 amid the route step's legalization, after its timing repair of try T).
 if {[info commands global_route_checked] eq ""} {
   rename global_route global_route_checked
   proc global_route {args} {
-    if {"-start_incremental" in $args} {
-      return [global_route_checked {*}$args]
-    }
     return [global_route_checked {*}$args -allow_congestion]
   }
 }

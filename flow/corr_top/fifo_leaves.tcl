@@ -10,6 +10,8 @@
 # so has one buffer more ahead of it; the ECO's timing repair sees the new arrivals. The leaf's
 # buffer keeps its size and place: made a buf_8 in a first try, 12 of them had to move 30 to 90
 # um for room. Sourced by eco_edits.tcl.
+source $::env(TOP_FLOW_DIR)/clock_bands.tcl
+
 proc leaf_span {points} {
   set xs [lsort -integer [lmap p $points {lindex $p 0}]]
   set ys [lsort -integer [lmap p $points {lindex $p 1}]]
@@ -52,30 +54,7 @@ proc split_fifo_leaves {span_um part_um} {
     if {[leaf_span $points] <= $span} continue
     set index 0
     foreach group [leaf_parts $points $part] {
-      set name "[$buffer getName]_part$index"
-      set new [odb::dbInst_create $block $buf_4 $name]
-      set net [odb::dbNet_create $block "[$leaf getName]_part$index"]
-      $net setSigType CLOCK
-      [$new findITerm A] connect $leaf
-      [$new findITerm X] connect $net
-      set sum_x 0
-      set sum_y 0
-      foreach point $group {
-        lassign $point x y iterm
-        $iterm disconnect
-        $iterm connect $net
-        incr sum_x $x
-        incr sum_y $y
-      }
-      # at the flop nearest the part's middle, since the middle itself may lie over an SRAM
-      set mid_x [expr {$sum_x / [llength $group]}]
-      set mid_y [expr {$sum_y / [llength $group]}]
-      set nearest [lindex [lsort -integer -index 0 [lmap point $group {
-        lassign $point x y
-        list [expr {abs($x - $mid_x) + abs($y - $mid_y)}] $x $y
-      }]] 0]
-      $new setLocation [lindex $nearest 1] [lindex $nearest 2]
-      $new setPlacementStatus PLACED
+      add_group_buffer $buf_4 "[$buffer getName]_part$index" "[$leaf getName]_part$index" $leaf $group
       incr index
       incr added
     }

@@ -1,4 +1,8 @@
 source $::env(TOP_FLOW_DIR)/congestion.tcl
+# The timing repair reroutes the nets that it changes on global routes of its own, with the
+# router's setting of congestion, which this session has not yet set (GRT-0232 amid the setup
+# repair of try T).
+grt::set_allow_congestion 1
 # Timing is repaired on global routes here, at the start of the route step, because only now are
 # the routes read back from guides in which the spine lies on TopMetal1 (spine_guides.tcl).
 estimate_parasitics -global_routing
@@ -18,6 +22,14 @@ add_topmetal1_keepouts
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+# Antennas are repaired on the global routes, once the netlist is final, so that detailed routing
+# places the diodes' wires with all others in one pass. Repaired after detailed routing instead
+# (the ECO of try S2), 175 diodes beside 91 nets took the router from 3,800 violations through 64
+# iterations, and a second round of 14 diodes as many again. The ECO's antenna rounds repair
+# what the detailed routes still break.
+repair_antennas -iterations 3
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 remove_topmetal1_keepouts
 check_placement -verbose
 

@@ -72,6 +72,8 @@ Code SRAMs
 
 Both ``RM_IHPSG13_1P_256x64_c2_bm_bist`` are east-aligned with the partitions at x 294.24, which leaves a west corridor of 280.32 for the buses into P0's west column. They are stacked about the middle of the strip with 92.9 between them for the code logic, from a planned gap of 90 snapped to rows. The lower one (y 181.44) is mirrored so that its pins face north, the upper one (y 393.12) faces south. The code logic's wires leave the gap by its west mouth for the corridor, and at a gap of 75 that mouth overflowed global routing and held detailed routing's last violations (``runs/top_outline.rst``, tries P to S3). A placement blockage 5 wide runs along each pin edge. Rows stop 4.0 from their west and east sides, because cells whose wells came within 1.2 of the SRAM's NWell and nBuLay broke NW.b1 (1.8), NBL.d (2.2) and NBL.c (3.2) on the earlier outline.
 
+The SRAMs part the strip into bands: south of the lower SRAM, the gap, north of the upper SRAM, and the column west of both, which joins them. No clock net crosses an SRAM to reach a flop or a clock gate. The FIFO's leaves are grouped within one band (``clock_sinks.tcl``), and once the tree is built, every clock net whose driver lies across an SRAM from some of its sinks gets a buf_4 among those sinks (``clock_bands.tcl``). A branch buffer of the register tree between the SRAMs drove a flop north of the upper one over 1.8 mm of wire, and gave it 811 ps of slew on try S2 (``runs/top_outline.rst``, try T).
+
 Pins
 ----
 

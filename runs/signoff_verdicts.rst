@@ -31,6 +31,22 @@ The run before the partition bench (same database, same figures) was ``SIGNOFF O
 corr_top
 --------
 
+Top of try T (``runs/top_outline.rst``), the same outline and placement as S2 with no clock net across a code SRAM and antennas repaired on global routes, before its ECO. The same partial run as for S2 below (every check but drc, mutants and record, ``-j 4``, on a copy of the configuration that names ``base/6_final``), about 5 minutes.
+
+Verdict ``SIGNOFF FAIL corr_top_base (not signed off): 25 passed; failed: antenna, slack, electrical``. Clocks now pass: the worst clock slew at the typical corner is 115.66 ps at ``u_readout.fifo[13].entry[47]/CLK``, 0 of 2,440 pins over 150 ps (S2 811 ps, 92 pins over). Failed::
+
+    antenna     15 nets (S2 79), worst ratio 446.87 (Metal5 at _15416_/A2)
+    slack       setup/func/slow -2.971 ns, u_register_port.request_addr[6] to u_register_file.read_data[1]
+                (host_clk to clk, maximum delay), on nets of 0.29 and 0.32 pF behind an inv_1 and a buf_1;
+                phase loop -0.671 ns, u_phase_loop.stage3[42] to stage4[35]
+                hold/func/fast -0.078 ns, u_part0/peak_out[9] to u_phase_loop.peak_word[9], 18 endpoints
+    electrical  21 pins over 300 fF (worst place7525/X 393.7 fF), 13 slow pins (code SRAM A_BM[34] 2.187 ns),
+                scan_out[2] and scan_out[3] unbuffered
+
+Figures: IR drop 0.238% (2.86 mV), power 191.5 mW, cell area 305,496 um2, wire 1,116 mm, 0 router violations, clock latency 2.596 ns, port skew 0.310 ns (clk) and 0.472 ns (host_clk, S2 0.165 ns, since the band buffers on host_clk leaves are not balanced against the others), die 4,613,112 um2. The ECO stage was started on this database; it had not ended when this state was recorded.
+
+Try S2, the run before:
+
 Top of try S2, routed in the locked outline (``top_outline.rst``), before its ECO. ``signoff run`` on a copy of ``signoff/corr_top.toml`` that names the route stage's final database (``base/6_final``) instead of the ECO's, every check but drc, mutants and record, ``-j 6``, about 4.5 minutes. Not a whole run and not recorded.
 
 Verdict ``SIGNOFF FAIL corr_top_base (not signed off): 24 passed; failed: antenna, slack, clocks, electrical``. Passed among others: routing (0 router violations), LVS, IR drop (0.25%, 3.0 mV), grid, macros, parasitics, crossings, equivalence, RTL comparison, gate-level simulation, power, levels and goals (die 4,613,112 um2 against at most 4,616,000). Failed, each of them what the ECO stage repairs::

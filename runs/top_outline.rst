@@ -30,6 +30,7 @@ R   as Q, code SRAMs 21.6 um west of the partitions' east edge (an east corridor
 S1  as Q, every other Metal5 mesh pair ends at the code SRAMs' west sides (sram_mesh.tcl)                           global route       overflow 188 (foot 115, SRAM band 73); setup after the tree -1.1 ns behind rebuffer chains in the phase loop
 S2  as S1, SRAM gap 90 um                                                                                           detailed route     overflow 155 (foot 103, SRAM band 52); detailed routing 7,956, 1,682, 408, 209 (6), 111 (9), 45 (10), 14 (21), 0 (31)
 S3  as S1, SRAM gap 105 um                                                                                          global route       overflow 105 (foot 53, SRAM band 52); kept as a fallback
+T   S2's placement; no clock net across a code SRAM, antennas repaired on global routes (clock_bands.tcl)            detailed route     overflow 110; detailed routing 8,179, 2,602, 2,204, 265, 171, 126, 69, 20, 14, 14, 7, 7, 0 (13)
 === =============================================================================================================== ================== ===========================================================================================================================
 
 Try D: channels. A 3.68 um channel lies within one global-routing cell or across an edge between two, and every edge across a channel had no capacity, because the partitions block every layer on both sides. The router took each bus around, over the partitions::
@@ -63,3 +64,9 @@ An east corridor (R) took the crossings that it offered, but the corridor west o
 Try S2 to a routed top. Detailed routing of S2 was run again with antenna repair accepting the congestion and the route step's own antenna repair left out: 0 violations after 31 iterations, 29 minutes at six threads, the same trajectory as before. The flow's final report then stopped on the supply connectivity check (PSM-0069): pdngen gives each Metal5 stripe a pin shape at the die's east edge, and those of the 16 stripes that now end at the code SRAMs floated. ``sram_mesh.tcl`` now removes them with the stripes, and the routed database of S2 was mended by that same procedure (``remove_mesh_stubs``) instead of being run again from its floorplan; nothing else in it changed. Its final report read WNS -0.27 ns and TNS -2.12 ns at the slow corner against the flow's constraints, before the ECO.
 
 A rebuild of the top from the committed files (``make top-route`` in a fresh work folder, synthesis to detailed routing at six threads) repeated S2: global route overflow 155, slack after the route step's repair -0.89 ns (setup) and -0.47 ns (hold) under global-route estimates, and detailed routing 7,956, 2,092, 1,682 ... 14 (21) ... 0 violations after 30 iterations in 24 minutes.
+
+Try T: clock wires across the code SRAMs and antennas. Try S2's run before its ECO failed the clock slew limit at 92 of 2,440 clock pins, 811 ps at worst at ``u_phase_loop.peak_word[9]/CLK``, and its ECO spent over an hour routing antenna diodes. Every clock pin over 150 ps sat on a net whose driver lay across a code SRAM from it: FIFO leaves whose flops lay on both sides of the upper SRAM (up to 407 ps), register-tree branch buffers in the gap between the SRAMs that drove single flops north of the upper one (``clknet_5_26_0_clk_regs``, 1.8 mm of wire), and host_clk leaves across the lower SRAM (up to 312 ps). The tree builder's clustering does not see the SRAMs, which block Metal1 to Metal4. The strip is now parted into bands (south of the lower SRAM, the gap, north of the upper SRAM, and the column west of both), FIFO flops are grouped into leaves within one band, and after the tree is built every clock net's sinks across an SRAM from their driver get a buf_4 in their own band, before the branches are balanced (10 nets on T). The FIFO leaves now have 159 gate copies (S2 172).
+
+Antennas are repaired on the global routes at the end of the route step's timing repair, so that detailed routing places the diodes' wires in its one pass. On S2's ECO, 175 diodes after detailed routing took the router from 3,800 violations through 64 iterations, and another 14 as many again. On T, global-route repair inserted 66 and 12 diodes and 10 jumpers and left no violation there. The setup repair of the route step stopped on congestion (GRT-0232) in its own reroutes, because the router's congestion setting is only made by a ``global_route`` call, and the session had made none; it is now set before the repair.
+
+T ran from S2's placement (``build/corr_top`` with S2's results up to placement) at six threads: global route overflow 110 (S2 155), detailed routing 0 violations after 13 iterations in 13 minutes (S2 31 iterations in 29 minutes). Its floorplan is S2's, made before ``sram_mesh.tcl`` removed the stripes' floating pin shapes, so its routed database was mended by ``remove_mesh_stubs`` as S2's was. The final report read WNS -2.17 ns at the slow corner against the flow's constraints, on the host_clk to clk path ``u_register_port.request_addr[6]`` to ``u_register_file.read_data[1]`` (maximum delay 7.518 ns), where an inv_1 and a buf_1 drive 0.29 and 0.32 pF; the ECO's design repair buffers such nets.

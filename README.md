@@ -4,9 +4,9 @@
 
 ![corr_part routed, after its ECO](runs/corr_part_layout.png)
 
-The routed partition (`runs/corr_part_layout.png`, its ECO database). `runs/corr_top_layout.png` shows the top routed in the outline of the RTL freeze (try S2, the route stage's final GDS before the ECO): the strip with the code SRAMs at the south and the four partitions stacked north of it.
+The routed partition (`runs/corr_part_layout.png`, its ECO database). `runs/corr_top_layout.png` shows the top routed in the outline of the RTL freeze (try S2, the route stage's final GDS before the ECO; try T differs from it in its clock nets and diodes): the strip with the code SRAMs at the south and the four partitions stacked north of it.
 
-**The block is not signed off.** The partition is: its whole sign-off run reads `SIGNOFF PASS` with its own bench as its design bench. The top now routes in the outline of the RTL freeze (4,613,112 um2 against at most 4,616,000) with no router violation, and a rebuild from the committed files repeats it (`runs/top_outline.rst`, tries S2 and the rebuild). Its ECO stage had not finished when this state was recorded, so no whole sign-off run of the top was made. A run of every check but drc and mutants on its database before the ECO reads `SIGNOFF FAIL` on antenna, slack, clocks and electrical, each of them what the ECO repairs (`runs/signoff_verdicts.rst`). Flat timing, scan shift through the top, the latencies on final netlists and the top's hand-off were not made. The open items stand in `signoff/pending`.
+**The block is not signed off.** The partition is: its whole sign-off run reads `SIGNOFF PASS` with its own bench as its design bench. The top now routes in the outline of the RTL freeze (4,613,112 um2 against at most 4,616,000) with no router violation (`runs/top_outline.rst`, tries S2 and T). Try T keeps every clock net on one side of the code SRAMs and repairs antennas on global routes, and its run of every check but drc and mutants before the ECO passes clocks (115.66 ps worst slew, from 811 ps) and fails antenna (15 nets, from 79), slack and electrical (`runs/signoff_verdicts.rst`). Its ECO stage had not finished when this state was recorded, so no whole sign-off run of the top was made. The phase loop's stage of two CORDIC iterations misses setup by 0.671 ns before the ECO and is the top's structural timing risk. Flat timing, scan shift through the top, the latencies on final netlists and the top's hand-off were not made. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -15,9 +15,10 @@ Figures name the run that gave them; run records are in `runs/`. The partition's
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C), partition | 7.518 ns | setup +0.384 ns slow, hold +0.072 ns fast | whole sign-off run of `corr_part` |
-| Core clock, top | 7.518 ns | setup -0.479 ns slow, hold -0.258 ns fast, before the ECO (open) | partial sign-off run of try S2, `runs/signoff_verdicts.rst` |
+| Core clock, top | 7.518 ns | setup -2.971 ns slow (host_clk to clk, heavy loads that the ECO buffers), phase loop -0.671 ns, hold -0.078 ns fast, before the ECO (open) | partial sign-off run of try T, `runs/signoff_verdicts.rst` |
 | Static IR drop, partition | 1.5% a rail | VDD 0.31%, VSS 0.11% | whole sign-off run of `corr_part` |
-| Static IR drop, top | 1.5% a rail | 0.25% (3.0 mV), before the ECO | same run |
+| Static IR drop, top | 1.5% a rail | 0.24% (2.86 mV), before the ECO | same run |
+| Clock slew, top, typical corner | 150 ps | 115.66 ps, 0 of 2,440 pins over, before the ECO | same run |
 | Clock arrival at the four partition clk pins | within 0.107 ns | within 0.006 ns (0.643 to 0.649 ns slow), placement estimate | top try N, `runs/top_outline.rst` |
 | ADC pins to the lag accumulators, all partitions alike | at most 11 cycles | 8 cycles (RTL and synthesized netlists) | `make latency latency-synth` |
 | Segment end to the new phase in all four partitions | at most 16 cycles | 15 cycles (same views) | same |
@@ -73,15 +74,16 @@ It runs the benches at both levels, coverage, mutants, the latency testbench, th
 
 ## Closed and open
 
-Closed in this state: the partition on the platform's technology LEF, signed off with its own bench; a PHASE write during a run clears the offset-valid flag (specification, model, directed test, one RTL line); utilization measured on one basis at both levels; both levels' power sources generated from the top's plan; the wells beside the code SRAMs, the doubled TopVia1 arrays, the FIFO clock leaves and the code SRAMs' input slew handled in the floorplan, the tree and the route stage instead of by layout edits; the top's register skew at the tree down from 1.04 ns to 0.31 ns (placement estimate); the top routed in the locked outline, with every other Metal5 mesh pair taken off the code SRAMs and a 90 um gap between them (detailed routing 0 violations, from 147 in the best earlier try); the top's mutants at 27 of 30.
+Closed in this state: the partition on the platform's technology LEF, signed off with its own bench; a PHASE write during a run clears the offset-valid flag (specification, model, directed test, one RTL line); utilization measured on one basis at both levels; both levels' power sources generated from the top's plan; the wells beside the code SRAMs, the doubled TopVia1 arrays, the FIFO clock leaves and the code SRAMs' input slew handled in the floorplan, the tree and the route stage instead of by layout edits; the top's register skew at the tree down from 1.04 ns to 0.31 ns (placement estimate); the top routed in the locked outline, with every other Metal5 mesh pair taken off the code SRAMs and a 90 um gap between them (detailed routing 0 violations, from 147 in the best earlier try); the top's clock slew, with no clock net across a code SRAM (try T); the top's mutants at 27 of 30.
 
 Open (`signoff/pending`):
 
-- `top_layout`: the top is routed in the outline of the RTL freeze, but its ECO had not finished, so no whole run of the top exists. Before the ECO: antenna 79 nets, setup -0.479 ns (phase loop), hold -0.258 ns (partition peak bus into the phase loop), clock slew 811 ps at the phase loop's `peak_word` flops, two unbuffered scan outputs. The slew comes from a register-tree leaf whose buffer sits between the code SRAMs and whose flops lie north of the upper one; the tree's clustering does not treat the SRAMs as a barrier, and the ECO's leaf split covers only FIFO leaves.
+- `top_layout`: the top is routed in the outline of the RTL freeze (try T), but its ECO had not finished, so no whole run of the top exists. Before the ECO: antenna 15 nets, setup -2.971 ns (host_clk to clk behind 0.3 pF loads) and -0.671 ns (phase loop, stage3 to stage4), hold -0.078 ns (partition peak bus into the phase loop), 21 pins over the capacitance limit, two unbuffered scan outputs. The ECO repairs the loads, antennas and outputs. On try S2 its first round left the phase loop at -0.19 ns; a restructure of that stage, which computes two dependent CORDIC iterations in one cycle, was not made.
 
 ## Known weaknesses and what was not run
 
-- No whole sign-off run of the top, flat timing, top scan shift, top hand-off, bus plan tables or latency on final netlists was made in this state, because the top's ECO had not finished. The top's routed database was mended after routing by the floorplan's own step (floating pin shapes at the east ends of the cut Metal5 stripes, `sram_mesh.tcl`) instead of being run again from its floorplan.
+- No whole sign-off run of the top, flat timing, top scan shift, top hand-off, bus plan tables or latency on final netlists was made in this state, because the top's ECO had not finished. Try T ran from try S2's placement, whose floorplan predates the removal of the cut Metal5 stripes' floating pin shapes (`sram_mesh.tcl`), so its routed database was mended by that same step instead of being run again from its floorplan. No rebuild of try T from the committed files was made.
+- The band buffers that `clock_bands.tcl` adds on host_clk leaves are not balanced against the rest of that tree; host_clk port skew rose from 0.165 to 0.472 ns (limit 0.6).
 - The top's mutants reach 27 of 30 with bench run `gates`, which holds `test_mode` high during normal operation. The specification does not say that the segment flags reload from the control bus under `test_mode`, and that run checks no peak. Survivors 8, 13 and 22 cannot show at the top's ports (reset flushes `send_d`; the reset select changes only the two cycles after release while the inputs are idle; the extra profile read in a first segment is never written back).
 - The partition was built before a refactor of the ECO script (`flow/common/eco.tcl`, slow macro inputs moved into `flow/common/macro_inputs.tcl`) that changes nothing where no slow macro inputs are named, as for the partition; its ECO was not run again after it.
 - The partition flow reads the kit's cell Liberty (revision 0.1.4), the sign-off the platform's (0.1.3), so the partition closes against the slower one.

@@ -32,7 +32,8 @@ outline try S2          corr_top  route     -0.89    -17.45   -0.47    155      
 outline try S2 final    corr_top  sign-off  -0.479   n/a      -0.258   155       0          n/a        signoff_verdicts.rst
 outline rebuild         corr_top  route     -0.89    -17.45   -0.47    155       0          n/a        top_outline.rst
 outline try T           corr_top  route     -2.07    -31.16   -0.33    110       0          n/a        top_outline.rst
-outline try T final     corr_top  sign-off  -2.971   n/a      -0.078   110       0          n/a        signoff_verdicts.rst
+outline try T pre-ECO   corr_top  sign-off  -2.971   n/a      -0.078   110       0          n/a        signoff_verdicts.rst
+outline try T ECO       corr_top  sign-off  -0.553   n/a      +0.006   n/a       0          n/a        signoff_verdicts.rst
 phase loop restructure  top logic synth     n/a      n/a      n/a      n/a       n/a        n/a        phase_loop_timing.rst
 outline 2, try D        corr_top  grt       n/a      n/a      n/a      35,233    n/a        52.1% plan top_outline.rst
 outline 2, try G        corr_top  grt       n/a      n/a      n/a      1,007     n/a        52.1% plan top_outline.rst

@@ -31,6 +31,16 @@ The run before the partition bench (same database, same figures) was ``SIGNOFF O
 corr_top
 --------
 
+Try T after its ECO (``make top-eco``, four rounds in about 25 minutes at six threads; S2's first round had not ended after more than an hour). ``signoff run signoff/corr_top.toml -j 8`` with every check but drc, mutants and record, about 5 minutes. A run of drc alone was started beside it.
+
+Verdict ``SIGNOFF FAIL corr_top (not signed off): 26 passed; failed: slack, electrical``. Passed among others: antenna, clocks (worst slew 113.9 ps at the typical corner), routing, LVS, IR drop, gate-level simulation, levels and goals. Failed::
+
+    slack       setup/func/slow -0.553 ns, u_phase_loop.stage3[41] to u_phase_loop.stage4[43], 26 endpoints
+    electrical  slew/slow 9 pins over, worst u_code_store.u_bank0/1.u_macro/A_DIN[3] 0.774 ns (at most 0.595)
+                capacitance/slow 4 pins over, worst _12536_/Y 326.5 fF (at most 300)
+
+The ECO's rounds read setup -0.654, -0.577, -0.585 and -0.553 ns and hold -0.024, +0.035, +0.049 and +0.006 ns after each round, with 24, 9, 6 and 9 slow pins; it named the code SRAMs' ``A_DIN[3]`` and bank 0's ``A_DIN[35]`` as slow inputs it could not mend. Figures: hold +0.006 ns (func, fast), IR drop 0.241% (2.89 mV), power 191.5 mW, cell area 308,042 um2, wire 1,114 mm, clock latency 2.593 ns, skew 0.834 ns, port skew 0.462 ns, die 4,613,112 um2.
+
 Top of try T (``runs/top_outline.rst``), the same outline and placement as S2 with no clock net across a code SRAM and antennas repaired on global routes, before its ECO. The same partial run as for S2 below (every check but drc, mutants and record, ``-j 4``, on a copy of the configuration that names ``base/6_final``), about 5 minutes.
 
 Verdict ``SIGNOFF FAIL corr_top_base (not signed off): 25 passed; failed: antenna, slack, electrical``. Clocks now pass: the worst clock slew at the typical corner is 115.66 ps at ``u_readout.fifo[13].entry[47]/CLK``, 0 of 2,440 pins over 150 ps (S2 811 ps, 92 pins over). Failed::

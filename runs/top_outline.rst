@@ -70,3 +70,5 @@ Try T: clock wires across the code SRAMs and antennas. Try S2's run before its E
 Antennas are repaired on the global routes at the end of the route step's timing repair, so that detailed routing places the diodes' wires in its one pass. On S2's ECO, 175 diodes after detailed routing took the router from 3,800 violations through 64 iterations, and another 14 as many again. On T, global-route repair inserted 66 and 12 diodes and 10 jumpers and left no violation there. The setup repair of the route step stopped on congestion (GRT-0232) in its own reroutes, because the router's congestion setting is only made by a ``global_route`` call, and the session had made none; it is now set before the repair.
 
 T ran from S2's placement (``build/corr_top`` with S2's results up to placement) at six threads: global route overflow 110 (S2 155), detailed routing 0 violations after 13 iterations in 13 minutes (S2 31 iterations in 29 minutes). Its floorplan is S2's, made before ``sram_mesh.tcl`` removed the stripes' floating pin shapes, so its routed database was mended by ``remove_mesh_stubs`` as S2's was. The final report read WNS -2.17 ns at the slow corner against the flow's constraints, on the host_clk to clk path ``u_register_port.request_addr[6]`` to ``u_register_file.read_data[1]`` (maximum delay 7.518 ns), where an inv_1 and a buf_1 drive 0.29 and 0.32 pF; the ECO's design repair buffers such nets.
+
+The ECO of T (``make top-eco``, four rounds, six threads) took about 25 minutes. Its first round's routing converged and then needed one antenna round of 5 diodes, where S2's first round had spent over an hour on 175 and then 14 diodes. After the ECO the run of every check but drc and mutants fails only slack (setup -0.553 ns in the phase loop, ``runs/phase_loop_timing.rst``) and electrical (the code SRAMs' ``A_DIN[3]`` at 0.774 ns and four nets over 300 fF at the slow corner), ``runs/signoff_verdicts.rst``.

@@ -6,7 +6,7 @@
 
 The routed partition (`runs/corr_part_layout.png`, its ECO database). `runs/corr_top_layout.png` shows the top routed in the outline of the RTL freeze (try S2, the route stage's final GDS before the ECO; try T differs from it in its clock nets and diodes): the strip with the code SRAMs at the south and the four partitions stacked north of it.
 
-**The block is not signed off.** The partition is: its whole sign-off run reads `SIGNOFF PASS` with its own bench as its design bench. The top now routes in the outline of the RTL freeze (4,613,112 um2 against at most 4,616,000) with no router violation (`runs/top_outline.rst`, tries S2 and T). Try T keeps every clock net on one side of the code SRAMs and repairs antennas on global routes, and its run of every check but drc and mutants before the ECO passes clocks (115.66 ps worst slew, from 811 ps) and fails antenna (15 nets, from 79), slack and electrical (`runs/signoff_verdicts.rst`). Its ECO stage had not finished when this state was recorded, so no whole sign-off run of the top was made. The phase loop's stage of two CORDIC iterations misses setup by 0.671 ns before the ECO and is the top's structural timing risk. Flat timing, scan shift through the top, the latencies on final netlists and the top's hand-off were not made. The open items stand in `signoff/pending`.
+**The block is not signed off.** The partition is: its whole sign-off run reads `SIGNOFF PASS` with its own bench as its design bench. The top now routes in the outline of the RTL freeze (4,613,112 um2 against at most 4,616,000) with no router violation (`runs/top_outline.rst`, tries S2 and T). Try T keeps every clock net on one side of the code SRAMs and repairs antennas on global routes. After its ECO, a run of every check but drc and mutants reads `SIGNOFF FAIL` on two checks only: slack (setup -0.553 ns in the phase loop, whose stage computes two dependent CORDIC iterations in one cycle) and electrical (the code SRAMs' `A_DIN[3]` at 0.774 ns against 0.595 ns, and four nets over 300 fF at the slow corner). Antenna, clocks, routing, LVS, IR drop and the rest pass (`runs/signoff_verdicts.rst`). The drc check and a whole recorded run were not completed in this state. Flat timing, scan shift through the top, the latencies on final netlists and the top's hand-off were not made. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -15,10 +15,10 @@ Figures name the run that gave them; run records are in `runs/`. The partition's
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C), partition | 7.518 ns | setup +0.384 ns slow, hold +0.072 ns fast | whole sign-off run of `corr_part` |
-| Core clock, top | 7.518 ns | setup -2.971 ns slow (host_clk to clk, heavy loads that the ECO buffers), phase loop -0.671 ns, hold -0.078 ns fast, before the ECO (open) | partial sign-off run of try T, `runs/signoff_verdicts.rst` |
+| Core clock, top | 7.518 ns | setup -0.553 ns slow (phase loop), hold +0.006 ns fast (open) | partial sign-off run of try T after its ECO, `runs/signoff_verdicts.rst` |
 | Static IR drop, partition | 1.5% a rail | VDD 0.31%, VSS 0.11% | whole sign-off run of `corr_part` |
-| Static IR drop, top | 1.5% a rail | 0.24% (2.86 mV), before the ECO | same run |
-| Clock slew, top, typical corner | 150 ps | 115.66 ps, 0 of 2,440 pins over, before the ECO | same run |
+| Static IR drop, top | 1.5% a rail | 0.24% (2.89 mV) | same run |
+| Clock slew, top, typical corner | 150 ps | 113.9 ps, 0 of 2,440 pins over | same run |
 | Clock arrival at the four partition clk pins | within 0.107 ns | within 0.006 ns (0.643 to 0.649 ns slow), placement estimate | top try N, `runs/top_outline.rst` |
 | ADC pins to the lag accumulators, all partitions alike | at most 11 cycles | 8 cycles (RTL and synthesized netlists) | `make latency latency-synth` |
 | Segment end to the new phase in all four partitions | at most 16 cycles | 15 cycles (same views) | same |
@@ -78,11 +78,11 @@ Closed in this state: the partition on the platform's technology LEF, signed off
 
 Open (`signoff/pending`):
 
-- `top_layout`: the top is routed in the outline of the RTL freeze (try T), but its ECO had not finished, so no whole run of the top exists. Before the ECO: antenna 15 nets, setup -2.971 ns (host_clk to clk behind 0.3 pF loads) and -0.671 ns (phase loop, stage3 to stage4), hold -0.078 ns (partition peak bus into the phase loop), 21 pins over the capacitance limit, two unbuffered scan outputs. The ECO repairs the loads, antennas and outputs. On try S2 its first round left the phase loop at -0.19 ns; a restructure of that stage, which computes two dependent CORDIC iterations in one cycle, was not made.
+- `top_layout`: the top is routed in the outline of the RTL freeze (try T) and its ECO has run, but no whole run of the top exists. After the ECO the run fails slack (setup -0.553 ns, phase loop stage3 to stage4, 26 endpoints) and electrical (9 slow pins, the code SRAMs' `A_DIN[3]` at 0.774 ns against 0.595 ns; 4 nets over 300 fF); drc was not completed. A restructure of the phase loop's paired stages, proved equivalent and about 1.1 ns faster before layout at 16% more area, was tried outside the repository and not applied (`runs/phase_loop_timing.rst`).
 
 ## Known weaknesses and what was not run
 
-- No whole sign-off run of the top, flat timing, top scan shift, top hand-off, bus plan tables or latency on final netlists was made in this state, because the top's ECO had not finished. Try T ran from try S2's placement, whose floorplan predates the removal of the cut Metal5 stripes' floating pin shapes (`sram_mesh.tcl`), so its routed database was mended by that same step instead of being run again from its floorplan. No rebuild of try T from the committed files was made.
+- No whole sign-off run of the top, flat timing, top scan shift, top hand-off, bus plan tables or latency on final netlists was made in this state; the top's ECO ended shortly before this state was recorded, with slack and electrical misses. Try T ran from try S2's placement, whose floorplan predates the removal of the cut Metal5 stripes' floating pin shapes (`sram_mesh.tcl`), so its routed database was mended by that same step instead of being run again from its floorplan. No rebuild of try T from the committed files was made.
 - The band buffers that `clock_bands.tcl` adds on host_clk leaves are not balanced against the rest of that tree; host_clk port skew rose from 0.165 to 0.472 ns (limit 0.6).
 - The top's mutants reach 27 of 30 with bench run `gates`, which holds `test_mode` high during normal operation. The specification does not say that the segment flags reload from the control bus under `test_mode`, and that run checks no peak. Survivors 8, 13 and 22 cannot show at the top's ports (reset flushes `send_d`; the reset select changes only the two cycles after release while the inputs are idle; the extra profile read in a first segment is never written back).
 - The partition was built before a refactor of the ECO script (`flow/common/eco.tcl`, slow macro inputs moved into `flow/common/macro_inputs.tcl`) that changes nothing where no slow macro inputs are named, as for the partition; its ECO was not run again after it.

@@ -83,7 +83,7 @@ Open (`signoff/pending`):
 ## Known weaknesses and what was not run
 
 - No whole sign-off run of the top, flat timing, top scan shift, top hand-off, bus plan tables or latency on final netlists was made in this state; the top's ECO ended shortly before this state was recorded, with slack and electrical misses. Try T ran from try S2's placement, whose floorplan predates the removal of the cut Metal5 stripes' floating pin shapes (`sram_mesh.tcl`), so its routed database was mended by that same step instead of being run again from its floorplan. No rebuild of try T from the committed files was made.
-- The band buffers that `clock_bands.tcl` adds on host_clk leaves are not balanced against the rest of that tree; host_clk port skew rose from 0.165 to 0.472 ns (limit 0.6).
+- The band buffers that `clock_bands.tcl` adds on host_clk leaves are not balanced against the rest of that tree; host_clk port skew rose from 0.165 ns (try S2 before its ECO) to 0.462 ns (try T after its ECO), against a limit of 0.6 ns.
 - The top's mutants reach 27 of 30 with bench run `gates`, which holds `test_mode` high during normal operation. The specification does not say that the segment flags reload from the control bus under `test_mode`, and that run checks no peak. Survivors 8, 13 and 22 cannot show at the top's ports (reset flushes `send_d`; the reset select changes only the two cycles after release while the inputs are idle; the extra profile read in a first segment is never written back).
 - The partition was built before a refactor of the ECO script (`flow/common/eco.tcl`, slow macro inputs moved into `flow/common/macro_inputs.tcl`) that changes nothing where no slow macro inputs are named, as for the partition; its ECO was not run again after it.
 - The partition flow reads the kit's cell Liberty (revision 0.1.4), the sign-off the platform's (0.1.3), so the partition closes against the slower one.

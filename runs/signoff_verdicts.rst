@@ -31,7 +31,7 @@ The run before the partition bench (same database, same figures) was ``SIGNOFF O
 corr_top
 --------
 
-Try T after its ECO (``make top-eco``, four rounds in about 25 minutes at six threads; S2's first round had not ended after more than an hour). ``signoff run signoff/corr_top.toml -j 8`` with every check but drc, mutants and record, about 5 minutes. A run of drc alone was started beside it.
+Try T after its ECO (``make top-eco``, four rounds in about 25 minutes at six threads; S2's first round had not ended after more than an hour). ``signoff run signoff/corr_top.toml -j 8`` with every check but drc, mutants and record, about 5 minutes. A run of drc alone beside it (``--only drc``, ``-j 4``, 967 s) passed 3 of 3 items, the partitions and the SRAMs as black boxes and density not checked, as the command notes.
 
 Verdict ``SIGNOFF FAIL corr_top (not signed off): 26 passed; failed: slack, electrical``. Passed among others: antenna, clocks (worst slew 113.9 ps at the typical corner), routing, LVS, IR drop, gate-level simulation, levels and goals. Failed::
 

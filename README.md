@@ -6,7 +6,7 @@
 
 The routed partition (`runs/corr_part_layout.png`, its ECO database). `runs/corr_top_layout.png` shows the top routed in the outline of the RTL freeze (try S2, the route stage's final GDS before the ECO; try T differs from it in its clock nets and diodes): the strip with the code SRAMs at the south and the four partitions stacked north of it.
 
-**The block is not signed off.** The partition is: its whole sign-off run reads `SIGNOFF PASS` with its own bench as its design bench. The top now routes in the outline of the RTL freeze (4,613,112 um2 against at most 4,616,000) with no router violation (`runs/top_outline.rst`, tries S2 and T). Try T keeps every clock net on one side of the code SRAMs and repairs antennas on global routes. After its ECO, a run of every check but drc and mutants reads `SIGNOFF FAIL` on two checks only: slack (setup -0.553 ns in the phase loop, whose stage computes two dependent CORDIC iterations in one cycle) and electrical (the code SRAMs' `A_DIN[3]` at 0.774 ns against 0.595 ns, and four nets over 300 fF at the slow corner). Antenna, clocks, routing, LVS, IR drop and the rest pass (`runs/signoff_verdicts.rst`). The drc check and a whole recorded run were not completed in this state. Flat timing, scan shift through the top, the latencies on final netlists and the top's hand-off were not made. The open items stand in `signoff/pending`.
+**The block is not signed off.** The partition is: its whole sign-off run reads `SIGNOFF PASS` with its own bench as its design bench. The top now routes in the outline of the RTL freeze (4,613,112 um2 against at most 4,616,000) with no router violation (`runs/top_outline.rst`, tries S2 and T). Try T keeps every clock net on one side of the code SRAMs and repairs antennas on global routes. After its ECO, a run of every check but drc and mutants reads `SIGNOFF FAIL` on two checks only: slack (setup -0.553 ns in the phase loop, whose stage computes two dependent CORDIC iterations in one cycle) and electrical (the code SRAMs' `A_DIN[3]` at 0.774 ns against 0.595 ns, and four nets over 300 fF at the slow corner). Antenna, clocks, routing, LVS, IR drop and the rest pass, and drc passes in a run of its own (`runs/signoff_verdicts.rst`). No whole recorded run was made in this state. Flat timing, scan shift through the top, the latencies on final netlists and the top's hand-off were not made. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -78,7 +78,7 @@ Closed in this state: the partition on the platform's technology LEF, signed off
 
 Open (`signoff/pending`):
 
-- `top_layout`: the top is routed in the outline of the RTL freeze (try T) and its ECO has run, but no whole run of the top exists. After the ECO the run fails slack (setup -0.553 ns, phase loop stage3 to stage4, 26 endpoints) and electrical (9 slow pins, the code SRAMs' `A_DIN[3]` at 0.774 ns against 0.595 ns; 4 nets over 300 fF); drc was not completed. A restructure of the phase loop's paired stages, proved equivalent and about 1.1 ns faster before layout at 16% more area, was tried outside the repository and not applied (`runs/phase_loop_timing.rst`).
+- `top_layout`: the top is routed in the outline of the RTL freeze (try T) and its ECO has run, but no whole run of the top exists. After the ECO the run fails slack (setup -0.553 ns, phase loop stage3 to stage4, 26 endpoints) and electrical (9 slow pins, the code SRAMs' `A_DIN[3]` at 0.774 ns against 0.595 ns; 4 nets over 300 fF); drc passes in a run of its own. A restructure of the phase loop's paired stages, proved equivalent and about 1.1 ns faster before layout at 16% more area, was tried outside the repository and not applied (`runs/phase_loop_timing.rst`).
 
 ## Known weaknesses and what was not run
 

@@ -21,8 +21,8 @@ PART_HOOK_DIR = flow/corr_part
 PART_CONSTRAINTS = constraints/corr_part.flow.sdc constraints/corr_part.func.sdc constraints/corr_part.common.sdc
 PART_FLOORPLAN_HOOKS = $(addprefix $(PART_HOOK_DIR)/,floorplan.tcl scan_replace.tcl pins.tcl macros.tcl pdn.tcl tracks.tcl fastroute.tcl) \
 	$(PART_CONSTRAINTS)
-PART_PLACE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,scan_stitch.tcl resize.tcl chains.tcl)
-PART_CTS_HOOKS = $(addprefix $(PART_HOOK_DIR)/,sram_clocks.tcl cts.tcl chains.tcl)
+PART_PLACE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,scan_stitch.tcl resize.tcl) flow/common/chains.tcl
+PART_CTS_HOOKS = $(addprefix $(PART_HOOK_DIR)/,sram_clocks.tcl cts.tcl) flow/common/chains.tcl
 PART_ROUTE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,decap.tcl)
 
 .PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-eco part-abstract part-clean

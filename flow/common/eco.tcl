@@ -97,6 +97,57 @@ proc slow_inputs {} {
   }
   return [slow_macro_inputs $::env(ECO_SLOW_MACROS) $::env(ECO_MACRO_SLEW)]
 }
+proc protect_slow_macros {flag} {
+  if {[margin ECO_SLOW_MACROS]} {
+    protect_macro_inputs $::env(ECO_SLOW_MACROS) $flag
+  }
+}
+
+# Nets whose driver still breaks a capacitance or slew limit after the repairs get a buf_4 beside
+# the driver, which then drives only the buffer. After try T's four rounds, four nor2_2 in the phase
+# loop drove 313 to 327 fF (limit 300 fF) over 430 to 450 um of height at the slow corner, and an
+# a21oi_2 left 2.66 ns of slew (limit 2.51 ns): design repair had left them through every round.
+# Clock nets and nets into macros are left to the tree and to the macro inputs' buffering.
+proc buffer_overloaded_nets {} {
+  global block dbu
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      continue
+    }
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "eco: violating pin $name is not in the block"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set skip 0
+    foreach load [$net getITerms] {
+      if {[[$load getMTerm] getSigType] eq "CLOCK" || [[[$load getInst] getMaster] isBlock]} {
+        set skip 1
+      }
+    }
+    if {!$skip} {
+      dict set nets [$net getName] $driver
+    }
+  }
+  dict for {name driver} $nets {
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name overload_buffer
+  }
+  puts "eco: [dict size $nets] overloaded nets buffered at their drivers"
+  return [dict size $nets]
+}
 
 lassign [report_violations before] setup hold slew capacitance
 set antennas [check_antennas]
@@ -310,6 +361,7 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
   # slow macro inputs of the extracted layout; those that this round's repairs make slow are
   # found by the next round, or listed at the end
   buffer_macro_inputs $macro_inputs
+  protect_slow_macros 1
   foreach bterm $outputs {
     lassign [$bterm getFirstPinLocation] found x y
     insert_buffer -buffer_cell sg13g2_buf_1 -net [[$bterm getNet] getName] -load_pins [get_ports [$bterm getName]] \
@@ -324,7 +376,9 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
     repair_design -match_cell_footprint -verbose
   }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+  protect_slow_macros 0
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+  buffer_overloaded_nets
   place_changed
   check_placement -verbose
   destroy_touched_wires

@@ -48,3 +48,26 @@ proc buffer_macro_inputs {iterms} {
   }
   return [dict size $slow_nets]
 }
+
+# Nets into the inputs of the macros whose master matches pattern are kept from design repair and
+# setup repair (flag 1) once they are buffered, and released (flag 0) before hold repair, which
+# puts its buffers beside the pins.
+# On try T, after the ECO's last round, the buf_4 that fed A_DIN[3] of both code SRAMs and A_DIN[35]
+# of one drove them through a buf_1 that design repair had put in the 429 um net against the slew
+# margin, with its estimate of the wire: sign-off read 0.774 ns there against 0.595 ns.
+proc protect_macro_inputs {pattern flag} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch $flag
+        incr count
+      }
+    }
+  }
+  return $count
+}

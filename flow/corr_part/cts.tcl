@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] chains.tcl]
+source [file join [file dirname [file dirname [info script]]] common chains.tcl]
 
 # SRAM clock pins onto the register tree
 # Each goes on the nearest leaf net that still has room under the fanout limit of 8, so that

@@ -12,9 +12,14 @@ repair_design_helper
 source [file dirname $::env(TOP_FLOW_DIR)]/common/macro_inputs.tcl
 set slow [slow_macro_inputs $::env(CODE_SRAM) $::env(TOP_SRAM_INPUT_SLEW)]
 puts "global repair: [buffer_macro_inputs $slow] code SRAM input nets over $::env(TOP_SRAM_INPUT_SLEW) ns buffered"
+protect_macro_inputs $::env(CODE_SRAM) 1
 estimate_parasitics -global_routing
 
 repair_timing_helper -setup
+source [file dirname $::env(TOP_FLOW_DIR)]/common/chains.tcl
+remove_rebuffer_chains -global_routing
+# hold repair may still buffer them, next to their pins
+protect_macro_inputs $::env(CODE_SRAM) 0
 repair_timing_helper -hold
 
 source $::env(TOP_FLOW_DIR)/topmetal1_columns.tcl

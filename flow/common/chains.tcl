@@ -3,7 +3,8 @@
 # tree). The chained cells are taken out and setup is repaired again without rebuffering.
 # On the top, 342 chained cells after the tree held the phase loop's stage3 to stage4 path at
 # -1.34 ns; with them taken out, this repair left -0.01 ns. parasitics is the estimate_parasitics
-# flag of the stage (-placement, or -global_routing once the nets have routes).
+# flag of the stage. On global routes remove_buffers stopped the router with signal 11, so it
+# serves before global routing only.
 proc remove_rebuffer_chains {{parasitics -placement}} {
   set chained {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -15,9 +15,10 @@ puts "global repair: [buffer_macro_inputs $slow] code SRAM input nets over $::en
 protect_macro_inputs $::env(CODE_SRAM) 1
 estimate_parasitics -global_routing
 
-repair_timing_helper -setup
-source [file dirname $::env(TOP_FLOW_DIR)]/common/chains.tcl
-remove_rebuffer_chains -global_routing
+# Setup is repaired here without rebuffering: the tree's step takes out the chains of rebuffer
+# cells that repair strings on side paths (chains.tcl), but remove_buffers on global routes stopped
+# the router (signal 11 in GlobalRouter::removeNet, try U, after 73 chained cells from this repair).
+repair_timing_helper -setup -sequence unbuffer,sizeup,swap,clone,split
 # hold repair may still buffer them, next to their pins
 protect_macro_inputs $::env(CODE_SRAM) 0
 repair_timing_helper -hold

@@ -31,6 +31,7 @@ S1  as Q, every other Metal5 mesh pair ends at the code SRAMs' west sides (sram_
 S2  as S1, SRAM gap 90 um                                                                                           detailed route     overflow 155 (foot 103, SRAM band 52); detailed routing 7,956, 1,682, 408, 209 (6), 111 (9), 45 (10), 14 (21), 0 (31)
 S3  as S1, SRAM gap 105 um                                                                                          global route       overflow 105 (foot 53, SRAM band 52); kept as a fallback
 T   S2's placement; no clock net across a code SRAM, antennas repaired on global routes (clock_bands.tcl)            detailed route     overflow 110; detailed routing 8,179, 2,602, 2,204, 265, 171, 126, 69, 20, 14, 14, 7, 7, 0 (13)
+U   T rebuilt from its floorplan; rebuffer chains out after the tree, code SRAM inputs kept from repair             ECO                overflow 125; detailed routing 3 left after 64 iterations (rst_n into P0); ECO setup -0.242 ns, electrical clean
 === =============================================================================================================== ================== ===========================================================================================================================
 
 Try D: channels. A 3.68 um channel lies within one global-routing cell or across an edge between two, and every edge across a channel had no capacity, because the partitions block every layer on both sides. The router took each bus around, over the partitions::
@@ -72,3 +73,7 @@ Antennas are repaired on the global routes at the end of the route step's timing
 T ran from S2's placement (``build/corr_top`` with S2's results up to placement) at six threads: global route overflow 110 (S2 155), detailed routing 0 violations after 13 iterations in 13 minutes (S2 31 iterations in 29 minutes). Its floorplan is S2's, made before ``sram_mesh.tcl`` removed the stripes' floating pin shapes, so its routed database was mended by ``remove_mesh_stubs`` as S2's was. The final report read WNS -2.17 ns at the slow corner against the flow's constraints, on the host_clk to clk path ``u_register_port.request_addr[6]`` to ``u_register_file.read_data[1]`` (maximum delay 7.518 ns), where an inv_1 and a buf_1 drive 0.29 and 0.32 pF; the ECO's design repair buffers such nets.
 
 The ECO of T (``make top-eco``, four rounds, six threads) took about 25 minutes. Its first round's routing converged and then needed one antenna round of 5 diodes, where S2's first round had spent over an hour on 175 and then 14 diodes. After the ECO the run of every check but drc and mutants fails only slack (setup -0.553 ns in the phase loop, ``runs/phase_loop_timing.rst``) and electrical (the code SRAMs' ``A_DIN[3]`` at 0.774 ns and four nets over 300 fF at the slow corner), ``runs/signoff_verdicts.rst``.
+
+Try U: the phase loop's setup and the last electrical misses. T's worst path after its ECO ran through twelve chained ``rebuffer`` buf_1 cells (about 1.3 ns), and its tree step had left 342 such chained cells, as the partition's flow had before it took them out. The tree step of the top now takes them out and repairs setup again without rebuffering (``flow/common/chains.tcl``, shared with the partition). On T's tree database that took setup from -1.34 ns to -0.01 ns at placement estimates. The same removal on global routes stopped the router (signal 11 in ``GlobalRouter::removeNet``, 73 chained cells), so the route step now repairs setup without rebuffering instead. The code SRAMs' input nets are kept from design and setup repair once they are buffered (``protect_macro_inputs``), since after T's ECO a buf_1 that design repair had put into a 429 um ``A_DIN`` net against its slew margin gave 0.774 ns against 0.595 ns. The ECO gives every net still over a capacitance or slew limit after its repairs a buf_4 beside its driver (``buffer_overloaded_nets``); a dry run on T's ECO database with sign-off's parasitics named the six nets that sign-off had failed.
+
+U ran from its floorplan (``make top-eco TOP_CORES=6``, commit ``24ae31d``; its placement matched T's: 342 chained cells at the tree). After the tree, setup read -0.067 ns (T -0.28 ns with its chains). Global route overflow was 125. The route step's repair left setup -0.588 ns and hold -0.41 ns at global-route estimates. Detailed routing came down to 3 violations and kept them to its 64th iteration (31 minutes): ``rst_n`` went into P0's south-west corner on Metal4 and Metal5, where global routing had already routed it through gcells of no capacity beside the sample bus's pins at the foot of the service channel. The ECO's first round rerouted it with no violation. The ECO's rounds read setup -0.377, -0.229, -1.526 and -0.242 ns and hold -0.011, +0.049, +0.051 and +0.051 ns, with no slew or capacitance violation after the last. Its repairs judge new and changed nets without parasitics (EST-0027, wire load models) until the next round's extraction, which is how the third round left -1.526 ns. A variant that estimated every net from placement before reading the extraction stopped on EST-0104 (inconsistent parasitics state) and was dropped. Sign-off of U after its ECO fails only slack (``signoff_verdicts.rst``).

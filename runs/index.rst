@@ -34,6 +34,10 @@ outline rebuild         corr_top  route     -0.89    -17.45   -0.47    155      
 outline try T           corr_top  route     -2.07    -31.16   -0.33    110       0          n/a        top_outline.rst
 outline try T pre-ECO   corr_top  sign-off  -2.971   n/a      -0.078   110       0          n/a        signoff_verdicts.rst
 outline try T ECO       corr_top  sign-off  -0.553   n/a      +0.006   n/a       0          n/a        signoff_verdicts.rst
+outline try U           corr_top  route     -0.588   -9.7     -0.41    125       3          n/a        top_outline.rst
+outline try U ECO       corr_top  sign-off  -0.242   -0.726   +0.051   n/a       0          n/a        signoff_verdicts.rst
+release 1.0 partition   corr_part sign-off  +0.384   0.00     +0.072   n/a       0          60.65%     release_1_0.rst
+release 1.0 top         corr_top  sign-off  -0.242   -0.726   +0.051   n/a       0          52.1% plan release_1_0.rst
 phase loop restructure  top logic synth     n/a      n/a      n/a      n/a       n/a        n/a        phase_loop_timing.rst
 outline 2, try D        corr_top  grt       n/a      n/a      n/a      35,233    n/a        52.1% plan top_outline.rst
 outline 2, try G        corr_top  grt       n/a      n/a      n/a      1,007     n/a        52.1% plan top_outline.rst
@@ -53,3 +57,5 @@ Clean rebuild (``make signoff NUM_CORES=8 TOP_CORES=8`` in a fresh clone of comm
 An earlier clean rebuild (``make signoff NUM_CORES=8 TOP_CORES=8`` in a fresh clone of commit ``8ee8a96``, ``build/`` on an empty folder): partition and top rebuilt from synthesis to GDS, including the top's ECO (three rounds, the same slacks round by round as ECO D). The partition's whole sign-off run read ``SIGNOFF OPEN`` (mutants) and the top's ``SIGNOFF FAIL``, only on eight pending rows that commit still held for the misses its ECO mends ("nothing fails under the pending row"); every figure of both runs equals the stage-by-stage builds' (the RTL simulation's run time aside). ``make`` stops at a failed sign-off, so the project's checks ran after it in the same folder at commit ``79d76e5``, which changed no flow file: scan shift passes on every chain, flat timing, then with its own extraction and the kit's cell Liberty, read setup -0.144 ns (func, slow, the same top path as ``flat_timing.rst``) and hold +0.021 ns, the latency testbench passes on the synthesized and final netlists, four-state reset passes, utilization 60.7% (partition) and 49.6% (top).
 
 The partition rebuilt on the platform's technology and cell LEF (``make part-abstract NUM_CORES=8``, 30 min from synthesis to its views) went through its ECO with setup +0.224 ns (kit Liberty, extracted) and 43 hold buffers, and its whole run passed every check (``signoff_verdicts.rst``). ``scripts/scan_shift.sh part`` shifts 128 bits through both chains of its final netlist with none wrong (1,449 and 1,448 flops), ``make latency-synth`` gives 8 and 15 cycles on the synthesized netlists of both levels, and ``make handoff-part`` writes and reads back the partition's views. The top of outline 2 was placed and globally routed in sixteen tries (``top_outline.rst``), none of which routed cleanly, so the top's final-netlist checks, flat timing and utilization of a finished top were not run.
+
+Release 1.0 (commit ``24ae31d``): ``make signoff`` in a clean clone with ``build/`` empty, then ``signoff run --release`` at both levels; the partition reads ``SIGNOFF PASS`` and the top ``SIGNOFF FAIL`` on slack (-0.242 ns) and record (``release_1_0.rst``).

@@ -31,11 +31,13 @@ The run before the partition bench (same database, same figures) was ``SIGNOFF O
 corr_top
 --------
 
+Release 1.0's whole runs and release runs of both levels (commit ``24ae31d``, the same layout as try U below, with the same figures) are recorded in ``release_1_0.rst``: the partition ``SIGNOFF PASS``, the top ``SIGNOFF FAIL`` on slack and record.
+
 Try U after its ECO (``runs/top_outline.rst``, commit ``24ae31d``, ``make top-eco TOP_CORES=6`` from the floorplan). ``signoff run signoff/corr_top.toml -j 6`` with every check but drc, mutants and record, about 6 minutes.
 
 Verdict ``SIGNOFF FAIL corr_top (not signed off): 27 passed; failed: slack``. Electrical now passes (T: 9 slow pins and 4 nets over 300 fF), as do antenna, clocks (worst slew 112.4 ps at the typical corner), routing, LVS, IR drop, gate-level simulation, levels and goals. Failed::
 
-    slack       setup/func/slow -0.242 ns, u_sequencer.running to u_sequencer.pixels[31], 5 endpoints
+    slack       setup/func/slow -0.242 ns, u_sequencer.running to u_sequencer.pixels[31], 8 of 6,050 endpoints
                 (pixels[29] to [31] and u_phase_loop.stage4[35] -0.176 ns, stage4[53] -0.035 ns)
 
 The pixel counter's path: synthesis folded the counter's enable (``complete``, which comes from ``running`` through about 2.0 ns of control logic and long nets behind buf_8) into the carry-in of its 32-bit ripple incrementer, so the whole carry chain (about 4.3 ns) follows the enable. The phase loop's stage3 to stage4 path, -0.553 ns on T, is at -0.176 ns with the chains gone. Figures: hold +0.051 ns (func, fast), IR drop 0.236% (2.83 mV), power 191.5 mW, cell area 302,832 um2, wire 1,062 mm, clock latency 2.596 ns, skew 0.793 ns, port skew 0.427 ns, die 4,613,112 um2.

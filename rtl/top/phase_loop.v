@@ -45,6 +45,120 @@ module phase_loop #(
     end
   endfunction
 
+  // a + b + c + d + e + f + g for bits e to g, in two carry-save levels and
+  // one adder
+  function [19:0] carry_save_add;
+    input [19:0] a;
+    input [19:0] b;
+    input [19:0] c;
+    input [19:0] d;
+    input        e;
+    input        f;
+    input        g;
+    reg   [19:0] sum;
+    reg   [19:0] carry;
+    reg   [19:0] majority;
+    begin
+      sum      = a ^ b ^ c;
+      majority = (a & b) | (a & c) | (b & c);
+      carry    = {majority[18:0], e};
+
+      majority = (sum & carry) | (sum & d) | (carry & d);
+      sum      = sum ^ carry ^ d;
+      carry    = {majority[18:0], f};
+
+      carry_save_add = sum + carry + g;
+    end
+  endfunction
+
+  // Both iterations of a stage, {x, y, z}, for stages that run two. The
+  // second iteration is formed for either sign of the first y, straight from
+  // the registered x and y, and that sign picks one at the end. y_bits is
+  // that of the second iteration and must not exceed 19 - shift.
+  function [55:0] vector_pair;
+    input signed [19:0] x;
+    input signed [19:0] y;
+    input        [15:0] z;
+    input        [3:0]  shift;
+    input        [15:0] angle_first;
+    input        [15:0] angle_second;
+    input        [4:0]  y_bits;
+    reg          [4:0]  next;
+    reg          [4:0]  width;
+    reg                 negative;
+    reg                 positive;
+    reg   signed [19:0] x_shifted;
+    reg   signed [19:0] y_shifted;
+    reg          [19:0] x_term;
+    reg          [19:0] y_term;
+    reg          [19:0] y_first;
+    reg          [19:0] low_mask;
+    reg          [19:0] y_mask;
+    reg                 x_carry;
+    reg                 y_carry;
+    reg          [19:0] x_upper;
+    reg          [19:0] x_term_upper;
+    reg          [19:0] y_upper;
+    reg          [19:0] y_term_upper;
+    reg                 sign_sum;
+    reg          [19:0] y_upper_down;
+    reg          [19:0] y_upper_up;
+    reg   signed [19:0] y_down;
+    reg   signed [19:0] y_up;
+    reg          [55:0] down;
+    reg          [55:0] up;
+    begin
+      next     = shift + 4'd1;
+      width    = y_bits - next;
+      negative = y[19];
+      positive = ~y[19];
+
+      // first iteration as x + x_term + negative and y + y_term + positive
+      x_shifted = x >>> shift;
+      y_shifted = y >>> shift;
+      x_term    = y_shifted ^ {20{negative}};
+      y_term    = x_shifted ^ {20{positive}};
+      y_first   = y + y_term + positive;
+
+      // carries into bit next of both sums
+      low_mask = ~(20'hfffff << next);
+      x_carry  = ((x & low_mask) + (x_term & low_mask) + negative) >> next;
+      y_carry  = ((y & low_mask) + (y_term & low_mask) + positive) >> next;
+
+      // x1 >>> next is x_upper + x_term_upper + x_carry in the bits y keeps
+      x_upper      = x >> next;
+      x_term_upper = x_term >> next;
+
+      // y1 >>> next is y_upper + y_term_upper + y_carry with the sign of y1
+      // in place of bit width and up. Bit width of that sum is the carry into
+      // the sign bit of y1, which equals sign_sum ^ sign, so for either sign
+      // the correction depends on sign_sum alone and fills the top of y_upper.
+      y_mask       = ~(20'hfffff << y_bits);
+      y_upper      = (y & y_mask) >> next;
+      y_term_upper = (y_term & y_mask) >> next;
+      sign_sum     = y[y_bits] ^ y_term[y_bits];
+      y_upper_down = y_upper | (20'hfffff << (width + 5'd1)) | ({19'd0, sign_sum} << width);
+      y_upper_up   = y_upper | ({20{sign_sum}} << width);
+
+      // second iteration, y1 negative
+      y_down = carry_save_add(y, y_term, x_upper, x_term_upper, positive, x_carry, 1'b0);
+      down   = {carry_save_add(x, x_term, ~y_upper_down, ~y_term_upper, negative, ~y_carry, 1'b1),
+                (y_down <<< next) >>> next,
+                z + (negative ? 16'd0 - angle_first - angle_second : angle_first - angle_second)};
+
+      // second iteration, y1 positive or zero
+      y_up = carry_save_add(y, y_term, ~x_upper, ~x_term_upper, positive, ~x_carry, 1'b1);
+      up   = {carry_save_add(x, x_term, y_upper_up, y_term_upper, negative, y_carry, 1'b0),
+              (y_up <<< next) >>> next,
+              z + (negative ? angle_second - angle_first : angle_first + angle_second)};
+
+      // The select is and-or rather than a mux, because yosys share and
+      // opt_share can fold a mux over two adders into one adder behind a
+      // mux, which puts the sign back in front of the carry chain.
+      vector_pair = ({56{y_first[y_bits]}} & down) | ({56{~y_first[y_bits]}} & up);
+    end
+  endfunction
+
   reg [15:0] offset;
   reg        offset_valid;
 
@@ -106,8 +220,7 @@ module phase_loop #(
 
   // stage 4: iterations 5 and 6
   reg  [55:0] stage3;
-  wire [55:0] step5 = vector_step(stage3[55:36], stage3[35:16], stage3[15:0], 4'd5, 16'd326, 5'd15);
-  wire [55:0] step6 = vector_step(step5[55:36], step5[35:16], step5[15:0], 4'd6, 16'd163, 5'd14);
+  wire [55:0] step6 = vector_pair(stage3[55:36], stage3[35:16], stage3[15:0], 4'd5, 16'd326, 16'd163, 5'd14);
 
   // Stage 5: iterations 7 and 8, of which only z is kept. The four sums
   // of the last two angles are formed at once and picked by the late

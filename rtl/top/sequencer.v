@@ -197,18 +197,25 @@ module sequencer #(
   end
 
   // counters
+  // A completed pixel is counted one cycle after its last segment end, from a register, so that
+  // the completion logic does not reach the incrementer's carry chain. complete needs running
+  // and start needs it clear, so a count still pending at a run start is one of the previous run.
+  reg counted;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= 32'd0;
       pixels  <= 32'd0;
+      counted <= 1'b0;
     end else begin
       if (dropped_clear)
         dropped <= {31'd0, drop};
       else if (drop)
         dropped <= dropped + 32'd1;
+      counted <= complete;
       if (start)
         pixels <= 32'd0;
-      else if (complete)
+      else if (counted)
         pixels <= pixels + 32'd1;
     end
   end

@@ -136,7 +136,7 @@ Edge  Level    Step
 12-15 part     Entry registers of P0 to P3, then equalized, so that all four hold it at edge 15
 ===== ======== ===============================================================================
 
-Segment end to the new phase in all four partitions is 15 cycles (limit 16). One vectoring iteration takes about 2.6 ns at the slow corner once placed, because the kit has no full adder and each iteration waits for the previous sign, so a stage holds two iterations. Nine iterations leave an angle error below 0.23 degree, which is far below the phase noise that the loop follows. Both latencies are measured by ``tb/latency_tb.sv`` on RTL and netlists.
+Segment end to the new phase in all four partitions is 15 cycles (limit 16). One vectoring iteration takes about 2.6 ns at the slow corner once placed, because the kit has no full adder and each iteration waits for the previous sign, so a stage holds two iterations. In stages 2 to 4 the second iteration is formed for both signs of the first, from the stage's registered x and y in carry-save form, and the first iteration's sign selects one at the end, so a stage waits for one carry chain rather than two. Nine iterations leave an angle error below 0.23 degree, which is far below the phase noise that the loop follows. Both latencies are measured by ``tb/latency_tb.sv`` on RTL and netlists.
 
 Partition
 ~~~~~~~~~

@@ -210,13 +210,11 @@ module phase_loop #(
 
   // stage 2: iterations 1 and 2
   reg  [55:0] stage1;
-  wire [55:0] step1 = vector_step(stage1[55:36], stage1[35:16], stage1[15:0], 4'd1, 16'd4836, 5'd19);
-  wire [55:0] step2 = vector_step(step1[55:36], step1[35:16], step1[15:0], 4'd2, 16'd2555, 5'd18);
+  wire [55:0] step2 = vector_pair(stage1[55:36], stage1[35:16], stage1[15:0], 4'd1, 16'd4836, 16'd2555, 5'd18);
 
   // stage 3: iterations 3 and 4
   reg  [55:0] stage2;
-  wire [55:0] step3 = vector_step(stage2[55:36], stage2[35:16], stage2[15:0], 4'd3, 16'd1297, 5'd17);
-  wire [55:0] step4 = vector_step(step3[55:36], step3[35:16], step3[15:0], 4'd4, 16'd651, 5'd16);
+  wire [55:0] step4 = vector_pair(stage2[55:36], stage2[35:16], stage2[15:0], 4'd3, 16'd1297, 16'd651, 5'd16);
 
   // stage 4: iterations 5 and 6
   reg  [55:0] stage3;

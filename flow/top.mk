@@ -13,7 +13,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_HOOK_DIR = flow/corr_top
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,plan.tcl floorplan.tcl tracks.tcl fastroute.tcl pins.tcl sram_sides.tcl pdn_vias.tcl after_pdn.tcl sram_mesh.tcl \
-	scan_replace.tcl macros.tcl rows.tcl pdn.tcl) \
+	scan_replace.tcl ties.tcl macros.tcl rows.tcl pdn.tcl) \
 	constraints/corr_top.flow.sdc constraints/corr_top.func.sdc constraints/corr_top.common.sdc
 TOP_PLACE_HOOKS = $(TOP_HOOK_DIR)/place.tcl
 TOP_CTS_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,clock_bands.tcl clock_sinks.tcl clock_tree.tcl cts.tcl) flow/common/chains.tcl

@@ -18,6 +18,8 @@ if {$flops == 0} {
 }
 puts "scan_replace: $flops scan flops, stitched after global placement"
 
+source $::env(TOP_FLOW_DIR)/ties.tcl
+
 # The exceptions still hold the replaced cells' old pins, and write_sdc would widen them
 # to whole clocks, so the constraints are read afresh.
 sta::clear_sta

@@ -146,7 +146,7 @@ Writing 1 to bit 0 or 1 clears that flag. A flag set in the same cycle as its cl
 DROPPED, PIXELS and PEAK
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-DROPPED counts pixels that were not accumulated because neither bank was free when they began. Any write clears it. PIXELS counts the pixels accumulated since the run started, and is cleared at run start. A pixel is counted one clk cycle after its last segment end. PEAK holds bits 24:0 the magnitude and bits 31:25 the global lag of the peak of the last accumulated pixel.
+DROPPED counts pixels that were not accumulated because neither bank was free when they began. Any write clears it. PIXELS counts the pixels accumulated since the run started, and is cleared at run start. Both count a pixel one clk cycle after the event: a dropped pixel after its start, an accumulated one after its last segment end. A drop still waiting to be counted at a write of DROPPED is counted after the clear. PEAK holds bits 24:0 the magnitude and bits 31:25 the global lag of the peak of the last accumulated pixel.
 
 Run, segments and pixels
 ------------------------

@@ -197,20 +197,24 @@ module sequencer #(
   end
 
   // counters
-  // A completed pixel is counted one cycle after its last segment end, from a register, so that
-  // the completion logic does not reach the incrementer's carry chain. complete needs running
-  // and start needs it clear, so a count still pending at a run start is one of the previous run.
+  // A completed or dropped pixel is counted one cycle later, from a register, so that the run and
+  // bank logic does not reach the incrementers' carry chains. complete needs running and start
+  // needs it clear, so a count still pending at a run start is one of the previous run. A drop
+  // still pending at a clear of DROPPED is counted after the clear.
   reg counted;
+  reg dropping;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dropped <= 32'd0;
-      pixels  <= 32'd0;
-      counted <= 1'b0;
+      dropped  <= 32'd0;
+      pixels   <= 32'd0;
+      counted  <= 1'b0;
+      dropping <= 1'b0;
     end else begin
+      dropping <= drop;
       if (dropped_clear)
-        dropped <= {31'd0, drop};
-      else if (drop)
+        dropped <= {31'd0, dropping};
+      else if (dropping)
         dropped <= dropped + 32'd1;
       counted <= complete;
       if (start)

@@ -123,6 +123,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # are moved to TopMetal1 first, and timing is repaired at the start of the route step.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/after_global_route.tcl
+# Detailed routing of try Z came down to 20 to 40 violations by its 13th iteration, on signal
+# nets against the supply straps and on TopMetal1 in the strip at x 670 to 760 um, and then held
+# one iteration for over half an hour. It stops at its 30th iteration; the ECO's first round
+# routes what it leaves, as it did for the 3 violations of try U.
+export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_repair.tcl
 # The code SRAMs allow 0.6 ns at their inputs, and sign-off read 0.595 ns at the slow corner as the
 # limit. Inputs slower than this on global routes get a buffer amid the two SRAMs' pins.

@@ -95,8 +95,9 @@ TOP_ECO_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,eco_edits.tcl eco_before_grt.tcl ec
 	topmetal1_columns.tcl pdn_vias.tcl sram_sides.tcl fifo_leaves.tcl)
 
 # ECO on the finished top, as the flow variant eco: its edits (eco_edits.tcl) and up to four rounds of
-# repair, each from the one before's extracted layout. The script writes 6_1_fill.odb, and the
-# flow's own final report and GDS steps make 6_final.* from it.
+# repair, each from the one before's extracted layout. A round that leaves the layout worse than the
+# best round before it ends the rounds, and the best round's layout is the result (ECO_KEEP_BEST).
+# The script writes 6_1_fill.odb, and the flow's own final report and GDS steps make 6_final.* from it.
 TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/corr_top/eco
 
@@ -105,7 +106,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_FINAL_ODB) $(ECO_SCRIPTS) $(TOP_ECO_HOOKS)
 	$(TOP_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ECO_SOURCE=$(TOP_FINAL_ODB) ECO_SDC_FILE=$(TOP_SDC_FILE) ECO_ALWAYS=1 ECO_ROUNDS=4 \
 		ECO_EDITS_TCL=$(TOP_HOOK_DIR)/eco_edits.tcl ECO_BEFORE_GRT_TCL=$(TOP_HOOK_DIR)/eco_before_grt.tcl \
-		ECO_AFTER_GRT_TCL=$(TOP_HOOK_DIR)/eco_after_grt.tcl ECO_OFF_MACROS=1 \
+		ECO_AFTER_GRT_TCL=$(TOP_HOOK_DIR)/eco_after_grt.tcl ECO_OFF_MACROS=1 ECO_KEEP_BEST=1 \
 		ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
 		SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLOW_MACROS='RM_IHPSG13_*' ECO_MACRO_SLEW=$(TOP_ECO_MACRO_SLEW) \
 		run

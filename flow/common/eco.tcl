@@ -337,6 +337,31 @@ proc destroy_touched_wires {} {
 # kept 112 Metal2 shorts in detailed routing. ECO_EDITS_TCL, the level's edits, runs in the first
 # round only.
 set rounds [expr {[margin ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 1}]
+
+# With ECO_KEEP_BEST, a round that leaves the layout worse than the best round before it ends the
+# rounds, and the best round's layout is written as the result. A round is better with fewer slew
+# and capacitance violations, then with hold met, then with more setup slack. The repairs judge
+# their new nets without parasitics (EST-0027): on the top of try Z the rounds read setup -0.236,
+# -0.282, -0.630 and -1.441 ns, the last two from repair buffers of drive 1 on 0.3 pF nets.
+proc round_key {setup hold slew capacitance} {
+  return [list [expr {$slew + $capacitance}] [expr {$hold < 0}] [expr {-$setup}]]
+}
+proc key_better {a b} {
+  foreach x $a y $b {
+    if {$x < $y} { return 1 }
+    if {$x > $y} { return 0 }
+  }
+  return 0
+}
+set best_round 0
+set best_key {}
+set best_outputs {}
+proc keep_round {eco_round} {
+  foreach suffix {odb sdc} {
+    file copy -force $::env(RESULTS_DIR)/6_1_fill.$suffix $::env(OBJECTS_DIR)/eco_best.$suffix
+  }
+}
+
 for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
   if {$eco_round > 1} {
     lassign [report_violations "before round $eco_round"] setup hold slew capacitance
@@ -478,7 +503,33 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
   exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $here/fill.tcl >& $::env(LOG_DIR)/6_eco_fill.log
 
   read_extracted_parasitics $::env(RESULTS_DIR)/6_1_fill.odb
-  report_violations "after round $eco_round"
+  set key [round_key {*}[report_violations "after round $eco_round"]]
+  if {![margin ECO_KEEP_BEST]} {
+    continue
+  }
+  if {$best_round == 0 || [key_better $key $best_key]} {
+    set best_round $eco_round
+    set best_key $key
+    set best_outputs [lmap bterm [unbuffered_outputs] {$bterm getName}]
+    set best_inputs [lmap iterm [slow_inputs] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    keep_round $eco_round
+  } else {
+    puts "eco: round $eco_round is worse than round $best_round, whose layout is the result"
+    break
+  }
+}
+if {[margin ECO_KEEP_BEST]} {
+  foreach suffix {odb sdc} {
+    file copy -force $::env(OBJECTS_DIR)/eco_best.$suffix $::env(RESULTS_DIR)/6_1_fill.$suffix
+  }
+  puts "eco: the layout of round $best_round is the result"
+  if {[llength $best_inputs]} {
+    puts "eco: slow macro inputs remain: $best_inputs"
+  }
+  if {[llength $best_outputs]} {
+    error "eco: outputs without a buffer remain: $best_outputs"
+  }
+  exit
 }
 if {[llength [slow_inputs]]} {
   puts "eco: slow macro inputs remain: [lmap iterm [slow_inputs] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]"

@@ -15,3 +15,5 @@ stage4 to stage5   4.964             36           3.848              31         
 ================== ================= ============ ================== ============= =========
 
 Stage 4 to stage 5, whose RTL is unchanged, gained as much, so part of each gain comes from the mapping of the whole module, and the gain to rely on is closer to the module's worst path (5.206 to 4.036 ns). The module's cell area grows from 61,671 to 71,625 um2 (16%). The same path is 4.95 ns before layout and 7.4 ns after routing, so the placement of the phase loop in the strip's west column (its stage3 flops span 370 um of height on S2) costs more than the logic. Neither the restructure nor a placement region for the phase loop has been placed and routed. The candidate and its proof were made outside the repository and are not committed. The added area would take the top's utilization at the floorplan from 52.1% to about 53.2%, against the specification's 52%.
+
+The restructure was placed later in all three paired stages (``top_rtl_closure.rst``, tries W to R): stage 4 alone left stage 3 as the worst path, and all three together met setup after the tree. Its area was recovered by letting the flops of one register share their reset tie.

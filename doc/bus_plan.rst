@@ -90,7 +90,7 @@ scan_out[0]    451.92 To the next partition's ``scan_in[0]``, from P3 to the top
 scan_out[1]    454.44 Alike for chain 1
 ============== ====== ====================================================================================
 
-The clock spine starts at a buffer (``clock_root``, sg13g2_buf_16) beside the ``clk`` port, which also drives the heads of the top's register branches. A second buf_16 (``clock_spine_driver``) drives the spine, which runs up the service channel on TopMetal1 on the track at x 11.30 um. Beside each partition a tap buffer (``clock_tap_u_partN``, sg13g2_buf_8) sits 8.0 um west of the partition and one row below its ``clk`` pin, and drives that pin alone. The router's guides keep the spine on TopMetal1 (Top-level floorplan, Service channel). On the placed top (``runs/top_outline.rst``) the spine reached the four ``clk`` pins at 0.643 to 0.649 ns at the slow corner, placement estimates. On the routed top of release 1.0 flat timing reads 0.985, 1.185, 1.313 and 1.361 ns at the four pins at the slow corner, 0.376 ns apart against the 0.107 ns of the port budgets; every crossing still meets setup and hold (see Tables).
+The clock spine starts at a buffer (``clock_root``, sg13g2_buf_16) beside the ``clk`` port, which also drives the heads of the top's register branches. A second buf_16 (``clock_spine_driver``) drives the spine, which runs up the service channel on TopMetal1 on the track at x 11.30 um. Beside each partition a tap buffer (``clock_tap_u_partN``, sg13g2_buf_8) sits 8.0 um west of the partition and one row below its ``clk`` pin, and drives that pin alone. The router's guides keep the spine on TopMetal1 (Top-level floorplan, Service channel). On the placed top (``runs/top_outline.rst``) the spine reached the four ``clk`` pins at 0.643 to 0.649 ns at the slow corner, placement estimates. On the routed top of release 1.1 flat timing reads 0.936, 1.119, 1.205 and 1.248 ns at the four pins at the slow corner, 0.312 ns apart against the 0.107 ns of the port budgets; every crossing still meets setup and hold (see Tables).
 
 Timing-driven placement buffers a long net along its straight line, which took the scan nets of P0 and P3 across the partitions, since their ports are at the east end of the south edge. Those buffers are removed after global placement, and a buf_4 at the foot of the service channel turns each such net there, so that design repair buffers it along the strip and up the channel. ``rst_n``, ``scan_en`` and ``test_mode``, which also reach the strip's own cells, are buffered by design repair. The service nets run on Metal2 to Metal5 under the channel's TopMetal1 stripes. A tie cell that drives a west pin is placed beside that pin. Repeaters and wire of each service net are listed by ``make bus-plan``.
 
@@ -103,7 +103,7 @@ Tables
 
 ``make bus-plan-slack`` adds the slack per hop. It runs OpenSTA once for each mode and corner (func and shift, slow and fast) on the netlists and extraction of the whole sign-off runs, reading the top's SDC of the mode as flat timing does.
 
-The tables below were written by ``make bus-plan`` and ``make bus-plan-slack`` (``scripts/bus_plan.sh``, ``scripts/bus_plan.py``, ``scripts/bus_plan_slack.tcl`` and ``scripts/bus_plan_tables.py``) on the release build of release 1.0 (commit ``24ae31d``, ``runs/release_1_0.rst``): the top's and the partition's ECO databases, and for slack the netlists and extraction of their whole sign-off runs with the platform's cell Liberty. They are generated and copied here unchanged from ``build/handoff/bus_plan_tables.rst``; run the two targets again to regenerate them.
+The tables below were written by ``make bus-plan`` and ``make bus-plan-slack`` (``scripts/bus_plan.sh``, ``scripts/bus_plan.py``, ``scripts/bus_plan_slack.tcl`` and ``scripts/bus_plan_tables.py``) on the build of release 1.1 (commit ``f6c87fd``, ``runs/release_1_1.rst``): the top's and the partition's ECO databases, and for slack the netlists and extraction of their whole sign-off runs with the platform's cell Liberty. They are generated and copied here unchanged from ``build/handoff/bus_plan_tables.rst``; run the two targets again to regenerate them.
 
 .. bus plan of build/corr_top/results/ihp-sg13g2/corr_top/eco/6_final.odb
 
@@ -120,78 +120,78 @@ The tables below were written by ``make bus-plan`` and ``make bus-plan-slack`` (
 
 .. table:: Partition buses by hop: routed wire of the nets on each path (centre lines, branches included), pin-to-pin distance and repeaters
 
-   ======= ======== ==== ======== =========== ============ ========= ============= ================ ======
-   Bus     Hop      Bits Wire, um Longest, um Distance, um Repeaters Most on a bit Cells            Diodes
-   ======= ======== ==== ======== =========== ============ ========= ============= ================ ======
-   sample  top > P0 36   9,713    654         569          0         0             none             36
-   sample  P0 > P1  36   166      4.6         5.5          0         0             none             0
-   sample  P1 > P2  36   166      4.6         5.5          0         0             none             0
-   sample  P2 > P3  36   166      4.6         5.5          0         0             none             0
-   code    top > P0 8    1,125    391         205          0         0             none             6
-   code    P0 > P1  8    37       4.6         5.5          0         0             none             0
-   code    P1 > P2  8    37       4.6         5.5          0         0             none             0
-   code    P2 > P3  8    37       4.6         5.5          0         0             none             0
-   control top > P0 31   4,628    241         242          0         0             none             31
-   control P0 > P1  31   143      4.6         5.5          0         0             none             0
-   control P1 > P2  31   143      4.6         5.5          0         0             none             0
-   control P2 > P3  31   143      4.6         5.5          0         0             none             0
-   phase   top > P0 17   15,318   1,234       764          9         1             8 buf_1, 1 buf_2 17
-   phase   P0 > P1  17   79       4.6         5.5          0         0             none             0
-   phase   P1 > P2  17   79       4.6         5.5          0         0             none             0
-   phase   P2 > P3  17   79       4.6         5.5          0         0             none             0
-   dump    tie > P3 33   819      35          29           0         0             none             0
-   dump    P3 > P2  33   152      4.6         5.5          0         0             none             0
-   dump    P2 > P1  33   152      4.6         5.5          0         0             none             0
-   dump    P1 > P0  33   152      4.6         5.5          0         0             none             0
-   dump    P0 > top 33   2,023    110         105          0         0             none             19
-   peak    tie > P3 33   1,028    38          30           0         0             none             0
-   peak    P3 > P2  33   152      4.6         5.5          0         0             none             0
-   peak    P2 > P1  33   152      4.6         5.5          0         0             none             0
-   peak    P1 > P0  33   152      4.6         5.5          0         0             none             0
-   peak    P0 > top 33   14,130   734         477          28        2             28 dlygate4sd3_1 43
-   readout tie > P3 49   1,728    51          37           0         0             none             0
-   readout P3 > P2  49   226      4.6         5.5          0         0             none             0
-   readout P2 > P1  49   226      4.6         5.5          0         0             none             0
-   readout P1 > P0  49   226      4.6         5.5          0         0             none             0
-   readout P0 > top 49   5,062    286         286          0         0             none             40
-   ======= ======== ==== ======== =========== ============ ========= ============= ================ ======
+   ======= ======== ==== ======== =========== ============ ========= ============= ================= ======
+   Bus     Hop      Bits Wire, um Longest, um Distance, um Repeaters Most on a bit Cells             Diodes
+   ======= ======== ==== ======== =========== ============ ========= ============= ================= ======
+   sample  top > P0 36   5,943    255         206          0         0             none              32
+   sample  P0 > P1  36   166      4.6         5.5          0         0             none              0
+   sample  P1 > P2  36   166      4.6         5.5          0         0             none              0
+   sample  P2 > P3  36   166      4.6         5.5          0         0             none              0
+   code    top > P0 8    1,148    209         57           0         0             none              8
+   code    P0 > P1  8    37       4.6         5.5          0         0             none              0
+   code    P1 > P2  8    37       4.6         5.5          0         0             none              0
+   code    P2 > P3  8    37       4.6         5.5          0         0             none              0
+   control top > P0 31   3,345    239         230          0         0             none              28
+   control P0 > P1  31   143      4.6         5.5          0         0             none              0
+   control P1 > P2  31   143      4.6         5.5          0         0             none              0
+   control P2 > P3  31   143      4.6         5.5          0         0             none              0
+   phase   top > P0 17   16,857   1,315       774          12        1             11 buf_1, 1 buf_2 17
+   phase   P0 > P1  17   79       4.6         5.5          0         0             none              0
+   phase   P1 > P2  17   79       4.6         5.5          0         0             none              0
+   phase   P2 > P3  17   79       4.6         5.5          0         0             none              0
+   dump    tie > P3 33   946      35          27           0         0             none              0
+   dump    P3 > P2  33   152      4.6         5.5          0         0             none              0
+   dump    P2 > P1  33   152      4.6         5.5          0         0             none              0
+   dump    P1 > P0  33   152      4.6         5.5          0         0             none              0
+   dump    P0 > top 33   3,094    137         133          0         0             none              33
+   peak    tie > P3 33   886      32          25           0         0             none              0
+   peak    P3 > P2  33   152      4.6         5.5          0         0             none              0
+   peak    P2 > P1  33   152      4.6         5.5          0         0             none              0
+   peak    P1 > P0  33   152      4.6         5.5          0         0             none              0
+   peak    P0 > top 33   3,524    192         132          32        1             32 dlygate4sd3_1  24
+   readout tie > P3 49   1,283    34          27           0         0             none              0
+   readout P3 > P2  49   226      4.6         5.5          0         0             none              0
+   readout P2 > P1  49   226      4.6         5.5          0         0             none              0
+   readout P1 > P0  49   226      4.6         5.5          0         0             none              0
+   readout P0 > top 49   5,322    173         170          0         0             none              46
+   ======= ======== ==== ======== =========== ============ ========= ============= ================= ======
 
 .. table:: Partition buses by hop: wire by layer, um
 
    ======= ======== ====== ====== ====== ====== =========
    Bus     Hop      Metal2 Metal3 Metal4 Metal5 TopMetal1
    ======= ======== ====== ====== ====== ====== =========
-   sample  top > P0 888    1,248  6,852  700    24
+   sample  top > P0 726    1,023  3,463  731
    sample  P0 > P1  83            83
    sample  P1 > P2  83            83
    sample  P2 > P3  83            83
-   code    top > P0 136    555    236    198
+   code    top > P0 264    522    331    31
    code    P0 > P1  18            18
    code    P1 > P2  18            18
    code    P2 > P3  18            18
-   control top > P0 558    1,852  737    1,481
+   control top > P0 546    1,546  568    685
    control P0 > P1  74            69
    control P1 > P2  74            69
    control P2 > P3  74            69
-   phase   top > P0 766    3,407  2,390  8,756
+   phase   top > P0 675    2,235  2,044  11,799 104
    phase   P0 > P1  37            42
    phase   P1 > P2  37            42
    phase   P2 > P3  37            42
-   dump    tie > P3 313    395    111
+   dump    tie > P3 319    502    124
    dump    P3 > P2  79            74
    dump    P2 > P1  79            74
    dump    P1 > P0  79            74
-   dump    P0 > top 503    673    848
-   peak    tie > P3 246    578    204
+   dump    P0 > top 723    530    1,802  39
+   peak    tie > P3 322    430    134
    peak    P3 > P2  74            79
    peak    P2 > P1  74            79
    peak    P1 > P0  74            79
-   peak    P0 > top 1,009  8,673  780    3,668
-   readout tie > P3 503    976    248
+   peak    P0 > top 839    1,999  279    407
+   readout tie > P3 465    648    171
    readout P3 > P2  116           111
    readout P2 > P1  116           111
    readout P1 > P0  116           111
-   readout P0 > top 935    1,628  1,859  640
+   readout P0 > top 1,049  975    3,110  188
    ======= ======== ====== ====== ====== ====== =========
 
 .. table:: Pipeline registers of the top at the buses, pin places in um
@@ -199,59 +199,59 @@ The tables below were written by ``make bus-plan`` and ``make bus-plan-slack`` (
    ======= ======= ===== ============================ ==== ========================= ==========================
    Bus     Role    Level Registers                    Bits Cells                     Place
    ======= ======= ===== ============================ ==== ========================= ==========================
-   sample  launch  top   u_adc_frontend.samples[*]    36   36 sdfrbpq_1              x 20 to 130, y 135 to 649
-   code    launch  top   u_code_store.code_launch[*]  8    8 sdfrbpq_1               x 16 to 177, y 603 to 694
-   control launch  top   u_sequencer.control[*]       18   18 sdfrbpq_1              x 157 to 291, y 659 to 686
-   control launch  top   u_readout.request[*]         13   13 sdfrbpq_1              x 163 to 210, y 606 to 664
-   phase   launch  top   u_phase_loop.phase_launch[*] 17   16 sdfrbpq_1, 1 sdfrbpq_2 x 373 to 721, y 535 to 674
-   dump    receive top   u_phase_loop.dump_word[*]    32   32 sdfrbpq_1              x 90 to 147, y 611 to 690
-   dump    receive top   u_phase_loop.dump_valid      1    1 sdfrbpq_1               x 178 to 178, y 686 to 686
-   peak    receive top   u_phase_loop.peak_word[*]    32   32 sdfrbpq_1              x 191 to 596, y 626 to 690
-   peak    receive top   u_phase_loop.peak_valid      1    1 sdfrbpq_1               x 197 to 197, y 686 to 686
-   readout receive top   u_readout.answer_word[*]     48   48 sdfrbpq_1              x 180 to 420, y 493 to 690
-   readout receive top   u_readout.answer_valid       1    1 sdfrbpq_2               x 274 to 274, y 674 to 674
+   sample  launch  top   u_adc_frontend.samples[*]    36   36 sdfrbpq_1              x 16 to 82, y 505 to 689
+   code    launch  top   u_code_store.code_launch[*]  8    8 sdfrbpq_1               x 27 to 82, y 671 to 694
+   control launch  top   u_sequencer.control[*]       18   18 sdfrbpq_1              x 135 to 233, y 621 to 686
+   control launch  top   u_readout.request[*]         13   13 sdfrbpq_1              x 91 to 169, y 659 to 686
+   phase   launch  top   u_phase_loop.phase_launch[*] 17   16 sdfrbpq_1, 1 sdfrbpq_2 x 236 to 751, y 535 to 637
+   dump    receive top   u_phase_loop.dump_word[*]    32   32 sdfrbpq_1              x 98 to 147, y 576 to 656
+   dump    receive top   u_phase_loop.dump_valid      1    1 sdfrbpq_1               x 178 to 178, y 656 to 656
+   peak    receive top   u_phase_loop.peak_word[*]    32   32 sdfrbpq_1              x 182 to 280, y 648 to 686
+   peak    receive top   u_phase_loop.peak_valid      1    1 sdfrbpq_1               x 193 to 193, y 659 to 659
+   readout receive top   u_readout.answer_word[*]     48   48 sdfrbpq_1              x 193 to 356, y 531 to 674
+   readout receive top   u_readout.answer_valid       1    1 sdfrbpq_1               x 249 to 249, y 629 to 629
    ======= ======= ===== ============================ ==== ========================= ==========================
 
 .. table:: Service paths to the partitions' west pins (a shared net counts whole on every path)
 
-   ============= ============== ========= ================================== ======== =================================================================================================================================
-   Signal        Hop            Repeaters Cells                              Wire, um Nets
-   ============= ============== ========= ================================== ======== =================================================================================================================================
-   clk           clk > P0       3         2 buf_16, 1 buf_8                  4,736    clock_u_part0, clock_spine, clock_root_net, clk
-   clk           clk > P1       3         2 buf_16, 1 buf_8                  4,737    clock_u_part1, clock_spine, clock_root_net, clk
-   clk           clk > P2       3         2 buf_16, 1 buf_8                  4,737    clock_u_part2, clock_spine, clock_root_net, clk
-   clk           clk > P3       3         2 buf_16, 1 buf_8                  4,735    clock_u_part3, clock_spine, clock_root_net, clk
-   part_index[0] tie > P0       0         none                               11       net284
-   part_index[0] tie > P1       0         none                               13       net861
-   part_index[0] tie > P2       0         none                               4.9      net287
-   part_index[0] tie > P3       0         none                               7.1      net863
-   part_index[1] tie > P0       0         none                               15       net285
-   part_index[1] tie > P1       0         none                               5.6      net286
-   part_index[1] tie > P2       0         none                               11       net862
-   part_index[1] tie > P3       0         none                               14       net864
-   rst_n         rst_n > P0     1         1 buf_2                            1,309    net2437, rst_n
-   rst_n         rst_n > P1     3         1 buf_2, 1 buf_4, 1 buf_8          4,011    net10225, net8958, net2437, rst_n
-   rst_n         rst_n > P2     3         1 buf_2, 1 buf_4, 1 buf_8          4,011    net10225, net8958, net2437, rst_n
-   rst_n         rst_n > P3     3         1 buf_2, 1 buf_4, 1 buf_8          4,011    net10225, net8958, net2437, rst_n
-   scan chain 0  top > P0       2         1 buf_2, 1 buf_4                   2,210    net2439, net8959, scan_in[0]
-   scan chain 0  P0 > P1        0         none                               881      chain_1[0]
-   scan chain 0  P1 > P2        0         none                               877      chain_2[0]
-   scan chain 0  P2 > P3        0         none                               876      chain_3[0]
-   scan chain 0  P3 > top       7         1 buf_4, 6 buf_8                   4,941    scan_out[0], net2540, net8991, net8992, net8993, net8994, net8995, net8961
-   scan chain 1  top > P0       2         1 buf_2, 1 buf_4                   2,236    net2440, net8960, scan_in[1]
-   scan chain 1  P0 > P1        0         none                               877      chain_1[1]
-   scan chain 1  P1 > P2        1         1 buf_1                            886      net10395, chain_2[1]
-   scan chain 1  P2 > P3        0         none                               876      chain_3[1]
-   scan chain 1  P3 > top       7         1 buf_4, 6 buf_8                   4,906    scan_out[1], net2541, net8986, net8987, net8988, net8989, net8990, net8962
-   scan_en       scan_en > P0   3         1 buf_16, 1 buf_4, 1 buf_8         4,189    net8956, net8957, net2438, scan_en
-   scan_en       scan_en > P1   4         1 buf_16, 1 buf_4, 2 buf_8         5,084    net8955, net8956, net8957, net2438, scan_en
-   scan_en       scan_en > P2   5         1 buf_16, 1 buf_4, 3 buf_8         5,993    net8954, net8955, net8956, net8957, net2438, scan_en
-   scan_en       scan_en > P3   5         1 buf_16, 1 buf_4, 3 buf_8         5,993    net8954, net8955, net8956, net8957, net2438, scan_en
-   test_mode     test_mode > P0 12        8 buf_1, 2 buf_2, 1 buf_4, 1 buf_8 5,435    net8553, net10486, net10467, net9073, net8554, net9078, net9084, net8555, net9087, net9091, net9093, net2441, test_mode
-   test_mode     test_mode > P1 13        8 buf_1, 2 buf_2, 1 buf_4, 2 buf_8 7,563    net10199, net8553, net10486, net10467, net9073, net8554, net9078, net9084, net8555, net9087, net9091, net9093, net2441, test_mode
-   test_mode     test_mode > P2 13        8 buf_1, 2 buf_2, 1 buf_4, 2 buf_8 7,563    net10199, net8553, net10486, net10467, net9073, net8554, net9078, net9084, net8555, net9087, net9091, net9093, net2441, test_mode
-   test_mode     test_mode > P3 13        8 buf_1, 2 buf_2, 1 buf_4, 2 buf_8 7,563    net10199, net8553, net10486, net10467, net9073, net8554, net9078, net9084, net8555, net9087, net9091, net9093, net2441, test_mode
-   ============= ============== ========= ================================== ======== =================================================================================================================================
+   ============= ============== ========= =================================== ======== ===========================================================================================================================================================================
+   Signal        Hop            Repeaters Cells                               Wire, um Nets
+   ============= ============== ========= =================================== ======== ===========================================================================================================================================================================
+   clk           clk > P0       3         2 buf_16, 1 buf_8                   4,901    clock_u_part0, clock_spine, clock_root_net, clk
+   clk           clk > P1       3         2 buf_16, 1 buf_8                   4,902    clock_u_part1, clock_spine, clock_root_net, clk
+   clk           clk > P2       3         2 buf_16, 1 buf_8                   4,903    clock_u_part2, clock_spine, clock_root_net, clk
+   clk           clk > P3       3         2 buf_16, 1 buf_8                   4,900    clock_u_part3, clock_spine, clock_root_net, clk
+   part_index[0] tie > P0       0         none                                15       net284
+   part_index[0] tie > P1       0         none                                7.9      net861
+   part_index[0] tie > P2       0         none                                7.0      net287
+   part_index[0] tie > P3       0         none                                11       net863
+   part_index[1] tie > P0       0         none                                7.9      net285
+   part_index[1] tie > P1       0         none                                15       net286
+   part_index[1] tie > P2       0         none                                19       net862
+   part_index[1] tie > P3       0         none                                15       net864
+   rst_n         rst_n > P0     1         1 buf_2                             1,226    net2437, rst_n
+   rst_n         rst_n > P1     2         1 buf_2, 1 buf_4                    3,921    net8282, net2437, rst_n
+   rst_n         rst_n > P2     2         1 buf_2, 1 buf_4                    3,921    net8282, net2437, rst_n
+   rst_n         rst_n > P3     2         1 buf_2, 1 buf_4                    3,921    net8282, net2437, rst_n
+   scan chain 0  top > P0       3         1 buf_2, 1 buf_4, 1 buf_8           3,088    net2439, net8351, net8283, scan_in[0]
+   scan chain 0  P0 > P1        0         none                                879      chain_1[0]
+   scan chain 0  P1 > P2        0         none                                876      chain_2[0]
+   scan chain 0  P2 > P3        0         none                                876      chain_3[0]
+   scan chain 0  P3 > top       7         1 buf_4, 6 buf_8                    4,891    scan_out[0], net2540, net8327, net8328, net8329, net8330, net8331, net8285
+   scan chain 1  top > P0       2         1 buf_4, 1 buf_8                    2,408    net4037, net8284, scan_in[1]
+   scan chain 1  P0 > P1        1         1 buf_1                             885      net8927, chain_1[1]
+   scan chain 1  P1 > P2        1         1 buf_1                             890      net8926, chain_2[1]
+   scan chain 1  P2 > P3        0         none                                876      chain_3[1]
+   scan chain 1  P3 > top       7         1 buf_4, 6 buf_8                    4,920    scan_out[1], net2541, net8322, net8323, net8324, net8325, net8326, net8286
+   scan_en       scan_en > P0   3         1 buf_1, 1 buf_16, 1 buf_2          3,018    net8277, net8281, net2438, scan_en
+   scan_en       scan_en > P1   4         1 buf_16, 1 buf_2, 2 buf_8          4,758    net8279, net8280, net8281, net2438, scan_en
+   scan_en       scan_en > P2   5         1 buf_16, 1 buf_2, 3 buf_8          5,684    net8278, net8279, net8280, net8281, net2438, scan_en
+   scan_en       scan_en > P3   5         1 buf_16, 1 buf_2, 3 buf_8          5,684    net8278, net8279, net8280, net8281, net2438, scan_en
+   test_mode     test_mode > P0 17        11 buf_1, 2 buf_2, 2 buf_4, 2 buf_8 8,375    net8644, net7883, net8406, net8405, net8925, net8407, net7884, net8408, net8409, net8410, net8411, net8413, net7885, net8417, net8423, net8424, net2441, test_mode
+   test_mode     test_mode > P1 17        11 buf_1, 2 buf_2, 2 buf_4, 2 buf_8 8,375    net8644, net7883, net8406, net8405, net8925, net8407, net7884, net8408, net8409, net8410, net8411, net8413, net7885, net8417, net8423, net8424, net2441, test_mode
+   test_mode     test_mode > P2 18        11 buf_1, 2 buf_2, 2 buf_4, 3 buf_8 9,714    net8643, net8644, net7883, net8406, net8405, net8925, net8407, net7884, net8408, net8409, net8410, net8411, net8413, net7885, net8417, net8423, net8424, net2441, test_mode
+   test_mode     test_mode > P3 18        11 buf_1, 2 buf_2, 2 buf_4, 3 buf_8 9,714    net8643, net8644, net7883, net8406, net8405, net8925, net8407, net7884, net8408, net8409, net8410, net8411, net8413, net7885, net8417, net8423, net8424, net2441, test_mode
+   ============= ============== ========= =================================== ======== ===========================================================================================================================================================================
 
 .. table:: Service nets
 
@@ -259,83 +259,90 @@ The tables below were written by ``make bus-plan`` and ``make bus-plan-slack`` (
    Signal        Net            Driver                        Loads Partition pins Wire, um By layer, um
    ============= ============== ============================= ===== ============== ======== ============================================================
    clk           clock_u_part0  clock_tap_u_part0/X           1     1              3.7      Metal2 1.3, Metal3 2.4
-   clk           clock_spine    clock_spine_driver/X          10    0              3,833    Metal2 1,820, Metal3 17, Metal4 1,996
-   clk           clock_root_net clock_root/X                  3     0              880      Metal2 57, Metal3 135, Metal4 310, Metal5 378
+   clk           clock_spine    clock_spine_driver/X          10    0              3,828    Metal2 2,701, Metal3 11, Metal4 1,117
+   clk           clock_root_net clock_root/X                  3     0              1,050    Metal2 60, Metal3 74, Metal4 276, Metal5 639
    clk           clk            clk                           1     0              19       Metal2 8.0, Metal3 11, Metal4 0.4
    clk           clock_u_part1  clock_tap_u_part1/X           1     1              4.6      Metal2 1.7, Metal3 2.9
-   clk           clock_u_part2  clock_tap_u_part2/X           1     1              5.3      Metal2 2.9, Metal3 2.4
+   clk           clock_u_part2  clock_tap_u_part2/X           1     1              5.4      Metal2 2.5, Metal3 2.9
    clk           clock_u_part3  clock_tap_u_part3/X           1     1              2.9      Metal3 2.9
-   rst_n         net2437        input2438/X                   6     1              1,304    Metal2 159, Metal3 92, Metal4 981, Metal5 72
-   rst_n         rst_n          rst_n                         1     0              5.0      Metal4 5.0
-   rst_n         net10225       wire10226/X                   6     3              2,084    Metal2 2,069, Metal3 14
-   rst_n         net8958        place8959/X                   1     0              618      Metal2 618
-   scan_en       net8956        place8957/X                   3     1              899      Metal2 2.2, Metal3 5.8, Metal4 891
-   scan_en       net8957        place8958/X                   7     0              1,005    Metal2 392, Metal3 243, Metal4 177, Metal5 193
-   scan_en       net2438        input2439/X                   3     0              2,004    Metal2 18, Metal3 99, Metal4 616, Metal5 1,270
-   scan_en       scan_en        scan_en                       1     0              283      Metal2 19, Metal3 254, Metal4 1.7, Metal5 7.2
-   scan_en       net8955        place8956/X                   3     1              895      Metal2 892, Metal3 2.4
-   scan_en       net8954        place8955/X                   4     2              909      Metal2 899, Metal3 9.6
-   test_mode     net8553        place8554/X                   3     1              567      Metal2 562, Metal3 5.8
-   test_mode     net10486       wire10489/X                   6     0              1,188    Metal2 478, Metal3 78, Metal4 122, Metal5 510
-   test_mode     net10467       fanout10470/X                 5     0              930      Metal2 34, Metal3 210, Metal4 437, Metal5 250
-   test_mode     net9073        fanout9074/X                  2     0              788      Metal2 24, Metal3 352, Metal4 398, Metal5 14
-   test_mode     net8554        place8555/X                   1     0              15       Metal2 15
-   test_mode     net9078        fanout9079/X                  8     0              264      Metal2 37, Metal3 187, Metal4 29, Metal5 12
-   test_mode     net9084        fanout9085/X                  5     0              799      Metal2 35, Metal3 236, Metal4 246, Metal5 281
-   test_mode     net8555        place8556/X                   1     0              28       Metal2 28
-   test_mode     net9087        fanout9088/X                  8     0              193      Metal2 51, Metal3 123, Metal4 19
-   test_mode     net9091        fanout9092/X                  3     0              60       Metal2 21, Metal3 38
-   test_mode     net9093        fanout9094/X                  6     0              457      Metal2 30, Metal3 285, Metal4 57, Metal5 85
-   test_mode     net2441        input2442/X                   1     0              106      Metal2 8.4, Metal3 98
-   test_mode     test_mode      test_mode                     1     0              39       Metal3 27, Metal4 12
-   test_mode     net10199       wire10200/X                   6     3              2,128    Metal2 2,116, Metal3 12
-   part_index[0] net284         u_part0_285/L_LO              1     1              11       Metal2 1.3, Metal3 10
-   part_index[0] net861         u_part1_862/L_HI              1     1              13       Metal2 7.1, Metal3 5.8
-   part_index[0] net287         u_part2_288/L_LO              1     1              4.9      Metal2 2.9, Metal3 1.9
-   part_index[0] net863         u_part3_864/L_HI              1     1              7.1      Metal2 0.4, Metal3 6.7
-   part_index[1] net285         u_part0_286/L_LO              1     1              15       Metal2 2.1, Metal3 12
-   part_index[1] net286         u_part1_287/L_LO              1     1              5.6      Metal2 1.3, Metal3 4.3
-   part_index[1] net862         u_part2_863/L_HI              1     1              11       Metal2 1.3, Metal3 9.6
-   part_index[1] net864         u_part3_865/L_HI              1     1              14       Metal2 2.1, Metal3 12
-   scan chain 0  net2439        u_part0_scan_in_0_turn8960/X  2     1              449      Metal3 2.4, Metal4 436, Metal5 11
-   scan chain 0  net8959        input2440/X                   1     0              1,050    Metal4 36, Metal5 1,014
-   scan chain 0  scan_in[0]     scan_in[0]                    2     0              711      Metal2 5.0, Metal3 1.0, Metal4 5.0, Metal5 25, TopMetal1 675
-   scan chain 0  chain_1[0]     u_part0/scan_out[0]           2     1              881      Metal2 875, Metal3 5.8
-   scan chain 0  chain_2[0]     u_part1/scan_out[0]           2     1              877      Metal2 873, Metal3 3.4
-   scan chain 0  chain_3[0]     u_part2/scan_out[0]           2     1              876      Metal2 873, Metal3 2.4
-   scan chain 0  scan_out[0]    wire3160/X                    1     0              135      Metal2 20, Metal3 113, Metal4 2.2
-   scan chain 0  net2540        u_part3_scan_out_0_turn8962/X 1     0              1,636    Metal2 128, Metal3 235, Metal4 575, Metal5 698
-   scan chain 0  net8991        wire8992/X                    1     0              646      Metal2 4.2, Metal3 11, Metal4 631
-   scan chain 0  net8992        wire8993/X                    1     0              596      Metal3 0.5, Metal4 596
-   scan chain 0  net8993        wire8994/X                    1     0              601      Metal2 581, Metal3 3.8, Metal4 16
-   scan chain 0  net8994        wire8995/X                    1     0              598      Metal3 1.9, Metal4 596
-   scan chain 0  net8995        wire8996/X                    1     0              603      Metal2 602, Metal3 1.0
-   scan chain 0  net8961        u_part3/scan_out[0]           2     0              126      Metal2 114, Metal3 12
-   scan chain 1  net2440        u_part0_scan_in_1_turn8961/X  2     1              528      Metal2 13, Metal3 32, Metal4 446, Metal5 38
-   scan chain 1  net8960        input2441/X                   1     0              997      Metal5 997
-   scan chain 1  scan_in[1]     scan_in[1]                    2     0              710      Metal2 5.0, Metal3 1.0, Metal4 5.9, Metal5 24, TopMetal1 675
-   scan chain 1  chain_1[1]     u_part0/scan_out[1]           2     1              877      Metal2 873, Metal3 3.8
-   scan chain 1  net10395       wire10398/X                   2     1              609      Metal2 603, Metal3 5.7
-   scan chain 1  chain_2[1]     u_part1/scan_out[1]           1     0              278      Metal2 271, Metal3 6.7
+   rst_n         net2437        input2438/X                   6     1              1,160    Metal2 64, Metal3 86, Metal4 1,010
+   rst_n         rst_n          rst_n                         1     0              66       Metal3 0.5, Metal4 66
+   rst_n         net8282        place8283/X                   6     3              2,696    Metal2 7.6, Metal3 12, Metal4 2,677
+   scan_en       net8277        place8278/X                   3     1              517      Metal2 455, Metal3 63
+   scan_en       net8281        place8282/X                   5     0              943      Metal2 93, Metal3 199, Metal4 268, Metal5 383
+   scan_en       net2438        input2439/X                   4     0              1,543    Metal2 119, Metal3 279, Metal4 237, Metal5 908
+   scan_en       scan_en        scan_en                       1     0              15       Metal3 2.4, Metal4 13
+   scan_en       net8279        place8280/X                   3     1              913      Metal2 906, Metal3 6.2
+   scan_en       net8280        place8281/X                   2     0              1,344    Metal2 1,306, Metal3 9.1, Metal4 29
+   scan_en       net8278        place8279/X                   4     2              926      Metal2 918, Metal3 7.7
+   test_mode     net8644        wire8645/X                    5     2              1,401    Metal2 1,391, Metal3 10
+   test_mode     net7883        place7884/X                   1     0              4.3      Metal2 4.3
+   test_mode     net8406        wire8407/X                    2     0              699      Metal2 5.0, Metal3 1.9, Metal4 397, Metal5 295
+   test_mode     net8405        fanout8406/X                  8     0              374      Metal2 61, Metal3 271, Metal4 42
+   test_mode     net8925        fanout8928/X                  8     0              1,230    Metal2 105, Metal3 496, Metal4 476, Metal5 153
+   test_mode     net8407        fanout8408/X                  2     0              1,003    Metal2 6.3, Metal3 84, Metal4 180, Metal5 370, TopMetal1 362
+   test_mode     net7884        place7885/X                   1     0              59       Metal2 11, Metal3 1.0, Metal4 46
+   test_mode     net8408        fanout8409/X                  8     0              176      Metal2 49, Metal3 60, Metal4 67
+   test_mode     net8409        fanout8410/X                  6     0              361      Metal2 25, Metal3 23, Metal4 151, Metal5 162
+   test_mode     net8410        fanout8411/X                  5     0              347      Metal2 18, Metal3 19, Metal4 144, Metal5 166
+   test_mode     net8411        fanout8412/X                  8     0              316      Metal2 22, Metal3 123, Metal4 82, Metal5 90
+   test_mode     net8413        fanout8414/X                  5     0              996      Metal2 38, Metal3 362, Metal4 93, Metal5 54, TopMetal1 449
+   test_mode     net7885        place7886/X                   1     0              48       Metal2 0.4, Metal3 7.7, Metal4 40
+   test_mode     net8417        fanout8418/X                  8     0              176      Metal2 34, Metal3 124, Metal4 17
+   test_mode     net8423        fanout8424/X                  4     0              583      Metal2 36, Metal3 207, Metal4 5.0, Metal5 37, TopMetal1 297
+   test_mode     net8424        fanout8425/X                  4     0              477      Metal2 2.5, Metal3 19, Metal4 29, Metal5 428
+   test_mode     net2441        input2442/X                   1     0              99       Metal2 26, Metal3 73
+   test_mode     test_mode      test_mode                     1     0              25       Metal3 20, Metal4 4.6
+   test_mode     net8643        wire8644/X                    4     2              1,339    Metal2 1,331, Metal3 8.2
+   part_index[0] net284         u_part0_285/L_LO              1     1              15       Metal2 6.3, Metal3 8.6
+   part_index[0] net861         u_part1_862/L_HI              1     1              7.9      Metal2 2.1, Metal3 5.8
+   part_index[0] net287         u_part2_288/L_LO              1     1              7.0      Metal2 4.6, Metal3 2.4
+   part_index[0] net863         u_part3_864/L_HI              1     1              11       Metal2 0.4, Metal3 11
+   part_index[1] net285         u_part0_286/L_LO              1     1              7.9      Metal2 2.1, Metal3 5.8
+   part_index[1] net286         u_part1_287/L_LO              1     1              15       Metal2 5.6, Metal3 9.1
+   part_index[1] net862         u_part2_863/L_HI              1     1              19       Metal2 6.3, Metal3 12
+   part_index[1] net864         u_part3_865/L_HI              1     1              15       Metal2 1.7, Metal3 13
+   scan chain 0  net2439        u_part0_scan_in_0_turn8284/X  2     1              449      Metal2 443, Metal3 5.8
+   scan chain 0  net8351        wire8352/X                    1     0              1,006    Metal3 36, Metal4 365, Metal5 591, TopMetal1 14
+   scan chain 0  net8283        input2440/X                   1     0              1,604    Metal3 181, Metal4 357, Metal5 1,066
+   scan chain 0  scan_in[0]     scan_in[0]                    1     0              29       Metal2 5.9, Metal3 16, Metal4 6.7
+   scan chain 0  chain_1[0]     u_part0/scan_out[0]           2     1              879      Metal2 875, Metal3 3.8
+   scan chain 0  chain_2[0]     u_part1/scan_out[0]           2     1              876      Metal2 874, Metal3 2.4
+   scan chain 0  chain_3[0]     u_part2/scan_out[0]           2     1              876      Metal2 0.4, Metal3 2.9, Metal4 873
+   scan chain 0  scan_out[0]    wire3167/X                    1     0              183      Metal2 20, Metal3 162, Metal4 0.4
+   scan chain 0  net2540        u_part3_scan_out_0_turn8286/X 1     0              1,560    Metal2 98, Metal3 153, Metal4 578, Metal5 731
+   scan chain 0  net8327        wire8328/X                    1     0              623      Metal4 623
+   scan chain 0  net8328        wire8329/X                    1     0              598      Metal2 596, Metal3 1.9
+   scan chain 0  net8329        wire8330/X                    1     0              598      Metal2 598
+   scan chain 0  net8330        wire8331/X                    1     0              601      Metal2 599, Metal3 2.4
+   scan chain 0  net8331        wire8332/X                    1     0              602      Metal2 602
+   scan chain 0  net8285        u_part3/scan_out[0]           2     0              126      Metal2 114, Metal3 12
+   scan chain 1  net4037        u_part0_scan_in_1_turn8285/X  2     1              455      Metal2 16, Metal3 6.7, Metal4 433
+   scan chain 1  net8284        wire4038/X                    1     0              380      Metal3 4.8, Metal4 8.0, Metal5 367
+   scan chain 1  scan_in[1]     scan_in[1]                    2     0              1,573    Metal2 3.4, Metal3 893, Metal4 676, Metal5 1.0
+   scan chain 1  net8927        wire8930/X                    2     1              610      Metal2 605, Metal3 5.7
+   scan chain 1  chain_1[1]     u_part0/scan_out[1]           1     0              274      Metal2 268, Metal3 6.2
+   scan chain 1  net8926        wire8929/X                    2     1              612      Metal2 605, Metal3 7.1
+   scan chain 1  chain_2[1]     u_part1/scan_out[1]           1     0              278      Metal2 271, Metal3 6.2
    scan chain 1  chain_3[1]     u_part2/scan_out[1]           2     1              876      Metal2 1.3, Metal3 2.4, Metal4 873
-   scan chain 1  scan_out[1]    wire3157/X                    1     0              651      Metal4 1.3, Metal5 132, TopMetal1 518
-   scan chain 1  net2541        u_part3_scan_out_1_turn8963/X 2     0              1,100    Metal2 180, Metal3 920
-   scan chain 1  net8986        wire8987/X                    1     0              625      Metal2 10.0, Metal3 9.1, Metal4 606
-   scan chain 1  net8987        wire8988/X                    1     0              598      Metal2 597, Metal3 1.0
-   scan chain 1  net8988        wire8989/X                    1     0              613      Metal3 1.9, Metal4 611
-   scan chain 1  net8989        wire8990/X                    1     0              603      Metal2 603
-   scan chain 1  net8990        wire8991/X                    1     0              593      Metal2 593
-   scan chain 1  net8962        u_part3/scan_out[1]           2     0              124      Metal2 113, Metal3 11
+   scan chain 1  scan_out[1]    wire3164/X                    1     0              142      Metal2 11, Metal3 130, Metal4 0.8
+   scan chain 1  net2541        u_part3_scan_out_1_turn8287/X 2     0              1,626    Metal2 699, Metal3 927
+   scan chain 1  net8322        wire8323/X                    1     0              628      Metal3 9.1, Metal4 619
+   scan chain 1  net8323        wire8324/X                    1     0              598      Metal2 598
+   scan chain 1  net8324        wire8325/X                    1     0              613      Metal3 1.4, Metal4 611
+   scan chain 1  net8325        wire8326/X                    1     0              598      Metal2 596, Metal3 1.9
+   scan chain 1  net8326        wire8327/X                    1     0              597      Metal2 597
+   scan chain 1  net8286        u_part3/scan_out[1]           2     0              118      Metal2 113, Metal3 5.3
    ============= ============== ============================= ===== ============== ======== ============================================================
 
 .. table:: Scan chains of the top's own registers
 
-   ===== ========= =========================================== ==================
-   Chain Registers Repeaters                                   Traced to scan_out
-   ===== ========= =========================================== ==================
-   2     2357      3 buf_1, 2 buf_2, 2 buf_4, 97 dlygate4sd3_1 yes
-   3     83        1 buf_1, 2 dlygate4sd3_1                    yes
-   ===== ========= =========================================== ==================
+   ===== ========= ============================================ ==================
+   Chain Registers Repeaters                                    Traced to scan_out
+   ===== ========= ============================================ ==================
+   2     2359      4 buf_1, 1 buf_2, 1 buf_8, 128 dlygate4sd3_1 yes
+   3     83        1 buf_1, 3 dlygate4sd3_1                     yes
+   ===== ========= ============================================ ==================
 
 .. inside the partition, from build/corr_part/results/ihp-sg13g2/corr_part/eco/6_final.odb
 
@@ -430,41 +437,41 @@ The tables below were written by ``make bus-plan`` and ``make bus-plan-slack`` (
    =========== ========== ===== ========== ========== ========= =========
    Bus         Hop        Mode  Setup slow Setup fast Hold slow Hold fast
    =========== ========== ===== ========== ========== ========= =========
-   sample      top > P0   func  4.788      6.367      0.927     0.247
-   sample      P0 > P1    func  4.402      6.252      1.024     0.246
-   sample      P1 > P2    func  4.317      6.192      1.077     0.284
-   sample      P2 > P3    func  4.230      6.133      1.147     0.331
-   code        top > P0   func  5.084      6.465      1.064     0.288
-   code        P0 > P1    func  5.268      6.613      0.824     0.175
-   code        P1 > P2    func  5.183      6.553      0.877     0.213
-   code        P2 > P3    func  5.096      6.494      0.947     0.260
-   control     top > P0   func  5.020      6.489      0.961     0.248
-   control     P0 > P1    func  4.526      6.288      0.964     0.220
-   control     P1 > P2    func  4.441      6.229      1.017     0.257
-   control     P2 > P3    func  4.355      6.170      1.087     0.305
-   phase       top > P0   func  3.304      5.822      1.182     0.328
-   phase       P0 > P1    func  4.614      6.318      0.942     0.209
-   phase       P1 > P2    func  4.529      6.259      0.995     0.247
-   phase       P2 > P3    func  4.442      6.200      1.065     0.294
-   dump        P3 > P2    func  2.117      5.276      1.442     0.465
-   dump        P2 > P1    func  2.047      5.229      1.529     0.525
-   dump        P1 > P0    func  1.994      5.191      1.615     0.584
-   dump        P0 > top   func  3.068      5.636      0.783     0.269
-   peak        P3 > P2    func  5.206      6.420      1.157     0.434
-   peak        P2 > P1    func  5.136      6.372      1.245     0.493
-   peak        P1 > P0    func  5.083      6.335      1.330     0.553
-   peak        P0 > top   func  4.421      6.293      0.508     0.181
-   readout     P3 > P2    func  2.956      5.634      1.890     0.681
-   readout     P2 > P1    func  2.886      5.586      1.977     0.740
-   readout     P1 > P0    func  2.833      5.548      2.062     0.800
-   readout     P0 > top   func  3.765      5.964      1.157     0.389
-   rst_n       rst_n > P0 func  3.484      5.692      none      none
-   rst_n       rst_n > P1 func  2.747      5.412      none      none
-   rst_n       rst_n > P2 func  2.577      5.291      none      none
-   rst_n       rst_n > P3 func  2.477      5.226      none      none
-   scan chains top > P0   shift 26.892     28.596     1.865     0.702
-   scan chains P0 > P1    shift 36.676     38.675     1.968     0.624
-   scan chains P1 > P2    shift 36.481     38.576     1.822     0.595
-   scan chains P2 > P3    shift 37.006     38.717     1.721     0.590
-   scan chains P3 > top   shift 26.636     28.505     2.502     1.042
+   sample      top > P0   func  5.020      6.428      0.835     0.229
+   sample      P0 > P1    func  4.391      6.240      1.047     0.265
+   sample      P1 > P2    func  4.285      6.173      1.127     0.314
+   sample      P2 > P3    func  4.237      6.138      1.163     0.341
+   code        top > P0   func  5.028      6.494      1.062     0.301
+   code        P0 > P1    func  5.257      6.602      0.847     0.194
+   code        P1 > P2    func  5.151      6.535      0.927     0.243
+   code        P2 > P3    func  5.103      6.499      0.963     0.270
+   control     top > P0   func  5.025      6.492      0.994     0.270
+   control     P0 > P1    func  4.516      6.277      0.987     0.239
+   control     P1 > P2    func  4.410      6.210      1.067     0.288
+   control     P2 > P3    func  4.362      6.175      1.102     0.314
+   phase       top > P0   func  3.267      5.823      1.085     0.298
+   phase       P0 > P1    func  4.604      6.307      0.965     0.228
+   phase       P1 > P2    func  4.498      6.240      1.045     0.277
+   phase       P2 > P3    func  4.450      6.205      1.081     0.304
+   dump        P3 > P2    func  2.133      5.286      1.450     0.470
+   dump        P2 > P1    func  2.097      5.259      1.498     0.506
+   dump        P1 > P0    func  2.017      5.210      1.604     0.573
+   dump        P0 > top   func  3.039      5.641      0.828     0.293
+   peak        P3 > P2    func  5.222      6.430      1.165     0.439
+   peak        P2 > P1    func  5.186      6.403      1.213     0.475
+   peak        P1 > P0    func  5.106      6.354      1.320     0.541
+   peak        P0 > top   func  5.318      6.471      0.510     0.189
+   readout     P3 > P2    func  2.972      5.643      1.897     0.686
+   readout     P2 > P1    func  2.936      5.617      1.945     0.722
+   readout     P1 > P0    func  2.856      5.568      2.052     0.789
+   readout     P0 > top   func  3.653      5.950      1.154     0.395
+   rst_n       rst_n > P0 func  3.646      5.784      none      none
+   rst_n       rst_n > P1 func  2.990      5.529      none      none
+   rst_n       rst_n > P2 func  2.927      5.480      none      none
+   rst_n       rst_n > P3 func  2.897      5.457      none      none
+   scan chains top > P0   shift 26.760     28.502     1.583     0.639
+   scan chains P0 > P1    shift 36.483     38.602     1.713     0.552
+   scan chains P1 > P2    shift 36.437     38.553     1.691     0.570
+   scan chains P2 > P3    shift 36.530     38.567     2.046     0.698
+   scan chains P3 > top   shift 26.624     28.489     2.347     0.982
    =========== ========== ===== ========== ========== ========= =========

@@ -105,11 +105,11 @@ Clocks
 ============ ========= ============ ============= =======================================
 Clock        Port      Func period  Shift period  Mean clock arrival at the registers
 ============ ========= ============ ============= =======================================
-clk          clk       7.518 ns     40 ns         2.596 ns slow, 1.689 ns typical, 1.194 ns fast
-host_clk     host_clk  20 ns        40 ns         0.633 ns slow, 0.404 ns typical, 0.276 ns fast
+clk          clk       7.518 ns     40 ns         2.562 ns slow, 1.668 ns typical, 1.179 ns fast
+host_clk     host_clk  20 ns        40 ns         0.655 ns slow, 0.420 ns typical, 0.289 ns fast
 ============ ========= ============ ============= =======================================
 
-The arrivals are the sign-off's figures ``clock_arrival_clk_func_*`` and ``clock_arrival_host_clk_func_*`` of the top's whole run in the release build. The two clocks are asynchronous. The register port crosses between them by a four-phase handshake, and its crossings are bounded in the constraints rather than timed (Correlator specification, Clocks, modes and resets).
+The arrivals are the sign-off's figures ``clock_arrival_clk_func_*`` and ``clock_arrival_host_clk_func_*`` of the top's whole run in the build of release 1.1 (``runs/release_1_1.rst``). The two clocks are asynchronous. The register port crosses between them by a four-phase handshake, and its crossings are bounded in the constraints rather than timed (Correlator specification, Clocks, modes and resets).
 
 Every view is written with its clocks propagated and a source latency of 0, so its arcs count from the clock pin and take in the tree inside the block. The partition's views give the insertion delay from ``clk`` to its registers as the view's clock tree path (1.567 ns slow, 1.024 ns typical, 0.720 ns fast). The top's tree balances the top's own registers against the partitions' registers, that is against the arrival at a partition's ``clk`` pin plus that insertion delay, and brings the four ``clk`` pins within 0.006 ns at the slow corner on the placed top (placement estimate) of each other.
 
@@ -158,7 +158,7 @@ The SPEF of each corner is taken from the whole sign-off run where that run read
 Latencies
 ---------
 
-The latency testbench (``tb/latency_tb.sv``, ``make latency``, ``latency-synth`` and ``latency-final``) measures both latencies of the specification at the top's ports, on the RTL, on the synthesized netlists and on the final netlists of the release build of release 1.0 (``runs/release_1_0.rst``):
+The latency testbench (``tb/latency_tb.sv``, ``make latency``, ``latency-synth`` and ``latency-final``) measures both latencies of the specification at the top's ports, on the RTL, on the synthesized netlists and on the final netlists of the build of release 1.1 (``runs/release_1_1.rst``):
 
 ============================================== ========== ====== =========== =====
 Latency                                        Limit      RTL    Synthesized Final
@@ -217,7 +217,7 @@ manifest.json               Path, size and SHA-256 of every file, the source of 
                             working tree differed from it
 =========================== ===============================================================
 
-The top's views are written with the partition's views from its flow (``build/corr_part/abstract``), which the top's flow and its sign-off read. On the release build both levels passed (``HANDOFF PASS``): every view was read back at the slow, typical and fast corners in func mode and at the slow corner in shift mode with no warning and no loaded net without parasitics, and the top's SPEF came from its whole sign-off run, which read the same database.
+The top's views are written with the partition's views from its flow (``build/corr_part/abstract``), which the top's flow and its sign-off read. On the build of release 1.1 both levels passed (``HANDOFF PASS``): every view was read back at the slow, typical and fast corners in func mode and at the slow corner in shift mode with no warning and no loaded net without parasitics, and the top's SPEF came from its whole sign-off run, which read the same database.
 
 Open items
 ----------
@@ -225,6 +225,6 @@ Open items
 - Of the 3% of IR drop a rail, the top takes 1.5% from its feed points to the partitions' pins and its own cells, and each partition 1.5% from its pins to its cells. The chip's grid up to the feed points must come on top of that, and the specification leaves no share for it.
 - The views are written from each level's flow constraints, which leave ``scan_en`` free (at the top also ``test_mode`` and ``scan_in``), so that the shift paths are held to the func period. No view is written for shift mode, which is timed by each level's sign-off and by flat timing.
 - The top's views and the sign-off read the platform's copy of the cell Liberty, revision 0.1.3. The kit's later revision is 3 to 6% slower. The partition is closed against the later revision.
-- The top is not signed off. Release 1.0 (commit ``24ae31d``) misses setup by 0.242 ns at the slow corner in func mode on 8 of 6,050 endpoints, among them the sequencer's pixel counter and the phase loop's stage3 to stage4 paths (``signoff/pending``, row ``corr_top:slack``; ``runs/release_1_0.rst``). At the typical and fast corners setup holds (+1.435 and +2.152 ns), and hold holds at every corner. The partition is signed off.
-- The four partitions' ``clk`` pins arrive 0.376 ns apart at the slow corner (0.985 to 1.361 ns, P0 first) and 0.260 ns apart at the fast corner on the release build, against the 0.107 ns that the port budgets leave for wire and clock difference. Every crossing meets setup and hold in flat timing all the same (``doc/bus_plan.rst``, Tables).
+- Both levels are signed off in release 1.1 (commit ``f6c87fd``, ``runs/release_1_1.rst``). The top's setup margin is +0.159 ns at the slow corner (+1.385 and +2.089 ns at the typical and fast corners), and +0.134 ns in flat timing with the kit's later cell Liberty; hold is +0.049 ns at the fast corner.
+- The four partitions' ``clk`` pins arrive 0.312 ns apart at the slow corner (0.936 to 1.248 ns, P0 first) and 0.217 ns apart at the fast corner on the build of release 1.1, against the 0.107 ns that the port budgets leave for wire and clock difference. Every crossing meets setup and hold in flat timing all the same (``doc/bus_plan.rst``, Tables).
 - The code SRAMs end 1.28 um and the partitions 1.08 um from the top's east die edge, so a neighbour's wells must keep NW.b1 (1.8 um) and NBL.c (3.2 um) from them: integration must leave at least 2 um between the block's outline and any other well.

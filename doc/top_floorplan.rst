@@ -50,7 +50,7 @@ The service nets run on Metal2 to Metal5 under the stripes. The pair's via stack
 Strip height
 ------------
 
-The specification sizes the top at 52% utilization of its instances at the floorplan over its own area, the die less the partitions. After scan replacement the cells take 245,700 and the code SRAMs 186,361, 432,061 in all, which gives an own area of 830,900. The channels, the service channel, the east margin and the north channel now take 77,366 of it (in the earlier outline 243,600, which held almost no logic), which leaves 697.7 for the strip, hence 184 rows and 52.15% at the floorplan. Its area, 751,162, is that of the earlier outline's 180-row strip (752,141), which routed: the strip is 25.44 narrower and 15.12 taller. A strip of 178 rows with the earlier 20.16 service channel overflowed global routing by 2,454, over and between the code SRAMs as well as at P0's pin column (``runs/top_outline.rst``).
+The specification sizes the top at 52% utilization of its instances at the floorplan over its own area, the die less the partitions. After scan replacement the cells take 245,700 and the code SRAMs 186,361, 432,061 in all, which gives an own area of 830,900. The channels, the service channel, the east margin and the north channel now take 77,366 of it (in the earlier outline 243,600, which held almost no logic), which leaves 697.7 for the strip, hence 184 rows and 52.15% at the floorplan. Its area, 751,162, is that of the earlier outline's 180-row strip (752,141), which routed: the strip is 25.44 narrower and 15.12 taller. A strip of 178 rows with the earlier 20.16 service channel overflowed global routing by 2,454, over and between the code SRAMs as well as at P0's pin column (``runs/top_outline.rst``). The outline is locked since. In release 1.1 the restructured phase loop added about 8,800 of cells and the shared reset ties (``ties.tcl``, up to 8 flops of one register a tie) took 12,100 away, so the cells take 243,393 at the floorplan and utilization is 51.9% (``runs/top_rtl_closure.rst``).
 
 The earlier outline's trial of strips is kept below, because it showed that the strip itself needs this much room. The two strips were placed and globally routed with the same netlist and settings. Slacks are from placement, with ideal clocks and before timing repair:
 

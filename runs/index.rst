@@ -38,6 +38,13 @@ outline try U           corr_top  route     -0.588   -9.7     -0.41    125      
 outline try U ECO       corr_top  sign-off  -0.242   -0.726   +0.051   n/a       0          n/a        signoff_verdicts.rst
 release 1.0 partition   corr_part sign-off  +0.384   0.00     +0.072   n/a       0          60.65%     release_1_0.rst
 release 1.0 top         corr_top  sign-off  -0.242   -0.726   +0.051   n/a       0          52.1% plan release_1_0.rst
+try W                   corr_top  tree      -0.252   n/a      n/a      n/a       n/a        n/a        top_rtl_closure.rst
+try X                   corr_top  grt       +0.016   0.00     n/a      n/a       n/a        53.2% plan top_rtl_closure.rst
+try Y                   corr_top  grt       -1.561   n/a      -0.094   13        n/a        51.7% plan top_rtl_closure.rst
+try Z                   corr_top  route     +0.051   0.00     -0.046   57        20 to 40   n/a        top_rtl_closure.rst
+try Z2 ECO round 4      corr_top  ECO       -1.441   n/a      +0.052   57        0          n/a        top_rtl_closure.rst
+release 1.1 partition   corr_part sign-off  +0.384   0.00     +0.072   n/a       0          60.65%     release_1_1.rst
+release 1.1 top (try R) corr_top  sign-off  +0.159   0.00     +0.049   57        0          51.9% plan release_1_1.rst
 phase loop restructure  top logic synth     n/a      n/a      n/a      n/a       n/a        n/a        phase_loop_timing.rst
 outline 2, try D        corr_top  grt       n/a      n/a      n/a      35,233    n/a        52.1% plan top_outline.rst
 outline 2, try G        corr_top  grt       n/a      n/a      n/a      1,007     n/a        52.1% plan top_outline.rst
@@ -59,3 +66,5 @@ An earlier clean rebuild (``make signoff NUM_CORES=8 TOP_CORES=8`` in a fresh cl
 The partition rebuilt on the platform's technology and cell LEF (``make part-abstract NUM_CORES=8``, 30 min from synthesis to its views) went through its ECO with setup +0.224 ns (kit Liberty, extracted) and 43 hold buffers, and its whole run passed every check (``signoff_verdicts.rst``). ``scripts/scan_shift.sh part`` shifts 128 bits through both chains of its final netlist with none wrong (1,449 and 1,448 flops), ``make latency-synth`` gives 8 and 15 cycles on the synthesized netlists of both levels, and ``make handoff-part`` writes and reads back the partition's views. The top of outline 2 was placed and globally routed in sixteen tries (``top_outline.rst``), none of which routed cleanly, so the top's final-netlist checks, flat timing and utilization of a finished top were not run.
 
 Release 1.0 (commit ``24ae31d``): ``make signoff`` in a clean clone with ``build/`` empty, then ``signoff run --release`` at both levels; the partition reads ``SIGNOFF PASS`` and the top ``SIGNOFF FAIL`` on slack (-0.242 ns) and record (``release_1_0.rst``).
+
+Release 1.1 (commit ``f6c87fd``): the partition from a clean clone with ``make signoff``, the top from the same build after its ECO changed, the project's checks by hand, and ``signoff run --release`` at both levels; both read ``SIGNOFF PASS`` (``release_1_1.rst``). The rows of tries W to Z2 give the flow's own slack at the stage named (Z2's last ECO round against the flow's constraints).

@@ -3,6 +3,21 @@ Whole sign-off runs
 
 ``signoff run signoff/NAME.toml --record`` (signoff 1.6d), every check, both modes, on the partition's ECO database and the second routed top of the earlier outline after its ECO with edits, and a partial run of the top in the locked outline before its ECO. Excerpts of each run's report.json; the figures are also in ``signoff.csv``.
 
+Release 1.1
+-----------
+
+The top of release 1.1 (try R, ``top_rtl_closure.rst``), ``signoff run signoff/corr_top.toml -j 8 --record`` from a checkout beside the lock with ``build/`` linked to the release build: ``SIGNOFF PASS corr_top: 30 passed; not applicable: frozen, rebuilt, faults, record``. Excerpts of its report::
+
+    slack       setup/func/slow_1p08V_125C   0.15918 ns, prof_ready to u_readout.prof_data[43]
+                hold/func/fast_1p32V_m40C    0.049118 ns, u_readout.fifo[1].entry[30] to u_readout.fifo[7].entry[30] (SCD)
+    ir          drop/VDD 0.23642 % (2.84 mV), drop/VSS 0.19642 % (2.36 mV)
+    clocks      slew/func/typ 97.451 ps; port skew 0.22643 ns (clk), 0.38623 ns (host_clk) at the slow corner
+    electrical  0 pins over at every corner; worst capacitance 288.2 fF (at most 300), worst code SRAM input slew 0.426 ns (at most 0.5952)
+    mutants     all 90 % (27 of 30), control 95 % (19 of 20); survivors 8, 13, 22 and control 101, as in release 1.0
+    goals       die_area_um2 4.6131e+06 (at most 4.616e+06), bench_samples_per_cycle 8
+
+The release runs of both levels are in ``release_1_1.rst``. The partition's release run read ``SIGNOFF PASS corr_part: 30 passed`` with the figures of its earlier runs below.
+
 corr_part
 ---------
 

@@ -45,3 +45,5 @@ Round Setup, ns    Hold, ns    Slew / capacitance violations
 ===== ============ =========== ============================
 
 OpenSTA on round 2's and round 4's databases with their slow-corner extraction and sign-off's functional constraints read +0.159 ns (``u_readout.prof_data[43]``, from ``prof_ready``) and -1.441 ns (``u_readout.read_pointer[1]`` to ``u_readout.prof_data[24]``). In round 4 the path ran through ``fanout8942``, a buf_1 on 0.305 pF with 1.9 ns of slew (1.41 ns of delay), and an a221oi_1 with 1.2 ns of slew: design repair judges the nets that it makes without parasitics (EST-0027). Round 2's -0.282 ns against the flow's constraints lies on ``rst_n`` through the reset bypass to the counters' RESET_B pins, which only the flow's constraints time, since they leave ``test_mode`` free; the shift mode's constraints read no violation on that database. The ECO now keeps its best round (commit ``926b12b``): a round that leaves the layout worse than the best before it, with fewer slew and capacitance violations first, then hold met, then setup, ends the rounds, and the best round's database is the result. On Z2 that is round 2.
+
+Try R, commit ``926b12b``, is the release build (``release_1_1.rst``): the routed top of Z2's inputs, built in a clean clone, with the ECO run again. Its rounds read, against the flow's constraints, setup -0.236, -0.282 and -0.630 ns and hold -0.035, +0.049 and +0.052 ns; round 3 was worse than round 2, so the rounds ended and round 2's layout is the result. Its whole sign-off run reads ``SIGNOFF PASS`` (30 passed): setup +0.159 ns at the slow corner on ``prof_ready`` to ``u_readout.prof_data[43]``, hold +0.049 ns at the fast corner, no slew, capacitance, DRC or router violation. Utilization at the floorplan is 51.9% of the own area (243,393 um2 of cells: two more flops than Y and DROPPED's new logic). Flat timing passes at both corners in both modes, also with the kit's later cell Liberty (+0.134 ns).

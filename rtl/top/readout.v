@@ -12,9 +12,9 @@ module readout #(
   output wire        queued,
   input  wire [48:0] rd_bus,
   output reg  [12:0] request,
-  output reg         prof_valid,
+  output wire        prof_valid,
   input  wire        prof_ready,
-  output reg  [63:0] prof_data
+  output wire [63:0] prof_data
 );
 
   localparam [4:0] LAST_LAG    = LAGS - 1;
@@ -132,8 +132,24 @@ module readout #(
     end
   endgenerate
 
-  wire stored = write_pointer != read_pointer;
-  wire pop    = stored & (~prof_valid | prof_ready);
+  // port registers, front word and skid word
+  reg        ready_seen;
+  reg        offered;
+  reg        front_valid;
+  reg [63:0] front_word;
+  reg        skid_valid;
+  reg [63:0] skid_word;
+
+  // prof_ready only loads ready_seen, so a transfer is known one edge late. From the edge
+  // that takes the front word, the port shows the skid word, which already follows it.
+  wire taken = ready_seen & offered;
+
+  assign prof_valid = taken ? skid_valid : front_valid;
+  assign prof_data  = taken ? skid_word : front_word;
+
+  wire        stored = write_pointer != read_pointer;
+  wire        pop    = stored & (taken | ~skid_valid);
+  wire [63:0] head   = entries[64 * read_pointer[3:0] +: 64];
 
   assign busy   = active | (outstanding != 5'd0);
   assign queued = stored | prof_valid;
@@ -157,13 +173,36 @@ module readout #(
   // stream
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prof_valid <= 1'b0;
-      prof_data  <= 64'd0;
-    end else if (pop) begin
-      prof_valid <= 1'b1;
-      prof_data  <= entries[64 * read_pointer[3:0] +: 64];
-    end else if (prof_ready) begin
-      prof_valid <= 1'b0;
+      ready_seen  <= 1'b0;
+      offered     <= 1'b0;
+      front_valid <= 1'b0;
+      front_word  <= 64'd0;
+      skid_valid  <= 1'b0;
+      skid_word   <= 64'd0;
+    end else begin
+      ready_seen <= prof_ready;
+      offered    <= prof_valid;
+
+      if (taken) begin
+        if (skid_valid) begin
+          front_word <= skid_word;
+          skid_valid <= stored;
+          if (stored)
+            skid_word <= head;
+        end else begin
+          front_valid <= stored;
+          if (stored)
+            front_word <= head;
+        end
+      end else if (!front_valid) begin
+        front_valid <= stored;
+        if (stored)
+          front_word <= head;
+      end else if (!skid_valid) begin
+        skid_valid <= stored;
+        if (stored)
+          skid_word <= head;
+      end
     end
   end
 

@@ -183,18 +183,12 @@ module readout #(
       ready_seen <= prof_ready;
       offered    <= prof_valid;
 
-      if (taken) begin
-        if (skid_valid) begin
-          front_word <= skid_word;
-          skid_valid <= stored;
-          if (stored)
-            skid_word <= head;
-        end else begin
-          front_valid <= stored;
-          if (stored)
-            front_word <= head;
-        end
-      end else if (!front_valid) begin
+      if (taken & skid_valid) begin
+        front_word <= skid_word;
+        skid_valid <= stored;
+        if (stored)
+          skid_word <= head;
+      end else if (taken | !front_valid) begin
         front_valid <= stored;
         if (stored)
           front_word <= head;

@@ -42,6 +42,8 @@ Profile stream
 
 A beat is transferred at a rising edge of ``clk`` at which ``prof_valid`` and ``prof_ready`` are both 1. Once ``prof_valid`` is 1 it stays 1, with ``prof_data`` unchanged, until the beat is transferred. ``prof_ready`` may be held low for any time without loss of the beats that are already queued. ``prof_valid`` is 0 while ``rst_n`` is asserted and in the cycle after its release.
 
+``prof_ready`` is registered at the port, and the block learns one cycle late whether the beat on the port was transferred. A skid register already holds the next beat for that case, so the rules above hold exactly as written. No beat is transferred at an edge at which ``prof_ready`` is 0, so the host receives no beat after it drops ``prof_ready`` and needs room for none. With ``prof_ready`` held at 1, a beat is transferred in every cycle in which one is queued.
+
 ======= ============= =================================================================
 Bits    Field         Description
 ======= ============= =================================================================

@@ -162,7 +162,7 @@ At the macro port a read-modify-write write comes first, then its read, then a d
 Top
 ~~~
 
-The sequencer keeps the run state, the code period count, segment and pixel counters and the state of both banks, and drives the control bus. The code store reads one 64-chip word every 32 cycles from the bank in force, reads word 0 of the next period's bank ahead of the period start, and feeds a delay line with taps every LAGS chips, one for each partition's code slot. The phase loop receives the tracking partial and the peak, measures the angle and updates the phase. The readout issues drain requests against free places in a 16-beat output FIFO and drives the stream. The register port and register file are described in the interface chapter.
+The sequencer keeps the run state, the code period count, segment and pixel counters and the state of both banks, and drives the control bus. The code store reads one 64-chip word every 32 cycles from the bank in force, reads word 0 of the next period's bank ahead of the period start, and feeds a delay line with taps every LAGS chips, one for each partition's code slot. The phase loop receives the tracking partial and the peak, measures the angle and updates the phase. The readout issues drain requests against free places in a 16-beat output FIFO and drives the stream. It registers ``prof_ready`` at the port and holds the beat after the one on the port in a skid register, so the host's ready drives a single flop, and ``prof_valid`` and ``prof_data`` leave through a 2:1 multiplexer that this flop selects. The register was added because the routed top of release 1.1 had its worst setup path from ``prof_ready`` to ``u_readout.prof_data[43]``, +0.159 ns at the slow corner in its sign-off run, and flat timing with the kit's later cell Liberty read +0.023 ns at the top's ports. The register port and register file are described in the interface chapter.
 
 Partition ports and buses
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -151,13 +151,26 @@ Dump bank. At a segment end the accumulators are copied into a dump bank of 2 x 
 
 Rotator. The CORDIC direction bits depend on the phase alone, so they are computed once a segment, two iterations a cycle. The rotator then takes one lag every two cycles from the dump bank, through a pipeline of two iterations a stage.
 
-Profile bank. Two ``profile_ram`` macros (256 x 48) hold the two banks, at address pixel x LAGS + lag. The filling bank is read at even slots and written at odd slots, so LAGS lags take 2 x LAGS of the 64 slots of a segment. A read is registered at the macro's pins, summed with the rotated partial and saturated into the write-data register, and written two cycles after its read. The first segment of a pixel writes without reading. The last write of a segment lands within 90 cycles of the dump. The other bank serves drain reads.
+Profile bank. Two ``profile_ram`` macros (256 x 48) hold the two banks, at address pixel x LAGS + lag. The filling bank is read at even edges and written at odd edges, so LAGS lags take 2 x LAGS of the 64 cycles of a segment. A read is registered at the macro's pins, summed with the rotated partial and saturated into the write-data register, and written at the third edge after the read. The first segment of a pixel writes without reading. The other bank serves drain reads.
 
-Peak. During the last segment of a pixel the partition keeps the running maximum of \|I\| + \|Q\| over the words it writes. When the segment is done it sends its peak south. Each partition passes on the larger of its own peak and the one from the north, its own on a tie, so the top receives the pixel's peak within 110 cycles of its last segment end.
+Peak. During the last segment of a pixel the partition keeps the running maximum of \|I\| + \|Q\| over the words it writes. When the segment is done it sends its peak south for one cycle. Each partition passes on the larger of its own peak and the one from the north, its own on a tie. Partition p sends its own peak at the edge at which the peak from the north reaches its merge, so the peaks of all four partitions are compared.
 
-Readout. A drain request on the control bus names partition, lag, pixel and bank. All partitions see it in the same cycle after equalization, at edge E. The addressed partition p delays the request by 3 - p cycles and reads its RAM, and its answer is in its own readout output register at edge E + 7 - p. Every answer therefore reaches the top's readout receive register 12 cycles after its request was launched, and answers never meet in a merge.
+The edges of a segment's write and peak are the same in every partition. They are counted as in the phase loop table, from edge 0 at which the segment's last chips enter the accumulators and the control word that carries the dump leaves the equalizer:
 
-At the macro port a read-modify-write write comes first, then its read, then a drain read. The top drains only a bank that is waiting for delivery, so its drains never meet another access. A drain of the filling bank is served in the slots that the read-modify-write leaves free, and in a busy slot it returns the word of the other access. A pixel's first segment therefore leaves its LAGS read slots free.
+============================================= =========== ==========================================
+Event                                         Edge        Notes
+============================================= =========== ==========================================
+Profile RAM read of lag l                     14 + 2l     14 to 60, none in a pixel's first segment
+Profile RAM write of lag l                    17 + 2l     17 to 63
+Own peak on ``peak_out``, partition p         71 - 2p     After the pixel's last segment
+Pixel's peak in the top's receive register    72
+============================================= =========== ==========================================
+
+A profile RAM edge is the ``clk`` edge at which the macro takes the access.
+
+Readout. A drain request on the control bus names partition, lag, pixel and bank. All partitions see it in the same cycle after equalization, at edge E. The addressed partition p delays the request by 3 - p cycles and reads its RAM at edge E + 5 - p, and its answer is in its own readout output register at edge E + 7 - p. Every answer therefore reaches the top's readout receive register 12 cycles after its request was launched, and answers never meet in a merge.
+
+At the macro port a read-modify-write write comes first, then its read, then a drain read. The top drains only a bank that is waiting for delivery, so its drains never meet another access. A drain of the filling bank whose RAM edge is a read or write edge of the segment returns the word of that access, which is the stored word of the lag being read or the word being written. At any other edge it returns the word as written up to that edge. A pixel's first segment therefore leaves its LAGS read edges free.
 
 Top
 ~~~
@@ -205,6 +218,8 @@ Bits   Field        Meaning
 
 The top holds the phase on the bus between updates, so the equalized copy of the phase field is each partition's phase register. The strobe is 1 in the cycle that carries a new phase, for observers of the bus.
 
+Two dumps must be at least 4 cycles apart, because partition p sends a dump's tracking partial 3 - p cycles after it loads it and the next dump replaces it. After a dump that writes, the next dump must wait 64 cycles (one segment), because the rotator reads the dump bank and the segment's flags for 2 x LAGS cycles after the dump.
+
 Clocks, modes and resets
 ------------------------
 
@@ -223,7 +238,7 @@ The register port crosses between the clocks by a four-phase handshake. The host
 
 Each partition synchronizes ``rst_n`` itself and does nothing until the control bus starts a segment, so releases that differ by a cycle between partitions are harmless.
 
-The partition's reset is asserted asynchronously. As soon as ``rst_n`` falls, every bus output of the partition is 0, before any clock edge. Its registers first load on the third ``clk`` edge after ``rst_n`` rises, since the synchronizer takes the first two, or on the first edge while ``test_mode`` is 1. While ``test_mode`` is 1 the clock gates of the lag array and the dump bank pass every edge, so the accumulators also add between a dump and the next segment start.
+The partition's reset is asserted asynchronously. As soon as ``rst_n`` falls, every bus output of the partition is 0, before any clock edge. Its registers first load on the third ``clk`` edge after ``rst_n`` rises, since the synchronizer takes the first two, or on the first edge while ``test_mode`` is 1. While ``test_mode`` is 1 the clock gates of the lag array and the dump bank pass every edge, so the accumulators also add between a dump and the next segment start. The dump bank, the segment's flags and its phase then load from the accumulators, the control bus and the phase bus at every edge, as any register behind a clock gate does in scan capture. Whether a segment is written is decided at its dump, but under ``test_mode`` each lag is rotated and written with the first, last, pixel and bank flags of the control word in force when the rotator takes it.
 
 Memories
 --------

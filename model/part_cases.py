@@ -14,12 +14,19 @@ PARTS = model.PARTS
 BANK_PIXELS = model.BANK_PIXELS
 SEGMENT = model.SEGMENT_CYCLES
 
-# edges from the entry edge of a control word to the partition's own output, less k x p in partition p.
-# The peak's figure is the partition's as built: only a bound is required of it, but the north's
-# peak must meet the own one in the same edge to be merged.
-DUMP_EDGES = (7, 2)
-ANSWER_EDGES = (10, 2)
-PEAK_EDGES = (74, 3)
+# Edges on the scale of the specification's phase loop table, where partition p takes a control
+# word from its equalizer 3 - p edges after its entry register took it. E is that edge for a drain.
+EQUALIZED = 3
+DUMP_SEND = 4      # own tracking partial on dump_out at DUMP_SEND - p
+PEAK_SEND = 71     # own peak on peak_out at PEAK_SEND - 2p
+RMW_READ = 14      # profile RAM read of lag l at RMW_READ + 2l
+RMW_WRITE = 17     # profile RAM write of lag l at RMW_WRITE + 2l
+DRAIN_READ = 5     # drain read at E + DRAIN_READ - p
+DRAIN_ANSWER = 7   # answer on rd_out at E + DRAIN_ANSWER - p
+
+# shortest spacing of two dumps, and from a dump that writes to the next dump
+DUMP_SPACING = 4
+WRITE_SPACING = SEGMENT
 
 # a new phase enters every partition this many edges after the dump of its segment
 PHASE_EDGES = 15
@@ -27,9 +34,8 @@ PHASE_EDGES = 15
 # ADC words after the last segment of a model run
 TAIL_WORDS = 1200
 
-# drains of a bank within this window of a dump that writes it may meet the read-modify-write
-BUSY_BEFORE = 16
-BUSY_AFTER = 100
+# edges to wait after a dump before its words are drained
+SETTLE = 100
 
 # control bus fields
 SEG_START = 1 << 0
@@ -37,6 +43,8 @@ DUMP = 1 << 1
 DUMP_WRITE = 1 << 2
 DUMP_FIRST = 1 << 3
 DUMP_LAST = 1 << 4
+DUMP_PIXEL = 0xF << 5
+DUMP_BANK = 1 << 9
 TRACK_VALID = 1 << 10
 RD_REQ = 1 << 18
 STROBES = SEG_START | DUMP | RD_REQ
@@ -45,12 +53,23 @@ STROBES = SEG_START | DUMP | RD_REQ
 MODE_RST_N = 1 << 0
 MODE_TEST = 1 << 1
 MODE_CLEARED = 1 << 8
-MODE_ANY_OF = 1 << 9
-MODE_OWN_WORD = 1 << 10
 
 
-def latency(edges, part):
-    return edges[0] - edges[1] * part
+def from_entry(part, edge):
+    """Edges from the entry of a control word in partition part to edge `edge` of the specification's scale."""
+    return EQUALIZED - part + edge
+
+
+def dump_latency(part):
+    return from_entry(part, DUMP_SEND - part)
+
+
+def peak_latency(part):
+    return from_entry(part, PEAK_SEND - 2 * part)
+
+
+def answer_latency(part):
+    return from_entry(part, DRAIN_ANSWER - part)
 
 
 def control(seg_start=False, dump=False, write=False, first=False, last=False, pixel=0, bank=0,
@@ -182,16 +201,17 @@ class Partition:
         self.count = len(self.cycles)
         self.words = [{}, {}]
         self.unknown = [set(), set()]
-        self.dumps = []
+        # profile RAM of each bank: address -> [(edge, word)] in edge order, None for a cut write
+        self.stored = [{}, {}]
+        # read-modify-write slots of each bank: edge -> (kind, address, word)
+        self.busy = [{}, {}]
+        self.collisions = {"read": 0, "write": 0}
         self.drains = []
         self.partials = []
         self.peaks = []
         self.own_dump = {}
         self.own_peak = {}
         self.own_rd = {}
-        self.alternatives = []
-        self.any_of = {}
-        self.own_word = set()
 
     def loaded(self, edge):
         """Registers load at this edge, which needs rst_n high and, outside test_mode, the synchronizer done."""
@@ -227,11 +247,13 @@ class Partition:
         acc_q = np.zeros(LAGS, dtype=np.int64)
         known = False
         seg_open = False
+        last_dump = last_write = None
         for edge, cycle in enumerate(self.cycles):
             history = history[2:] + list(self.own_code(edge))
             if not self.loads[edge]:
                 known = False
                 seg_open = False
+                last_dump = last_write = None
                 continue
             ctl = cycle.ctl
             part = cycle.part
@@ -257,6 +279,12 @@ class Partition:
             acc_i = np.array([model.signed(int(v), 16) for v in acc_i])
             acc_q = np.array([model.signed(int(v), 16) for v in acc_q])
             if dump:
+                assert last_dump is None or edge - last_dump >= DUMP_SPACING, "dumps too close at edge %d" % edge
+                assert last_write is None or edge - last_write >= WRITE_SPACING, \
+                    "dump too soon after a write at edge %d" % edge
+                last_dump = edge
+                if ctl & DUMP_WRITE:
+                    last_write = edge
                 self.dump(edge, part, ctl, cycle, snapshot)
             if ctl & RD_REQ and (ctl >> 19 & 3) == part:
                 self.drain(edge, part, ctl)
@@ -266,7 +294,7 @@ class Partition:
         if ctl & TRACK_VALID and (ctl >> 11 & 3) == part:
             lag = ctl >> 13 & 0x1F
             assert known and lag < LAGS, "tracking partial at edge %d is not defined" % edge
-            at = edge + latency(DUMP_EDGES, part)
+            at = edge + dump_latency(part)
             if self.survives(edge, at):
                 assert at not in self.own_dump
                 self.own_dump[at] = partial_word(acc_i[lag], acc_q[lag])
@@ -274,14 +302,16 @@ class Partition:
         if not ctl & DUMP_WRITE:
             return
         assert known, "profile write at edge %d from undefined accumulators" % edge
-        bank = ctl >> 9 & 1
-        pixel = ctl >> 5 & 0xF
+        final = edge + from_entry(part, RMW_WRITE + 2 * (LAGS - 1))
+        window = range(edge, min(final + 1, self.count))
+        cut = next((e for e in window if not self.loads[e]), None)
+        flags, phase = self.segment_flags(edge, ctl, cycle.phase, window)
+        bank = flags >> 9 & 1
+        pixel = flags >> 5 & 0xF
         assert pixel < BANK_PIXELS
-        first = bool(ctl & DUMP_FIRST)
-        phase = cycle.phase & 0xFFFF
-        rot_i, rot_q = model.rotate(acc_i, acc_q, phase)
+        first = bool(flags & DUMP_FIRST)
+        rot_i, rot_q = model.rotate(acc_i, acc_q, phase & 0xFFFF)
         words = self.words[bank]
-        old = {}
         new = {}
         for lag in range(LAGS):
             address = pixel * LAGS + lag
@@ -293,63 +323,88 @@ class Partition:
                 stored = words[address]
                 word_i = int(np.clip(model.signed(stored, 24) + int(rot_i[lag]), model.PROFILE_MIN, model.PROFILE_MAX))
                 word_q = int(np.clip(model.signed(stored >> 24, 24) + int(rot_q[lag]), model.PROFILE_MIN, model.PROFILE_MAX))
-            if address in words:
-                old[address] = words[address]
             new[address] = profile_word(word_i, word_q)
-        window = range(edge, min(edge + BUSY_AFTER + 1, self.count))
-        if all(self.loads[e] and not self.cycles[e].test_mode for e in window):
+        self.slots(edge, part, bank, first, new, cut)
+        if cut is not None:
+            # cut by a reset: every word of the pixel may be old or new
+            self.unknown[bank] |= set(new)
+        else:
             words.update(new)
             self.unknown[bank] -= set(new)
-            self.dumps.append((edge, bank, pixel, first, old, new))
-        else:
-            # cut by a reset or test_mode: every word of the pixel may be old or new
-            self.unknown[bank] |= set(new)
-        if ctl & DUMP_LAST:
+        if flags & DUMP_LAST:
             magnitudes = [magnitude_of(new[pixel * LAGS + lag]) for lag in range(LAGS)]
             lag = int(np.argmax(magnitudes))
-            at = edge + latency(PEAK_EDGES, part)
+            at = edge + peak_latency(part)
             if self.survives(edge, at):
                 assert at not in self.own_peak
                 self.own_peak[at] = peak_word(part, lag, magnitudes[lag])
                 self.peaks.append((edge, pixel, bank, lag, magnitudes[lag]))
+
+    def segment_flags(self, edge, ctl, phase, window):
+        """Flags and phase that the segment is written with. Under test_mode both load from the control
+        and phase buses at every edge, so the vectors must then hold them and zero chips over the write."""
+        if not any(self.cycles[e].test_mode for e in window):
+            return ctl, phase
+        fields = DUMP_FIRST | DUMP_LAST | DUMP_PIXEL | DUMP_BANK
+        later = self.cycles[edge + 1]
+        for e in window[1:]:
+            cycle = self.cycles[e]
+            assert cycle.test_mode and cycle.ctl & fields == later.ctl & fields \
+                and not cycle.ctl & (SEG_START | DUMP), \
+                "control word changes at edge %d while a write under test_mode loads its flags" % e
+            assert cycle.smp == 0 and cycle.phase == later.phase, \
+                "accumulators or phase change at edge %d while a write under test_mode loads its dump bank" % e
+        return later.ctl & fields | ctl & ~fields, later.phase
+
+    def slots(self, edge, part, bank, first, new, cut):
+        """Profile RAM accesses of a segment. A reset at edge cut stops them and leaves the words undefined."""
+        for lag, address in enumerate(sorted(new)):
+            read = edge + from_entry(part, RMW_READ + 2 * lag)
+            write = edge + from_entry(part, RMW_WRITE + 2 * lag)
+            word = new[address]
+            if cut is not None:
+                word = None
+                write = min(write, cut)
+            if not first and (cut is None or read < cut):
+                assert read not in self.busy[bank]
+                self.busy[bank][read] = ("read", address, None)
+            if cut is None or write < cut:
+                assert write not in self.busy[bank]
+                self.busy[bank][write] = ("write", address, word)
+            self.stored[bank].setdefault(address, []).append((write, word))
+
+    def word_at(self, bank, address, edge):
+        """The word of an address as a read at this edge finds it, None if it is not defined."""
+        for written, word in reversed(self.stored[bank].get(address, [])):
+            if written < edge:
+                return word
+        return None
 
     def drain(self, edge, part, ctl):
         lag = ctl >> 21 & 0x1F
         pixel = ctl >> 26 & 0xF
         bank = ctl >> 30 & 1
         assert lag < LAGS and pixel < BANK_PIXELS
-        address = pixel * LAGS + lag
-        at = edge + latency(ANSWER_EDGES, part)
+        at = edge + answer_latency(part)
         if not self.survives(edge, at):
             return
         assert at not in self.own_rd
-        assert address in self.words[bank] and address not in self.unknown[bank], \
-            "drain of an undefined word at edge %d" % edge
-        self.own_rd[at] = self.words[bank][address]
-        self.drains.append((edge, at, bank, pixel, lag))
+        read = edge + from_entry(part, DRAIN_READ - part)
+        self.drains.append((edge, at, read, bank, pixel, lag))
 
     def resolve_drains(self):
-        sets = {}
-        for edge, at, bank, pixel, lag in self.drains:
-            meeting = tuple(index for index, dump in enumerate(self.dumps)
-                            if dump[1] == bank and dump[0] - BUSY_BEFORE <= edge <= dump[0] + BUSY_AFTER)
-            if not meeting:
-                continue
+        """A drain in a read-modify-write slot of its bank returns the word of that access."""
+        for edge, at, read, bank, pixel, lag in self.drains:
             address = pixel * LAGS + lag
-            if any(address in self.dumps[index][5] for index in meeting):
-                self.own_word.add(at)
-            if meeting not in sets:
-                words = set()
-                limit = 0
-                for index in meeting:
-                    _, _, _, first, old, new = self.dumps[index]
-                    words |= set(new.values())
-                    if not first:
-                        words |= set(old.values())
-                    limit += LAGS if first else 2 * LAGS
-                sets[meeting] = len(self.alternatives)
-                self.alternatives.append((limit, sorted(words)))
-            self.any_of[at] = sets[meeting]
+            if read in self.busy[bank]:
+                kind, address, word = self.busy[bank][read]
+                self.collisions[kind] += 1
+                if kind == "read":
+                    word = self.word_at(bank, address, read)
+            else:
+                word = self.word_at(bank, address, read)
+            assert word is not None, "drain at edge %d reads an undefined word" % edge
+            self.own_rd[at] = word
 
     def outputs(self):
         lines = []
@@ -360,10 +415,6 @@ class Partition:
                 assert 1 <= cycle.moment <= 15
             if falls:
                 mode |= MODE_CLEARED
-            if edge in self.any_of:
-                mode |= MODE_ANY_OF | self.any_of[edge] << 16
-                if edge in self.own_word:
-                    mode |= MODE_OWN_WORD
             if not self.loads[edge]:
                 expected = [0] * 7
             else:
@@ -401,13 +452,6 @@ def write_run(folder, name, vectors, note):
         handle.write("// %d edges, generated by model/part_cases.py: %s\n" % (len(lines), note))
         for count, text in rows:
             handle.write("%d %s\n" % (count, text))
-    if partition.alternatives:
-        values = [len(partition.alternatives)]
-        for limit, words in partition.alternatives:
-            values += [limit, len(words)] + words
-        with open(os.path.join(folder, name + "_any.hex"), "w") as handle:
-            handle.write("// generated by model/part_cases.py\n")
-            handle.write("".join("%012x\n" % v for v in values))
     return partition
 
 
@@ -498,13 +542,13 @@ class TopRun:
                 owner = track[0]
                 if owner > part:
                     # the owner's partial comes from the north in the edge that the own partial would take
-                    at = end + latency(DUMP_EDGES, part)
+                    at = end + dump_latency(part)
                     vectors[at].dump = partial_word(part_i[segment.track_lag], part_q[segment.track_lag])
             vectors.set_phase(end + PHASE_EDGES, segment.phase_after)
             if pixel.accumulated and step == config.pixel_segments - 1:
                 north = self.north_peak(pixel)
                 if north is not None:
-                    vectors[end + latency(PEAK_EDGES, part) - 1].peak = north
+                    vectors[end + peak_latency(part) - 1].peak = north
                 if pixel.slot == BANK_PIXELS - 1 or pixel.index == result.pixels[-1].index:
                     banks.append((end, pixel.bank))
         drained = 0
@@ -535,7 +579,7 @@ class TopRun:
                 owner, own_lag = divmod(lag, LAGS)
                 vectors[edge].ctl |= control(drain=(owner, own_lag, slot, bank % 2))
                 if owner > self.part:
-                    at = edge + latency(ANSWER_EDGES, self.part)
+                    at = edge + answer_latency(self.part)
                     vectors[at].rd = 1 << 48 | profile_word(pixel.profile_i[lag], pixel.profile_q[lag])
                 edge += 1
         return edge
@@ -564,7 +608,7 @@ def run_workload(folder):
 
     # the partition's own words and partials are the model's
     result = top.result
-    for edge, at, bank, pixel, lag in partition.drains:
+    for edge, at, _, bank, pixel, lag in partition.drains:
         word = partition.own_rd[at]
         owner = [p for p in result.delivered if p.bank % 2 == bank and p.slot == pixel]
         assert any(profile_word(p.profile_i[part * LAGS + lag], p.profile_q[part * LAGS + lag]) == word
@@ -637,8 +681,8 @@ def run_resets(folder):
         vectors.extend(16)
         for bank in range(2):
             segment(vectors, control(dump=True, write=True, first=True, last=True, pixel=2 + bank, bank=bank))
-        vectors.extend(BUSY_AFTER)
-        for cut in (1, 3, 5, 8, 40, 60, latency(PEAK_EDGES, part) - 1):
+        vectors.extend(SETTLE)
+        for cut in (1, 3, 5, 8, 40, 60, peak_latency(part) - 1):
             vectors.extend(16)
             end = segment(vectors, control(dump=True, write=True, first=True, last=True, pixel=5, bank=0,
                                            track=(part, (7 * cut) % LAGS), drain=(part, cut % LAGS, 3, 1)))
@@ -648,11 +692,11 @@ def run_resets(folder):
                 vectors[end + 1].ctl |= SEG_START
             vectors.extend(end + cut - vectors.now)
             vectors.reset(hold=4, fall=2 + cut % 12, rise=6)
-            vectors.extend(latency(PEAK_EDGES, part) + 30)
+            vectors.extend(peak_latency(part) + 30)
         vectors.extend(12)
         segment(vectors, control(dump=True, write=True, first=True, last=True, pixel=5, bank=0,
                                  track=(part, 11)))
-        vectors.extend(BUSY_AFTER)
+        vectors.extend(SETTLE)
         drain_pixel(vectors, 5, 0)
         drain_pixel(vectors, 2, 0)
         drain_pixel(vectors, 3, 1, gap=1)
@@ -680,24 +724,52 @@ def run_hold(folder):
                 second = vectors.extend(1)
                 vectors[second].ctl |= control(dump=True, write=True, first=True, last=True, pixel=part,
                                                bank=part % 2, track=(part, (lag + 9) % LAGS))
-                vectors.extend(BUSY_AFTER)
+                vectors.extend(SETTLE)
                 drain_pixel(vectors, part, part % 2)
             vectors.extend(16)
 
-            # dumps 4 edges apart show every lag, of an odd sum under test_mode, and only the last
-            # one writes. Closer dumps are left out, because partition p loads the word at the dump
-            # and sends it 3 - p edges later, so a following dump would replace it.
+            # dumps at the shortest spacing show every lag, of an odd sum under test_mode, and only
+            # the last one writes
             end = segment(vectors, 0, length=SEGMENT - mode * (1 + 2 * step))
             for lag in range(LAGS):
-                vectors[end + 4 * lag].ctl |= control(dump=True, track=(part, lag))
+                vectors[end + DUMP_SPACING * lag].ctl |= control(dump=True, track=(part, lag))
             if not mode:
-                vectors[end + 4 * LAGS - 4].ctl |= control(dump=True, write=True, first=True, last=True,
-                                                           pixel=BANK_PIXELS - 1 - part, bank=1 - part % 2)
-                vectors.extend(BUSY_AFTER)
+                vectors[end + DUMP_SPACING * (LAGS - 1)].ctl |= control(
+                    dump=True, write=True, first=True, last=True, pixel=BANK_PIXELS - 1 - part, bank=1 - part % 2)
+                vectors.extend(SETTLE)
                 drain_pixel(vectors, BANK_PIXELS - 1 - part, 1 - part % 2)
             vectors.extend(16)
+        reload_flags(vectors, part)
     return write_run(folder, "hold", vectors, "accumulators held between a dump and the next segment start, "
-                                              "and open under test_mode, in every position")
+                                              "and open under test_mode, dumps at the shortest spacing, and "
+                                              "flags reloaded under test_mode, in every position")
+
+
+def reload_flags(vectors, part):
+    """A write under test_mode takes first, last, pixel and bank from the control words after its dump."""
+    def quiet(edge):
+        return 0, 0
+
+    vectors.reset(hold=5, part=part)
+    vectors.extend(12)
+    segment(vectors, control(dump=True, write=True, first=True, pixel=4, bank=0))
+    vectors.extend(LAGS // 2, busy=True)
+    start = vectors.extend(1, busy=True)
+    vectors[start].ctl |= SEG_START
+    vectors.extend(SEGMENT - 1, busy=True)
+
+    # the accumulators and the phase hold, so the reloaded dump bank keeps the segment's sums
+    vectors.test_mode = 1
+    end = vectors.extend(1, chips=quiet)
+    vectors[end].ctl |= control(dump=True, write=True, pixel=4, bank=0)
+    after = vectors.extend(from_entry(part, RMW_WRITE + 2 * LAGS), chips=quiet)
+    for cycle in vectors.cycles[after:]:
+        cycle.ctl |= control(write=True, first=True, last=True, pixel=5, bank=1)
+    vectors.test_mode = 0
+    vectors.extend(SETTLE)
+    drain_pixel(vectors, 5, 1)
+    drain_pixel(vectors, 4, 0, gap=1)
+    vectors.extend(16)
 
 
 def run_drain(folder):
@@ -744,7 +816,7 @@ def run_drain(folder):
     vectors.set_phase(vectors.now, 0x1234)
     seg = vectors.extend(1)
     vectors[seg].ctl |= SEG_START
-    vectors.extend(3 * SEGMENT + ANSWER_EDGES[0], busy=True)
+    vectors.extend(3 * SEGMENT + answer_latency(0), busy=True)
     for pixel in range(3):
         for n in range(SEGMENT):
             owner = n % PARTS
@@ -752,15 +824,17 @@ def run_drain(folder):
             vectors[seg + n].ctl |= control(drain=(owner, lag, n % 2, 0))
             if owner > 0:
                 word = int(vectors.rng.integers(0, 1 << 48))
-                vectors[seg + n + latency(ANSWER_EDGES, 0)].rd = 1 << 48 | word
+                vectors[seg + n + answer_latency(0)].rd = 1 << 48 | word
         seg += SEGMENT
         vectors[seg].ctl |= SEG_START * (pixel < 2) | control(dump=True, write=True, first=True,
                                                               last=pixel == 2, pixel=7 + pixel, bank=1)
-    vectors.extend(seg + BUSY_AFTER + 10 - vectors.now)
+    vectors.extend(seg + SETTLE + 10 - vectors.now)
     for pixel in range(7, 10):
         drain_pixel(vectors, pixel, 1)
     vectors.extend(20)
-    return write_run(folder, "drain", vectors, "drains of idle and filling banks")
+    partition = write_run(folder, "drain", vectors, "drains of idle and filling banks")
+    assert partition.collisions["read"] and partition.collisions["write"], partition.collisions
+    return partition
 
 
 def run_saturation(folder):
@@ -786,15 +860,15 @@ def run_saturation(folder):
 
     vectors.extend(16, chips=steady(1))
     segments(100, 1, first=True, checkpoint=True)
-    vectors.extend(BUSY_AFTER, chips=steady(1))
+    vectors.extend(SETTLE, chips=steady(1))
     drain_pixel(vectors, 9, 1)
     vectors.extend(12)
     segments(60, 1, checkpoint=True)
-    vectors.extend(BUSY_AFTER, chips=steady(1))
+    vectors.extend(SETTLE, chips=steady(1))
     drain_pixel(vectors, 9, 1)
     vectors.extend(12)
     segments(3, -1, checkpoint=True)
-    vectors.extend(BUSY_AFTER)
+    vectors.extend(SETTLE)
     drain_pixel(vectors, 9, 1, gap=2)
     vectors.extend(20)
     partition = write_run(folder, "saturation", vectors, "one pixel saturated in both directions of I and Q")
@@ -832,7 +906,7 @@ def run_phase(folder):
                     vectors[seg + n].ctl |= control(drain=(3, int(rng.integers(0, LAGS)),
                                                            int(rng.integers(0, BANK_PIXELS)), 0))
         seg = end
-    vectors.extend(BUSY_AFTER)
+    vectors.extend(SETTLE)
     for pixel in range(BANK_PIXELS):
         drain_pixel(vectors, pixel, 1)
         drain_pixel(vectors, pixel, 0, gap=pixel % 2)
@@ -890,7 +964,7 @@ def run_peak(folder):
         vectors.extend(SEGMENT - 1, chips=chips)
         end = vectors.extend(1, chips=chips)
         vectors[end].ctl |= control(dump=True, write=True, last=True, pixel=pixel, bank=pixel % 2)
-        at = end + latency(PEAK_EDGES, part)
+        at = end + peak_latency(part)
         vectors.extend(at + 12 - vectors.now)
         if north is not None:
             own = Partition(vectors)
@@ -901,9 +975,9 @@ def run_peak(folder):
 
     # a segment that writes no word sends no peak, while peaks from the north pass at any time
     seg = segment(vectors, control(dump=True, last=True, pixel=3, bank=1, track=(part, 4)))
-    for offset in (3, 9, 10, 40, latency(PEAK_EDGES, part) - 1):
+    for offset in (3, 9, 10, 40, peak_latency(part) - 1):
         vectors[seg + offset].peak = peak_word(3, offset % LAGS, int(rng.integers(0, 1 << 25)))
-    vectors.extend(latency(PEAK_EDGES, part) + 10)
+    vectors.extend(peak_latency(part) + 10)
     for pixel in range(BANK_PIXELS):
         drain_pixel(vectors, pixel, pixel % 2)
     vectors.extend(20)
@@ -945,9 +1019,10 @@ workload    A run of ``corr_top`` from the model seen at partition 1: 23 pixels 
 resets      Assertion and release of ``rst_n`` across the cycle under traffic, with ``test_mode`` at 0
             and 1, then resets that cut dumps, drains and peaks in flight, in every position
 hold        Accumulators held between a dump and the next segment start, and open under ``test_mode``,
-            in every position
-drain       Drains of idle banks, of the filling bank during a read-modify-write, and of one bank while
-            the other fills
+            dumps at the shortest spacing, and a write under ``test_mode`` whose flags reload from the
+            control bus, in every position
+drain       Drains of idle banks, of the filling bank in and between the read-modify-write slots, and of
+            one bank while the other fills
 saturation  One pixel of 163 segments that saturates I and Q in both directions and leaves saturation
 phase       One segment at each of 20 phases around the quadrant edges
 peak        Peaks at the first, last and middle lags, ties, merges with the north peak, and north peaks
@@ -979,13 +1054,7 @@ Mode bits Meaning
 3:2       ``part_index``
 7:4       Moment of a change of ``rst_n`` before the edge, in sixteenths of the period after the previous edge
 8         ``rst_n`` falls before this edge, and every bus output must be 0 at once
-9         ``rd_out`` may carry any word of the set in bits 31:16 instead of the expected word
-10        The drain reads a word that the read-modify-write itself changes, so its old word is no collision
 ========= ===========================================================================
-
-``NAME_any.hex`` holds the sets for drains that meet a read-modify-write of the bank. Its
-first word is the number of sets, and each set follows as the number of answers that may differ
-from the expected word, the number of words and the words.
 """
 
 
@@ -1000,14 +1069,13 @@ def main():
     with open(os.path.join(args.out, "README.rst"), "w") as handle:
         handle.write(README)
     for name in names:
-        for old in (name + ".hex", name + "_any.hex"):
-            path = os.path.join(args.out, old)
-            if os.path.exists(path):
-                os.remove(path)
+        path = os.path.join(args.out, name + ".hex")
+        if os.path.exists(path):
+            os.remove(path)
         partition = RUNS[name](args.out)
-        print("%-11s %6d edges, %4d answers, %3d partials, %3d peaks, %d sets" % (
+        print("%-11s %6d edges, %4d answers, %3d partials, %3d peaks, %d drains in busy slots" % (
             name, partition.count, len(partition.own_rd), len(partition.own_dump),
-            len(partition.own_peak), len(partition.alternatives)))
+            len(partition.own_peak), sum(partition.collisions.values())))
 
 
 if __name__ == "__main__":

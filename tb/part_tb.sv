@@ -4,7 +4,6 @@ module part_tb;
 
   localparam int MAX_EDGES = 20000;
   localparam int MAX_REPORTS = 8;
-  localparam int ANY_WORDS = 8192;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -75,42 +74,6 @@ module part_tb;
     forever #(period / 2.0) clk = ~clk;
   end
 
-  // drains that may meet a read-modify-write
-
-  localparam int MAX_SETS = 1024;
-
-  logic [47:0] any_data [ANY_WORDS];
-  int any_start [MAX_SETS];
-  int any_differed [MAX_SETS];
-  int any_sets = 0;
-
-  task automatic load_sets(input string path);
-    int file = $fopen(path, "r");
-    int at = 1;
-    if (file == 0) return;
-    $fclose(file);
-    $readmemh(path, any_data);
-    any_sets = int'(any_data[0]);
-    if (any_sets > MAX_SETS) begin
-      fail($sformatf("%0d sets in %s, at most %0d", any_sets, path, MAX_SETS));
-      any_sets = 0;
-    end
-    for (int set = 0; set < any_sets; set++) begin
-      any_start[set] = at;
-      any_differed[set] = 0;
-      at += 2 + int'(any_data[at + 1]);
-    end
-  endtask
-
-  function automatic bit in_set(input int set, input logic [47:0] word);
-    int at;
-    if (set >= any_sets) return 1'b0;
-    at = any_start[set];
-    for (int k = 0; k < int'(any_data[at + 1]) && at + 2 + k < ANY_WORDS; k++)
-      if (any_data[at + 2 + k] == word) return 1'b1;
-    return 1'b0;
-  endfunction
-
   // comparison
 
   typedef logic [63:0] field_t;
@@ -126,24 +89,15 @@ module part_tb;
                      smp_out, code_out, ctl_out, phase_out, dump_out, peak_out, rd_out));
   endtask
 
-  task automatic compare(input logic [31:0] mode, input field_t want [7]);
+  task automatic compare(input field_t want [7]);
     string text = "";
-    bit rd_ok;
     if (smp_out !== want[0][35:0]) text = {text, bus_text("smp_out", field_t'(smp_out), want[0])};
     if (code_out !== want[1][7:0]) text = {text, bus_text("code_out", field_t'(code_out), want[1])};
     if (ctl_out !== want[2][30:0]) text = {text, bus_text("ctl_out", field_t'(ctl_out), want[2])};
     if (phase_out !== want[3][16:0]) text = {text, bus_text("phase_out", field_t'(phase_out), want[3])};
     if (dump_out !== want[4][32:0]) text = {text, bus_text("dump_out", field_t'(dump_out), want[4])};
     if (peak_out !== want[5][32:0]) text = {text, bus_text("peak_out", field_t'(peak_out), want[5])};
-    rd_ok = rd_out === want[6][48:0];
-    // kept nested, since Verilator may call in_set even after a false operand of &&
-    if (!rd_ok && mode[9] && rd_out[48] === 1'b1) begin
-      if (in_set(int'(mode[31:16]), rd_out[47:0])) begin
-        rd_ok = 1'b1;
-        if (!mode[10]) any_differed[mode[31:16]]++;
-      end
-    end
-    if (!rd_ok) text = {text, bus_text("rd_out", field_t'(rd_out), want[6])};
+    if (rd_out !== want[6][48:0]) text = {text, bus_text("rd_out", field_t'(rd_out), want[6])};
     if (text != "") fail(text.substr(1, text.len() - 2));
   endtask
 
@@ -196,7 +150,7 @@ module part_tb;
 
         @(posedge clk);
         #(period * 0.05);
-        compare(mode, want);
+        compare(want);
         edge_count++;
       end
     end
@@ -206,30 +160,13 @@ module part_tb;
       fail($sformatf("%0d edges read from %s, which holds %0d", edge_count, path, total));
   endtask
 
-  task automatic check_sets();
-    int total = 0;
-    for (int set = 0; set < any_sets; set++) begin
-      int limit = int'(any_data[any_start[set]]);
-      if (any_differed[set] > limit)
-        fail($sformatf("%0d drains met the read-modify-write of set %0d, at most %0d may",
-                       any_differed[set], set, limit));
-      total += any_differed[set];
-    end
-    if (any_sets > 0) begin
-      $display("%0d drains of a filling bank returned the word of another access", total);
-      if (total == 0) fail("no drain met a read-modify-write, so the overlap went untested");
-    end
-  endtask
-
   // main
 
   initial begin
     string path;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     path = {"tests/part_cases/", test_name};
-    load_sets({path, "_any.hex"});
     play({path, ".hex"});
-    check_sets();
     $display("FIGURE cycles %0d", edge_count);
     finish_run();
   end

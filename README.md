@@ -101,5 +101,4 @@ Open: nothing in `signoff/pending` (removed with its last row). The weaknesses b
 - The top's mutants reach 27 of 30 with bench run `gates`, which holds `test_mode` high during normal operation. The specification does not say that the segment flags reload from the control bus under `test_mode`, and that run checks no peak. Survivors 8, 13 and 22 cannot show at the top's ports (reset flushes `send_d`; the reset select changes only the two cycles after release while the inputs are idle; the extra profile read in a first segment is never written back).
 - The partition flow reads the kit's cell Liberty (revision 0.1.4), the sign-off the platform's (0.1.3), so the partition closes against the slower one.
 - The partition's downlink entry registers sit 17 to 697 um from their south pins in its ECO database, where the specification says they are captured beside the pins; its port budgets are met.
-- The partition bench pins some latencies at the partition's ports that the specification does not give (the peak bus edge, the read-modify-write slots and the shortest spacing of two dumps), and takes them from the RTL.
 - Release 1.1 was not made by one uninterrupted `make signoff`: the top's ECO changed after the partition's part of it had run, so the top's flow, its whole run and the remaining targets ran by hand on the same build (`runs/release_1_1.rst`). The phase loop's equivalence to its earlier RTL was proved with eqy outside the repository (`runs/top_rtl_closure.rst`); no script for it is committed.

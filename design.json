@@ -51,7 +51,8 @@
       "+test=saturation",
       "+test=tracking",
       "+test=registers",
-      "+test=gates"
+      "+test=gates",
+      "+test=stream"
     ]
   },
   "spec": "doc/spec.rst",

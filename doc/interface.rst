@@ -40,7 +40,7 @@ A new ADC word is taken at every rising edge of ``clk``. Samples x0 to x7 are ``
 Profile stream
 --------------
 
-A beat is transferred at a rising edge of ``clk`` at which ``prof_valid`` and ``prof_ready`` are both 1. Once ``prof_valid`` is 1 it stays 1, with ``prof_data`` unchanged, until the beat is transferred. ``prof_ready`` may be held low for any time without loss of the beats that are already queued. ``prof_valid`` is 0 while ``rst_n`` is asserted and in the cycle after its release.
+A beat is transferred at a rising edge of ``clk`` at which ``prof_valid`` and ``prof_ready`` are both 1. Once ``prof_valid`` is 1 it stays 1, with ``prof_data`` unchanged, until the beat is transferred. Within a bank ``prof_valid`` stays 1 from the first beat until the last beat is transferred, whatever ``prof_ready`` does, so a bank moves at one beat a cycle while ``prof_ready`` is 1. ``prof_ready`` may be held low for any time without loss of the beats that are already queued. ``prof_valid`` is 0 while ``rst_n`` is asserted and in the cycle after its release.
 
 ======= ============= =================================================================
 Bits    Field         Description

@@ -22,7 +22,7 @@ CODE_RAM = 0x800
 WRITE, READ, SWAP, TRACE, POLL, HOST_RESET, CLOCK_RESET, SYNC_PULSE, TEST_MODE = range(9)
 
 # prof_ready modes
-READY_ALWAYS, READY_HALF, READY_LOW_UNTIL, READY_RANDOM = range(4)
+READY_ALWAYS, READY_HALF, READY_LOW_UNTIL, READY_RANDOM, READY_SCHEDULE = range(5)
 
 # earliest and latest cycle after a segment end at which the top's phase
 # register can change, counted from the capture of the next segment's first word
@@ -798,9 +798,10 @@ def case_gates():
     # lags 5 to 23 leave the reloaded dump bank while test_mode is 1, and the window
     # closes before the first drain answer, since test_mode also opens the FIFO gates
     held.events.append(Event(TEST_MODE, cycle=end + 16, aux2=48))
-    # the segment flags reload from the control bus too, which loses the last flag and the peak
+    # the segment flags reload from the control bus too, which loses the last flag, so no peak
+    # reaches the top and PEAK keeps its reset value
     held.standard_post(banks, 0)
-    held.post = [e for e in held.post if e.words[2] != PEAK]
+    held.post = [Event(READ, PEAK, expect=0) if e.words[2] == PEAK else e for e in held.post]
 
     # cut while pixel 1 is fed
     cut = Run(config, pixels=2, seed=1102, phase=0x0C80)
@@ -843,6 +844,23 @@ def case_gates():
     return [held, cut, first]
 
 
+def case_stream():
+    # the bench's prof_ready schedule leaves a duty of about 0.5, with a 300-cycle stall in
+    # every 1024 cycles, which 6 segments a pixel absorb without a drop
+    config = model.Config.make(pixel_segments=6, code_segments=3)
+    banks = Banks()
+    run = Run(config, pixels=3 * model.BANK_PIXELS, seed=1201)
+    code = random_code(run.rng, config.period_words)
+    run.standard_setup(banks, code)
+    run.echoes = random_echoes(run.rng, run.pixels, hold=3)
+    run.ready = (READY_SCHEDULE, 0)
+    run.synthesize(fixed_code(banks, 1, config))
+    run.evaluate(fixed_code(banks, 1, config))
+    run.stop()
+    run.standard_post(banks, 0)
+    return [run]
+
+
 CASES = {
     "workload": case_workload,
     "handover": case_handover,
@@ -855,6 +873,7 @@ CASES = {
     "tracking": case_tracking,
     "registers": case_registers,
     "gates": case_gates,
+    "stream": case_stream,
 }
 
 

@@ -43,6 +43,7 @@ module corr_tb;
   localparam int READY_HALF = 1;
   localparam int READY_LOW_UNTIL = 2;
   localparam int READY_RANDOM = 3;
+  localparam int READY_SCHEDULE = 4;
 
   logic clk = 1'b0;
   logic host_clk = 1'b0;
@@ -239,6 +240,8 @@ module corr_tb;
   logic [63:0] pending_data = '0;
   int since_release = 0;
   int mismatch_reports = 0;
+  int order_reports = 0;
+  bit in_bank = 1'b0;
 
   function automatic string beat_text(input logic [63:0] value);
     return $sformatf("i=%0d q=%0d lag=%0d pixel=%0d count=%0d last=%0d",
@@ -259,6 +262,11 @@ module corr_tb;
     end
     pixel = beat_count / NLAGS;
     lag = beat_count % NLAGS;
+    if (value[63:48] !== expect_early[beat_count][63:48] && order_reports < 6) begin
+      order_reports++;
+      fail($sformatf("beat %0d at cycle %0d is lost, repeated or out of order: expected %s, seen %s",
+                     beat_count, cycle(), beat_text(expect_early[beat_count]), beat_text(value)));
+    end
     if (value !== expect_early[beat_count]) begin
       pixel_early_ok[pixel] = 1'b0;
       if (pixel_group(pixel) < 0 && mismatch_reports < 6) begin
@@ -278,6 +286,27 @@ module corr_tb;
 
   int stall_left = 0;
   bit stall_done = 1'b0;
+  int gap_left = 0;
+  int gap_next = 1;
+
+  // a period of 1024 cycles: held high, toggled, low for single cycles at growing spacing,
+  // a long stall, then high for single cycles
+  function automatic logic scheduled_ready(input longint count);
+    int phase = int'(count % 1024);
+    if (phase < 256) return 1'b1;
+    if (phase < 384) return phase[0];
+    if (phase < 640) begin
+      if (gap_left > 0) begin
+        gap_left--;
+        return 1'b1;
+      end
+      gap_next = gap_next % 7 + 1;
+      gap_left = gap_next;
+      return 1'b0;
+    end
+    if (phase < 940) return 1'b0;
+    return phase % 3 == 0;
+  endfunction
 
   // prof_ready for the coming edge, and the beat that edge will transfer
   always @(negedge clk) begin
@@ -286,6 +315,7 @@ module corr_tb;
       READY_ALWAYS: ready = 1'b1;
       READY_HALF: ready = clk_count[0];
       READY_LOW_UNTIL: ready = streaming || stream_done ? cycle() + 1 >= ready_arg : 1'b0;
+      READY_SCHEDULE: ready = scheduled_ready(clk_count);
       default: ready = random32() % 256 < ready_arg;
     endcase
     if (stall_at > 0 && !stall_done && beat_count == stall_at) begin
@@ -301,10 +331,14 @@ module corr_tb;
       if (!rst_n || since_release > 0) begin
         if (prof_valid !== 1'b0) fail("prof_valid is not 0 in reset or in the cycle after its release");
         pending_beat = 1'b0;
+        in_bank = 1'b0;
       end else begin
         if (prof_valid !== 1'b0 && prof_valid !== 1'b1) fail("prof_valid is unknown");
         if (pending_beat && (prof_valid !== 1'b1 || prof_data !== pending_data))
           fail($sformatf("beat withdrawn or changed before transfer at cycle %0d", cycle()));
+        if (in_bank && prof_valid !== 1'b1)
+          fail($sformatf("prof_valid is 0 within a bank at cycle %0d, after %0d beats", cycle(), beat_count));
+        in_bank = prof_valid === 1'b1 && !(ready && prof_data[63]);
         if (prof_valid === 1'b1 && ready) take_beat(prof_data);
         pending_beat = prof_valid === 1'b1 && !ready;
         pending_data = prof_data;
@@ -621,6 +655,7 @@ module corr_tb;
     end
     beat_count = 0;
     mismatch_reports = 0;
+    order_reports = 0;
     first_last_beat = -1;
     trace_checked = 0;
     run_aborted = 1'b0;

@@ -15,7 +15,7 @@ done
 shift $((OPTIND - 1))
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload handover phase swap sync resets overflow saturation tracking registers gates)
+  tests=(workload handover phase swap sync resets overflow saturation tracking registers gates stream)
 fi
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -238,7 +238,7 @@ The register port crosses between the clocks by a four-phase handshake. The host
 
 Each partition synchronizes ``rst_n`` itself and does nothing until the control bus starts a segment, so releases that differ by a cycle between partitions are harmless.
 
-The partition's reset is asserted asynchronously. As soon as ``rst_n`` falls, every bus output of the partition is 0, before any clock edge. Its registers first load on the third ``clk`` edge after ``rst_n`` rises, since the synchronizer takes the first two, or on the first edge while ``test_mode`` is 1. While ``test_mode`` is 1 the clock gates of the lag array and the dump bank pass every edge, so the accumulators also add between a dump and the next segment start. The dump bank, the segment's flags and its phase then load from the accumulators, the control bus and the phase bus at every edge, as any register behind a clock gate does in scan capture. Whether a segment is written is decided at its dump, but under ``test_mode`` each lag is rotated and written with the first, last, pixel and bank flags of the control word in force when the rotator takes it.
+The partition's reset is asserted asynchronously. As soon as ``rst_n`` falls, every bus output of the partition is 0, before any clock edge. The reset needs no clock edge to clear the work in flight, so ``clk`` may stop while ``rst_n`` is low. Its registers first load on the third ``clk`` edge after ``rst_n`` rises, since the synchronizer takes the first two, or on the first edge while ``test_mode`` is 1. While ``test_mode`` is 1 the clock gates of the lag array and the dump bank pass every edge, so the accumulators also add between a dump and the next segment start. The dump bank, the segment's flags and its phase then load from the accumulators, the control bus and the phase bus at every edge, as any register behind a clock gate does in scan capture. Whether a segment is written is decided at its dump, but under ``test_mode`` each lag is rotated and written with the first, last, pixel and bank flags of the control word in force when the rotator takes it.
 
 Memories
 --------

@@ -53,6 +53,7 @@ STROBES = SEG_START | DUMP | RD_REQ
 MODE_RST_N = 1 << 0
 MODE_TEST = 1 << 1
 MODE_CLEARED = 1 << 8
+MODE_STOPPED = 1 << 9
 
 
 def from_entry(part, edge):
@@ -112,7 +113,7 @@ def magnitude_of(word):
 
 
 class Cycle:
-    __slots__ = ("rst_n", "test_mode", "part", "moment", "smp", "code", "ctl", "phase",
+    __slots__ = ("rst_n", "test_mode", "part", "moment", "stopped", "smp", "code", "ctl", "phase",
                  "dump", "peak", "rd")
 
     def __init__(self, rst_n, test_mode, part, phase):
@@ -120,6 +121,7 @@ class Cycle:
         self.test_mode = test_mode
         self.part = part
         self.moment = 0
+        self.stopped = False
         self.smp = 0
         self.code = 0
         self.ctl = 0
@@ -171,7 +173,8 @@ class Vectors:
             self.cycles.append(cycle)
         return len(self.cycles) - count
 
-    def reset(self, hold=5, test_mode=0, fall=8, rise=8, part=None):
+    def reset(self, hold=5, test_mode=0, fall=8, rise=8, part=None, stopped=False):
+        """rst_n low for hold edges, which clk leaves out if stopped."""
         at = self.extend(1)
         self.cycles[at].rst_n = 0
         self.cycles[at].moment = fall
@@ -180,6 +183,8 @@ class Vectors:
         if part is not None:
             self.part = part
         self.extend(hold - 1)
+        for cycle in self.cycles[at:]:
+            cycle.stopped = stopped
         self.rst_n = 1
         at = self.extend(1)
         self.cycles[at].moment = rise
@@ -305,7 +310,7 @@ class Partition:
         final = edge + from_entry(part, RMW_WRITE + 2 * (LAGS - 1))
         window = range(edge, min(final + 1, self.count))
         cut = next((e for e in window if not self.loads[e]), None)
-        flags, phase = self.segment_flags(edge, ctl, cycle.phase, window)
+        flags, phase = self.segment_flags(edge, ctl, cycle.phase, window if cut is None else range(edge, cut))
         bank = flags >> 9 & 1
         pixel = flags >> 5 & 0xF
         assert pixel < BANK_PIXELS
@@ -409,7 +414,8 @@ class Partition:
     def outputs(self):
         lines = []
         for edge, cycle in enumerate(self.cycles):
-            mode = MODE_RST_N * cycle.rst_n | MODE_TEST * cycle.test_mode | cycle.part << 2 | cycle.moment << 4
+            mode = (MODE_RST_N * cycle.rst_n | MODE_TEST * cycle.test_mode | cycle.part << 2 | cycle.moment << 4
+                    | MODE_STOPPED * cycle.stopped)
             falls = edge > 0 and self.cycles[edge - 1].rst_n and not cycle.rst_n
             if edge > 0 and self.cycles[edge - 1].rst_n != cycle.rst_n:
                 assert 1 <= cycle.moment <= 15
@@ -675,14 +681,21 @@ def run_resets(folder):
         random_traffic(vectors, 6)
     vectors.reset(hold=4, test_mode=0, part=0)
 
-    # resets that cut work in flight, then the same work in full
+    # resets that cut work in flight, then the same work in full. With clk stopped through the
+    # reset and test_mode taking the synchronizer out, only the reset itself clears the pipelines
+    # of the tracking partial and the drain answer, and the peak on its way to the merge, which
+    # the partition holds back for 2 x (3 - p) edges.
     for part in range(PARTS):
         vectors.reset(hold=4, part=part, fall=3 + 3 * part, rise=13 - 2 * part)
         vectors.extend(16)
         for bank in range(2):
             segment(vectors, control(dump=True, write=True, first=True, last=True, pixel=2 + bank, bank=bank))
         vectors.extend(SETTLE)
-        for cut in (1, 3, 5, 8, 40, 60, peak_latency(part) - 1):
+        merge = peak_latency(part) - 2 * (PARTS - 1 - part)
+        stopped = [(cut, True) for cut in list(range(2, 9)) + [merge - 1, merge, merge + 1]]
+        for cut, stop in [(cut, False) for cut in (1, 3, 5, 8, 40, 60, peak_latency(part) - 1)] + stopped:
+            if stop:
+                vectors.reset(hold=4, part=part)
             vectors.extend(16)
             end = segment(vectors, control(dump=True, write=True, first=True, last=True, pixel=5, bank=0,
                                            track=(part, (7 * cut) % LAGS), drain=(part, cut % LAGS, 3, 1)))
@@ -691,8 +704,9 @@ def run_resets(folder):
             if cut > 1:
                 vectors[end + 1].ctl |= SEG_START
             vectors.extend(end + cut - vectors.now)
-            vectors.reset(hold=4, fall=2 + cut % 12, rise=6)
+            vectors.reset(hold=4, test_mode=int(stop), fall=2 + cut % 12, rise=6, stopped=stop)
             vectors.extend(peak_latency(part) + 30)
+        vectors.reset(hold=4, part=part)
         vectors.extend(12)
         segment(vectors, control(dump=True, write=True, first=True, last=True, pixel=5, bank=0,
                                  track=(part, 11)))
@@ -1017,7 +1031,8 @@ Run         Content
 workload    A run of ``corr_top`` from the model seen at partition 1: 23 pixels of 2 segments, phase
             loop on with drift, drains of each waiting bank, and the north partitions' traffic
 resets      Assertion and release of ``rst_n`` across the cycle under traffic, with ``test_mode`` at 0
-            and 1, then resets that cut dumps, drains and peaks in flight, in every position
+            and 1, then resets that cut dumps, drains and peaks in flight, in every position, also with
+            ``clk`` stopped through the reset
 hold        Accumulators held between a dump and the next segment start, and open under ``test_mode``,
             dumps at the shortest spacing, and a write under ``test_mode`` whose flags reload from the
             control bus, in every position
@@ -1054,6 +1069,7 @@ Mode bits Meaning
 3:2       ``part_index``
 7:4       Moment of a change of ``rst_n`` before the edge, in sixteenths of the period after the previous edge
 8         ``rst_n`` falls before this edge, and every bus output must be 0 at once
+9         ``clk`` has no rising edge here
 ========= ===========================================================================
 """
 

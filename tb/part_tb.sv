@@ -68,10 +68,20 @@ module part_tb;
   // clock
 
   real period = 7.518;
+  bit clock_stopped = 1'b0;
+  event rise;
 
+  // a stopped clock stays low over the rising edges it leaves out
   initial begin
     void'($value$plusargs("period_ns=%f", period));
-    forever #(period / 2.0) clk = ~clk;
+    forever begin
+      #(period / 2.0);
+      if (clk) clk = 1'b0;
+      else begin
+        clk = !clock_stopped;
+        -> rise;
+      end
+    end
   end
 
   // comparison
@@ -148,7 +158,8 @@ module part_tb;
           end
         end
 
-        @(posedge clk);
+        clock_stopped = mode[9];
+        @(rise);
         #(period * 0.05);
         compare(want);
         edge_count++;

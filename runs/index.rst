@@ -68,3 +68,5 @@ The partition rebuilt on the platform's technology and cell LEF (``make part-abs
 Release 1.0 (commit ``24ae31d``): ``make signoff`` in a clean clone with ``build/`` empty, then ``signoff run --release`` at both levels; the partition reads ``SIGNOFF PASS`` and the top ``SIGNOFF FAIL`` on slack (-0.242 ns) and record (``release_1_0.rst``).
 
 Release 1.1 (commit ``f6c87fd``): the partition from a clean clone with ``make signoff``, the top from the same build after its ECO changed, the project's checks by hand, and ``signoff run --release`` at both levels; both read ``SIGNOFF PASS`` (``release_1_1.rst``). The rows of tries W to Z2 give the flow's own slack at the stage named (Z2's last ECO round against the flow's constraints).
+
+Bench, coverage and mutant runs of the partition bench with its edges taken from the specification, and of the top bench with the profile stream's rules, are recorded in ``bench_spec_values.rst``.

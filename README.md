@@ -85,7 +85,7 @@ It runs the benches at both levels, coverage, mutants, the latency testbench, th
 
 ## Closed and open
 
-Closed in this state: both levels signed off in their release runs with the locked outline; the top's setup (the sequencer's counters, the phase loop's paired stages, shared reset ties, detailed routing's iteration limit and the ECO's best round, `runs/top_rtl_closure.rst`); flat timing at both corners in both modes with both cell Liberty revisions; the partition on the platform's technology LEF, signed off with its own bench; a PHASE write during a run clears the offset-valid flag; utilization measured on one basis at both levels; both levels' power sources generated from the top's plan; the wells beside the code SRAMs, the doubled TopVia1 arrays, the FIFO clock leaves and the code SRAMs' input slew handled in the floorplan, the tree and the route stage; the top's clock slew and electrical limits; antennas; the top's mutants at 27 of 30; the hand-off views, bus plan tables and integration notes.
+Closed in this state: both levels signed off in their release runs with the locked outline; the partition bench takes its peak edge, profile RAM edges and dump spacing from the specification; the top's setup (the sequencer's counters, the phase loop's paired stages, shared reset ties, detailed routing's iteration limit and the ECO's best round, `runs/top_rtl_closure.rst`); flat timing at both corners in both modes with both cell Liberty revisions; the partition on the platform's technology LEF, signed off with its own bench; a PHASE write during a run clears the offset-valid flag; utilization measured on one basis at both levels; both levels' power sources generated from the top's plan; the wells beside the code SRAMs, the doubled TopVia1 arrays, the FIFO clock leaves and the code SRAMs' input slew handled in the floorplan, the tree and the route stage; the top's clock slew and electrical limits; antennas; the top's mutants at 27 of 30; the hand-off views, bus plan tables and integration notes.
 
 Open: nothing in `signoff/pending` (removed with its last row). The weaknesses below are not sign-off checks.
 
@@ -98,7 +98,8 @@ Open: nothing in `signoff/pending` (removed with its last row). The weaknesses b
 - The top's register skew is 0.550 ns (sign-off's figure; flat timing 0.578 ns among the top's registers). host_clk port skew is 0.386 ns against 0.6 ns; the band buffers of `clock_bands.tcl` are not balanced against the rest of that tree.
 - PIXELS and DROPPED count a pixel one clk cycle after its event, so that the run and bank logic does not reach their carry chains (Interface, DROPPED, PIXELS and PEAK).
 - The flops of one register share a reset tie, up to 8 a tie (`flow/corr_top/ties.tcl`); the partition keeps one tie a flop.
-- The top's mutants reach 27 of 30 with bench run `gates`, which holds `test_mode` high during normal operation. The specification does not say that the segment flags reload from the control bus under `test_mode`, and that run checks no peak. Survivors 8, 13 and 22 cannot show at the top's ports (reset flushes `send_d`; the reset select changes only the two cycles after release while the inputs are idle; the extra profile read in a first segment is never written back).
+- The top's mutants reach 27 of 30 with bench run `gates`, which holds `test_mode` high during normal operation. Survivors 8, 13 and 22 cannot show at the top's ports (reset flushes `send_d`; the reset select changes only the two cycles after release while the inputs are idle; the extra profile read in a first segment is never written back). The partition's own bench catches 29 of 30 since its resets with `clk` stopped; survivor 26 (`magnitude_valid` without reset) only reloads the peak tracker's best word, which the next pixel replaces, and control survivor 106 gives the rotator the same direction bits (`runs/bench_spec_values.rst`, not a release run).
+- The top bench checks the profile stream's rules under a `prof_ready` schedule (run `stream`) on the present readout only. A readout with a registered `prof_ready` has still to pass it.
 - The partition flow reads the kit's cell Liberty (revision 0.1.4), the sign-off the platform's (0.1.3), so the partition closes against the slower one.
 - The partition's downlink entry registers sit 17 to 697 um from their south pins in its ECO database, where the specification says they are captured beside the pins; its port budgets are met.
 - Release 1.1 was not made by one uninterrupted `make signoff`: the top's ECO changed after the partition's part of it had run, so the top's flow, its whole run and the remaining targets ran by hand on the same build (`runs/release_1_1.rst`). The phase loop's equivalence to its earlier RTL was proved with eqy outside the repository (`runs/top_rtl_closure.rst`); no script for it is committed.

@@ -9,6 +9,24 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports {scan_in[*]}]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
 
+# reset bypass
+# With test_mode free, each reset also reaches its domain's reset pins through the synchronizer's
+# bypass multiplexer. Neither sign-off mode has that path (functional mode holds test_mode at 0,
+# shift mode holds both resets at 1), so it is bounded as a shift-mode input, 10 ns into a 40 ns
+# period, rather than by the functional release bound of the shared constraints.
+foreach {port stage} {rst_n u_reset_sync.second_stage host_rst_n u_host_reset_sync.second_stage} {
+  set bypass {}
+  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $stage*/Q]] -filter "direction == input"] {
+    # the scan chain's next flop
+    if {[get_property $load lib_pin_name] eq "SCD"} continue
+    lappend bypass {*}[get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+  }
+  if {![llength $bypass]} {
+    error "flow constraints: no reset bypass after $stage"
+  }
+  set_max_delay -ignore_clock_latency -from [get_ports $port] -through $bypass 30.0
+}
+
 # test ports
 # Sign-off times the scan ports in shift mode only. Here they get the whole period, so that hold
 # is repaired on them while setup costs no area. Chain 3 belongs to host_clk.

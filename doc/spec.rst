@@ -292,7 +292,7 @@ Item              Size, um              Derivation
 Partition         1065 x 888.4          Instances at the floorplan (scan flops and ties in) take 478,061 um2. At 52% of a core 1055.04 wide they need 871.4 of rows, hence 231 rows of 3.78 (873.18) and the core margins. 51.9% at the floorplan.
 Partition pitch   892.92                Partition height and a channel, on the Metal3 track grid. The channel's height and P0's lift of 1.26 above the strip put each channel's facing pins in one global-routing cell (chapter Top-level floorplan, Channels)
 Channels          4.52 (7.46 north)     Only the buses' straight wires between partitions. North of P3, one row for its ties
-Service channel   13.92                 A TopMetal1 supply pair, the spine's TopMetal1 track and rows for the taps and service buffers
+Service channel   13.92                 A TopMetal1 supply pair and rows for the spine's buffers and the service buffers
 Top strip         695.52                184 rows. The top's instances at the floorplan (432,061 um2 of cells and code SRAMs) need 830,887 um2 at 52%, of which the channels and margins take 77,366, which leaves 697.7 for the strip. 52.15% at the floorplan.
 Die               1080.00 x 4271.40     Width: service channel, partition and east margin 1.08. Height: strip, P0's lift, three pitches, a partition and the north channel. 4,613,112 um2, aspect 1:4.0.
 ================= ===================== ==================================================================

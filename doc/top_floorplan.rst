@@ -41,11 +41,30 @@ Item                         x                Rule
 ============================ ================ =========================================================
 TopMetal1 VSS stripe         1.00 to 3.20     Feeds the service channel's rows from the TopMetal2 straps
 TopMetal1 VDD stripe         5.40 to 7.60
-Spine, TopMetal1             10.48 to 12.12   The track at 11.30; 2.88 from the VDD stripe and 1.80 from the partitions, against a spacing of 1.64
-Rows                         0 to 12.92       1.0 short of the partitions. A spine tap (buf_8, 6.24 wide) sits 8.0 west of each partition, one row below its clk pin, and the service nets' buffers share the rows
+Rows                         0 to 12.92       1.0 short of the partitions. The spine's buffers sit 8.0 west of the partitions, a tap one row below each clk pin, and the service nets' buffers share the rows
 ============================ ================ =========================================================
 
-The service nets run on Metal2 to Metal5 under the stripes. The pair's via stack to every rail takes nine of the channel's vertical tracks, so in the strip's top 15 rows, where the service nets leave the strip, the pair joins no rail but the strip's top one (``pdn.tcl``). The rows are too narrow for a scan flop, and the few cells that global placement puts there are moved back into the strip before legalization (``place.tcl``), ties with their loads.
+The service nets and the spine run on Metal2 to Metal5 under the stripes. The pair's via stack to every rail takes nine of the channel's vertical tracks, so in the strip's top 15 rows, where the service nets leave the strip, the pair joins no rail but the strip's top one (``pdn.tcl``). The rows are too narrow for a scan flop, and the few cells that global placement puts there are moved back into the strip before legalization (``place.tcl``), ties with their loads.
+
+Clock spine
+-----------
+
+The spine carries ``clk`` from the root buffer beside the port up the service channel to the four partitions' ``clk`` pins, which must see the same arrival within 0.107 ns at every corner (Correlator specification, Port budgets). It is a tree of buffers rather than one net, so that no segment is long enough for its layer to matter:
+
+=================== ====================== ==========================================================
+Stage               Cell                   Place
+=================== ====================== ==========================================================
+Driver              sg13g2_buf_16          Foot of the service channel
+Trunk repeaters     sg13g2_buf_16          One a partition pitch up to the hub, the last at the hub
+Branch heads        sg13g2_buf_8           At the hub, midway between the taps of P0 and P3
+Branch repeaters    sg13g2_buf_8           Beside the inner partition's tap, then midway to the outer
+Trims               sg13g2_buf_8           Placed like the branch repeaters, before the inner tap
+Taps                sg13g2_buf_8           One row below each partition's clk pin
+=================== ====================== ==========================================================
+
+The branch down serves P0 and P1, and the branch up P3 and P2. The outer partition's tap is driven through the branch's two repeaters, and the inner partition's tap through two trims that take the same places, so both paths have the same cells and the same lengths of wire, 445 um from the hub to the inner level and twice 447 um on. The four pins therefore match at every corner by construction, and the P0 and P3 paths mirror each other about the hub. The tree builder and the balancing of the top's registers time the clock wires as Metal3 across and Metal4 upright, which is where the routed clock nets lie.
+
+The spine of release 1.1 was one net with a buffer at its foot and a tap beside each pin, meant to run on a TopMetal1 track in the service channel. Detailed routing put it on Metal4 and Metal2 instead (2.1 kohm), and the pins arrived 0.312 ns apart at the slow corner (``runs/release_1_1.rst``). The placement estimate had assumed TopMetal1 and read the pins within 0.006 ns.
 
 Strip height
 ------------

@@ -75,7 +75,7 @@ part-final: $(PART_WORK)/route.stamp
 
 # ECO on the finished partition, in the flow variant eco. The script writes 6_1_fill.odb, and the
 # flow's own final report and GDS steps make 6_final.* from it.
-ECO_SCRIPTS = $(addprefix flow/common/,eco.tcl extract.tcl fill.tcl macro_inputs.tcl)
+ECO_SCRIPTS = $(addprefix flow/common/,eco.tcl extract.tcl fill.tcl macro_inputs.tcl mode_report.tcl)
 
 $(PART_ECO_ODB): $(PART_FINAL_ODB) $(ECO_SCRIPTS)
 	rm -f $(PART_ECO_RESULTS)/6_*

@@ -18,7 +18,7 @@ TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,plan.tcl floorplan.tcl tracks
 TOP_PLACE_HOOKS = $(TOP_HOOK_DIR)/place.tcl
 TOP_CTS_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,clock_bands.tcl clock_sinks.tcl clock_tree.tcl cts.tcl) flow/common/chains.tcl
 TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,global_route.tcl topmetal1_columns.tcl antennas.tcl \
-	after_global_route.tcl spine_guides.tcl global_repair.tcl congestion.tcl) flow/common/macro_inputs.tcl
+	after_global_route.tcl global_repair.tcl congestion.tcl) flow/common/macro_inputs.tcl
 
 .PHONY: top-placement-picture top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-picture top-views top-clean
 
@@ -91,6 +91,8 @@ TOP_ECO_CAP_MARGIN ?= 20
 TOP_ECO_SETUP_MARGIN ?= 0.1
 # the code SRAMs' inputs allow 0.6 ns, and sign-off read 0.5952 ns at the slow corner as the limit
 TOP_ECO_MACRO_SLEW ?= 0.45
+# each round is judged by the worst of the sign-off modes
+TOP_MODE_SDCS = constraints/corr_top.func.sdc constraints/corr_top.shift.sdc
 TOP_ECO_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,eco_edits.tcl eco_before_grt.tcl eco_after_grt.tcl congestion.tcl \
 	topmetal1_columns.tcl pdn_vias.tcl sram_sides.tcl fifo_leaves.tcl)
 
@@ -101,12 +103,13 @@ TOP_ECO_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,eco_edits.tcl eco_before_grt.tcl ec
 TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/corr_top/eco
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_FINAL_ODB) $(ECO_SCRIPTS) $(TOP_ECO_HOOKS)
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_FINAL_ODB) $(ECO_SCRIPTS) $(TOP_ECO_HOOKS) $(TOP_MODE_SDCS)
 	rm -f $(TOP_ECO_RESULTS)/6_*
 	$(TOP_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ECO_SOURCE=$(TOP_FINAL_ODB) ECO_SDC_FILE=$(TOP_SDC_FILE) ECO_ALWAYS=1 ECO_ROUNDS=4 \
 		ECO_EDITS_TCL=$(TOP_HOOK_DIR)/eco_edits.tcl ECO_BEFORE_GRT_TCL=$(TOP_HOOK_DIR)/eco_before_grt.tcl \
 		ECO_AFTER_GRT_TCL=$(TOP_HOOK_DIR)/eco_after_grt.tcl ECO_OFF_MACROS=1 ECO_KEEP_BEST=1 \
+		ECO_MODE_SDCS='$(TOP_MODE_SDCS)' \
 		ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
 		SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLOW_MACROS='RM_IHPSG13_*' ECO_MACRO_SLEW=$(TOP_ECO_MACRO_SLEW) \
 		run

@@ -35,6 +35,10 @@ proc margin {name} {
 set here [file dirname [info script]]
 proc read_extracted_parasitics {odb} {
   global here
+  # Nets that the repairs make or change then get placement estimates in place of the extracted
+  # ones. Without an estimate they had no parasitics at all (EST-0027), and the rounds of the top's
+  # ECO read setup -0.236, -0.282 and -0.630 ns one after the other on the routed layouts.
+  estimate_parasitics -placement
   set nominal $::env(OBJECTS_DIR)/eco_nominal.spef
   set ::env(ECO_EXTRACT_ODB) $odb
   set ::env(ECO_EXTRACT_SPEF) $nominal
@@ -48,6 +52,31 @@ proc read_extracted_parasitics {odb} {
     close $out
     read_spef -corner $corner $spef
   }
+}
+
+# With ECO_MODE_SDCS, a routed round is also timed in each sign-off mode, and the worst of the
+# modes judges it. Each mode is timed in a session of its own (mode_report.tcl).
+proc mode_violations {odb stage} {
+  global here
+  set worst {}
+  foreach sdc $::env(ECO_MODE_SDCS) {
+    set ::env(ECO_MODE_ODB) $odb
+    set ::env(ECO_MODE_SDC) $sdc
+    set text [exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $here/mode_report.tcl 2>@1]
+    if {![regexp -line {^mode (\S+) (\S+) (\S+) (\d+) (\d+)$} $text -> mode setup hold slew capacitance]} {
+      error "eco: no timing of $sdc for $stage"
+    }
+    puts [format "eco %s, %s mode: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
+      $stage $mode $setup $hold $slew $capacitance]
+    if {![llength $worst]} {
+      set worst [list $setup $hold $slew $capacitance]
+    } else {
+      lassign $worst worst_setup worst_hold worst_slew worst_capacitance
+      set worst [list [expr {min($setup, $worst_setup)}] [expr {min($hold, $worst_hold)}] \
+        [expr {max($slew, $worst_slew)}] [expr {max($capacitance, $worst_capacitance)}]]
+    }
+  }
+  return $worst
 }
 
 proc report_violations {stage} {
@@ -150,6 +179,9 @@ proc buffer_overloaded_nets {} {
 }
 
 lassign [report_violations before] setup hold slew capacitance
+if {[margin ECO_MODE_SDCS]} {
+  mode_violations $::env(ECO_SOURCE) before
+}
 set antennas [check_antennas]
 set outputs [unbuffered_outputs]
 set macro_inputs [slow_inputs]
@@ -503,7 +535,11 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
   exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $here/fill.tcl >& $::env(LOG_DIR)/6_eco_fill.log
 
   read_extracted_parasitics $::env(RESULTS_DIR)/6_1_fill.odb
-  set key [round_key {*}[report_violations "after round $eco_round"]]
+  set figures [report_violations "after round $eco_round"]
+  if {[margin ECO_MODE_SDCS]} {
+    set figures [mode_violations $::env(RESULTS_DIR)/6_1_fill.odb "after round $eco_round"]
+  }
+  set key [round_key {*}$figures]
   if {![margin ECO_KEEP_BEST]} {
     continue
   }

@@ -90,6 +90,7 @@ proc split_clock_bands {} {
     lassign [$driver getAvgXY] found x y
     set home [clock_band $x $y]
     set groups [dict create]
+    set near {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set master [[$iterm getInst] getMaster]
@@ -98,10 +99,18 @@ proc split_clock_bands {} {
       set band [clock_band $x $y]
       if {[across_sram $home $band]} {
         dict lappend groups $band [list $x $y $iterm]
+      } else {
+        lappend near [list $x $y $iterm]
       }
     }
     if {![dict size $groups]} continue
     incr split
+    # The sinks on the driver's side get a buffer too, so that every sink of the net sees one. Left
+    # on the net, they ran ahead of the banded ones: the host_clk port registers in the gap were
+    # 0.386 ns later than that clock's mean at the slow corner in release 1.1.
+    if {[llength $near]} {
+      dict set groups near $near
+    }
     dict for {band group} $groups {
       add_group_buffer $buffer_master "[[$driver getInst] getName]_band$band" "[$net getName]_band$band" $net $group
       incr added

@@ -111,7 +111,6 @@ puts "clock sinks: [llength $gates] clock gates, $copies copies"
 global_connect
 detailed_placement
 
-# The spine is routed on TopMetal1 (spine_guides.tcl), and the trunks of the tree mostly on
-# Metal4 and Metal5. The platform's clock wire (2.5 ohm/um) would put the spine 2 ns late, so
-# the tree is built and timed with Metal5 across and TopMetal1 upright.
-set_wire_rc -clock -layers {Metal5 TopMetal1}
+# The routed clock nets of release 1.1 lay on Metal3 and Metal5 across and on Metal2 and Metal4
+# upright, so the tree is built and timed with Metal3 and Metal4.
+set_wire_rc -clock -layers {Metal3 Metal4}

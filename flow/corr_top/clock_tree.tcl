@@ -147,19 +147,65 @@ set port_x [expr {$port_x / double($dbu)}]
 add_clock_buffer clock_root sg13g2_buf_16 $port_x [expr {2 * $::plan(row)}] $port_net $root_net
 
 # spine
-# The spine rises through the service channel on TopMetal1 (a trunk of the tree, so routed on the
-# clock layers), and a buffer in the channel's rows beside each partition's clk pin drives it.
-set spine_net [odb::dbNet_create $block clock_spine]
-set spine [add_clock_buffer clock_spine_driver sg13g2_buf_16 0.0 [expr {4 * $::plan(row)}] $root_net $spine_net]
+# A chain of repeaters rises through the service channel to a hub at the partitions' mid-height,
+# and the hub drives one branch up and one down, each repeated twice on its way to the outer
+# partition's tap. The inner partition's tap hangs on the branch's first net behind two trim
+# buffers, which are placed like the branch's repeaters, so that both paths have the same cells and
+# the same lengths of wire at every corner. No segment is long enough for its layer to matter. The
+# single spine net of release 1.1 was routed on Metal4 and Metal2 (2.1 kohm), and its taps arrived
+# 0.31 ns apart.
 if {[llength $partition_pins] != 4} {
   error "clock tree: expected four partition clk pins, found [llength $partition_pins]"
 }
+set partition_pins [lmap entry [lsort -real -index 0 [lmap pin $partition_pins {
+  list [expr {[[$pin getBBox] yMin] / double($dbu)}] $pin
+}]] { lindex $entry 1 }]
+set spine_x [expr {$::plan(part_x) - 8.0}]
+set taps {}
 foreach pin $partition_pins {
   set name [[$pin getInst] getName]
   set tap_net [odb::dbNet_create $block clock_$name]
-  set tap_y [expr {[[$pin getBBox] yMin] / double($dbu) - $::plan(row)}]
-  add_clock_buffer clock_tap_$name sg13g2_buf_8 [expr {$::plan(part_x) - 8.0}] $tap_y $spine_net $tap_net
+  $tap_net setSigType CLOCK
+  lappend taps [list $name [expr {[[$pin getBBox] yMin] / double($dbu) - $::plan(row)}] $tap_net]
   $pin connect $tap_net
+}
+
+# trunk, a repeater about every partition pitch
+set trunk_net [odb::dbNet_create $block clock_spine_0]
+set trunk_y [expr {4 * $::plan(row)}]
+set spine [add_clock_buffer clock_spine_driver sg13g2_buf_16 0.0 $trunk_y $root_net $trunk_net]
+set hub_y [expr {([lindex $taps 0 1] + [lindex $taps 3 1]) / 2.0}]
+set segments [expr {max(1, round(($hub_y - $trunk_y) / $::plan(part_pitch)))}]
+for {set index 1} {$index <= $segments} {incr index} {
+  set next_net [odb::dbNet_create $block clock_spine_$index]
+  set y [expr {$trunk_y + $index * ($hub_y - $trunk_y) / $segments}]
+  add_clock_buffer clock_spine_repeater_$index sg13g2_buf_16 $spine_x $y $trunk_net $next_net
+  set trunk_net $next_net
+}
+puts [format "clock tree: spine hub at y %.1f um after %d repeaters" $hub_y $segments]
+
+# branches, each with its outer and inner partition
+foreach {side outer inner} {down 0 1 up 3 2} {
+  lassign [lindex $taps $outer] outer_name outer_y outer_net
+  lassign [lindex $taps $inner] inner_name inner_y inner_net
+  set first_y [expr {$inner_y + ($inner > $outer ? -1 : 1) * $::plan(row)}]
+  set middle_y [expr {($inner_y + $outer_y) / 2.0}]
+  set head_net [odb::dbNet_create $block clock_spine_$side]
+  add_clock_buffer clock_spine_head_$side sg13g2_buf_8 $spine_x $hub_y $trunk_net $head_net
+  set input $head_net
+  foreach {stage y} [list repeater_1 $first_y repeater_2 $middle_y] {
+    set net [odb::dbNet_create $block clock_spine_${side}_$stage]
+    add_clock_buffer clock_spine_${side}_$stage sg13g2_buf_8 $spine_x $y $input $net
+    set input $net
+  }
+  add_clock_buffer clock_tap_$outer_name sg13g2_buf_8 $spine_x $outer_y $input $outer_net
+  set input $head_net
+  foreach {stage y} [list 1 $first_y 2 $middle_y] {
+    set net [odb::dbNet_create $block clock_trim_${inner_name}_$stage]
+    add_clock_buffer clock_trim_${inner_name}_$stage sg13g2_buf_8 $spine_x $y $input $net
+    set input $net
+  }
+  add_clock_buffer clock_tap_$inner_name sg13g2_buf_8 $spine_x $inner_y $input $inner_net
 }
 lappend branches [list spine $spine $partition_pins]
 global_connect
@@ -227,8 +273,9 @@ while 1 {
     }
   }
   if {$early eq ""} break
-  if {[incr delays] > 40} {
-    error "clock tree: branches still [format %.3f $deficit] ns apart after 40 delay buffers"
+  # the spine's repeaters put the partitions' flops about 2.2 ns after the strip's at the slow corner
+  if {[incr delays] > 64} {
+    error "clock tree: branches still [format %.3f $deficit] ns apart after 64 delay buffers"
   }
   set head [lindex $branches $early 1]
   set delay [add_delay $branches $early clock_delay_$delays]

@@ -118,9 +118,8 @@ export SKIP_ANTENNA_REPAIR = 1
 # The route step's own repair after detailed routing is left out too, so that the routed database
 # is written as detailed routing leaves it; the ECO's antenna rounds follow.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# The router takes the spine to Metal2 or Metal4, where it reads up to 2 ns late at P3, so the
-# flow's repair after global routing would work on false partition clocks. The spine's guides
-# are moved to TopMetal1 first, and timing is repaired at the start of the route step.
+# Timing is repaired at the start of the route step (global_repair.tcl), ahead of the code SRAMs'
+# input buffers and the antenna repair on global routes, so the flow's own repair is left out.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/after_global_route.tcl
 # Detailed routing of try Z came down to 20 to 40 violations by its 13th iteration, on signal

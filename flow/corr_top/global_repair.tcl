@@ -3,8 +3,7 @@ source $::env(TOP_FLOW_DIR)/congestion.tcl
 # router's setting of congestion, which this session has not yet set (GRT-0232 amid the setup
 # repair of try T).
 grt::set_allow_congestion 1
-# Timing is repaired on global routes here, at the start of the route step, because only now are
-# the routes read back from guides in which the spine lies on TopMetal1 (spine_guides.tcl).
+# Timing is repaired on global routes here, at the start of the route step.
 estimate_parasitics -global_routing
 repair_design_helper
 
@@ -39,8 +38,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 remove_topmetal1_keepouts
 check_placement -verbose
 
-# The spine's guides are written again, in case a moved neighbour had it routed afresh.
-source $::env(TOP_FLOW_DIR)/spine_guides.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

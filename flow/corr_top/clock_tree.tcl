@@ -194,14 +194,14 @@ foreach {side outer inner} {down 0 1 up 3 2} {
   add_clock_buffer clock_spine_head_$side sg13g2_buf_8 $spine_x $hub_y $trunk_net $head_net
   set input $head_net
   foreach {stage y} [list repeater_1 $first_y repeater_2 $middle_y] {
-    set net [odb::dbNet_create $block clock_spine_${side}_$stage]
+    set net [odb::dbNet_create $block clock_spine_${side}_${stage}_net]
     add_clock_buffer clock_spine_${side}_$stage sg13g2_buf_8 $spine_x $y $input $net
     set input $net
   }
   add_clock_buffer clock_tap_$outer_name sg13g2_buf_8 $spine_x $outer_y $input $outer_net
   set input $head_net
   foreach {stage y} [list 1 $first_y 2 $middle_y] {
-    set net [odb::dbNet_create $block clock_trim_${inner_name}_$stage]
+    set net [odb::dbNet_create $block clock_trim_${inner_name}_${stage}_net]
     add_clock_buffer clock_trim_${inner_name}_$stage sg13g2_buf_8 $spine_x $y $input $net
     set input $net
   }

@@ -50,8 +50,8 @@ export REMOVE_ABC_BUFFERS = 1
 # The outline is derived in the specification (RTL freeze and final outline). The channels between
 # the partitions carry only the buses' straight wires and hold no rows. Their height and P0's lift
 # above the strip put each channel's facing pins in one global-routing cell (plan.tcl). The service
-# channel holds a TopMetal1 supply pair, the spine's TopMetal1 track and rows for the spine taps and
-# the service nets' buffers. The channel north of P3 holds a row for the ties of P3's north inputs.
+# channel holds a TopMetal1 supply pair and rows for the clock spine's buffers and the service nets'
+# buffers. The channel north of P3 holds a row for the ties of P3's north inputs.
 export TOP_STRIP_ROWS ?= 184
 export TOP_SERVICE_WIDTH = 13.92
 export TOP_CHANNEL = 4.52

@@ -11,9 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails, TopMetal1 and the straps
 # TopMetal1 runs in pairs at about the partitions' own stripe pitch, the first 1 um from the west
-# edge, where it feeds the service channel's rows and leaves a track clear for the clock spine
-# between it and the partitions. Stripes stop short of the partitions. The offset is the first
-# stripe's centre.
+# edge, where it feeds the service channel's rows. Stripes stop short of the partitions. The
+# offset is the first stripe's centre.
 set edge 1.0
 set pair_width 6.6
 set topmetal1_count [expr {round(($::plan(die_width) - 2 * $edge) / 75.6)}]

@@ -61,6 +61,18 @@ latency-fail:
 fourstate:
 	scripts/fourstate.sh rtl
 
+# eqy proof of the phase loop against its RTL of release 1.0, before the paired stages were
+# restructured; it takes several minutes, so it stays out of ci
+.PHONY: equiv-phase-loop
+
+PHASE_LOOP_REF ?= 24ae31d
+PHASE_LOOP_RTL ?= rtl/top/phase_loop.v
+EQUIV_JOBS ?= 2
+EQUIV_LIMIT ?= 1800
+
+equiv-phase-loop:
+	scripts/equiv_phase_loop.sh --ref $(PHASE_LOOP_REF) --rtl $(PHASE_LOOP_RTL) --jobs $(EQUIV_JOBS) --limit $(EQUIV_LIMIT)
+
 check-floorplan: part-place
 	scripts/check_floorplan.py build/corr_part
 

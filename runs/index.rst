@@ -46,6 +46,7 @@ try Z2 ECO round 4      corr_top  ECO       -1.441   n/a      +0.052   57       
 release 1.1 partition   corr_part sign-off  +0.384   0.00     +0.072   n/a       0          60.65%     release_1_1.rst
 release 1.1 top (try R) corr_top  sign-off  +0.159   0.00     +0.049   57        0          51.9% plan release_1_1.rst
 phase loop restructure  top logic synth     n/a      n/a      n/a      n/a       n/a        n/a        phase_loop_timing.rst
+phase loop equivalence  top logic RTL       n/a      n/a      n/a      n/a       n/a        n/a        phase_loop_equivalence.rst
 outline 2, try D        corr_top  grt       n/a      n/a      n/a      35,233    n/a        52.1% plan top_outline.rst
 outline 2, try G        corr_top  grt       n/a      n/a      n/a      1,007     n/a        52.1% plan top_outline.rst
 outline 2, try H        corr_top  grt       n/a      n/a      n/a      2,454     n/a        52.3% plan top_outline.rst

@@ -65,6 +65,7 @@ It runs the benches at both levels, coverage, mutants, the latency testbench, th
 | `make power-sources` | Writes the power sources of both levels' sign-off configurations from the top's floorplan |
 | `make check-floorplan`, `check-floorplan-top` | The floorplan and scan checks of each level |
 | `make latency`, `fourstate` | Latency testbench and four-state reset simulation on RTL |
+| `make equiv-phase-loop` | Proves `rtl/top/phase_loop.v` equivalent to the phase loop of release 1.0 (`PHASE_LOOP_REF`, default `24ae31d`) with eqy. It takes about six minutes at two jobs and is not part of `make ci` |
 | `make scan-shift`, `flat-timing`, `flat-timing-kit`, `latency-synth`, `latency-final`, `fourstate-final` | Scan shift through every chain, flat timing of both levels (the kit's later cell Liberty with `-kit`), latency and four-state reset on the synthesized and final netlists |
 | `make utilization` | Utilization of each level on the specification's basis, with the finished figure beside it |
 | `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty a corner, netlist, SPEF a corner, SDC a mode, manifest) under `build/handoff/LEVEL` |
@@ -102,4 +103,4 @@ Open: nothing in `signoff/pending` (removed with its last row). The weaknesses b
 - The partition flow reads the kit's cell Liberty (revision 0.1.4), the sign-off the platform's (0.1.3), so the partition closes against the slower one.
 - The partition's downlink entry registers sit 17 to 697 um from their south pins in its ECO database, where the specification says they are captured beside the pins; its port budgets are met.
 - The partition bench pins some latencies at the partition's ports that the specification does not give (the peak bus edge, the read-modify-write slots and the shortest spacing of two dumps), and takes them from the RTL.
-- Release 1.1 was not made by one uninterrupted `make signoff`: the top's ECO changed after the partition's part of it had run, so the top's flow, its whole run and the remaining targets ran by hand on the same build (`runs/release_1_1.rst`). The phase loop's equivalence to its earlier RTL was proved with eqy outside the repository (`runs/top_rtl_closure.rst`); no script for it is committed.
+- Release 1.1 was not made by one uninterrupted `make signoff`: the top's ECO changed after the partition's part of it had run, so the top's flow, its whole run and the remaining targets ran by hand on the same build (`runs/release_1_1.rst`). The phase loop's equivalence to its release 1.0 RTL is proved by `make equiv-phase-loop` (`runs/phase_loop_equivalence.rst`), which `make ci` does not run.

@@ -123,7 +123,7 @@ fourstate-final:
 # on the final layouts; the partition's whole run must come first, since the top's run reads it
 
 signoff: signoff-part signoff-top
-	$(MAKE) scan-shift flat-timing latency-synth latency-final fourstate-final utilization equiv-phase-loop
+	$(MAKE) scan-shift flat-timing flat-timing-kit latency-synth latency-final fourstate-final utilization equiv-phase-loop
 
 # utilization on the specification's basis (instances at the floorplan over the level's own area)
 # against the 52% target, the finished figure beside it, and the top's floorplan rules on its final layout

@@ -94,20 +94,21 @@ proc split_clock_bands {} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]]} continue
+      if {[$master isBlock]} continue
       lassign [$iterm getAvgXY] found x y
       set band [clock_band $x $y]
-      if {[across_sram $home $band]} {
-        dict lappend groups $band [list $x $y $iterm]
-      } else {
+      if {![across_sram $home $band]} {
         lappend near [list $x $y $iterm]
+      } elseif {![string match sg13g2_buf_* [$master getName]]} {
+        dict lappend groups $band [list $x $y $iterm]
       }
     }
     if {![dict size $groups]} continue
     incr split
-    # The sinks on the driver's side get a buffer too, so that every sink of the net sees one. Left
-    # on the net, they ran ahead of the banded ones: the host_clk port registers in the gap were
-    # 0.386 ns later than that clock's mean at the slow corner in release 1.1.
+    # The sinks on the driver's side, tree buffers among them, get a buffer too, so that every
+    # sink of the net sees one. Left on the net, they ran ahead of the banded ones: the host_clk
+    # port registers in the gap were 0.386 ns later than that clock's mean at the slow corner in
+    # release 1.1.
     if {[llength $near]} {
       dict set groups near $near
     }

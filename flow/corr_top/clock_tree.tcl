@@ -257,10 +257,37 @@ set ::stage_cell sg13g2_buf_8
 set half_stage 0.045
 set delays 0
 set settled {}
-# The target is the latest branch before any delay. Chasing the latest of each round let the
-# branches overtake each other in turn, a stage at a time, until the 40 buffers ran out.
+
+# common delay
+# The strip's branches first share one chain at the root, as long as the earliest of them allows,
+# so that paths between them keep the delay on their common clock path. Chains of their own, about
+# 2 ns a branch at the slow corner, would each be derated apart.
 estimate_parasitics -placement
 set latest [tcl::mathfunc::max {*}[lmap branch $branches { branch_arrival $branch slow }]]
+set strip_net [odb::dbNet_create $block clock_strip_net]
+set strip {}
+foreach branch $branches {
+  lassign $branch name head
+  if {$name eq "spine"} continue
+  set input [clock_input $head]
+  $input disconnect
+  $input connect $strip_net
+  lappend strip $branch
+}
+set common [list [list strip [add_clock_buffer clock_strip_root $::stage_cell $port_x [expr {3 * $::plan(row)}] $root_net $strip_net] {}]]
+while 1 {
+  estimate_parasitics -placement
+  set deficit [tcl::mathfunc::min {*}[lmap branch $strip { expr {$latest - [branch_arrival $branch slow]} }]]
+  if {$deficit < 2 * $half_stage} break
+  if {[incr delays] > 64} {
+    error "clock tree: the strip's branches still [format %.3f $deficit] ns early after 64 delay buffers"
+  }
+  lset common 0 1 [add_delay $common 0 clock_delay_$delays]
+  puts [format "clock tree: strip %.3f ns early, common delay buffer %d" $deficit $delays]
+}
+# branch trims
+# The target is the latest branch before any delay. Chasing the latest of each round let the
+# branches overtake each other in turn, a stage at a time, until the 40 buffers ran out.
 while 1 {
   estimate_parasitics -placement
   set arrivals [lmap branch $branches { branch_arrival $branch slow }]
@@ -273,7 +300,6 @@ while 1 {
     }
   }
   if {$early eq ""} break
-  # the spine's repeaters put the partitions' flops about 2.2 ns after the strip's at the slow corner
   if {[incr delays] > 64} {
     error "clock tree: branches still [format %.3f $deficit] ns apart after 64 delay buffers"
   }

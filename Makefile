@@ -119,6 +119,10 @@ latency-final:
 fourstate-final:
 	scripts/fourstate.sh final
 
+# A release build sets SIGNOFF_RECORD=--record, so that its whole runs write the figures of
+# runs/signoff.csv, against which its release runs are then compared.
+SIGNOFF_RECORD ?=
+
 # release: every level from a clean build to GDS, the sign-off runs, then the project's own checks
 # on the final layouts; the partition's whole run must come first, since the top's run reads it
 
@@ -133,14 +137,14 @@ utilization:
 
 signoff-part: part-abstract power-sources
 	scripts/check_floorplan.py build/corr_part
-	signoff run signoff/corr_part.toml -j $(NUM_CORES)
+	signoff run signoff/corr_part.toml -j $(NUM_CORES) $(SIGNOFF_RECORD)
 
 # both levels' power sources follow the top's grid, so they are written from its floorplan
 power-sources: top-floorplan
 	scripts/power_sources.py $(TOP_RESULTS)/2_floorplan.odb
 
 signoff-top: signoff-part top-eco
-	signoff run signoff/corr_top.toml -j $(NUM_CORES)
+	signoff run signoff/corr_top.toml -j $(NUM_CORES) $(SIGNOFF_RECORD)
 
 # physical design, one fragment a level
 

@@ -52,6 +52,7 @@ foreach clock {clk host_clk} {
   arrival_summary "clk all registers" [concat {*}[dict values [dict filter $groups key *registers]]]
 
   # each partition's clk pin, as the arrival at the first cells inside it
+  set pin_means {}
   foreach part {u_part0 u_part1 u_part2 u_part3} {
     set entry {}
     foreach pin [get_pins -quiet -of_objects [get_nets $part/clk]] {
@@ -62,6 +63,16 @@ foreach clock {clk host_clk} {
     set pin_mean [arrival_summary "clk $part pin" $entry]
     if {$pin_mean ne "" && [dict exists $groups "$part registers"]} {
       arrival_summary "clk $part from pin" [dict get $groups "$part registers"] $pin_mean
+    }
+    lappend pin_means $pin_mean
+  }
+
+  # The port budgets leave 0.107 ns for the channel and the clock difference of neighbours.
+  if {[llength [lsearch -all -exact $pin_means ""]] == 0} {
+    set spread [expr {[tcl::mathfunc::max {*}$pin_means] - [tcl::mathfunc::min {*}$pin_means]}]
+    puts [format "clock clk partition pins spread %.3f ns, budget 0.107 ns" $spread]
+    if {$spread > 0.107} {
+      fail [format "clocks: the partitions' clk pins arrive %.3f ns apart, over the budget of 0.107 ns" $spread]
     }
   }
 }

@@ -79,6 +79,15 @@ proc mode_violations {odb stage} {
   return $worst
 }
 
+# Edits made on the database by the hooks leave the estimator's state behind (EST-0104 at the next
+# repair, after the FIFO leaves' split), so the parasitics are set up again from the round's files.
+proc refresh_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_$corner.spef
+  }
+}
+
 proc report_violations {stage} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -408,12 +417,14 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
   }
   puts "eco: round $eco_round, [llength $macro_inputs] slow macro inputs"
   source_hook ECO_BEFORE_GRT_TCL
+  refresh_parasitics
   global_route -start_incremental
   # The edits come once the global router watches the netlist: made before, 38 of the 192 nets
   # that the FIFO leaves' split created got no guides where dpl had moved none of their cells,
   # and detailed routing left them without wires and without a violation.
   if {$eco_round == 1} {
     source_hook ECO_EDITS_TCL
+    refresh_parasitics
   }
   # slow macro inputs of the extracted layout; those that this round's repairs make slow are
   # found by the next round, or listed at the end

@@ -158,3 +158,98 @@ The outline was sized again to the area of the RTL freeze (4,616,000 um2 at most
      - low
      - The floorplan check fails on any cell there but a tie.
      - ``scripts/check_floorplan_top.py`` on the placed and the final top.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read as chip integration would read it before accepting the hand-off, and ``make signoff`` was run once from a clean checkout of its last commit (``463e820``). It reproduced every sign-off figure of the README. Eight findings followed. The new clock spine and the fixed bus registers (F2 and F3) were then worked through with concrete cases before their release runs, on the first routed top with the new spine and the first partition with fixed bus registers; rows S1 to S8 give what that found. Cases that held: the four partition pins within 0.045 ns at the slow corner and 0.017 ns at the fast corner on the routed top, once the spine's nets were extracted (S1); partition-to-partition hold at the fast corner of 0.468 to 0.869 ns; global routing without overflow and detailed routing without violations in the partition with its 322 fixed bus registers, which take 13,145 um2 at the south edge and 7,300 um2 at the north; no cell, wire or diode of either change in a channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - None. ``make signoff NUM_CORES=8 TOP_CORES=6`` from a clean checkout of release 1.1 ran uninterrupted in 2 h 28 min and gave every figure of the README.
+     - none
+     - Release 1.2 is made the same way, and its record states the command, its start and end.
+     - ``runs/release_1_2.rst``.
+   * - F2
+     - The four partition ``clk`` pins arrived 0.312 ns apart at the slow corner and 0.217 ns at the fast corner, against the 0.107 ns that the port budgets leave. The spine was one net meant for TopMetal1, but detailed routing put it on Metal4 and Metal2 (2.1 kohm), and the placement estimate, which assumed TopMetal1, read 0.006 ns. The ``host_clk`` port registers in the gap were 0.386 ns later than that clock's mean.
+     - high
+     - A spine of repeaters: a trunk to a hub at the partitions' mid-height and two mirrored branches, the inner taps behind trims placed like the outer repeaters (chapter Top-level floorplan, Clock spine). Clock wires are estimated on Metal3 and Metal4. The strip's branches share one delay chain at the root. Band buffers get a twin on the driver's side. The clock report of flat timing fails when the pins' spread exceeds 0.107 ns, and failed so on release 1.1 (0.217 ns at the fast corner).
+     - Clock report of ``make flat-timing`` at both corners on the final top, with the sign-off clock check (skew and port skew).
+   * - F3
+     - The downlink's entry registers lay 17 to 697 um from their south pins in the partition's ECO database, and the bus plan said placement was free to move them, while the receiver's 2.293 ns assume a register beside its pin.
+     - high
+     - The entry and output registers of every bus are placed beside their pins and fixed before global placement, within a bound that the specification derives from the receiver's budget (Correlator specification, Port budgets). The partition's floorplan check reports each bus's largest pin-to-register distance and fails over the bound.
+     - ``make check-floorplan`` on the placed partition, ``make utilization`` on the final one, and the partition's whole sign-off run.
+   * - F4
+     - Detailed routing of the top stopped at its 30th iteration with 21 violations, register-file nets against the supply straps on Metal4 at the upper code SRAM's pin edge and on Metal5 and TopMetal1 over it (x 670 to 760 um). About 450 nets cross the upper code SRAM, the register port's and register file's flops sit in the gap below it, and their loads lie north of it.
+     - medium
+     - Open. The first routed top with the new spine reached 0 violations at its 21st iteration, and the next one, with the registered ``prof_ready``, did not converge as fast, so the cause stands. The iteration limit stays as a guard, and the ECO's first round routes what is left. Facing the upper SRAM's pins north, or a region for the register port and register file, are the candidates.
+     - The top's route step log and its violation count, ``runs/release_1_2.rst``.
+   * - F5
+     - The ECO's rounds read setup -0.236, -0.282 and -0.630 ns, because the repairs saw their new nets without parasitics (EST-0027). The round kept read -0.282 ns on ``rst_n`` through the reset bypass, a path that neither sign-off mode times.
+     - medium
+     - New and changed nets get placement estimates while the extracted ones stay on the rest. Each round is also timed in the functional and shift modes of sign-off, and the worst of them judges it. The flow's constraints bound both resets through the bypass as a shift-mode input (30 ns) with the reason beside it.
+     - The top's ECO log, with each round's setup, hold, slew and capacitance figures in both modes.
+   * - F6
+     - Sign-off's worst setup path, +0.159 ns, ran from ``prof_ready`` (3.8 ns of input delay) across the 64 data bits of the readout, and flat timing with the kit's later cell Liberty read +0.023 ns at the ports.
+     - medium
+     - ``prof_ready`` goes into one register at the port, with a skid register behind the word on the port, so the stream's rules stay as they are (interface chapter, Profile stream).
+     - The top bench (run ``stream`` among them), mutants, the latency testbench, and flat timing with both Liberty revisions.
+   * - F7
+     - The partition bench took the peak bus edge, the read-modify-write slots and the shortest spacing of two dumps from the RTL, and the specification did not say whether the segment flags reload under ``test_mode``.
+     - medium
+     - The specification gives each, and the benches check them from their own constants (``runs/bench_spec_values.rst``).
+     - Both benches and the mutants of both levels.
+   * - F8
+     - The phase loop's equivalence proof ran outside the repository.
+     - low
+     - ``make equiv-phase-loop`` proves the restructured phase loop against release 1.0's (``runs/phase_loop_equivalence.rst``), and ``make signoff`` runs it.
+     - ``make equiv-phase-loop``.
+   * - S1
+     - Eight of the spine's nets were named like the buffers that drive them, so OpenSTA read their SPEF nodes as pins and dropped their parasitics (176 STA-1652 warnings). Read so, the pins seemed 0.10 to 0.14 ns earlier at the slow corner.
+     - high
+     - The nets take a suffix.
+     - The final report of the top without STA-1652.
+   * - S2
+     - The mirrored branches match only while their segments lie on the same layers. One segment on another layer moves its pin by about 0.04 ns, and P1 and P2 sit on different branches.
+     - medium
+     - Open as a risk. A clock layer range for global routing left the spine's guides on Metal2 and was not kept. The pins' spread is checked on every final top.
+     - Clock report of ``make flat-timing``.
+   * - S3
+     - The balance used the placement estimate of the spine, which read 1.617 ns at the pins against about 1.49 to 1.63 ns routed, so the strip's registers ended 0.14 to 0.17 ns later than P0's latest flop at the slow corner, though aligned at the fast corner.
+     - medium
+     - Open as a risk. The balance is checked on the final top by flat timing's crossing slacks between the top and P0.
+     - Crossing table of ``make flat-timing``.
+   * - S4
+     - Each of the strip's two branches had a chain of about 20 delay buffers (2 ns at the slow corner), which derating counts apart on paths between them.
+     - medium
+     - The strip's branches share one chain at the root (17 buffers), and get one or two each.
+     - The clock tree log.
+   * - S5
+     - The band buffers' twin on the driver's side never fired, because it skipped tree buffers.
+     - low
+     - It counts them (7 twins on 11 split nets).
+     - The clock tree log and the sign-off port skew of ``host_clk``.
+   * - S6
+     - Seven of the 322 fixed bus registers were placed again rather than fixed by the end of the partition's route, and two were resized by timing repair, so the ECO may move them.
+     - medium
+     - Open as a risk. The floorplan check holds the finished partition to the bound, whatever moved.
+     - ``make utilization`` on the final partition.
+   * - S7
+     - The bound holds the register, not the path: the delay cell and input buffer ahead of an entry register lie up to 389 um from the pin at global routing (``phase_in[4]``), and the bound's derivation from measured cell delays gives 184 um rather than 207 um.
+     - low
+     - Open. Timing of the inputs still has 0.72 ns or more. The bound stays at 200 um, since the feedthrough's measured cost, about 1.9 ps/um with its cells, is far below the 4.3 ps/um that the budget quotient prices.
+     - The partition's sign-off timing and the bus plan's slack table.
+   * - S8
+     - The partition's timing views give only the maximum clock-to-output, so the top's flow and its view-based sign-off read hold from P0 to the top about 0.3 ns better than it is (dump bus at the fast corner, 1.294 ns in the view against 0.945 to 0.987 ns).
+     - medium
+     - Open. Flat timing of the final netlists times these paths with their own delays, and its crossing table gives their hold.
+     - Crossing table of ``make flat-timing`` at the fast corner.

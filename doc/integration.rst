@@ -111,7 +111,7 @@ host_clk     host_clk  20 ns        40 ns         0.655 ns slow, 0.420 ns typica
 
 The arrivals are the sign-off's figures ``clock_arrival_clk_func_*`` and ``clock_arrival_host_clk_func_*`` of the top's whole run in the build of release 1.1 (``runs/release_1_1.rst``). The two clocks are asynchronous. The register port crosses between them by a four-phase handshake, and its crossings are bounded in the constraints rather than timed (Correlator specification, Clocks, modes and resets).
 
-Every view is written with its clocks propagated and a source latency of 0, so its arcs count from the clock pin and take in the tree inside the block. The partition's views give the insertion delay from ``clk`` to its registers as the view's clock tree path (1.567 ns slow, 1.024 ns typical, 0.720 ns fast). The top's tree balances the top's own registers against the partitions' registers, that is against the arrival at a partition's ``clk`` pin plus that insertion delay, and brings the four ``clk`` pins within 0.006 ns at the slow corner on the placed top (placement estimate) of each other.
+Every view is written with its clocks propagated and a source latency of 0, so its arcs count from the clock pin and take in the tree inside the block. The partition's views give the insertion delay from ``clk`` to its registers as the view's clock tree path (1.567 ns slow, 1.024 ns typical, 0.720 ns fast). The top's tree balances the top's own registers against the partitions' registers, that is against the arrival at a partition's ``clk`` pin plus that insertion delay. The spine that feeds the four ``clk`` pins is described in the chapter Top-level floorplan (Clock spine), and flat timing reports the pins' arrivals and their spread on every final top.
 
 The port delays of both levels count from the register nearest the mean clock arrival of the level's own registers (``at_mean_arrival``). A block that drives a port of the top, or receives one, has to be clocked at about that arrival for the budgets to hold.
 

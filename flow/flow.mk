@@ -21,7 +21,7 @@ PART_HOOK_DIR = flow/corr_part
 PART_CONSTRAINTS = constraints/corr_part.flow.sdc constraints/corr_part.func.sdc constraints/corr_part.common.sdc
 PART_FLOORPLAN_HOOKS = $(addprefix $(PART_HOOK_DIR)/,floorplan.tcl scan_replace.tcl pins.tcl macros.tcl pdn.tcl tracks.tcl fastroute.tcl) \
 	$(PART_CONSTRAINTS)
-PART_PLACE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,scan_stitch.tcl resize.tcl) flow/common/chains.tcl
+PART_PLACE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,bus_registers.tcl scan_stitch.tcl resize.tcl) flow/common/chains.tcl
 PART_CTS_HOOKS = $(addprefix $(PART_HOOK_DIR)/,sram_clocks.tcl cts.tcl) flow/common/chains.tcl
 PART_ROUTE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,decap.tcl)
 

@@ -55,6 +55,9 @@ export PART_STRAP_OFFSET = 37.8
 
 # placement
 export PLACE_DENSITY = 0.62
+# bus registers fixed beside their pins, 7.2 um apart for an input buffer and a hold delay cell
+export PRE_GLOBAL_PLACE_TCL = $(PART_DIR)/bus_registers.tcl
+export PART_BUS_REGISTER_PAD = 7.2
 export POST_GLOBAL_PLACE_TCL = $(PART_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PART_DIR)/resize.tcl
 export SETUP_SLACK_MARGIN = 0.0

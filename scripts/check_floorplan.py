@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the placed corr_part database to its floorplan and scan plan.
+"""Hold the placed corr_part database to its floorplan, bus registers and scan plan.
 
 usage: scripts/check_floorplan.py [--final --floorplan FLOORPLAN.odb] BUILD_DIR | DATABASE.odb
 
@@ -36,6 +36,12 @@ WEST = ["clk", "rst_n", "scan_en", "test_mode", "scan_in[0]", "scan_in[1]",
         "scan_out[0]", "scan_out[1]", "part_index[0]", "part_index[1]"]
 VERTICAL_LAYERS = {"Metal2", "Metal4"}
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)")
+REPEATER = re.compile(r"^sg13g2_(buf|dlygate|inv)")
+
+# Correlator specification, Port budgets: a bus pin and the register that captures or drives it
+# lie at most this far apart. Two gates cover the merge behind an output (an a21oi on a nor2).
+BUS_REGISTER_BOUND = 200.0
+MERGE_DEPTH = 2
 
 
 class Unreadable(Exception):
@@ -318,6 +324,126 @@ def check_scan(check, block, sequential):
                    "and ends no chain")
 
 
+def is_register(inst):
+    master = inst.getMaster()
+    return not master.isBlock() and master.isSequential() and master.findMTerm("D") is not None
+
+
+def driver_behind(net):
+    while net is not None:
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        if not REPEATER.match(inst.getMaster().getName()):
+            return drivers[0]
+        inputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet()]
+        net = inputs[0] if inputs else None
+    return None
+
+
+def registers_behind(net, depth):
+    driver = driver_behind(net)
+    if driver is None:
+        return []
+    inst = driver.getInst()
+    if is_register(inst):
+        return [inst]
+    if depth == 0:
+        return []
+    found = []
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal() and iterm.getNet() is not None:
+            found.extend(registers_behind(iterm.getNet(), depth - 1))
+    return found
+
+
+def pin_xy(term, dbu):
+    if isinstance(term, odb.dbBTerm):
+        box = term.getBBox()
+        return box.xCenter() / dbu, box.yCenter() / dbu
+    found, x, y = term.getAvgXY()
+    if not found:
+        raise Unreadable(f"{term.getInst().getName()}/{term.getMTerm().getName()} has no place")
+    return x / dbu, y / dbu
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def check_bus_registers(check, block):
+    dbu = block.getDbUnitsPerMicron()
+    ports = {bterm.getName(): bterm for bterm in block.getBTerms()}
+
+    def bits(prefix):
+        return sorted((bterm for name, bterm in ports.items() if re.fullmatch(re.escape(prefix) + r"\[\d+\]", name)),
+                      key=lambda bterm: int(bterm.getName().split("[")[1][:-1]))
+
+    # entry registers, one behind every input pin
+    entries = {}
+    for pair in BUSES:
+        for name in pair:
+            for bterm in bits(name):
+                if bterm.getIoType() != "INPUT":
+                    continue
+                captured = [item for item in loads(bterm.getNet()) if not isinstance(item, odb.dbBTerm)
+                            and item.getMTerm().getName() == "D" and is_register(item.getInst())]
+                entries[bterm.getName()] = captured
+
+    for pair in BUSES:
+        inputs = [bterm for name in pair for bterm in bits(name) if bterm.getIoType() == "INPUT"]
+        outputs = [bterm for name in pair for bterm in bits(name) if bterm.getIoType() == "OUTPUT"]
+        if not inputs or not outputs:
+            check.rule(False, f"{'/'.join(pair)} has an input and an output side")
+            continue
+        bus = inputs[0].getName().split("[")[0]
+        out = outputs[0].getName().split("[")[0]
+
+        problems = [f"{bterm.getName()} reaches {len(entries[bterm.getName()])} registers" for bterm in inputs
+                    if len(entries[bterm.getName()]) != 1]
+        check.rule(not problems, f"{bus}: every bit is captured by one entry register", problems)
+        spans = sorted(((distance(pin_xy(bterm, dbu), pin_xy(entries[bterm.getName()][0], dbu)), bterm.getName(),
+                         entries[bterm.getName()][0].getInst().getName())
+                        for bterm in inputs if len(entries[bterm.getName()]) == 1), reverse=True)
+        if spans:
+            far = spans[0]
+            check.rule(far[0] <= BUS_REGISTER_BOUND,
+                       f"{bus}: entry registers at most {far[0]:.1f} um from their pins ({far[1]}), "
+                       f"bound {BUS_REGISTER_BOUND:.0f} um",
+                       [f"{name} {span:.1f} um" for span, name, _ in spans if span > BUS_REGISTER_BOUND])
+
+        # output registers, behind the pin or its merge, less the entry registers that feed through
+        entry_ids = {items[0].getInst().getId() for items in entries.values() if len(items) == 1}
+        spans, through, constant, undriven = [], [], 0, []
+        for bterm in outputs:
+            driver = driver_behind(bterm.getNet())
+            if driver is not None and driver.getInst().getMaster().getName().startswith("sg13g2_tie"):
+                constant += 1
+                continue
+            registers = registers_behind(bterm.getNet(), MERGE_DEPTH)
+            if not registers:
+                undriven.append(bterm.getName())
+            for inst in registers:
+                q = inst.findITerm("Q")
+                span = distance(pin_xy(bterm, dbu), pin_xy(q, dbu))
+                if inst.getId() in entry_ids:
+                    through.append(span)
+                else:
+                    spans.append((span, bterm.getName(), inst.getName()))
+        check.rule(not undriven, f"{out}: every bit comes from a register within {MERGE_DEPTH} gates", undriven)
+        if spans:
+            far = max(spans)
+            check.rule(far[0] <= BUS_REGISTER_BOUND,
+                       f"{out}: output registers at most {far[0]:.1f} um from their pins ({far[1]}), "
+                       f"bound {BUS_REGISTER_BOUND:.0f} um",
+                       [f"{name} from {pin} {span:.1f} um" for span, pin, name in sorted(spans, reverse=True)
+                        if span > BUS_REGISTER_BOUND])
+        if through:
+            print(f"note  {out}: {len(through)} paths from entry registers across the partition, "
+                  f"up to {max(through):.1f} um" + (f", {constant} constant bits" if constant else ""))
+
+
 def check_legality(check, block, core):
     grid = 5  # manufacturing grid in database units (5 nm)
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -389,6 +515,7 @@ def main():
         column_end = check_macros(check, block, core, settings)
         check_pins(check, block, die, column_end)
         check_layers(check, block, settings)
+        check_bus_registers(check, block)
         check_scan(check, block, sequential)
     except (Unreadable, OSError, KeyError, AttributeError, TypeError) as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)

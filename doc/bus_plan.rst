@@ -49,19 +49,21 @@ The hops between the strip and P0 are the only long ones. Their wires leave the 
 Pipeline registers
 ------------------
 
-Each bus is registered once a hop. A north bus is captured by an entry register, which also drives the north pin, and the partition's own copy is taken from that register and equalized. A south bus is captured by an entry register from the north pin, and the south pin is driven by a merge multiplexer right after that register and the partition's own output register. Placement is free to move an entry register along the feedthrough column, because its input has 2.293 ns and its output 4.893 ns, so the register is not necessarily beside its pin. The peak's merge compares magnitudes and is a register itself, so the peak bus takes two cycles a hop (Correlator specification, Partition).
+Each bus is registered once a hop. A north bus is captured by an entry register, which also drives the north pin, and the partition's own copy is taken from that register and equalized. A south bus is captured by an entry register from the north pin, and the south pin is driven by a merge multiplexer right after that register and the partition's own output register. The peak's merge compares magnitudes and is a register itself, so the peak bus takes two cycles a hop (Correlator specification, Partition).
 
-======= ============================================== ============================= ===========================
-Bus     Launch or receive in the top                   Entry register in a partition Drives the next hop
-======= ============================================== ============================= ===========================
-sample  ``u_adc_frontend.samples``                     ``u_downlink.smp_q``          entry register
-code    ``u_code_store.code_launch``                   ``u_downlink.code_q``         entry register, slot 3 at 0
-control ``u_sequencer.control``, ``u_readout.request`` ``u_downlink.ctl_q``          entry register
-phase   ``u_phase_loop.phase_launch``                  ``u_downlink.phase_q``        entry register
-dump    ``u_phase_loop.dump_valid``, ``dump_word``     ``u_uplink.dump_q``           merge multiplexer
-peak    ``u_phase_loop.peak_valid``, ``peak_word``     ``u_uplink.peak_q``           ``u_uplink.peak_out``
-readout ``u_readout.answer_valid``, ``answer_word``    ``u_uplink.rd_q``             merge multiplexer
-======= ============================================== ============================= ===========================
+Every entry register is placed beside its input pin, and every own output register beside the output pins it drives, at most 200 um away (Correlator specification, Port budgets). The flow fixes them there before global placement, so that placement, timing repair, the clock tree and the ECO build around them. ``make check-floorplan`` holds the placed partition to the bound, and ``make utilization`` the finished one. A north bus therefore crosses the partition from its entry register at the south edge to the north pin, and a south bus from its entry register at the north edge through the merge to the south pin, each within the sender's 4.893 ns.
+
+======= ============================================== ============================= ============================================== ===========================
+Bus     Launch or receive in the top                   Entry register in a partition Own output register                            Drives the next hop
+======= ============================================== ============================= ============================================== ===========================
+sample  ``u_adc_frontend.samples``                     ``u_downlink.smp_q``          none                                           entry register
+code    ``u_code_store.code_launch``                   ``u_downlink.code_q``         none                                           entry register, slot 3 at 0
+control ``u_sequencer.control``, ``u_readout.request`` ``u_downlink.ctl_q``          none                                           entry register
+phase   ``u_phase_loop.phase_launch``                  ``u_downlink.phase_q``        none                                           entry register
+dump    ``u_phase_loop.dump_valid``, ``dump_word``     ``u_uplink.dump_q``           ``u_uplink.dump_own_valid``, ``dump_own_word`` merge multiplexer
+peak    ``u_phase_loop.peak_valid``, ``peak_word``     ``u_uplink.peak_q``           ``u_uplink.peak_out``                          ``u_uplink.peak_out``
+readout ``u_readout.answer_valid``, ``answer_word``    ``u_uplink.rd_q``             ``u_uplink.rd_own_valid``, ``rd_own_word``     merge multiplexer
+======= ============================================== ============================= ============================================== ===========================
 
 Where each register is placed, in the top and in partition coordinates, is listed in the tables of ``make bus-plan``.
 
@@ -103,7 +105,7 @@ Tables
 
 ``make bus-plan-slack`` adds the slack per hop. It runs OpenSTA once for each mode and corner (func and shift, slow and fast) on the netlists and extraction of the whole sign-off runs, reading the top's SDC of the mode as flat timing does.
 
-The tables below were written by ``make bus-plan`` and ``make bus-plan-slack`` (``scripts/bus_plan.sh``, ``scripts/bus_plan.py``, ``scripts/bus_plan_slack.tcl`` and ``scripts/bus_plan_tables.py``) on the build of release 1.1 (commit ``f6c87fd``, ``runs/release_1_1.rst``): the top's and the partition's ECO databases, and for slack the netlists and extraction of their whole sign-off runs with the platform's cell Liberty. They are generated and copied here unchanged from ``build/handoff/bus_plan_tables.rst``; run the two targets again to regenerate them.
+The tables below were written by ``make bus-plan`` and ``make bus-plan-slack`` (``scripts/bus_plan.sh``, ``scripts/bus_plan.py``, ``scripts/bus_plan_slack.tcl`` and ``scripts/bus_plan_tables.py``) on the build of release 1.1 (commit ``f6c87fd``, ``runs/release_1_1.rst``): the top's and the partition's ECO databases, and for slack the netlists and extraction of their whole sign-off runs with the platform's cell Liberty. They are generated and copied here unchanged from ``build/handoff/bus_plan_tables.rst``; run the two targets again to regenerate them. That build predates the fixed bus registers, so its table of pipeline registers shows the downlink's entry registers at y 17 to 697 um.
 
 .. bus plan of build/corr_top/results/ihp-sg13g2/corr_top/eco/6_final.odb
 

@@ -257,6 +257,7 @@ SRAM keep-out                10 um on the pin side and the west side
 Bus pins                     From x = 12 um at 0.96 um, alternately Metal2 and Metal4, bus by bus with bit 0 furthest west, skipping the TopMetal1 straps; each north pin at the x of its south twin
 Other pins                   West edge, Metal3, about mid-height, ``clk`` in the middle
 Feedthrough column           The west 241 um, which the bus pins span; the lag array may use it under the wires
+Bus registers                Each entry register beside its input pin and each output register beside its output pins, within the bound of Port budgets, fixed before global placement
 ============================ ==============================================================================
 
 The grid has Metal1 rails, Metal5 stripes of 1.6 um every 30.24 um along the rails, which also strap the SRAMs' Metal4 supply pins, and TopMetal1 stripes of 2.2 um at a pitch of 75.6 um for each net. The TopMetal1 stripes are the partition's supply pins. The partition routes signals on Metal1 to TopMetal1 and has no shape on TopMetal2.
@@ -278,6 +279,17 @@ peak_out, rd_out
 ============================== ============== ================================================
 
 Sender and receiver together use 7.186 ns, which leaves 0.107 ns for the channel and the difference of clock arrival between neighbours. The same budgets hold in every position, because the top's launch and receive registers face P0 as a partition faces its neighbour. Minimum delays are 0 ns. In shift mode every port has 10 ns. ``rst_n`` and ``part_index`` have no budget: ``rst_n`` is asynchronous and goes only to the reset synchronizer beside the west pins, and ``part_index`` is a strap tied to a constant for each instance, so both are bounded by a maximum delay with the reason in the SDC.
+
+The receiver's share holds only with its entry register beside the pin. At the slow corner the entry register's setup takes 0.39 ns, the delay cell that hold repair puts in front of it 0.65 ns (the minimum input delay is 0 ns), and the input buffer 0.12 ns. The entry register is captured at its early clock arrival, about 0.24 ns before the mean arrival that the budgets count from. That leaves 0.89 ns for the wire from the pin to the register. The sender's 4.893 ns carry its register's clock-to-output into the feedthrough (0.74 ns), an output buffer (0.33 ns) and the partition's height of 888.4 um, which prices wire inside a partition at 4.3 ps/um. At that price 0.89 ns reaches 207 um, so a bus pin and its register lie at most 200 um apart:
+
+============================================== ========
+Path                                           Bound
+============================================== ========
+Input pin to its entry register                200 um
+Output register to every output pin it drives  200 um
+============================================== ========
+
+Distance is Manhattan, from the centre of the pin to the register's D or Q pin. An output register drives an output pin directly or through the merge and is not an entry register (``peak_out`` and the partition's own dump and readout registers). The downlink's north outputs come from the entry registers, and the uplink's entry registers reach the south outputs through the merge, so those paths cross the partition within the sender's 4.893 ns and have no bound of their own.
 
 RTL freeze and final outline
 ----------------------------

@@ -63,7 +63,7 @@ It runs the benches at both levels, coverage, mutants, the latency testbench, th
 | `make top-place`, `top-grt`, `top-route`, `top-final`, `top-eco` | The top's flow by stage, in `build/corr_top`, and its ECO stage (layout edits and up to four repair rounds) |
 | `make top-placement-picture`, `top-picture` | The top's picture after its clock tree, and of its final layout |
 | `make power-sources` | Writes the power sources of both levels' sign-off configurations from the top's floorplan |
-| `make check-floorplan`, `check-floorplan-top` | The floorplan and scan checks of each level |
+| `make check-floorplan`, `check-floorplan-top` | The floorplan and scan checks of each level, with the partition's bus registers held beside their pins |
 | `make latency`, `fourstate` | Latency testbench and four-state reset simulation on RTL |
 | `make scan-shift`, `flat-timing`, `flat-timing-kit`, `latency-synth`, `latency-final`, `fourstate-final` | Scan shift through every chain, flat timing of both levels (the kit's later cell Liberty with `-kit`), latency and four-state reset on the synthesized and final netlists |
 | `make utilization` | Utilization of each level on the specification's basis, with the finished figure beside it |

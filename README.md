@@ -63,7 +63,7 @@ It runs the benches at both levels, coverage, mutants, the latency testbench, th
 | `make top-place`, `top-grt`, `top-route`, `top-final`, `top-eco` | The top's flow by stage, in `build/corr_top`, and its ECO stage (layout edits and up to four repair rounds) |
 | `make top-placement-picture`, `top-picture` | The top's picture after its clock tree, and of its final layout |
 | `make power-sources` | Writes the power sources of both levels' sign-off configurations from the top's floorplan |
-| `make check-floorplan`, `check-floorplan-top` | The floorplan and scan checks of each level |
+| `make check-floorplan`, `check-floorplan-top` | The floorplan and scan checks of each level, with the partition's bus registers held beside their pins |
 | `make latency`, `fourstate` | Latency testbench and four-state reset simulation on RTL |
 | `make equiv-phase-loop` | Proves `rtl/top/phase_loop.v` equivalent to the phase loop of release 1.0 (`PHASE_LOOP_REF`, default `24ae31d`) with eqy. It takes about six minutes at two jobs and is not part of `make ci` |
 | `make scan-shift`, `flat-timing`, `flat-timing-kit`, `latency-synth`, `latency-final`, `fourstate-final` | Scan shift through every chain, flat timing of both levels (the kit's later cell Liberty with `-kit`), latency and four-state reset on the synthesized and final netlists |

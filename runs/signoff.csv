@@ -1,18 +1,18 @@
 name,figure,value
 corr_part,bench_cycles,4239
-corr_part,cell_area_um2,417062
+corr_part,cell_area_um2,412097
 corr_part,core_area_um2,921240
 corr_part,die_area_um2,946146
 corr_part,excepted_endpoints,14
 corr_part,exceptions,9
-corr_part,hold_slack_ns,0.07197
+corr_part,hold_slack_ns,0.064504
 corr_part,max_delays_ns,50.518
 corr_part,period_ns,7.518
-corr_part,power_mw,41.9622
-corr_part,setup_slack_ns,0.384056
+corr_part,power_mw,40.1266
+corr_part,setup_slack_ns,0.334255
 corr_part,synth_cells,18416
 corr_part,timed_endpoints,12766
-corr_part,wire_length_um,1.10645e+06
+corr_part,wire_length_um,1.16884e+06
 corr_top,bench_samples_per_cycle,8
 corr_top,cell_area_um2,293686
 corr_top,core_area_um2,4.61311e+06

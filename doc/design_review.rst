@@ -191,7 +191,7 @@ Release 1.1 was read as chip integration would read it before accepting the hand
    * - F4
      - Detailed routing of the top stopped at its 30th iteration with 21 violations, register-file nets against the supply straps on Metal4 at the upper code SRAM's pin edge and on Metal5 and TopMetal1 over it (x 670 to 760 um). About 450 nets cross the upper code SRAM, the register port's and register file's flops sit in the gap below it, and their loads lie north of it.
      - medium
-     - Open. The first routed top with the new spine reached 0 violations at its 21st iteration, and the next one, with the registered ``prof_ready``, did not converge as fast, so the cause stands. The iteration limit stays as a guard, and the ECO's first round routes what is left. Facing the upper SRAM's pins north, or a region for the register port and register file, are the candidates.
+     - Open. The code SRAMs' address and control pins sit mid-edge (x 670 to 703 um), so the code store's sequencing, the register port and the register file gather beneath the middle of each SRAM, and their nets to the logic north of the upper SRAM cross it on Metal5 and TopMetal1 within about 100 um of x 700. The first routed top with the new spine reached 0 violations at its 21st iteration, but the next one, with the registered ``prof_ready``, still had 725 at its 14th, over both SRAMs at x 650 to 800 um. The iteration limit stays as a guard, and the ECO's first round routes what is left. Facing the upper SRAM's pins north, or a region that keeps the register port and register file out of the gap, are the candidates.
      - The top's route step log and its violation count, ``runs/release_1_2.rst``.
    * - F5
      - The ECO's rounds read setup -0.236, -0.282 and -0.630 ns, because the repairs saw their new nets without parasitics (EST-0027). The round kept read -0.282 ns on ``rst_n`` through the reset bypass, a path that neither sign-off mode times.

@@ -74,13 +74,18 @@ part-final: $(PART_WORK)/route.stamp
 	$(PART_MAKE) finish
 
 # ECO on the finished partition, in the flow variant eco. The script writes 6_1_fill.odb, and the
-# flow's own final report and GDS steps make 6_final.* from it.
+# flow's own final report and GDS steps make 6_final.* from it. A single round left hold at -0.040 ns
+# on the profile SRAMs' data inputs once its 11 hold buffers were routed and extracted, because their
+# new nets were repaired on placement estimates, so later rounds repair from the extraction and the
+# best round, judged in both sign-off modes, is kept.
 ECO_SCRIPTS = $(addprefix flow/common/,eco.tcl extract.tcl fill.tcl macro_inputs.tcl mode_report.tcl)
+PART_MODE_SDCS = constraints/corr_part.func.sdc constraints/corr_part.shift.sdc
 
-$(PART_ECO_ODB): $(PART_FINAL_ODB) $(ECO_SCRIPTS)
+$(PART_ECO_ODB): $(PART_FINAL_ODB) $(ECO_SCRIPTS) $(PART_MODE_SDCS)
 	rm -f $(PART_ECO_RESULTS)/6_*
 	$(PART_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ECO_SOURCE=$(PART_FINAL_ODB) ECO_SDC_FILE=$(PART_SDC_FILE) run
+		ECO_SOURCE=$(PART_FINAL_ODB) ECO_SDC_FILE=$(PART_SDC_FILE) ECO_ROUNDS=3 ECO_KEEP_BEST=1 \
+		ECO_MODE_SDCS='$(PART_MODE_SDCS)' run
 	test -s $(PART_ECO_RESULTS)/6_1_fill.odb
 	cp $(PART_ECO_RESULTS)/6_1_fill.sdc $(PART_ECO_RESULTS)/6_final.sdc
 	$(PART_MAKE) FLOW_VARIANT=eco do-6_report do-gds

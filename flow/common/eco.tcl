@@ -403,6 +403,11 @@ proc keep_round {eco_round} {
   }
 }
 
+# A round's incremental global route of a few nets reports the congestion of the whole grid, and
+# stopped the partition's second round with 5 nets to route (GRT-0116). Detailed routing and the
+# round's violation count judge the routes instead.
+grt::set_allow_congestion 1
+
 for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
   if {$eco_round > 1} {
     lassign [report_violations "before round $eco_round"] setup hold slew capacitance

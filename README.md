@@ -6,6 +6,19 @@
 
 The routed top of release 1.1 (`runs/corr_top_layout.png`, its ECO database): the strip with the code SRAMs at the south and the four partitions stacked north of it. `runs/corr_part_layout.png` shows the routed partition.
 
+## Toward release 1.2
+
+Release 1.1 is the signed-off release. The main branch holds its successor's changes, which mend the findings of a review of release 1.1 (chapter Design review, Review of release 1.1), but release 1.2 is not made yet:
+
+- The clock spine is a tree of repeaters with mirrored branches (chapter Top-level floorplan, Clock spine). On its first routed top, with the partition of release 1.1, the four partition `clk` pins arrived within 0.045 ns at the slow corner and 0.017 ns at the fast corner (`runs/top_clock_spine.rst`, run B), against 0.312 and 0.217 ns in release 1.1. Flat timing's clock report now fails when the spread exceeds 0.107 ns.
+- The partition's bus registers are fixed beside their pins, within 200 um (Correlator specification, Port budgets), and its floorplan check holds them there: at most 117.9 um in the partition's first build with them, against up to 1,530 um in release 1.1, where the check fails (`runs/part_bus_registers.rst`).
+- `prof_ready` goes into one register at the port, with a skid register behind the word on the port (interface chapter, Profile stream). The top bench, with its new run `stream`, passes 16 of 16, and the top's mutants read 90% and 95% with survivors 8, 13, 22 and control 102.
+- The specification gives the peak bus edge, the profile RAM's read-modify-write edges, the shortest spacing of two dumps and the dump bank's reload under `test_mode`, and both benches check them (`runs/bench_spec_values.rst`).
+- The ECO gives the nets that its repairs make placement estimates, times each round in both sign-off modes and keeps the best; the flow's constraints bound the resets through the reset bypass as a shift-mode input.
+- `make equiv-phase-loop` proves the phase loop against release 1.0's (`runs/phase_loop_equivalence.rst`), and `make signoff` runs it and flat timing with both cell Liberty revisions.
+
+The first attempt at release 1.2 (`runs/release_1_2.rst`), `make signoff NUM_CORES=8 TOP_CORES=6 SIGNOFF_RECORD=--record` from a clean checkout of commit `b85e0d3` with `build/` empty and an empty `HOME`, stopped after 47 minutes at the partition's whole run: `SIGNOFF FAIL corr_part`, hold -0.023 ns at the fast corner on 3 endpoints into a profile SRAM's `A_DIN`. The partition's single ECO round had repaired hold on placement estimates of its new nets. The partition's ECO now takes up to three rounds, each repaired from the extraction before it, and keeps the best. Release 1.2 is to be made again from an empty build.
+
 ## Release 1.1
 
 Both levels are signed off. Release 1.1 is commit `f6c87fd` (`runs/release_1_1.rst`). It was built in a clean clone with `build/` empty and an empty `HOME`:
@@ -18,7 +31,7 @@ Release 1.0 (commit `24ae31d`, `runs/release_1_0.rst`) signed off the partition 
 
 ## Targets and results
 
-Figures name the run that gave them; run records are in `runs/`. "Release run" means `signoff run --release` on the build of release 1.1 (`runs/release_1_1.rst`); "release build" is that build.
+Figures name the run that gave them; run records are in `runs/`. Every figure in this table is of release 1.1 (commit `f6c87fd`), not of the main branch's changes since. "Release run" means `signoff run --release` on the build of release 1.1 (`runs/release_1_1.rst`); "release build" is that build.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -70,7 +83,7 @@ It runs the benches at both levels, coverage, mutants, the latency testbench, th
 | `make utilization` | Utilization of each level on the specification's basis, with the finished figure beside it |
 | `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty a corner, netlist, SPEF a corner, SDC a mode, manifest) under `build/handoff/LEVEL` |
 | `make bus-plan`, `bus-plan-slack` | The bus plan tables from the final top, and their slack from flat timing's views |
-| `make signoff` | Every level from a clean build to GDS, the sign-off runs and the checks above |
+| `make signoff` | Every level from a clean build to GDS, the sign-off runs and the checks above. A release build adds `SIGNOFF_RECORD=--record`, so that its whole runs write `runs/signoff.csv` |
 
 `build/` should be a link to a folder outside the checkout, for example under `/var/cache`, because the flows write several gigabytes. The top's flow runs at six threads (`TOP_CORES`), the partition's at eight (`NUM_CORES`); a run repeats exactly only at the same count. For release 1.0 on this machine, `make signoff` took 2 h 37 min from an empty `build/` to the end of the top's whole run (partition 44 min to its whole run, top 1 h 35 min to its ECO's GDS).
 
@@ -86,21 +99,27 @@ It runs the benches at both levels, coverage, mutants, the latency testbench, th
 
 ## Closed and open
 
-Closed in this state: both levels signed off in their release runs with the locked outline; the partition bench takes its peak edge, profile RAM edges and dump spacing from the specification; the top's setup (the sequencer's counters, the phase loop's paired stages, shared reset ties, detailed routing's iteration limit and the ECO's best round, `runs/top_rtl_closure.rst`); flat timing at both corners in both modes with both cell Liberty revisions; the partition on the platform's technology LEF, signed off with its own bench; a PHASE write during a run clears the offset-valid flag; utilization measured on one basis at both levels; both levels' power sources generated from the top's plan; the wells beside the code SRAMs, the doubled TopVia1 arrays, the FIFO clock leaves and the code SRAMs' input slew handled in the floorplan, the tree and the route stage; the top's clock slew and electrical limits; antennas; the top's mutants at 27 of 30; the hand-off views, bus plan tables and integration notes.
+Closed in release 1.1: both levels signed off in their release runs with the locked outline; the top's setup (the sequencer's counters, the phase loop's paired stages, shared reset ties, detailed routing's iteration limit and the ECO's best round, `runs/top_rtl_closure.rst`); flat timing at both corners in both modes with both cell Liberty revisions; the partition on the platform's technology LEF, signed off with its own bench; utilization measured on one basis at both levels; both levels' power sources generated from the top's plan; the top's clock slew and electrical limits; antennas; the hand-off views, bus plan tables and integration notes.
 
-Open: nothing in `signoff/pending` (removed with its last row). The weaknesses below are not sign-off checks.
+Open: release 1.2, whose changes are on the main branch (see Toward release 1.2), and detailed routing of the top that reaches no violation by itself (chapter Design review, F4). Nothing stands in `signoff/pending`, and no row's reason starts with `tool:`. The weaknesses below are not sign-off checks.
 
 ## Known weaknesses and what was not run
 
-- The four partitions' `clk` pins are 0.312 ns apart at the slow corner on the final top (P0 earliest, P3 latest along the spine), against the 0.107 ns that the port budgets leave for the wire and the clock difference of a crossing (Correlator specification, Port budgets). Flat timing shows every crossing meeting setup and hold with margin, so the miss costs no timing in this layout, but a change to the budgets would need it mended first.
-- Setup margin at the top is thin: +0.159 ns in the release run, +0.134 ns in flat timing with the kit's later cell Liberty, on `prof_ready` to `u_readout.prof_data`. Hold at the fast corner is +0.049 ns (+0.012 ns flat with the kit's Liberty).
-- The ECO's repairs judge the nets they make or change without parasitics until the next round's extraction (EST-0027), so its rounds swing. On the release build they read setup -0.236, -0.282 and -0.630 ns against the flow's constraints, and the ECO kept round 2 (+0.159 ns in sign-off). Against the flow's constraints, which leave `test_mode` free, `rst_n` through the reset bypass to the counters' reset pins reads -0.28 ns; sign-off's modes do not time that path.
-- Detailed routing of the top stops at its 30th iteration with 21 violations (register-file nets against the supply straps and on TopMetal1 over the upper code SRAM); the ECO's first round routes them to 0. Without the limit, one run held its 34th iteration for over 25 minutes and was stopped.
-- The top's register skew is 0.550 ns (sign-off's figure; flat timing 0.578 ns among the top's registers). host_clk port skew is 0.386 ns against 0.6 ns; the band buffers of `clock_bands.tcl` are not balanced against the rest of that tree.
-- PIXELS and DROPPED count a pixel one clk cycle after its event, so that the run and bank logic does not reach their carry chains (Interface, DROPPED, PIXELS and PEAK).
+The first five describe release 1.1; the main branch addresses them, but no release has signed the changes off yet.
+
+- Release 1.1's four partition `clk` pins are 0.312 ns apart at the slow corner on the final top, against the 0.107 ns that the port budgets leave (Correlator specification, Port budgets). Flat timing shows every crossing meeting setup and hold with margin.
+- Release 1.1's setup margin at the top is +0.159 ns in the release run, +0.134 ns in flat timing with the kit's later cell Liberty, on `prof_ready` to `u_readout.prof_data`. Hold at the fast corner is +0.049 ns (+0.012 ns flat with the kit's Liberty).
+- Release 1.1's ECO judged the nets its repairs made without parasitics (EST-0027); its rounds read setup -0.236, -0.282 and -0.630 ns against the flow's constraints, which also timed `rst_n` through the reset bypass (-0.28 ns), a path that sign-off's modes do not time.
+- Release 1.1's partition downlink entry registers sit 17 to 707 um from their south pins.
+- Release 1.1 was not made by one uninterrupted `make signoff` (`runs/release_1_1.rst`).
+- Detailed routing of the top stops at its 30th iteration with violations over the code SRAMs (21 in release 1.1), and the ECO's first round routes them. Their cause is the crossing of about 450 nets over the upper code SRAM near its address pins (chapter Design review, F4). One top of the main branch reached 0 violations at its 21st iteration, another held 725 at its 14th.
+- The mirrored branches of the new spine match only while the router puts their segments on the same layers; one segment on another layer moves its pin by about 0.04 ns. The strip's registers are balanced against the partitions on the placement estimate of the spine (chapter Design review, S2 and S3).
+- The partition's timing views give only the maximum clock-to-output, so the top's view-based sign-off reads hold from P0 to the top about 0.3 ns better than flat timing does (chapter Design review, S8).
+- In the partition's first build with fixed bus registers, 7 of the 322 lost their fixed status by the end of the route step and 2 were resized; the input buffer and hold delay cell ahead of an entry register lie up to 398 um from the pin, though the register is within 84 um (chapter Design review, S6 and S7).
+- A second ECO round of a top of the main branch held 45 routing violations at its 42nd iteration while rerouting the nets of its first round's leftovers, and was stopped; its first round took setup from -0.706 to -0.080 ns and hold from -0.056 to +0.022 ns (`runs/top_clock_spine.rst`).
+- The readout's skid path where the word on the port is taken while the skid register is empty and an answer arrives in the next cycle is not reached by the top bench; a testbench of the readout alone, outside the repository, reached it.
+- PIXELS and DROPPED count a pixel one clk cycle after its event (Interface, DROPPED, PIXELS and PEAK).
 - The flops of one register share a reset tie, up to 8 a tie (`flow/corr_top/ties.tcl`); the partition keeps one tie a flop.
-- The top's mutants reach 27 of 30 with bench run `gates`, which holds `test_mode` high during normal operation. Survivors 8, 13 and 22 cannot show at the top's ports (reset flushes `send_d`; the reset select changes only the two cycles after release while the inputs are idle; the extra profile read in a first segment is never written back). The partition's own bench catches 29 of 30 since its resets with `clk` stopped; survivor 26 (`magnitude_valid` without reset) only reloads the peak tracker's best word, which the next pixel replaces, and control survivor 106 gives the rotator the same direction bits (`runs/bench_spec_values.rst`, not a release run).
-- The top bench checks the profile stream's rules under a `prof_ready` schedule (run `stream`) on the present readout only. A readout with a registered `prof_ready` has still to pass it.
+- The top's mutants reach 27 of 30 with bench run `gates`, which holds `test_mode` high during normal operation. Survivors 8, 13 and 22 and control survivor 102 cannot show at the top's ports (reset flushes `send_d`; the reset select changes only the two cycles after release while the inputs are idle; the extra profile read in a first segment is never written back; one partition's reset released a cycle early while idle). The partition's own bench catches 29 of 30; survivor 26 (`magnitude_valid` without reset) only reloads the peak tracker's best word, which the next pixel replaces, and control survivor 106 gives the rotator the same direction bits (`runs/bench_spec_values.rst`).
 - The partition flow reads the kit's cell Liberty (revision 0.1.4), the sign-off the platform's (0.1.3), so the partition closes against the slower one.
-- The partition's downlink entry registers sit 17 to 697 um from their south pins in its ECO database, where the specification says they are captured beside the pins; its port budgets are met.
-- Release 1.1 was not made by one uninterrupted `make signoff`: the top's ECO changed after the partition's part of it had run, so the top's flow, its whole run and the remaining targets ran by hand on the same build (`runs/release_1_1.rst`). The phase loop's equivalence to its release 1.0 RTL is proved by `make equiv-phase-loop` (`runs/phase_loop_equivalence.rst`), which `make ci` does not run.
+- The phase loop's equivalence is proved for LAGS 24 only, RTL against RTL (`runs/phase_loop_equivalence.rst`); `make ci` does not run it.

@@ -94,8 +94,8 @@ It runs the benches at both levels, coverage, mutants, the latency testbench, th
 - `doc/top_floorplan.rst`: the top's outline, channels, service channel, power grid and their derivation.
 - `doc/bus_plan.rst`: the buses and service nets between the strip and the partitions, with the tables from the build of release 1.1.
 - `doc/integration.rst`: what chip integration needs, with the open items.
-- `doc/design_review.rst`: the review findings and the tests that cover them, among them the review of the top's second outline.
-- `runs/`: the record of the runs that decided something (`runs/index.rst`), among them the releases (`runs/release_1_1.rst`, `runs/release_1_0.rst`), the top's last setup misses (`runs/top_rtl_closure.rst`), the tries at the new outline (`runs/top_outline.rst`), the sign-off runs (`runs/signoff_verdicts.rst`) and `runs/signoff.csv`, written by `signoff run --record`.
+- `doc/design_review.rst`: the review findings and the tests that cover them, among them the review of the top's second outline and the review of release 1.1.
+- `runs/`: the record of the runs that decided something (`runs/index.rst`), among them the releases (`runs/release_1_2.rst` with its first attempt, `runs/release_1_1.rst`, `runs/release_1_0.rst`), the clock spine of repeaters (`runs/top_clock_spine.rst`), the partition's fixed bus registers (`runs/part_bus_registers.rst`), the top's last setup misses (`runs/top_rtl_closure.rst`), the tries at the new outline (`runs/top_outline.rst`), the sign-off runs (`runs/signoff_verdicts.rst`) and `runs/signoff.csv`, written by `signoff run --record`.
 
 ## Closed and open
 

@@ -55,6 +55,10 @@ outline 2, try N        corr_top  grt       n/a      n/a      n/a      188      
 outline 2, try P        corr_top  route     n/a      n/a      n/a      188       147        52.1% plan top_outline.rst
 outline 2, try Q        corr_top  route     n/a      n/a      n/a      158       397        52.1% plan top_outline.rst
 bus registers fixed     corr_part sign-off  +0.334   0.00     +0.065   0         0          60.1%      part_bus_registers.rst
+spine A                 corr_top  cts       n/a      n/a      n/a      n/a       n/a        n/a        top_clock_spine.rst
+spine B                 corr_top  route     n/a      n/a      n/a      62        0          n/a        top_clock_spine.rst
+spine B ECO round 1     corr_top  ECO       -0.080   n/a      +0.022   n/a       0          n/a        top_clock_spine.rst
+release 1.2, attempt 1  corr_part sign-off  +0.328   n/a      -0.023   n/a       0          60.1%      release_1_2.rst
 ======================= ========= ========= ======== ======== ======== ========= ========== ========== ============================
 
 Rows before "partition platform LEF" are of the earlier outline and the partition built with the kit's technology LEF. The top's placements there used partition views made from the partition's clock-tree database at LAGS 24, not yet its final abstract; the top's routed runs used the final views. Top rows after routing: ECO and sign-off slack are extracted (the ECO's own extraction for ECO rows, sign-off's for sign-off rows), and DRC is the router's count. On the run 2 ECO row the KLayout decks found the wells and TopVia1 markers that ECO D removed; on ECO D they found none. ECO B stopped in detailed routing and has no row.

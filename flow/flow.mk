@@ -74,10 +74,9 @@ part-final: $(PART_WORK)/route.stamp
 	$(PART_MAKE) finish
 
 # ECO on the finished partition, in the flow variant eco. The script writes 6_1_fill.odb, and the
-# flow's own final report and GDS steps make 6_final.* from it. A single round left hold at -0.040 ns
-# on the profile SRAMs' data inputs once its 11 hold buffers were routed and extracted, because their
-# new nets were repaired on placement estimates, so later rounds repair from the extraction and the
-# best round, judged in both sign-off modes, is kept.
+# flow's own final report and GDS steps make 6_final.* from it. Later rounds, if any is needed,
+# repair from the extraction of the one before, and the best round, judged in both sign-off modes,
+# is kept.
 ECO_SCRIPTS = $(addprefix flow/common/,eco.tcl extract.tcl fill.tcl macro_inputs.tcl mode_report.tcl)
 PART_MODE_SDCS = constraints/corr_part.func.sdc constraints/corr_part.shift.sdc
 

@@ -28,4 +28,20 @@ Setup was +0.328 ns. Every other check passed.
 
 Cause. The partition's ECO ran one round. Before it, its own timing read setup +0.189 ns and hold -0.049 ns on 19 endpoints. Its hold repair inserted 11 buffers and, once they were routed and extracted, hold read -0.040 ns. In the partition's first build with fixed bus registers (``part_bus_registers.rst``, at four threads), whose ECO started from the same figures but still ran without estimates for its new nets, it inserted 17 buffers and met hold. The repairs now give the nets they make placement estimates instead of no parasitics, which is closer for setup but, at the SRAMs' data inputs, credited the new hold buffers' wires with more delay than the routed wires have.
 
-Fix. The partition's ECO takes up to three rounds, each repaired from the extraction of the round before, and keeps the best round, judged in both sign-off modes (``flow/flow.mk``). Its second round then stopped at its incremental global route with 5 nets to route (GRT-0116, the congestion of the whole grid), so every round's global route now accepts congestion and leaves the judgment to detailed routing and the round's violation count (``flow/common/eco.tcl``).
+Fix. The partition's ECO runs again without estimates for its new nets (``ECO_ESTIMATES`` is set for the top's ECO alone), takes up to three rounds, each repaired from the extraction of the one before, and keeps the best round, judged in both sign-off modes (``flow/flow.mk``). Every round's global route accepts congestion and leaves the judgment to detailed routing and the round's violation count (``flow/common/eco.tcl``).
+
+Three ECO runs on the partition's routed database of this attempt (its ``6_final.odb`` copied into a build of their own, eight threads) led to it:
+
+======================================== ===================================================================
+ECO                                      Outcome, the ECO's own timing of the routed and extracted layout
+======================================== ===================================================================
+Estimates, three rounds                  Round 2 stopped at its incremental global route with 5 nets to
+                                         route (GRT-0116), since only the top's hooks accepted congestion
+Estimates, three rounds, congestion      Round 1 hold -0.040 ns. Round 2 added 1 hold buffer for
+accepted                                 ``A_DIN[31]``, which the repair read as met (+0.054 ns), and hold
+                                         stayed at -0.040 ns; round 1 was kept
+No estimates, three rounds, congestion   Round 1 inserted 17 hold buffers: setup +0.182 ns, hold +0.054 ns
+accepted                                 in both modes; nothing left for round 2
+======================================== ===================================================================
+
+Why the repair reads a routed hold buffer at an SRAM's data input as enough when the extraction does not was not found. The next attempt starts again from an empty ``build/``.

@@ -35,10 +35,14 @@ proc margin {name} {
 set here [file dirname [info script]]
 proc read_extracted_parasitics {odb} {
   global here
-  # Nets that the repairs make or change then get placement estimates in place of the extracted
-  # ones. Without an estimate they had no parasitics at all (EST-0027), and the rounds of the top's
-  # ECO read setup -0.236, -0.282 and -0.630 ns one after the other on the routed layouts.
-  estimate_parasitics -placement
+  # With ECO_ESTIMATES, nets that the repairs make or change then get placement estimates in place
+  # of the extracted ones. Without an estimate they have no parasitics at all (EST-0027): the
+  # rounds of the top's ECO had read setup -0.236, -0.282 and -0.630 ns one after the other. The
+  # partition's ECO runs without, since with them its hold buffers at the profile SRAMs' data inputs
+  # came out 0.040 ns short once routed, in every round.
+  if {[margin ECO_ESTIMATES]} {
+    estimate_parasitics -placement
+  }
   set nominal $::env(OBJECTS_DIR)/eco_nominal.spef
   set ::env(ECO_EXTRACT_ODB) $odb
   set ::env(ECO_EXTRACT_SPEF) $nominal
@@ -82,7 +86,9 @@ proc mode_violations {odb stage} {
 # Edits made on the database by the hooks leave the estimator's state behind (EST-0104 at the next
 # repair, after the FIFO leaves' split), so the parasitics are set up again from the round's files.
 proc refresh_parasitics {} {
-  estimate_parasitics -placement
+  if {[margin ECO_ESTIMATES]} {
+    estimate_parasitics -placement
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(OBJECTS_DIR)/eco_$corner.spef
   }
@@ -405,8 +411,14 @@ proc keep_round {eco_round} {
 
 # A round's incremental global route of a few nets reports the congestion of the whole grid, and
 # stopped the partition's second round with 5 nets to route (GRT-0116). Detailed routing and the
-# round's violation count judge the routes instead.
-grt::set_allow_congestion 1
+# round's violation count judge the routes instead. The router keeps the setting of its last call,
+# so every call carries it; the top's hooks already add it to global_route.
+proc round_global_route {args} {
+  if {[info commands global_route_checked] ne ""} {
+    return [global_route {*}$args]
+  }
+  return [global_route {*}$args -allow_congestion]
+}
 
 for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
   if {$eco_round > 1} {
@@ -423,7 +435,7 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
   puts "eco: round $eco_round, [llength $macro_inputs] slow macro inputs"
   source_hook ECO_BEFORE_GRT_TCL
   refresh_parasitics
-  global_route -start_incremental
+  round_global_route -start_incremental
   # The edits come once the global router watches the netlist: made before, 38 of the 192 nets
   # that the FIFO leaves' split created got no guides where dpl had moved none of their cells,
   # and detailed routing left them without wires and without a violation.
@@ -455,7 +467,7 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
   place_changed
   check_placement -verbose
   destroy_touched_wires
-  global_route -end_incremental
+  round_global_route -end_incremental
   source_hook ECO_AFTER_GRT_TCL
 
   # Diodes need room beside the gates that break the antenna rules, so the spacers there give way.

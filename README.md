@@ -14,10 +14,10 @@ Release 1.1 is the signed-off release. The main branch holds its successor's cha
 - The partition's bus registers are fixed beside their pins, within 200 um (Correlator specification, Port budgets), and its floorplan check holds them there: at most 117.9 um in the partition's first build with them, against up to 1,530 um in release 1.1, where the check fails (`runs/part_bus_registers.rst`).
 - `prof_ready` goes into one register at the port, with a skid register behind the word on the port (interface chapter, Profile stream). The top bench, with its new run `stream`, passes 16 of 16, and the top's mutants read 90% and 95% with survivors 8, 13, 22 and control 102.
 - The specification gives the peak bus edge, the profile RAM's read-modify-write edges, the shortest spacing of two dumps and the dump bank's reload under `test_mode`, and both benches check them (`runs/bench_spec_values.rst`).
-- The ECO gives the nets that its repairs make placement estimates, times each round in both sign-off modes and keeps the best; the flow's constraints bound the resets through the reset bypass as a shift-mode input.
+- The top's ECO gives the nets that its repairs make placement estimates; both levels' ECOs time each round in both sign-off modes and keep the best; the flow's constraints bound the resets through the reset bypass as a shift-mode input.
 - `make equiv-phase-loop` proves the phase loop against release 1.0's (`runs/phase_loop_equivalence.rst`), and `make signoff` runs it and flat timing with both cell Liberty revisions.
 
-The first attempt at release 1.2 (`runs/release_1_2.rst`), `make signoff NUM_CORES=8 TOP_CORES=6 SIGNOFF_RECORD=--record` from a clean checkout of commit `b85e0d3` with `build/` empty and an empty `HOME`, stopped after 47 minutes at the partition's whole run: `SIGNOFF FAIL corr_part`, hold -0.023 ns at the fast corner on 3 endpoints into a profile SRAM's `A_DIN`. The partition's single ECO round had repaired hold on placement estimates of its new nets. The partition's ECO now takes up to three rounds, each repaired from the extraction before it, and keeps the best. Release 1.2 is to be made again from an empty build.
+The first attempt at release 1.2 (`runs/release_1_2.rst`), `make signoff NUM_CORES=8 TOP_CORES=6 SIGNOFF_RECORD=--record` from a clean checkout of commit `b85e0d3` with `build/` empty and an empty `HOME`, stopped after 47 minutes at the partition's whole run: `SIGNOFF FAIL corr_part`, hold -0.023 ns at the fast corner on 3 endpoints into a profile SRAM's `A_DIN`. The partition's ECO had repaired hold on placement estimates of its new nets, which came out 0.040 ns short once routed. It runs without them again, as in release 1.1 (hold +0.054 ns in its own timing on the same routed database), with up to three rounds judged in both sign-off modes. Release 1.2 is to be made again from an empty build.
 
 ## Release 1.1
 

@@ -12,7 +12,7 @@ Release 1.1 is the signed-off release. The main branch holds its successor's cha
 
 - The clock spine is a tree of repeaters with mirrored branches (chapter Top-level floorplan, Clock spine). On its first routed top, with the partition of release 1.1, the four partition `clk` pins arrived within 0.045 ns at the slow corner and 0.017 ns at the fast corner (`runs/top_clock_spine.rst`, run B), against 0.312 and 0.217 ns in release 1.1. Flat timing's clock report now fails when the spread exceeds 0.107 ns.
 - The partition's bus registers are fixed beside their pins, within 200 um (Correlator specification, Port budgets), and its floorplan check holds them there: at most 117.9 um in the partition's first build with them, against up to 1,530 um in release 1.1, where the check fails (`runs/part_bus_registers.rst`).
-- `prof_ready` goes into one register at the port, with a skid register behind the word on the port (interface chapter, Profile stream). The top bench, with its new run `stream`, passes 16 of 16, and the top's mutants read 90% and 95% with survivors 8, 13, 22 and control 102.
+- `prof_ready` goes into one register at the port, with a skid register behind the word on the port (interface chapter, Profile stream). The top bench, with its new run `stream`, passes 16 of 16 (`make bench-top` at commit `232ee27`), and the top's mutants read 90% and 95% with survivors 8, 13, 22 and control 102 (`make mutants-top` at the same commit). No layout of this RTL has been timed yet.
 - The specification gives the peak bus edge, the profile RAM's read-modify-write edges, the shortest spacing of two dumps and the dump bank's reload under `test_mode`, and both benches check them (`runs/bench_spec_values.rst`).
 - The top's ECO gives the nets that its repairs make placement estimates; both levels' ECOs time each round in both sign-off modes and keep the best; the flow's constraints bound the resets through the reset bypass as a shift-mode input.
 - `make equiv-phase-loop` proves the phase loop against release 1.0's (`runs/phase_loop_equivalence.rst`), and `make signoff` runs it and flat timing with both cell Liberty revisions.

@@ -45,3 +45,5 @@ accepted                                 in both modes; nothing left for round 2
 ======================================== ===================================================================
 
 Why the repair reads a routed hold buffer at an SRAM's data input as enough when the extraction does not was not found. The next attempt starts again from an empty ``build/``.
+
+After the attempt stopped, the top was built by hand in the same build as a development run (``make top-eco TOP_CORES=6``), for what it could show before the session ended. Its tree put the four partition pins within 0.003 ns at the slow corner at placement, against the new partition's views. Detailed routing came down slowly over the code SRAMs, to 265 violations after 15 iterations of about ten minutes each, and the run ended there, before its ECO; no sign-off figure of it exists.

@@ -112,7 +112,7 @@ The first five describe release 1.1; the main branch addresses them, but no rele
 - Release 1.1's ECO judged the nets its repairs made without parasitics (EST-0027); its rounds read setup -0.236, -0.282 and -0.630 ns against the flow's constraints, which also timed `rst_n` through the reset bypass (-0.28 ns), a path that sign-off's modes do not time.
 - Release 1.1's partition downlink entry registers sit 17 to 707 um from their south pins.
 - Release 1.1 was not made by one uninterrupted `make signoff` (`runs/release_1_1.rst`).
-- Detailed routing of the top stops at its 30th iteration with violations over the code SRAMs (21 in release 1.1), and the ECO's first round routes them. Their cause is the crossing of about 450 nets over the upper code SRAM near its address pins (chapter Design review, F4). One top of the main branch reached 0 violations at its 21st iteration, another held 725 at its 14th.
+- Detailed routing of the top stops at its 30th iteration with violations over the code SRAMs (21 in release 1.1), and the ECO's first round routes them. Their cause is the crossing of about 450 nets over the upper code SRAM near its address pins (chapter Design review, F4). One top of the main branch reached 0 violations at its 21st iteration, another held 725 at its 14th, and the top of commit `b85e0d3`, built by hand after the first attempt at release 1.2 stopped, still held 265 after 15 iterations of about ten minutes each.
 - The mirrored branches of the new spine match only while the router puts their segments on the same layers; one segment on another layer moves its pin by about 0.04 ns. The strip's registers are balanced against the partitions on the placement estimate of the spine (chapter Design review, S2 and S3).
 - The partition's timing views give only the maximum clock-to-output, so the top's view-based sign-off reads hold from P0 to the top about 0.3 ns better than flat timing does (chapter Design review, S8).
 - In the partition's first build with fixed bus registers, 7 of the 322 lost their fixed status by the end of the route step and 2 were resized; the input buffer and hold delay cell ahead of an entry register lie up to 398 um from the pin, though the register is within 84 um (chapter Design review, S6 and S7).

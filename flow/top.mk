@@ -17,7 +17,7 @@ TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,plan.tcl floorplan.tcl tracks
 	constraints/corr_top.flow.sdc constraints/corr_top.func.sdc constraints/corr_top.common.sdc
 TOP_PLACE_HOOKS = $(TOP_HOOK_DIR)/place.tcl
 TOP_CTS_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,clock_bands.tcl clock_sinks.tcl clock_tree.tcl cts.tcl) flow/common/chains.tcl
-TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,global_route.tcl topmetal1_columns.tcl antennas.tcl \
+TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,global_route.tcl topmetal1_columns.tcl sram_metal4.tcl antennas.tcl \
 	after_global_route.tcl global_repair.tcl congestion.tcl) flow/common/macro_inputs.tcl
 
 .PHONY: top-placement-picture top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-picture top-views top-clean
@@ -94,7 +94,7 @@ TOP_ECO_MACRO_SLEW ?= 0.45
 # each round is judged by the worst of the sign-off modes
 TOP_MODE_SDCS = constraints/corr_top.func.sdc constraints/corr_top.shift.sdc
 TOP_ECO_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,eco_edits.tcl eco_before_grt.tcl eco_after_grt.tcl congestion.tcl \
-	topmetal1_columns.tcl pdn_vias.tcl sram_sides.tcl fifo_leaves.tcl)
+	topmetal1_columns.tcl pdn_vias.tcl sram_sides.tcl fifo_leaves.tcl sram_metal4.tcl eco_release.tcl)
 
 # ECO on the finished top, as the flow variant eco: its edits (eco_edits.tcl) and up to four rounds of
 # repair, each from the one before's extracted layout. A round that leaves the layout worse than the
@@ -114,6 +114,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_FINAL_ODB) $(ECO_SCRIPTS) $(TOP_ECO_HOOKS)
 		SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLOW_MACROS='RM_IHPSG13_*' ECO_MACRO_SLEW=$(TOP_ECO_MACRO_SLEW) \
 		run
 	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(TOP_HOOK_DIR)/eco_release.tcl RUN_LOG_NAME_STEM=6_eco_release run
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_MAKE) FLOW_VARIANT=eco do-6_report do-gds
 	test -s $@

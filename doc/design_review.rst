@@ -189,9 +189,9 @@ Release 1.1 was read as chip integration would read it before accepting the hand
      - The entry and output registers of every bus are placed beside their pins and fixed before global placement, within a bound that the specification derives from the receiver's budget (Correlator specification, Port budgets). The partition's floorplan check reports each bus's largest pin-to-register distance and fails over the bound.
      - ``make check-floorplan`` on the placed partition, ``make utilization`` on the final one, and the partition's whole sign-off run.
    * - F4
-     - Detailed routing of the top stopped at its 30th iteration with 21 violations, register-file nets against the supply straps on Metal4 at the upper code SRAM's pin edge and on Metal5 and TopMetal1 over it (x 670 to 760 um). About 450 nets cross the upper code SRAM, the register port's and register file's flops sit in the gap below it, and their loads lie north of it.
+     - Detailed routing of the top stopped at its 30th iteration with 21 violations, register-file nets against the supply straps on Metal4 at the upper code SRAM's pin edge and on Metal5 and TopMetal1 over it (x 670 to 760 um). The register port's and register file's flops sit beside the code SRAMs, and their loads lie north of the upper one.
      - medium
-     - Open. The code SRAMs' address and control pins sit mid-edge (x 670 to 703 um), so the code store's sequencing, the register port and the register file gather beneath the middle of each SRAM, and their nets to the logic north of the upper SRAM cross it on Metal5 and TopMetal1 within about 100 um of x 700. The first routed top with the new spine reached 0 violations at its 21st iteration, but the next one, with the registered ``prof_ready``, still had 725 at its 14th, over both SRAMs at x 650 to 800 um. The iteration limit stays as a guard, and the ECO's first round routes what is left. Facing the upper SRAM's pins north, or a region that keeps the register port and register file out of the gap, are the candidates.
+     - The code SRAMs' LEF obstructs Metal1 to Metal3 but not Metal4, where its supply pins run the full height, and detailed routing routed between them; and the register port (by the host ports), the register file and the code store's sequencing (above the SRAMs' address and control pins) and their loads line up in one column about x 700 um, whose nets cross both SRAMs there, where global routing counted room on TopMetal1 that detailed routing did not find. Metal4 is now obstructed over both code SRAMs through the last detailed routing (``sram_metal4.tcl``), and global routing sees TopMetal1 closed over them at x 650 to 800 um and every other track closed at 550 to 650 and 800 to 900 um (``topmetal1_columns.tcl``). On the top of ``b85e0d3``, which held 206 violations at its 16th iteration, detailed routing then reached 0 at its 11th in 12 minutes; the obstructions alone, halving TopMetal1 at 600 to 850 um, halving it over the SRAMs' whole width and a placement blockage north of the upper SRAM did not (``runs/top_route.rst``, Detailed routing over the code SRAMs). The iteration limit of 30 stays as a guard.
      - The top's route step log and its violation count, ``runs/release_1_2.rst``.
    * - F5
      - The ECO's rounds read setup -0.236, -0.282 and -0.630 ns, because the repairs saw their new nets without parasitics (EST-0027). The round kept read -0.282 ns on ``rst_n`` through the reset bypass, a path that neither sign-off mode times.

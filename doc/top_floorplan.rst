@@ -95,6 +95,8 @@ Both ``RM_IHPSG13_1P_256x64_c2_bm_bist`` are east-aligned with the partitions at
 
 The SRAMs part the strip into bands: south of the lower SRAM, the gap, north of the upper SRAM, and the column west of both, which joins them. No clock net crosses an SRAM to reach a flop or a clock gate. The FIFO's leaves are grouped within one band (``clock_sinks.tcl``), and once the tree is built, every clock net whose driver lies across an SRAM from some of its sinks gets a buf_4 among those sinks (``clock_bands.tcl``). A branch buffer of the register tree between the SRAMs drove a flop north of the upper one over 1.8 mm of wire, and gave it 811 ps of slew on try S2 (``runs/top_outline.rst``, try T).
 
+Signals cross an SRAM on Metal5 and TopMetal1 only. The SRAMs' LEF leaves Metal4 unobstructed between their full-height supply pins, so Metal4 is obstructed over both outlines from global routing to the ECO's last detailed routing, and the obstructions are taken out before the final layout is written (``sram_metal4.tcl``, ``eco_release.tcl``). The register port by the host ports, the register file and the code store's sequencing above the SRAMs' address and control pins, and their loads north of the upper SRAM, line up about x 700, and their nets cross both SRAMs there. Global routing therefore sees TopMetal1 over both SRAMs closed from x 650 to 800 and every other track closed from 550 to 650 and 800 to 900, so that it spreads those crossings, and detailed routing, which sees TopMetal1 whole, has room to bring them down amid the SRAMs' pins (``topmetal1_columns.tcl``; ``runs/top_route.rst``, Detailed routing over the code SRAMs).
+
 Pins
 ----
 

@@ -178,3 +178,54 @@ Try B spread the strip (densest 100 um bins 67% against 75%) but sent 761 cells 
 Tries C and D kept global placement out of the area north of the strip with soft blockages, taken out again after it. In both the routability iterations ended with an estimated overflow of 110 and the placer's overflow then stalled (0.96 after 19,750 iterations in C, with a density penalty of 4e29) and was stopped.
 
 In every try the strip is densest west of the code SRAMs and under P0's south-west pins, while its last 100 um to the east, north and south of the SRAMs, stays nearly empty. A smaller strip needs that logic spread east, for example by regions for the downlink launch and the phase loop east of P0's pin columns. This was not tried. The changes of tries B to D were taken out again, so the committed flow is the one that built run 2.
+
+Detailed routing over the code SRAMs
+------------------------------------
+
+Release 1.1's top stopped detailed routing at its 30th iteration with 21 violations, and the top of ``b85e0d3``, built after the first attempt at release 1.2, still held 206 at its 16th iteration, the last ones taking 15 to 23 minutes each. Runs B to F below start from that top's tree (``4_cts.odb``): the flow of ``b85e0d3`` up to it was rerun at six threads from its synthesized netlist, with the partition of ``b85e0d3``, and reproduced its global route exactly. Six threads, ``make top-route``, in scratch checkouts whose only changes were those named. Counts are of ``DRT-0199`` in the route step's log; where they lie is from the router's report at its 5th iteration (``5_route_drc.rpt-5.rpt``).
+
+Cause. On release 1.1's top, 171 of the 176 violations at the 5th iteration, and all 21 at the 30th, lay over a code SRAM: shorts and spacing on Metal4 against the SRAMs' full-height supply pins (their LEF obstructs Metal1 to Metal3 only, so the router routed between those pins), and on Metal5 and TopMetal1. On run B, 944 of the 980 at the 5th iteration lay over a code SRAM, 821 of them at x 650 to 800 um over both SRAMs, and 238 of the 324 Metal5 shorts stood on TopMetal1's track positions, 3.28 um apart: Metal5 run against its grain under a full TopMetal1. The nets are the register port's (south of the lower SRAM, by the host ports at x 643 to 1017 um), the register file's and the code store's sequencing (in the gap, above the SRAMs' address and control pins at x 670 to 703 um) and their loads north of the upper SRAM: ``request_wdata``, ``threshold``, ``config_kp_shift``, ``run``, ``write_refused`` and their gates. They line up in one column about x 700 um and cross both SRAMs there; global routing counted room for them on TopMetal1 (two tracks a 7.2 um gcell) where detailed routing, which must also come down amid the SRAMs' pins, found too little.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 34 16
+
+   * - Run
+     - Change
+     - Global route overflow
+     - Detailed routing, violations by iteration
+     - Outcome
+   * - A
+     - None (the top of ``b85e0d3``)
+     - 120
+     - 7100, 2524, 2422, 1082, 904, 818, ... 265, 206 (16 iterations)
+     - Stopped; 15 to 23 min an iteration at the end
+   * - B
+     - Metal4 obstructed over both code SRAMs
+     - 120
+     - 6792, 2617, 2283, 1127, 1048, 980, 949, 918 (8 iterations)
+     - Stopped; the same nets now short against the obstruction
+   * - C
+     - B, and a region adjustment of 0.5 on TopMetal1 over each SRAM (x 600 to 850 um, or the whole width)
+     - not judged
+     - not reached
+     - TopMetal1's resource wrapped to 810,863, or 4,150,878 (25,574 before); stopped
+   * - D
+     - B, and every other TopMetal1 track closed for global routing over both SRAMs' whole width
+     - 1,004
+     - not reached
+     - Stopped
+   * - E
+     - B, and every other TopMetal1 track closed for global routing over both SRAMs at x 600 to 850 um
+     - 196
+     - 6127, 1974, 1684, 458, 373, 334, ... 32, 20, 18, 18 (16 iterations)
+     - Stopped
+   * - F
+     - B, and TopMetal1 closed for global routing over both SRAMs at x 650 to 800 um, every other track closed at x 550 to 650 and 800 to 900 um
+     - 417
+     - 6491, 1880, 1659, 186, 110, 68, 13, 10, 10, 1, 0
+     - 0 violations at the 11th iteration; route step 11 min 46 s
+
+A placement blockage north of the upper SRAM east of x 600 um, to keep the column's loads off that band, was tried as well (from the floorplan): global routing overflowed by 3,603 and detailed routing began with 33,976 violations, and it was stopped.
+
+The main branch keeps run F: ``flow/corr_top/sram_metal4.tcl`` (the obstructions, from global routing through the ECO's last detailed routing, taken out again by ``flow/corr_top/eco_release.tcl`` before the final report writes the layout) and ``flow/corr_top/topmetal1_columns.tcl`` (the closed TopMetal1, for global routing only, like the keep-outs along the grid's stripes). Run F's overflow, 320 of it vertical over the SRAMs, is the global router's alone: detailed routing, which sees TopMetal1 whole again, found the room. The iteration limit of 30 stays as a guard. Runs A to F have the partition of ``b85e0d3``; the release build's route is in ``runs/release_1_2.rst``.

@@ -91,6 +91,10 @@ TOP_ECO_CAP_MARGIN ?= 20
 TOP_ECO_SETUP_MARGIN ?= 0.1
 # the code SRAMs' inputs allow 0.6 ns, and sign-off read 0.5952 ns at the slow corner as the limit
 TOP_ECO_MACRO_SLEW ?= 0.45
+# Setup repair without buffer removal: in the third round of a top's ECO, removal crashed OpenROAD
+# (signal 11 in Resizer::estimateSlewsAfterBufferRemoval, after RSZ-0075 on a driver it had
+# rebuffered; runs/release_1_2.rst).
+TOP_ECO_SETUP_SEQUENCE ?= sizeup,swap,buffer,clone,split
 # each round is judged by the worst of the sign-off modes
 TOP_MODE_SDCS = constraints/corr_top.func.sdc constraints/corr_top.shift.sdc
 TOP_ECO_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,eco_edits.tcl eco_before_grt.tcl eco_after_grt.tcl congestion.tcl \
@@ -109,7 +113,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_FINAL_ODB) $(ECO_SCRIPTS) $(TOP_ECO_HOOKS)
 		ECO_SOURCE=$(TOP_FINAL_ODB) ECO_SDC_FILE=$(TOP_SDC_FILE) ECO_ALWAYS=1 ECO_ROUNDS=4 \
 		ECO_EDITS_TCL=$(TOP_HOOK_DIR)/eco_edits.tcl ECO_BEFORE_GRT_TCL=$(TOP_HOOK_DIR)/eco_before_grt.tcl \
 		ECO_AFTER_GRT_TCL=$(TOP_HOOK_DIR)/eco_after_grt.tcl ECO_OFF_MACROS=1 ECO_KEEP_BEST=1 \
-		ECO_MODE_SDCS='$(TOP_MODE_SDCS)' ECO_ESTIMATES=1 \
+		ECO_MODE_SDCS='$(TOP_MODE_SDCS)' ECO_ESTIMATES=1 ECO_SETUP_SEQUENCE=$(TOP_ECO_SETUP_SEQUENCE) \
 		ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
 		SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLOW_MACROS='RM_IHPSG13_*' ECO_MACRO_SLEW=$(TOP_ECO_MACRO_SLEW) \
 		run

@@ -4,7 +4,8 @@
 # when set, make the design repair buffer against those margins even without a Liberty violation.
 # ECO_SLOW_MACROS and ECO_MACRO_SLEW, when set, give slow inputs of those macros a buffer, and
 # ECO_ALWAYS makes the ECO run even with nothing to repair, for the edits of its hooks (ECO_EDITS_TCL,
-# sourced before the first round's repairs). ECO_ROUNDS sets the rounds of repair. A hook
+# sourced before the first round's repairs). ECO_ROUNDS sets the rounds of repair. ECO_SETUP_SEQUENCE,
+# when set, is the order of setup repair's moves. A hook
 # that moves an existing cell removes it from before_insts, so that it is legalized and its nets
 # are routed again like those of a new cell.
 define_corners slow fast
@@ -460,7 +461,11 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
   } elseif {$slew || $capacitance} {
     repair_design -match_cell_footprint -verbose
   }
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+  set setup_moves {}
+  if {[margin ECO_SETUP_SEQUENCE]} {
+    set setup_moves [list -sequence $::env(ECO_SETUP_SEQUENCE)]
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose {*}$setup_moves
   protect_slow_macros 0
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
   buffer_overloaded_nets

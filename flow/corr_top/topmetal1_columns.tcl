@@ -21,7 +21,7 @@
 # (runs/top_route.rst, Detailed routing over the code SRAMs).
 set ::topmetal1_sram_closed {650.0 800.0}
 set ::topmetal1_sram_halved {550.0 900.0}
-proc add_topmetal1_keepouts {} {
+proc add_topmetal1_keepouts {{sram_closure 1}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
@@ -46,7 +46,7 @@ proc add_topmetal1_keepouts {} {
   set pitch [expr {round(3.28 * $dbu)}]
   set half_width [expr {round(0.5 * $dbu)}]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(CODE_SRAM)} continue
+    if {!$sram_closure || [[$inst getMaster] getName] ne $::env(CODE_SRAM)} continue
     set box [$inst getBBox]
     lappend ::topmetal1_keepouts [odb::dbObstruction_create $block $topmetal1 \
       $closed_x0 [$box yMin] $closed_x1 [$box yMax]]
@@ -59,10 +59,12 @@ proc add_topmetal1_keepouts {} {
       incr halved
     }
   }
-  if {$closed != 2} {
+  if {$sram_closure && $closed != 2} {
     error "topmetal1 columns: $closed code SRAMs found, 2 expected"
   }
-  puts "topmetal1 columns: TopMetal1 over the code SRAMs closed at x $::topmetal1_sram_closed um, $halved tracks closed at x $::topmetal1_sram_halved um"
+  if {$sram_closure} {
+    puts "topmetal1 columns: TopMetal1 over the code SRAMs closed at x $::topmetal1_sram_closed um, $halved tracks closed at x $::topmetal1_sram_halved um"
+  }
   puts "topmetal1 columns: [llength $::topmetal1_keepouts] stripes of the grid widened for global routing"
 }
 

@@ -47,3 +47,21 @@ accepted                                 in both modes; nothing left for round 2
 Why the repair reads a routed hold buffer at an SRAM's data input as enough when the extraction does not was not found. The next attempt starts again from an empty ``build/``.
 
 After the attempt stopped, the top was built by hand in the same build as a development run (``make top-eco TOP_CORES=6``), for what it could show before the session ended. Its tree put the four partition pins within 0.003 ns at the slow corner at placement, against the new partition's views. Detailed routing came down slowly over the code SRAMs, to 265 violations after 15 iterations of about ten minutes each, and the run ended there, before its ECO; no sign-off figure of it exists.
+
+Attempt 2
+---------
+
+Commit ``af9c208``, which adds the routing over the code SRAMs (``runs/top_route.rst``, Detailed routing over the code SRAMs, run F), made the same way. It started at 12:17:28 UTC and was stopped by hand during the partition's detailed routing, about 20 minutes in, before any sign-off run.
+
+Cause. Run F's top, taken on to its ECO in a build of its own while the attempt ran, read setup -2.140 ns before the ECO (extracted, slow corner), on the register file's reads from ``u_register_port.request_addr`` into ``u_register_file.read_data`` and their weak drivers on long nets, and hold -0.158 ns. The ECO's rounds took setup to -1.306 and -0.393 ns, with hold +0.056 ns and no slew or capacitance miss. In its third round, setup repair crashed OpenROAD in the buffer-removal move (``Signal 11``, ``Resizer::estimateSlewsAfterBufferRemoval``, after ``RSZ-0075 makeBufferedNet failed for driver _11811_/Y``). The same ECO would have stopped the attempt's top.
+
+Fix. The top's setup repair leaves buffer removal out (``TOP_ECO_SETUP_SEQUENCE`` in ``flow/top.mk``, ``ECO_SETUP_SEQUENCE`` in ``flow/common/eco.tcl``); the partition's ECO is unchanged.
+
+Attempt 3
+---------
+
+Commit ``5f97314`` started at 12:37:08 UTC and was stopped by hand during the partition's detailed routing, about 25 minutes in, before any sign-off run.
+
+Cause. Run F's top, its ECO run again with the new setup moves, read setup -1.306, -0.382, -0.138 and -0.150 ns after its four rounds (hold +0.051 ns), and kept round 3. Each round's repair read its worst path met (+0.140 and +0.103 ns on estimates in rounds 1 and 2), and the routed round did not: the worst path, from ``u_register_port.request_addr[6]`` to ``u_register_file.read_data[7]`` under the register port's one-period bound, ran from the register port south of the lower SRAM through the gap to the upper SRAM's north side and back, and the incremental global route took its rebuffered nets round the closed TopMetal1 through the west corridor, out to x 205 um and back, with seven buffers on those wires.
+
+Fix. The ECO's global routes keep the keep-outs along the grid's stripes but leave TopMetal1 above the SRAMs' middle open (``flow/corr_top/eco_before_grt.tcl``); the route stage keeps the closure.

@@ -87,8 +87,12 @@ TOP_SDC_FILE = constraints/corr_top.flow.sdc
 TOP_ECO_SLEW_MARGIN ?= 50
 TOP_ECO_CAP_MARGIN ?= 20
 # Flat timing of the second routed top read the top's own paths 0.066 ns worse than the ECO's
-# timer (-0.062 against +0.004 ns), so the ECO repairs setup to a margin.
-TOP_ECO_SETUP_MARGIN ?= 0.1
+# timer (-0.062 against +0.004 ns), so the ECO repairs setup to a margin. In release 1.2's fourth
+# attempt, at a margin of 0.1, each round's repair read +0.114 to +0.204 ns and the routed round
+# -1.249, -0.397, -0.206 and -0.033 ns, on the register port's one-period reads, whose new nets
+# the estimates read short (runs/release_1_2.rst). At 0.3 the same top's ECO read +0.038 ns after
+# its third round.
+TOP_ECO_SETUP_MARGIN ?= 0.3
 # the code SRAMs' inputs allow 0.6 ns, and sign-off read 0.5952 ns at the slow corner as the limit
 TOP_ECO_MACRO_SLEW ?= 0.45
 # Setup repair without buffer removal: in the third round of a top's ECO, removal crashed OpenROAD

@@ -15,7 +15,7 @@ proc code_sram_boxes {} {
     }
   }
   if {[llength $boxes] != 2} {
-    error "clock bands: expected two code SRAMs, found [llength $boxes]"
+    error "code SRAMs: expected two, found [llength $boxes]"
   }
   return $boxes
 }

@@ -9,22 +9,10 @@
 # same nets then ran into the obstruction; with TopMetal1 closed above the SRAMs' middle for global
 # routing (topmetal1_columns.tcl) detailed routing reached 0 violations. The obstructions go again
 # before the final report writes the layout (eco_release.tcl).
-proc sram_metal4_boxes {} {
-  set boxes {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(CODE_SRAM)} {
-      set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  if {[llength $boxes] != 2} {
-    error "sram_metal4: [llength $boxes] code SRAMs found, 2 expected"
-  }
-  return $boxes
-}
+source $::env(TOP_FLOW_DIR)/clock_bands.tcl
 
 proc sram_metal4_keepouts {} {
-  set boxes [sram_metal4_boxes]
+  set boxes [code_sram_boxes]
   set found {}
   foreach obstruction [[ord::get_db_block] getObstructions] {
     set box [$obstruction getBBox]
@@ -42,7 +30,7 @@ proc add_sram_metal4_keepouts {} {
   }
   set block [ord::get_db_block]
   set metal4 [[ord::get_db_tech] findLayer Metal4]
-  foreach box [sram_metal4_boxes] {
+  foreach box [code_sram_boxes] {
     odb::dbObstruction_create $block $metal4 {*}$box
   }
   puts "sram_metal4: Metal4 obstructed over [llength [sram_metal4_keepouts]] code SRAMs"

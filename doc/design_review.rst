@@ -182,7 +182,7 @@ Release 1.1 was read as chip integration would read it before accepting the hand
      - The four partition ``clk`` pins arrived 0.312 ns apart at the slow corner and 0.217 ns at the fast corner, against the 0.107 ns that the port budgets leave. The spine was one net meant for TopMetal1, but detailed routing put it on Metal4 and Metal2 (2.1 kohm), and the placement estimate, which assumed TopMetal1, read 0.006 ns. The ``host_clk`` port registers in the gap were 0.386 ns later than that clock's mean.
      - high
      - A spine of repeaters: a trunk to a hub at the partitions' mid-height and two mirrored branches, the inner taps behind trims placed like the outer repeaters (chapter Top-level floorplan, Clock spine). Clock wires are estimated on Metal3 and Metal4. The strip's branches share one delay chain at the root. Band buffers get a twin on the driver's side. The clock report of flat timing fails when the pins' spread exceeds 0.107 ns, and failed so on release 1.1 (0.217 ns at the fast corner).
-     - Clock report of ``make flat-timing`` at both corners on the final top, with the sign-off clock check (skew and port skew).
+     - Clock report of ``make flat-timing`` at both corners on the final top, with the sign-off clock check (skew and port skew). On the top of release 1.2's fourth attempt: the pins within 0.048 ns slow and 0.020 ns fast, every crossing met, port skew of ``host_clk`` 0.005 ns and of ``clk`` 0.208 ns; the top's registers still spread 0.752 ns slow (``runs/release_1_2.rst``).
    * - F3
      - The downlink's entry registers lay 17 to 697 um from their south pins in the partition's ECO database, and the bus plan said placement was free to move them, while the receiver's 2.293 ns assume a register beside its pin.
      - high
@@ -192,7 +192,7 @@ Release 1.1 was read as chip integration would read it before accepting the hand
      - Detailed routing of the top stopped at its 30th iteration with 21 violations, register-file nets against the supply straps on Metal4 at the upper code SRAM's pin edge and on Metal5 and TopMetal1 over it (x 670 to 760 um). The register port's and register file's flops sit beside the code SRAMs, and their loads lie north of the upper one.
      - medium
      - The code SRAMs' LEF obstructs Metal1 to Metal3 but not Metal4, where its supply pins run the full height, and detailed routing routed between them; and the register port (by the host ports), the register file and the code store's sequencing (above the SRAMs' address and control pins) and their loads line up in one column about x 700 um, whose nets cross both SRAMs there, where global routing counted room on TopMetal1 that detailed routing did not find. Metal4 is now obstructed over both code SRAMs through the last detailed routing (``sram_metal4.tcl``), and global routing sees TopMetal1 closed over them at x 650 to 800 um and every other track closed at 550 to 650 and 800 to 900 um (``topmetal1_columns.tcl``). On the top of ``b85e0d3``, which held 206 violations at its 16th iteration, detailed routing then reached 0 at its 11th in 12 minutes; the obstructions alone, halving TopMetal1 at 600 to 850 um, halving it over the SRAMs' whole width and a placement blockage north of the upper SRAM did not (``runs/top_route.rst``, Detailed routing over the code SRAMs). The iteration limit of 30 stays as a guard.
-     - The top's route step log and its violation count, ``runs/release_1_2.rst``.
+     - The top's route step log and its violation count, ``runs/release_1_2.rst``. In release 1.2's fourth attempt: 0 violations at the 11th iteration, route step 10 min 19 s. The closure costs the register port's reads a detour (setup -0.033 ns after that attempt's ECO; +0.039 ns in sign-off's slack check with the ECO's margin of 0.3 ns).
    * - F5
      - The ECO's rounds read setup -0.236, -0.282 and -0.630 ns, because the repairs saw their new nets without parasitics (EST-0027). The round kept read -0.282 ns on ``rst_n`` through the reset bypass, a path that neither sign-off mode times.
      - medium

@@ -65,3 +65,37 @@ Commit ``5f97314`` started at 12:37:08 UTC and was stopped by hand during the pa
 Cause. Run F's top, its ECO run again with the new setup moves, read setup -1.306, -0.382, -0.138 and -0.150 ns after its four rounds (hold +0.051 ns), and kept round 3. Each round's repair read its worst path met (+0.140 and +0.103 ns on estimates in rounds 1 and 2), and the routed round did not: the worst path, from ``u_register_port.request_addr[6]`` to ``u_register_file.read_data[7]`` under the register port's one-period bound, ran from the register port south of the lower SRAM through the gap to the upper SRAM's north side and back, and the incremental global route took its rebuffered nets round the closed TopMetal1 through the west corridor, out to x 205 um and back, with seven buffers on those wires.
 
 Fix. The ECO's global routes keep the keep-outs along the grid's stripes but leave TopMetal1 above the SRAMs' middle open (``flow/corr_top/eco_before_grt.tcl``); the route stage keeps the closure.
+
+Attempt 4
+---------
+
+Commit ``d6188eb``, made the same way:
+
+::
+
+    env -i PATH=... PDK_ROOT=... FLOW_HOME=... PYTHON_EXE=... HOME=<empty folder> \
+        make signoff NUM_CORES=8 TOP_CORES=6 SIGNOFF_RECORD=--record
+
+It started at 13:00:49 UTC and stopped at 14:43:47 UTC (the log's last write) with ``make: *** [Makefile:147: signoff-top] Error 1``.
+
+The partition's whole run read ``SIGNOFF PASS corr_part: 29 passed`` (setup +0.334 ns, hold +0.065 ns), the same figures as a build of ``968cab3`` at eight threads that morning, and ``signoff run signoff/corr_part.toml --release`` on this build, from a clean checkout of ``b41b95a`` beside the lock, read ``SIGNOFF PASS corr_part: 30 passed``. The partition's inputs are the same at both commits.
+
+The top's detailed routing reached 0 violations by itself at its 11th iteration (6491, 1880, 1659, 186, 110, 68, 13, 10, 10, 1, 0), and the route step took 10 min 19 s: the count of ``runs/top_route.rst``, run F, iteration for iteration, since the top's flow up to its ECO did not depend on which partition build gave the views. The ECO's four rounds read setup -1.249, -0.397, -0.206 and -0.033 ns and hold +0.047 to +0.053 ns, with 0 slew, capacitance and routing violations, and kept round 4. The top's whole run read:
+
+::
+
+    FAIL  slack        35 of 36 items passed, 61 s
+        fail setup/func/slow_1p08V_125C: -0.032602 ns (at least 0), u_register_port.request_addr[6]$_DFFE_PN_/Q
+            to u_register_file.read_data[7]$_SDFFCE_PP0P_/D; 1 of 6188 endpoints miss, by 0.0326 ns in all
+    SIGNOFF FAIL corr_top (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
+
+Every other check passed, among them drc, lvs, routing (0 violations), ir (VDD 0.224%, VSS 0.272%), clocks (port skew of ``clk`` 0.208 ns and of ``host_clk`` 0.005 ns at the slow corner, clock slew 96.1 ps), power (184.7 mW) and goals. Hold was +0.052 ns at the fast corner. The run wrote the top's figures into the build's ``runs/signoff.csv``, which is not committed.
+
+Cause. The route stage's TopMetal1 closure above the code SRAMs' middle sends the nets that cross the SRAMs there round them. The register port's one-period reads from ``request_addr`` into ``read_data`` run from the register port south of the lower SRAM to the status registers north of the upper one and back, so they cross both SRAMs twice, and their nets went out through the west corridor; the ECO's repairs read their own new nets met (+0.114 to +0.204 ns after each round) where the routed rounds did not.
+
+Fix. The top's ECO repairs setup to a margin of 0.3 ns (``TOP_ECO_SETUP_MARGIN``, ``flow/top.mk``). The ECO of run F's top, which reaches the same routed database, then read -1.321, -0.414 and +0.038 ns after its first three rounds and stopped with nothing left to repair, and ``signoff run signoff/corr_top.toml --only slack`` on it read ``PASS slack 36 of 36`` (setup +0.0387 ns, hold +0.0502 ns). With six rounds at the margin of 0.1 the same ECO had read -0.019 ns at best (round 5).
+
+Project checks on this build, run by hand after the stop (records only, not the release's):
+
+- ``make scan-shift``: ``SCAN PASS`` at both levels.
+- ``make flat-timing``: FAIL, on the same path (func, slow: setup -0.033 ns); func fast, shift slow and shift fast pass. The four partition ``clk`` pins lie within 0.048 ns at the slow corner (1.603 to 1.656 ns) and 0.020 ns at the fast corner (0.705 to 0.729 ns), against 0.107 ns. Every crossing meets setup (at least +2.977 ns slow) and hold (at least +0.240 ns slow and +0.024 ns fast, on P0 to the top's ``u_phase_loop.peak_word``). The top's registers spread 0.752 ns at the slow corner and 0.435 ns at the fast corner, and ``host_clk``'s 83 registers 0.010 ns; the whole run's clock skew figure is 0.716 ns, against 0.550 ns in release 1.1.

@@ -8,16 +8,21 @@ The routed top of release 1.1 (`runs/corr_top_layout.png`, its ECO database): th
 
 ## Toward release 1.2
 
-Release 1.1 is the signed-off release. The main branch holds its successor's changes, which mend the findings of a review of release 1.1 (chapter Design review, Review of release 1.1), but release 1.2 is not made yet:
+Release 1.1 is the signed-off release. The main branch holds its successor's changes, which mend the findings of a review of release 1.1 (chapter Design review, Review of release 1.1), but release 1.2 is not made yet. Its fourth attempt (`runs/release_1_2.rst`), `make signoff NUM_CORES=8 TOP_CORES=6 SIGNOFF_RECORD=--record` from a clean checkout of commit `d6188eb` with `build/` empty and an empty `HOME`, ran from 13:00 to 14:44 UTC:
 
-- The clock spine is a tree of repeaters with mirrored branches (chapter Top-level floorplan, Clock spine). On its first routed top, with the partition of release 1.1, the four partition `clk` pins arrived within 0.045 ns at the slow corner and 0.017 ns at the fast corner (`runs/top_clock_spine.rst`, run B), against 0.312 and 0.217 ns in release 1.1. Flat timing's clock report now fails when the spread exceeds 0.107 ns.
-- The partition's bus registers are fixed beside their pins, within 200 um (Correlator specification, Port budgets), and its floorplan check holds them there: at most 117.9 um in the partition's first build with them, against up to 1,530 um in release 1.1, where the check fails (`runs/part_bus_registers.rst`).
-- `prof_ready` goes into one register at the port, with a skid register behind the word on the port (interface chapter, Profile stream). The top bench, with its new run `stream`, passes 16 of 16 (`make bench-top` at commit `232ee27`), and the top's mutants read 90% and 95% with survivors 8, 13, 22 and control 102 (`make mutants-top` at the same commit). No layout of this RTL has been timed yet.
+- The partition signed off: `SIGNOFF PASS corr_part` (29 passed; setup +0.334 ns, hold +0.065 ns), and `signoff run --release` on that build read `SIGNOFF PASS corr_part: 30 passed`.
+- The top's detailed routing reached 0 violations by itself at its 11th iteration, in 10 min 19 s (chapter Design review, F4).
+- The top's whole run read `SIGNOFF FAIL corr_top`: 29 checks passed, and slack failed on one endpoint, setup -0.033 ns at the slow corner on the register port's one-period read from `u_register_port.request_addr[6]` to `u_register_file.read_data[7]`. Its ECO's four rounds had ended there.
+- The fix is on the main branch: the top's ECO repairs setup to a margin of 0.3 ns. On the same routed top, its ECO then read +0.038 ns after its third round, and sign-off's slack check passed (setup +0.0387 ns, hold +0.0502 ns). Release 1.2 is to be made again from an empty build with it.
+
+What the attempts showed of the main branch's changes, on attempt 4's build (records, not a release; `runs/release_1_2.rst`):
+
+- The clock spine of repeaters with mirrored branches (chapter Top-level floorplan, Clock spine) put the four partition `clk` pins within 0.048 ns at the slow corner and 0.020 ns at the fast corner (`make flat-timing`), against 0.107 ns; release 1.1 had 0.312 and 0.217 ns. Every crossing met setup and hold in flat timing, the thinnest being hold from P0 into the top's `u_phase_loop.peak_word` at the fast corner, +0.024 ns. The port skew of `host_clk` fell from 0.386 to 0.005 ns and that of `clk` to 0.208 ns.
+- The partition's bus registers are fixed beside their pins, within 200 um (Correlator specification, Port budgets), and its floorplan check holds them there (`runs/part_bus_registers.rst`).
+- Detailed routing of the top reaches 0 violations by itself: Metal4 is obstructed over the code SRAMs, and global routing sees TopMetal1 closed above their middle (`runs/top_route.rst`, Detailed routing over the code SRAMs).
+- `prof_ready` goes into one register at the port, with a skid register behind the word on the port (interface chapter, Profile stream); the top bench passes 16 of 16 and the top's mutants read 90% and 95% in attempt 4's whole run.
 - The specification gives the peak bus edge, the profile RAM's read-modify-write edges, the shortest spacing of two dumps and the dump bank's reload under `test_mode`, and both benches check them (`runs/bench_spec_values.rst`).
-- The top's ECO gives the nets that its repairs make placement estimates; both levels' ECOs time each round in both sign-off modes and keep the best; the flow's constraints bound the resets through the reset bypass as a shift-mode input.
-- `make equiv-phase-loop` proves the phase loop against release 1.0's (`runs/phase_loop_equivalence.rst`), and `make signoff` runs it and flat timing with both cell Liberty revisions.
-
-The first attempt at release 1.2 (`runs/release_1_2.rst`), `make signoff NUM_CORES=8 TOP_CORES=6 SIGNOFF_RECORD=--record` from a clean checkout of commit `b85e0d3` with `build/` empty and an empty `HOME`, stopped after 47 minutes at the partition's whole run: `SIGNOFF FAIL corr_part`, hold -0.023 ns at the fast corner on 3 endpoints into a profile SRAM's `A_DIN`. The partition's ECO had repaired hold on placement estimates of its new nets, which came out 0.040 ns short once routed. It runs without them again, as in release 1.1 (hold +0.054 ns in its own timing on the same routed database), with up to three rounds judged in both sign-off modes. Release 1.2 is to be made again from an empty build.
+- The ECO times every round in both sign-off modes and keeps the best; the flow's constraints bound the resets through the reset bypass as a shift-mode input. `make equiv-phase-loop` proves the phase loop against release 1.0's (`runs/phase_loop_equivalence.rst`).
 
 ## Release 1.1
 
@@ -85,7 +90,7 @@ It runs the benches at both levels, coverage, mutants, the latency testbench, th
 | `make bus-plan`, `bus-plan-slack` | The bus plan tables from the final top, and their slack from flat timing's views |
 | `make signoff` | Every level from a clean build to GDS, the sign-off runs and the checks above. A release build adds `SIGNOFF_RECORD=--record`, so that its whole runs write `runs/signoff.csv` |
 
-`build/` should be a link to a folder outside the checkout, for example under `/var/cache`, because the flows write several gigabytes. The top's flow runs at six threads (`TOP_CORES`), the partition's at eight (`NUM_CORES`); a run repeats exactly only at the same count. For release 1.0 on this machine, `make signoff` took 2 h 37 min from an empty `build/` to the end of the top's whole run (partition 44 min to its whole run, top 1 h 35 min to its ECO's GDS).
+`build/` should be a link to a folder outside the checkout, for example under `/var/cache`, because the flows write several gigabytes. The top's flow runs at six threads (`TOP_CORES`), the partition's at eight (`NUM_CORES`); a run repeats exactly only at the same count. For release 1.0 on this machine, `make signoff` took 2 h 37 min from an empty `build/` to the end of the top's whole run (partition 44 min to its whole run, top 1 h 35 min to its ECO's GDS). Release 1.2's fourth attempt reached the end of the top's whole run in 1 h 43 min.
 
 ## Documents
 
@@ -95,24 +100,27 @@ It runs the benches at both levels, coverage, mutants, the latency testbench, th
 - `doc/bus_plan.rst`: the buses and service nets between the strip and the partitions, with the tables from the build of release 1.1.
 - `doc/integration.rst`: what chip integration needs, with the open items.
 - `doc/design_review.rst`: the review findings and the tests that cover them, among them the review of the top's second outline and the review of release 1.1.
-- `runs/`: the record of the runs that decided something (`runs/index.rst`), among them the releases (`runs/release_1_2.rst` with its first attempt, `runs/release_1_1.rst`, `runs/release_1_0.rst`), the clock spine of repeaters (`runs/top_clock_spine.rst`), the partition's fixed bus registers (`runs/part_bus_registers.rst`), the top's last setup misses (`runs/top_rtl_closure.rst`), the tries at the new outline (`runs/top_outline.rst`), the sign-off runs (`runs/signoff_verdicts.rst`) and `runs/signoff.csv`, written by `signoff run --record`.
+- `runs/`: the record of the runs that decided something (`runs/index.rst`), among them the releases (`runs/release_1_2.rst` with its four attempts, `runs/release_1_1.rst`, `runs/release_1_0.rst`), the clock spine of repeaters (`runs/top_clock_spine.rst`), the partition's fixed bus registers (`runs/part_bus_registers.rst`), the top's last setup misses (`runs/top_rtl_closure.rst`), the tries at the new outline (`runs/top_outline.rst`), the sign-off runs (`runs/signoff_verdicts.rst`) and `runs/signoff.csv`, written by `signoff run --record`.
 
 ## Closed and open
 
 Closed in release 1.1: both levels signed off in their release runs with the locked outline; the top's setup (the sequencer's counters, the phase loop's paired stages, shared reset ties, detailed routing's iteration limit and the ECO's best round, `runs/top_rtl_closure.rst`); flat timing at both corners in both modes with both cell Liberty revisions; the partition on the platform's technology LEF, signed off with its own bench; utilization measured on one basis at both levels; both levels' power sources generated from the top's plan; the top's clock slew and electrical limits; antennas; the hand-off views, bus plan tables and integration notes.
 
-Open: release 1.2, whose changes are on the main branch (see Toward release 1.2), and detailed routing of the top that reaches no violation by itself (chapter Design review, F4). Nothing stands in `signoff/pending`, and no row's reason starts with `tool:`. The weaknesses below are not sign-off checks.
+Open: release 1.2, whose changes are on the main branch (see Toward release 1.2); its fourth attempt missed setup at the top by 0.033 ns, and the fix has not yet run from an empty build. Nothing stands in `signoff/pending`, and no row's reason starts with `tool:`. The weaknesses below are not sign-off checks.
 
 ## Known weaknesses and what was not run
 
-The first five describe release 1.1; the main branch addresses them, but no release has signed the changes off yet.
+The first six describe release 1.1; the main branch addresses them, but no release has signed the changes off yet.
 
 - Release 1.1's four partition `clk` pins are 0.312 ns apart at the slow corner on the final top, against the 0.107 ns that the port budgets leave (Correlator specification, Port budgets). Flat timing shows every crossing meeting setup and hold with margin.
 - Release 1.1's setup margin at the top is +0.159 ns in the release run, +0.134 ns in flat timing with the kit's later cell Liberty, on `prof_ready` to `u_readout.prof_data`. Hold at the fast corner is +0.049 ns (+0.012 ns flat with the kit's Liberty).
 - Release 1.1's ECO judged the nets its repairs made without parasitics (EST-0027); its rounds read setup -0.236, -0.282 and -0.630 ns against the flow's constraints, which also timed `rst_n` through the reset bypass (-0.28 ns), a path that sign-off's modes do not time.
 - Release 1.1's partition downlink entry registers sit 17 to 707 um from their south pins.
 - Release 1.1 was not made by one uninterrupted `make signoff` (`runs/release_1_1.rst`).
-- Detailed routing of the top stops at its 30th iteration with violations over the code SRAMs (21 in release 1.1), and the ECO's first round routes them. Their cause is the crossing of about 450 nets over the upper code SRAM near its address pins (chapter Design review, F4). One top of the main branch reached 0 violations at its 21st iteration, another held 725 at its 14th, and the top of commit `b85e0d3`, built by hand after the first attempt at release 1.2 stopped, still held 265 after 15 iterations of about ten minutes each.
+- Release 1.1's detailed routing of the top stops at its 30th iteration with 21 violations over the code SRAMs, and its ECO's first round routes them (chapter Design review, F4).
+- On the main branch, global routing sees TopMetal1 closed above the code SRAMs' middle, so nets that would cross the SRAMs there go round them. The register port's one-period reads cross both SRAMs twice and went out through the west corridor: attempt 4's ECO started from setup -2.140 ns (extracted, slow corner) and ended at -0.033 ns; with the 0.3 ns margin the same top reads +0.039 ns in sign-off's slack check, a thin margin on a path that the floorplan, not the logic, makes long (`runs/release_1_2.rst`). Placing the register port, the register file and their read multiplexer in one band was not tried.
+- The ECO's repairs read their own new nets 0.17 to 1.42 ns better than the routed rounds did on those reads (attempt 4's rounds), so the ECO needs several rounds and a margin.
+- The top's registers spread 0.752 ns at the slow corner in attempt 4's flat timing (whole run's skew figure 0.716 ns, against 0.550 ns in release 1.1); the spine work matched the partition pins and `host_clk`, not the strip's register tree.
 - The mirrored branches of the new spine match only while the router puts their segments on the same layers; one segment on another layer moves its pin by about 0.04 ns. The strip's registers are balanced against the partitions on the placement estimate of the spine (chapter Design review, S2 and S3).
 - The partition's timing views give only the maximum clock-to-output, so the top's view-based sign-off reads hold from P0 to the top about 0.3 ns better than flat timing does (chapter Design review, S8).
 - In the partition's first build with fixed bus registers, 7 of the 322 lost their fixed status by the end of the route step and 2 were resized; the input buffer and hold delay cell ahead of an entry register lie up to 398 um from the pin, though the register is within 84 um (chapter Design review, S6 and S7).

@@ -59,6 +59,12 @@ spine A                 corr_top  cts       n/a      n/a      n/a      n/a      
 spine B                 corr_top  route     n/a      n/a      n/a      62        0          n/a        top_clock_spine.rst
 spine B ECO round 1     corr_top  ECO       -0.080   n/a      +0.022   n/a       0          n/a        top_clock_spine.rst
 release 1.2, attempt 1  corr_part sign-off  +0.328   n/a      -0.023   n/a       0          60.1%      release_1_2.rst
+SRAM routing, run A     corr_top  route     n/a      n/a      n/a      120       206 (16th) n/a        top_route.rst
+SRAM routing, run E     corr_top  route     n/a      n/a      n/a      196       18 (16th)  n/a        top_route.rst
+SRAM routing, run F     corr_top  route     n/a      n/a      n/a      417       0 (11th)   n/a        top_route.rst
+run F ECO, margin 0.3   corr_top  slack     +0.039   n/a      +0.050   n/a       0          n/a        release_1_2.rst
+release 1.2, attempt 4  corr_part sign-off  +0.334   0.00     +0.065   0         0          60.1%      release_1_2.rst
+release 1.2, attempt 4  corr_top  sign-off  -0.033   -0.033   +0.052   417       0          n/a        release_1_2.rst
 ======================= ========= ========= ======== ======== ======== ========= ========== ========== ============================
 
 Rows before "partition platform LEF" are of the earlier outline and the partition built with the kit's technology LEF. The top's placements there used partition views made from the partition's clock-tree database at LAGS 24, not yet its final abstract; the top's routed runs used the final views. Top rows after routing: ECO and sign-off slack are extracted (the ECO's own extraction for ECO rows, sign-off's for sign-off rows), and DRC is the router's count. On the run 2 ECO row the KLayout decks found the wells and TopVia1 markers that ECO D removed; on ECO D they found none. ECO B stopped in detailed routing and has no row.

@@ -99,3 +99,8 @@ Project checks on this build, run by hand after the stop (records only, not the 
 
 - ``make scan-shift``: ``SCAN PASS`` at both levels.
 - ``make flat-timing``: FAIL, on the same path (func, slow: setup -0.033 ns); func fast, shift slow and shift fast pass. The four partition ``clk`` pins lie within 0.048 ns at the slow corner (1.603 to 1.656 ns) and 0.020 ns at the fast corner (0.705 to 0.729 ns), against 0.107 ns. Every crossing meets setup (at least +2.977 ns slow) and hold (at least +0.240 ns slow and +0.024 ns fast, on P0 to the top's ``u_phase_loop.peak_word``). The top's registers spread 0.752 ns at the slow corner and 0.435 ns at the fast corner, and ``host_clk``'s 83 registers 0.010 ns; the whole run's clock skew figure is 0.716 ns, against 0.550 ns in release 1.1.
+- ``make flat-timing-kit`` (the kit's later cell Liberty): FAIL. Func at the slow corner: setup -0.097 ns on the same read path. Func and shift at the fast corner: hold -0.013 ns on P0 into the top, ``u_part0/u_uplink.peak_out[30]`` to ``u_phase_loop.peak_word[30]``, which sign-off's view-based run reads at +0.06 ns and flat timing with the platform's Liberty at +0.024 ns. Shift at the slow corner passes. A release build must pass this target too, so the next attempt needs the top's setup margin to cover the kit's Liberty on that path (0.064 ns worse here) and more hold on the 16 top endpoints that the partitions launch into, of the 196 under 0.12 ns at the fast corner in sign-off's timing.
+- ``make latency-synth latency-final``: ``LATENCY PASS``, 8 cycles from the ADC pins to the lag accumulators and 15 from a segment's end to the new phase in all four partitions.
+- ``make fourstate-final``: ``FOURSTATE PASS``.
+- ``make utilization``: partition 51.9% of the core at the floorplan (60.1% finished), top 52.6% of its own area at the floorplan (58.8% finished), both floorplan checks with 0 violations.
+- ``make equiv-phase-loop`` was not run on this build.

@@ -123,7 +123,7 @@ The first six describe release 1.1; the main branch addresses them, but no relea
 - The ECO's repairs read their own new nets 0.17 to 1.42 ns better than the routed rounds did on those reads (attempt 4's rounds), so the ECO needs several rounds and a margin.
 - The top's registers spread 0.752 ns at the slow corner in attempt 4's flat timing (whole run's skew figure 0.716 ns, against 0.550 ns in release 1.1); the spine work matched the partition pins and `host_clk`, not the strip's register tree.
 - The mirrored branches of the new spine match only while the router puts their segments on the same layers; one segment on another layer moves its pin by about 0.04 ns. The strip's registers are balanced against the partitions on the placement estimate of the spine (chapter Design review, S2 and S3).
-- The partition's timing views give only the maximum clock-to-output, so the top's view-based sign-off reads hold from P0 to the top about 0.3 ns better than flat timing does (chapter Design review, S8).
+- The partition's timing views give only the maximum clock-to-output, so the top's view-based sign-off reads hold from P0 to the top better than flat timing does (chapter Design review, S8). On attempt 4's build the worst such endpoint, `u_phase_loop.peak_word[30]`, read +0.06 ns in sign-off's timing, +0.024 ns in flat timing and -0.013 ns in flat timing with the kit's cell Liberty.
 - In the partition's first build with fixed bus registers, 7 of the 322 lost their fixed status by the end of the route step and 2 were resized; the input buffer and hold delay cell ahead of an entry register lie up to 398 um from the pin, though the register is within 84 um (chapter Design review, S6 and S7).
 - A second ECO round of a top of the main branch held 45 routing violations at its 42nd iteration while rerouting the nets of its first round's leftovers, and was stopped; its first round took setup from -0.706 to -0.080 ns and hold from -0.056 to +0.022 ns (`runs/top_clock_spine.rst`).
 - The readout's skid path where the word on the port is taken while the skid register is empty and an answer arrives in the next cycle is not reached by the top bench; a testbench of the readout alone, outside the repository, reached it.

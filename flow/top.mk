@@ -91,8 +91,10 @@ TOP_ECO_CAP_MARGIN ?= 20
 # attempt, at a margin of 0.1, each round's repair read +0.114 to +0.204 ns and the routed round
 # -1.249, -0.397, -0.206 and -0.033 ns, on the register port's one-period reads, whose new nets
 # the estimates read short (runs/release_1_2.rst). At 0.3 the same top's ECO read +0.038 ns after
-# its third round.
-TOP_ECO_SETUP_MARGIN ?= 0.3
+# its third round, which the kit's later cell Liberty reads about 0.064 ns worse on that path; at
+# 0.4 (eight threads) it read +0.152 ns after its fourth, and flat timing with the kit's Liberty
+# +0.091 ns.
+TOP_ECO_SETUP_MARGIN ?= 0.4
 # the code SRAMs' inputs allow 0.6 ns, and sign-off read 0.5952 ns at the slow corner as the limit
 TOP_ECO_MACRO_SLEW ?= 0.45
 # Setup repair without buffer removal: in the third round of a top's ECO, removal crashed OpenROAD

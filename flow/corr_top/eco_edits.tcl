@@ -8,3 +8,29 @@ source $::env(TOP_FLOW_DIR)/sram_sides.tcl
 trim_rows_beside_code_srams $::env(TOP_SRAM_SIDE_GAP) $::env(TOP_SRAM_SIDE_BAND)
 source $::env(TOP_FLOW_DIR)/fifo_leaves.tcl
 split_fifo_leaves $::env(TOP_LEAF_SPAN) $::env(TOP_LEAF_PART)
+
+# Hold into the top's registers that the partitions launch into. The partitions' timing views give
+# only their outputs' latest clock-to-output, and the kit's later cell Liberty is faster at the fast
+# corner, so flat timing with it read such a capture 0.073 ns worse than sign-off's view-based
+# timing (release 1.2, attempt 4: u_phase_loop.peak_word[30], +0.06 against -0.013 ns). For the
+# ECO's repairs, their clock pins take 0.1 ns more hold uncertainty than the SDC's 0.05 ns.
+set partitions [get_cells {u_part0 u_part1 u_part2 u_part3}]
+set capture_clocks {}
+set crossings [find_timing_paths -from [get_pins -of_objects $partitions -filter "direction == output"] \
+  -path_delay min -group_path_count 100000 -endpoint_path_count 1]
+foreach path $crossings {
+  # ports and the partitions' own inputs are not top registers
+  set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+  if {$iterm eq "NULL"} continue
+  set inst [$iterm getInst]
+  if {[string match u_part* [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL"} {
+    lappend capture_clocks [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+  }
+}
+if {![llength $capture_clocks]} {
+  error "eco edits: no top register captures from the partitions"
+}
+set_clock_uncertainty -hold 0.15 $capture_clocks
+puts "eco edits: [llength $capture_clocks] top registers that the partitions launch into take 0.15 ns of hold uncertainty"

@@ -104,3 +104,5 @@ Project checks on this build, run by hand after the stop (records only, not the 
 - ``make fourstate-final``: ``FOURSTATE PASS``.
 - ``make utilization``: partition 51.9% of the core at the floorplan (60.1% finished), top 52.6% of its own area at the floorplan (58.8% finished), both floorplan checks with 0 violations.
 - ``make equiv-phase-loop`` was not run on this build.
+
+After attempt 4, an ECO of run F's top with a setup margin of 0.4 ns and a hold margin of 0.12 ns for the whole top (in place of 0.05 ns), to cover the kit's Liberty, inserted 211 hold buffers in its first round (1,114 nets to route, against 38 buffers at 0.05 ns) and its detailed routing then held 1 to 3 violations for more than 64 iterations; it was stopped after about 30 minutes, within its first round. Then the ECO gave only the top registers that the partitions launch into (115 of them) 0.1 ns more hold uncertainty, during its repairs, and repaired setup to a margin of 0.4 ns (``flow/corr_top/eco_edits.tcl``, ``flow/top.mk``). On run F's top, at eight threads, its rounds read setup -1.355, -0.306, -0.107 and +0.152 ns and hold +0.045 to +0.051 ns, with 55 hold buffers in the first round, and 0 routing violations. ``scripts/flat_timing.sh --stage final --liberty kit`` on it (its own extraction) read setup +0.091 ns at the slow corner and hold +0.052 ns from P0 into the top at the fast corner; it still failed, on hold -0.040 ns inside that build's partition, ``u_profile.wdata_q[31]`` to a profile SRAM's ``A_DIN``, which is the partition of ``b85e0d3`` whose miss stopped attempt 1 and which the main branch's partition meets (+0.065 ns in attempt 4). Sign-off was not run on this ECO. Both changes are on the main branch for the next attempt.

@@ -13,8 +13,9 @@ Release 1.1 is the signed-off release. The main branch holds its successor's cha
 - The partition signed off: `SIGNOFF PASS corr_part` (29 passed; setup +0.334 ns, hold +0.065 ns), and `signoff run --release` on that build read `SIGNOFF PASS corr_part: 30 passed`.
 - The top's detailed routing reached 0 violations by itself at its 11th iteration, in 10 min 19 s (chapter Design review, F4).
 - The top's whole run read `SIGNOFF FAIL corr_top`: 29 checks passed, and slack failed on one endpoint, setup -0.033 ns at the slow corner on the register port's one-period read from `u_register_port.request_addr[6]` to `u_register_file.read_data[7]`. Its ECO's four rounds had ended there.
-- The fix is on the main branch: the top's ECO repairs setup to a margin of 0.3 ns. On the same routed top, its ECO then read +0.038 ns after its third round, and sign-off's slack check passed (setup +0.0387 ns, hold +0.0502 ns). Release 1.2 is to be made again from an empty build with it.
-- It is not enough yet. Run by hand on attempt 4's build after the stop, `make flat-timing-kit` (the kit's later cell Liberty, which `make signoff` runs too) failed: setup -0.097 ns on the same read path, and hold -0.013 ns at the fast corner from P0's `u_uplink.peak_out[30]` into the top's `u_phase_loop.peak_word[30]`, which sign-off's run, timing the partition by its views, reads at +0.06 ns. The next attempt needs more setup margin on that path and more hold on the 16 top endpoints that the partitions launch into. Scan shift, latencies, four-state reset and utilization passed on that build.
+- A first fix: the top's ECO repairs setup to a margin of 0.3 ns. On the same routed top, its ECO then read +0.038 ns after its third round, and sign-off's slack check passed (setup +0.0387 ns, hold +0.0502 ns).
+- It is not enough yet. Run by hand on attempt 4's build after the stop, `make flat-timing-kit` (the kit's later cell Liberty, which `make signoff` runs too) failed: setup -0.097 ns on the same read path, and hold -0.013 ns at the fast corner from P0's `u_uplink.peak_out[30]` into the top's `u_phase_loop.peak_word[30]`, which sign-off's run, timing the partition by its views, reads at +0.06 ns. Scan shift, latencies, four-state reset and utilization passed on that build.
+- The main branch now also gives the ECO's repairs 0.1 ns more hold uncertainty on the 115 top registers that the partitions launch into, and repairs setup to 0.4 ns. On the same routed top (eight threads), flat timing with the kit's Liberty then read setup +0.091 ns and hold from P0 into the top +0.052 ns. Its one remaining miss lay inside that scratch build's older partition, the miss that attempt 1 stopped on and that the main branch's partition meets. Sign-off was not run on that ECO. Release 1.2 is to be made again from an empty build with these changes.
 
 What the attempts showed of the main branch's changes, on attempt 4's build (records, not a release; `runs/release_1_2.rst`):
 
@@ -107,7 +108,7 @@ It runs the benches at both levels, coverage, mutants, the latency testbench, th
 
 Closed in release 1.1: both levels signed off in their release runs with the locked outline; the top's setup (the sequencer's counters, the phase loop's paired stages, shared reset ties, detailed routing's iteration limit and the ECO's best round, `runs/top_rtl_closure.rst`); flat timing at both corners in both modes with both cell Liberty revisions; the partition on the platform's technology LEF, signed off with its own bench; utilization measured on one basis at both levels; both levels' power sources generated from the top's plan; the top's clock slew and electrical limits; antennas; the hand-off views, bus plan tables and integration notes.
 
-Open: release 1.2, whose changes are on the main branch (see Toward release 1.2); its fourth attempt missed setup at the top by 0.033 ns, flat timing with the kit's cell Liberty missed setup and hold on that build, and the fixes have not yet run from an empty build. Nothing stands in `signoff/pending`, and no row's reason starts with `tool:`. The weaknesses below are not sign-off checks.
+Open: release 1.2, whose changes are on the main branch (see Toward release 1.2); its fourth attempt missed setup at the top by 0.033 ns, flat timing with the kit's cell Liberty missed setup and hold on that build, and the fixes (ECO setup margin 0.4 ns, more hold on the captures from the partitions) have not yet run from an empty build. Nothing stands in `signoff/pending`, and no row's reason starts with `tool:`. The weaknesses below are not sign-off checks.
 
 ## Known weaknesses and what was not run
 

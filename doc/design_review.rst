@@ -196,7 +196,7 @@ Release 1.1 was read as chip integration would read it before accepting the hand
    * - F5
      - The ECO's rounds read setup -0.236, -0.282 and -0.630 ns, because the repairs saw their new nets without parasitics (EST-0027). The round kept read -0.282 ns on ``rst_n`` through the reset bypass, a path that neither sign-off mode times.
      - medium
-     - In the top's ECO, new and changed nets get placement estimates while the extracted ones stay on the rest; its first round on the first routed top with the new spine took setup from -0.706 to -0.080 ns and hold from -0.056 to +0.022 ns. The partition's ECO runs without them, because with them its hold buffers at the profile SRAMs' inputs came out 0.040 ns short (``runs/release_1_2.rst``). Each round of both is also timed in the functional and shift modes of sign-off, and the worst of them judges it. The flow's constraints bound both resets through the bypass as a shift-mode input (30 ns) with the reason beside it.
+     - In the top's ECO, new and changed nets get placement estimates while the extracted ones stay on the rest; its first round on the first routed top with the new spine took setup from -0.706 to -0.080 ns and hold from -0.056 to +0.022 ns. The partition's ECO runs without them, because with them its hold buffers at the profile SRAMs' inputs came out 0.040 ns short (``runs/release_1_2.rst``). Each round of both is also timed in the functional and shift modes of sign-off, and the worst of them judges it. The flow's constraints bound both resets through the bypass as a shift-mode input (30 ns) with the reason beside it. Release 1.2's attempts added to the top's ECO: setup repair without buffer removal (which crashed OpenROAD), global routes that leave TopMetal1 above the code SRAMs open, a setup margin of 0.4 ns, and 0.1 ns more hold uncertainty on the top registers that the partitions launch into (``runs/release_1_2.rst``).
      - The top's ECO log, with each round's setup, hold, slew and capacitance figures in both modes.
    * - F6
      - Sign-off's worst setup path, +0.159 ns, ran from ``prof_ready`` (3.8 ns of input delay) across the 64 data bits of the readout, and flat timing with the kit's later cell Liberty read +0.023 ns at the ports.

@@ -65,6 +65,10 @@ SRAM routing, run F     corr_top  route     n/a      n/a      n/a      417      
 run F ECO, margin 0.3   corr_top  slack     +0.039   n/a      +0.050   n/a       0          n/a        release_1_2.rst
 release 1.2, attempt 4  corr_part sign-off  +0.334   0.00     +0.065   0         0          60.1%      release_1_2.rst
 release 1.2, attempt 4  corr_top  sign-off  -0.033   -0.033   +0.052   417       0          n/a        release_1_2.rst
+release 1.2, attempt 5  corr_part sign-off  +0.334   0.00     +0.065   0         0          60.1%      release_1_2.rst
+release 1.2, attempt 5  corr_top  sign-off  +0.152   0.00     +0.051   417       0          52.6% plan release_1_2.rst
+release 1.2 partition   corr_part sign-off  +0.334   0.00     +0.065   0         0          60.1%      release_1_2.rst
+release 1.2 top         corr_top  sign-off  +0.152   0.00     +0.051   417       0          52.6% plan release_1_2.rst
 ======================= ========= ========= ======== ======== ======== ========= ========== ========== ============================
 
 Rows before "partition platform LEF" are of the earlier outline and the partition built with the kit's technology LEF. The top's placements there used partition views made from the partition's clock-tree database at LAGS 24, not yet its final abstract; the top's routed runs used the final views. Top rows after routing: ECO and sign-off slack are extracted (the ECO's own extraction for ECO rows, sign-off's for sign-off rows), and DRC is the router's count. On the run 2 ECO row the KLayout decks found the wells and TopVia1 markers that ECO D removed; on ECO D they found none. ECO B stopped in detailed routing and has no row.
@@ -80,5 +84,7 @@ The partition rebuilt on the platform's technology and cell LEF (``make part-abs
 Release 1.0 (commit ``24ae31d``): ``make signoff`` in a clean clone with ``build/`` empty, then ``signoff run --release`` at both levels; the partition reads ``SIGNOFF PASS`` and the top ``SIGNOFF FAIL`` on slack (-0.242 ns) and record (``release_1_0.rst``).
 
 Release 1.1 (commit ``f6c87fd``): the partition from a clean clone with ``make signoff``, the top from the same build after its ECO changed, the project's checks by hand, and ``signoff run --release`` at both levels; both read ``SIGNOFF PASS`` (``release_1_1.rst``). The rows of tries W to Z2 give the flow's own slack at the stage named (Z2's last ECO round against the flow's constraints).
+
+Release 1.2 (commit ``61516e0``): ``make signoff`` in a clean clone with ``build/`` empty and an empty ``HOME``, uninterrupted from 18:20:43 to 20:14:52 UTC with exit status 0, then ``signoff run --release`` at both levels (``release_1_2.rst``, attempt 6). The release rows give the whole runs of that build, whose figures the release runs repeat. Attempt 5 (commit ``150e8e7``) gave the same figures; the machine was shut down before its release runs ended.
 
 Bench, coverage and mutant runs of the partition bench with its edges taken from the specification, and of the top bench with the profile stream's rules, are recorded in ``bench_spec_values.rst``.

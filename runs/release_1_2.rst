@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is to be made by one uninterrupted ``make signoff`` from a clean checkout of its commit, with ``build/`` empty and an empty ``HOME``, followed by ``signoff run --release`` of both levels from a checkout beside the lock. A failed step is fixed in a commit, and the whole ``make signoff`` starts again from an empty ``build/``. It is not made yet.
+Release 1.2 is made by one uninterrupted ``make signoff`` from a clean checkout of its commit, with ``build/`` empty and an empty ``HOME``, followed by ``signoff run --release`` of both levels from a checkout beside the lock. A failed step is fixed in a commit, and the whole ``make signoff`` starts again from an empty ``build/``. Attempt 6 made it: release 1.2 is commit ``61516e0``, and both levels read ``SIGNOFF PASS`` in their release runs.
 
 Attempt 1
 ---------
@@ -106,3 +106,117 @@ Project checks on this build, run by hand after the stop (records only, not the 
 - ``make equiv-phase-loop`` was not run on this build.
 
 After attempt 4, an ECO of run F's top with a setup margin of 0.4 ns and a hold margin of 0.12 ns for the whole top (in place of 0.05 ns), to cover the kit's Liberty, inserted 211 hold buffers in its first round (1,114 nets to route, against 38 buffers at 0.05 ns) and its detailed routing then held 1 to 3 violations for more than 64 iterations; it was stopped after about 30 minutes, within its first round. Then the ECO gave only the top registers that the partitions launch into (115 of them) 0.1 ns more hold uncertainty, during its repairs, and repaired setup to a margin of 0.4 ns (``flow/corr_top/eco_edits.tcl``, ``flow/top.mk``). On run F's top, at eight threads, its rounds read setup -1.355, -0.306, -0.107 and +0.152 ns and hold +0.045 to +0.051 ns, with 55 hold buffers in the first round, and 0 routing violations. ``scripts/flat_timing.sh --stage final --liberty kit`` on it (its own extraction) read setup +0.091 ns at the slow corner and hold +0.052 ns from P0 into the top at the fast corner; it still failed, on hold -0.040 ns inside that build's partition, ``u_profile.wdata_q[31]`` to a profile SRAM's ``A_DIN``, which is the partition of ``b85e0d3`` whose miss stopped attempt 1 and which the main branch's partition meets (+0.065 ns in attempt 4). Sign-off was not run on this ECO. Both changes are on the main branch for the next attempt.
+
+Attempt 5
+---------
+
+Commit ``150e8e7``, which holds both changes, made the same way in a clean clone beside the lock (``git status`` clean after the lock was copied in):
+
+::
+
+    env -i PATH=... PDK_ROOT=... FLOW_HOME=... PYTHON_EXE=... HOME=<empty folder> \
+        make signoff NUM_CORES=8 TOP_CORES=6 SIGNOFF_RECORD=--record
+
+It started at 16:16:30 UTC. The stages' ends, from the build's file times and the log:
+
+=============================================== ===========
+Step                                            UTC
+=============================================== ===========
+Partition to its views, whole run's report      17:03:58
+Top floorplan                                   16:53
+Top placement                                   17:05
+Top clock tree                                  17:07
+Top global route                                17:10
+Top detailed route (559 s)                      17:19
+Top ECO's GDS                                   17:36
+Top whole run's report                          17:51:30
+=============================================== ===========
+
+- The partition's whole run read ``SIGNOFF PASS corr_part: 29 passed``: setup +0.334 ns, hold +0.065 ns, IR drop 0.341%, 40.13 mW, mutants 96.7% and 95%, clock skew 0.201 ns, port skew 0.116 ns, clock slew 58.1 ps, 60.1% finished. Its ECO database was the same file, by checksum, as attempt 4's.
+- The top's detailed routing reached 0 violations by itself at its 11th iteration (6491 at the first, then 10, 10, 1, 0 at the last four), the count of run F. The ECO's four rounds read setup -1.355, -0.306, -0.107 and +0.152 ns and hold +0.045 to +0.051 ns, and kept round 4.
+- The top's whole run read ``SIGNOFF PASS corr_top: 30 passed``: setup +0.152 ns at the slow corner and +2.600 ns at the fast corner, hold +0.051 ns at the fast corner (+0.166 ns at the slow corner), IR drop 0.271% (3.26 mV), 184.75 mW (160.76 mW in the macros' views), clock skew 0.707 ns, port skew of ``clk`` 0.212 ns, clock slew 95.65 ps, mutants 90% and 95%, coverage 100% and 100%, bench 16 of 16 runs at 8 samples a cycle, 0 DRC and 0 router violations.
+- ``make scan-shift``: ``SCAN PASS`` at both levels, 0 of 128 pattern bits wrong on every chain (partition chains of 1,449 and 1,448 flops; top chains of 5,796, 5,792, 2,426 and 83).
+- ``make flat-timing``: PASS. Func, slow: setup +0.152 ns inside, +1.025 ns at the top's ports. Fast: hold +0.051 ns inside, +0.081 ns at the ports. The four partition ``clk`` pins within 0.048 ns at the slow corner and 0.020 ns at the fast corner, against 0.107 ns. The top's registers spread 0.743 ns at the slow corner and 0.437 ns at the fast corner, ``host_clk``'s 0.010 ns. Every crossing met: setup at least +2.989 ns (top to P0), hold at least +0.091 ns at the fast corner (P0 to the top, ``u_part0/u_uplink.rd_own_word[20]`` to ``u_readout.answer_word[20]``).
+- ``make flat-timing-kit``: PASS. Setup +0.091 ns at the slow corner; hold at the fast corner +0.019 ns inside, +0.037 ns at the ports, +0.052 ns from P0 into the top.
+- ``make latency-synth latency-final``: ``LATENCY PASS``, 8 and 15 cycles. ``make fourstate-final``: ``FOURSTATE PASS``.
+- ``make utilization``: partition 51.9% at the floorplan (60.1% finished), top 52.6% (58.8% finished), 0 floorplan violations at both levels.
+
+The whole runs wrote ``runs/signoff.csv`` in the build's checkout, committed as ``61516e0``. ``signoff run --release`` at both levels started at 18:01:47 UTC from a clean checkout of ``61516e0`` beside the lock with ``build/`` linked to the attempt's build, while ``make equiv-phase-loop``, the last step of ``make signoff``, was running. The machine was shut down before any of the three ended, and the build was lost with it, so attempt 5 gave no release verdict and no equivalence result.
+
+Beside attempt 5, the same ECO at six threads on a scratch build (attempt 4's partition and run F's top) wrote the same ECO database, by checksum, as attempt 5's top, and ``signoff run --only slack`` on it read setup +0.152 ns and hold +0.051 ns.
+
+Attempt 6: the release
+----------------------
+
+Commit ``61516e0``, which adds to ``150e8e7`` only attempt 5's ``runs/signoff.csv``, in a clean clone beside the lock on a new machine, with ``build/`` linked to an empty folder under ``/var/cache`` and an empty ``HOME`` (``git status`` clean after the lock was copied in):
+
+::
+
+    env -i PATH=... PDK_ROOT=... FLOW_HOME=... PYTHON_EXE=... HOME=<empty folder> \
+        make signoff NUM_CORES=8 TOP_CORES=6 SIGNOFF_RECORD=--record
+
+It started at 18:20:43 UTC and ended at 20:14:52 UTC with exit status 0, after 1 h 54 min. No step was rerun, and nothing was done by hand in the build while it ran. The steps' ends, from the build's file times and the log:
+
+=============================================== ===========
+Step                                            UTC
+=============================================== ===========
+Top floorplan                                   18:50:21
+Partition whole run's report                    19:00:44
+Top placement                                   19:02:18
+Top clock tree                                  19:03:29
+Top global route                                19:06:13
+Top detailed route (9 min 34 s)                 19:15:48
+Top ECO's GDS                                   19:33:24
+Top whole run's report                          19:50:33
+Project checks, equivalence last                20:14:52
+=============================================== ===========
+
+Its whole runs wrote a ``runs/signoff.csv`` equal to the committed one, so the clone's ``git status`` stayed clean. Every figure below equals attempt 5's.
+
+- Partition: the placement script fixed its bus registers, the farthest 75.8 um (south entry), 78.8 um (north entry) and 84.7 um (south output) from its pins by its own measure, and the floorplan check, on the placed partition and again on the finished one (``make utilization``), read the same largest pin-to-register distances: 83.6 um on an entry bus (``rd_in``) and 117.9 um on an output bus (``rd_out``), against the specification's 200 um, with 0 violations. Its whole run read ``SIGNOFF PASS corr_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``: setup +0.334 ns slow, hold +0.065 ns fast, IR drop VDD 0.341% and VSS 0.112%, 40.13 mW, mutants 96.7% and 95%, clock skew 0.201 ns, port skew 0.116 ns, clock slew 58.1 ps, 60.1% finished.
+- Top detailed routing: 0 violations at its 11th iteration by itself (6491, 1880, 1659, 186, 110, 68, 13, 10, 10, 1, 0).
+- Top ECO: 55 hold buffers in round 1, 3 in round 2. Its rounds, each routed and extracted and timed in both sign-off modes:
+
+  ======== ================ ============== ================ ==========================
+  Round    Setup, func, ns  Hold, ns       Setup, shift, ns Slew and capacitance
+  ======== ================ ============== ================ ==========================
+  before   -2.140           -0.158         +26.557          4 and 3 violations
+  1        -1.355           +0.045         +26.566          0 and 0
+  2        -0.306           +0.051         +26.564          0 and 0
+  3        -0.107           +0.051         +26.569          0 and 0
+  4 (kept) +0.152           +0.051         +26.558          0 and 0
+  ======== ================ ============== ================ ==========================
+
+  Rounds 1 to 4 routed with 0 violations at their ends.
+- Top whole run: ``SIGNOFF PASS corr_top: 30 passed; not applicable: frozen, rebuilt, faults, record``. Setup +0.152 ns slow, +2.102 ns typical, +2.600 ns fast; hold +0.051 ns fast. IR drop VDD 0.224% (2.69 mV), VSS 0.271% (3.26 mV). 184.75 mW (160.76 mW in the partitions' and code SRAMs' views). Clock skew 0.707 ns; port skew of ``clk`` 0.212 ns and of ``host_clk`` 0.005 ns at the slow corner; clock slew 95.65 ps. Mutants 90% and 95%, coverage 100% and 100%, bench 16 of 16 runs at 8 samples a cycle. 0 router and 0 DRC violations.
+- ``make scan-shift``: ``SCAN PASS`` at both levels; 0 of 128 pattern bits wrong on every chain (partition 1,449 and 1,448 flops; top 5,796, 5,792, 2,426 and 83).
+- ``make flat-timing``: ``FLAT TIMING PASS`` in func and shift at the slow and fast corners. Func, slow: setup +0.152 ns inside, +1.025 ns at the top's ports. Func, fast: hold +0.051 ns inside, +0.081 ns at the ports. The partition ``clk`` pins at 1.603 to 1.656 ns slow (spread 0.048 ns) and 0.705 to 0.729 ns fast (spread 0.020 ns), against 0.107 ns. The top's registers 3.074 to 3.817 ns slow (0.743 ns) and 1.372 to 1.809 ns fast (0.437 ns); the partitions' registers 0.211 and 0.096 ns; ``host_clk``'s 83 registers 0.010 and 0.009 ns. Crossings: setup at least +2.989 ns (top to P0, slow); hold at least +0.091 ns (P0 to the top at the fast corner, ``u_part0/u_uplink.rd_own_word[20]`` to ``u_readout.answer_word[20]``), and at least +0.454 ns on every other crossing at the fast corner.
+- ``make flat-timing-kit`` (the kit's cell Liberty 0.1.4): ``FLAT TIMING PASS``. Func, slow: setup +0.091 ns inside, +0.976 ns at the ports. Func, fast: hold +0.019 ns inside, +0.037 ns at the ports, +0.052 ns from P0 into the top. The top's registers spread 0.748 ns slow and 0.446 ns fast.
+- ``make latency-synth latency-final``: ``LATENCY PASS``, 8 cycles from the ADC pins to the lag accumulators and 15 from a segment's end to the new phase in all four partitions, on both netlists. ``make fourstate-final``: ``FOURSTATE PASS``.
+- ``make utilization``: partition 51.9% of the core at the floorplan (60.1% finished), top 52.6% of its own area at the floorplan (58.8% finished), both within 1% of the 52% target, 0 floorplan violations.
+- ``make equiv-phase-loop``: ``EQUIV PASS phase_loop: 96 of 96 partitions proven against 24ae31d in 615 s``.
+
+Release runs, from a second clean clone at ``61516e0`` beside the lock (``git status`` clean) with ``build/`` linked to the attempt's build, both started at 20:15:40 UTC, six jobs each:
+
+::
+
+    signoff run signoff/corr_part.toml --release -j 6 --out build/signoff/release-corr_part
+    signoff run signoff/corr_top.toml --release -j 6 --out build/signoff/release-corr_top
+
+================================== ================================================================================
+Run                                Verdict
+================================== ================================================================================
+``corr_part`` release run          ``SIGNOFF PASS corr_part: 30 passed; not applicable: frozen, rebuilt, levels, faults``, lock and record compared, ended 20:23:10
+``corr_top`` release run           ``SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, faults``, lock and record compared, ended 20:25:47
+================================== ================================================================================
+
+Beside the release runs, in the release build: ``make handoff bus-plan bus-plan-slack`` (``HANDOFF PASS`` at both levels, ``BUS PLAN PASS``, ended 20:22:49). It reads the databases and the whole runs' extraction and writes only under ``build/handoff`` and its own work folders. It wrote the hand-off views and the tables of the chapter Bus plan, and the layout pictures ``runs/corr_top_layout.png`` and ``runs/corr_part_layout.png`` from the ECO GDS of each level (``klayout -zz -r flow/corr_top/picture.py``).
+
+Probes on the release build
+---------------------------
+
+These are measurements for the record, not sign-off checks and not part of ``make signoff``.
+
+Stricter antenna deck. The kit's antenna deck counts a gate as protected by a diode that only a higher metal joins to it. A copy of the deck made by the sed script of ``signoff help closing`` (ihp-sg13g2), which credits a diode only where the metal up to the layer being judged already joins it to the gate, was run with KLayout in batch at one thread on each level's ECO GDS (``6_final.gds``): 0 items in the partition (4 min) and 0 items in the top (18 min), every rule of the deck evaluated. On attempt 4's top, whose ECO differed, the same deck found one gate, two gate polygons at x 645.6 um, y 398 to 401 um in the strip, at a cumulative ratio of 200.72 from Metal3 to TopMetal2 (Ant.b) against 200, within the 220 that the help lets stand.
+
+Register skew of the top. Flat timing of the same top ECO database (the scratch build that wrote the same database as attempt 5's, and so as this attempt's), at the slow corner with the platform's cell Liberty, with every top register's clock arrival grouped by how it is clocked: 1,401 ungated registers outside the band leaves arrive at 3.074 to 3.698 ns (mean 3.321 ns), 998 registers behind clock gates at a mean of 3.366 ns, and the 29 registers behind the band buffers that ``flow/corr_top/clock_bands.tcl`` splits off a leaf are the latest, at a mean of 3.68 to 3.74 ns and at most 3.817 ns. One of them, ``u_readout.fifo[4].entry[*]``, hangs behind ``clkbuf_leaf_26_clk`` (0.416 ns) and its band buffer ``clkbuf_leaf_26_clk_band1`` (0.309 ns) in series and then a gate copy. The late groups are the readout FIFO, the register file (27 registers at 3.6 ns), the code store (51 at 3.6 ns), the sequencer and the phase loop. The tree does not rebalance a leaf after the band split, and the band buffer's delay adds to the leaf buffer's. That, not the spine, gives the 0.743 ns spread; it is open.

@@ -152,7 +152,7 @@ The outline was sized again to the area of the RTL freeze (4,616,000 um2 at most
      - The service nets run up to 4.9 mm to partition pins, and the top's antenna check sees the gates inside only where the partition's view carries antenna data.
      - low
      - A diode beside each partition input, as the top's route stage already places.
-     - The kit's antenna deck on the top's GDS in the whole sign-off run.
+     - The kit's antenna deck on the top's GDS in the whole sign-off run. A stricter copy of the deck, which credits a diode only where the metal up to the layer being judged already joins it to the gate, run as a probe on release 1.2's GDS: 0 items in the partition and in the top; on attempt 4's top, one gate at a ratio of 200.7 against 200 (``runs/release_1_2.rst``, Probes on the release build).
    * - T8
      - The rows north of P3 are fed only through their rails, which suits ties alone, and nothing held other cells out.
      - low
@@ -177,27 +177,27 @@ Release 1.1 was read as chip integration would read it before accepting the hand
      - None. ``make signoff NUM_CORES=8 TOP_CORES=6`` from a clean checkout of release 1.1 ran uninterrupted in 2 h 28 min and gave every figure of the README.
      - none
      - Release 1.2 is made the same way, and its record states the command, its start and end.
-     - ``runs/release_1_2.rst``.
+     - ``runs/release_1_2.rst``. Release 1.2 (attempt 6, commit ``61516e0``): ``make signoff NUM_CORES=8 TOP_CORES=6 SIGNOFF_RECORD=--record`` ran uninterrupted from 18:20:43 to 20:14:52 UTC and exited 0, and both release runs read ``SIGNOFF PASS``.
    * - F2
      - The four partition ``clk`` pins arrived 0.312 ns apart at the slow corner and 0.217 ns at the fast corner, against the 0.107 ns that the port budgets leave. The spine was one net meant for TopMetal1, but detailed routing put it on Metal4 and Metal2 (2.1 kohm), and the placement estimate, which assumed TopMetal1, read 0.006 ns. The ``host_clk`` port registers in the gap were 0.386 ns later than that clock's mean.
      - high
      - A spine of repeaters: a trunk to a hub at the partitions' mid-height and two mirrored branches, the inner taps behind trims placed like the outer repeaters (chapter Top-level floorplan, Clock spine). Clock wires are estimated on Metal3 and Metal4. The strip's branches share one delay chain at the root. Band buffers get a twin on the driver's side. The clock report of flat timing fails when the pins' spread exceeds 0.107 ns, and failed so on release 1.1 (0.217 ns at the fast corner).
-     - Clock report of ``make flat-timing`` at both corners on the final top, with the sign-off clock check (skew and port skew). On the top of release 1.2's fourth attempt: the pins within 0.048 ns slow and 0.020 ns fast, every crossing met, port skew of ``host_clk`` 0.005 ns and of ``clk`` 0.208 ns; the top's registers still spread 0.752 ns slow (``runs/release_1_2.rst``).
+     - Clock report of ``make flat-timing`` at both corners on the final top, with the sign-off clock check (skew and port skew). On the release build of release 1.2: the pins within 0.048 ns slow and 0.020 ns fast, every crossing met, port skew of ``host_clk`` 0.005 ns and of ``clk`` 0.212 ns; the top's registers still spread 0.743 ns slow, because the leaves that the band buffers split are not rebalanced (open; ``runs/release_1_2.rst``, Probes on the release build).
    * - F3
      - The downlink's entry registers lay 17 to 697 um from their south pins in the partition's ECO database, and the bus plan said placement was free to move them, while the receiver's 2.293 ns assume a register beside its pin.
      - high
      - The entry and output registers of every bus are placed beside their pins and fixed before global placement, within a bound that the specification derives from the receiver's budget (Correlator specification, Port budgets). The partition's floorplan check reports each bus's largest pin-to-register distance and fails over the bound.
-     - ``make check-floorplan`` on the placed partition, ``make utilization`` on the final one, and the partition's whole sign-off run.
+     - ``make check-floorplan`` on the placed partition, ``make utilization`` on the final one, and the partition's whole sign-off run. In release 1.2's release build both read at most 83.6 um on an entry bus and 117.9 um on an output bus, against 200 um, and the whole run passed.
    * - F4
      - Detailed routing of the top stopped at its 30th iteration with 21 violations, register-file nets against the supply straps on Metal4 at the upper code SRAM's pin edge and on Metal5 and TopMetal1 over it (x 670 to 760 um). The register port's and register file's flops sit beside the code SRAMs, and their loads lie north of the upper one.
      - medium
      - The code SRAMs' LEF obstructs Metal1 to Metal3 but not Metal4, where its supply pins run the full height, and detailed routing routed between them; and the register port (by the host ports), the register file and the code store's sequencing (above the SRAMs' address and control pins) and their loads line up in one column about x 700 um, whose nets cross both SRAMs there, where global routing counted room on TopMetal1 that detailed routing did not find. Metal4 is now obstructed over both code SRAMs through the last detailed routing (``sram_metal4.tcl``), and global routing sees TopMetal1 closed over them at x 650 to 800 um and every other track closed at 550 to 650 and 800 to 900 um (``topmetal1_columns.tcl``). On the top of ``b85e0d3``, which held 206 violations at its 16th iteration, detailed routing then reached 0 at its 11th in 12 minutes; the obstructions alone, halving TopMetal1 at 600 to 850 um, halving it over the SRAMs' whole width and a placement blockage north of the upper SRAM did not (``runs/top_route.rst``, Detailed routing over the code SRAMs). The iteration limit of 30 stays as a guard.
-     - The top's route step log and its violation count, ``runs/release_1_2.rst``. In release 1.2's fourth attempt: 0 violations at the 11th iteration, route step 10 min 19 s. The closure costs the register port's reads a detour (setup -0.033 ns after that attempt's ECO; +0.039 ns in sign-off's slack check with the ECO's margin of 0.3 ns).
+     - The top's route step log and its violation count, ``runs/release_1_2.rst``. In release 1.2's release build: 0 violations at the 11th iteration, route step 9 min 34 s. The closure costs the register port's reads a detour; they carry the top's worst setup path, +0.152 ns in the release run.
    * - F5
      - The ECO's rounds read setup -0.236, -0.282 and -0.630 ns, because the repairs saw their new nets without parasitics (EST-0027). The round kept read -0.282 ns on ``rst_n`` through the reset bypass, a path that neither sign-off mode times.
      - medium
      - In the top's ECO, new and changed nets get placement estimates while the extracted ones stay on the rest; its first round on the first routed top with the new spine took setup from -0.706 to -0.080 ns and hold from -0.056 to +0.022 ns. The partition's ECO runs without them, because with them its hold buffers at the profile SRAMs' inputs came out 0.040 ns short (``runs/release_1_2.rst``). Each round of both is also timed in the functional and shift modes of sign-off, and the worst of them judges it. The flow's constraints bound both resets through the bypass as a shift-mode input (30 ns) with the reason beside it. Release 1.2's attempts added to the top's ECO: setup repair without buffer removal (which crashed OpenROAD), global routes that leave TopMetal1 above the code SRAMs open, a setup margin of 0.4 ns, and 0.1 ns more hold uncertainty on the top registers that the partitions launch into (``runs/release_1_2.rst``).
-     - The top's ECO log, with each round's setup, hold, slew and capacitance figures in both modes.
+     - The top's ECO log, with each round's setup, hold, slew and capacitance figures in both modes. In release 1.2's release build its rounds read setup -1.355, -0.306, -0.107 and +0.152 ns, and hold +0.045 to +0.051 ns, and it kept round 4.
    * - F6
      - Sign-off's worst setup path, +0.159 ns, ran from ``prof_ready`` (3.8 ns of input delay) across the 64 data bits of the readout, and flat timing with the kit's later cell Liberty read +0.023 ns at the ports.
      - medium
@@ -252,4 +252,4 @@ Release 1.1 was read as chip integration would read it before accepting the hand
      - The partition's timing views give only the maximum clock-to-output, so the top's flow and its view-based sign-off read hold from P0 to the top about 0.3 ns better than it is (dump bus at the fast corner, 1.294 ns in the view against 0.945 to 0.987 ns).
      - medium
      - Open. Flat timing of the final netlists times these paths with their own delays, and its crossing table gives their hold.
-     - Crossing table of ``make flat-timing`` at the fast corner.
+     - Crossing table of ``make flat-timing`` at the fast corner. In release 1.2's release build the worst hold from P0 into the top reads +0.091 ns there, and +0.052 ns with the kit's cell Liberty.

@@ -50,7 +50,7 @@ Figures name the run that gave them; run records are in `runs/`. Every figure in
 | ADC pins to the lag accumulators, all partitions alike | at most 11 cycles | 8 cycles on the synthesized and final netlists | `make latency-synth latency-final`, release build |
 | Segment end to the new phase in all four partitions | at most 16 cycles | 15 cycles (same netlists) | same |
 | ADC samples delivered a cycle, workload run | 8 | 8.0 in every run of the bench | bench check of the release run of `corr_top` |
-| Partition cells (logic, buffers and ties aside) | about 17,000 | 17,081 at LAGS 24 | `runs/trial_synthesis.rst` |
+| Partition cells (logic, buffers and ties aside) | about 17,000 | 17,081 at LAGS 24 (18,416 synthesized cells in all) | release run of `corr_part` (its synthesis figures); the count was first taken in `runs/trial_synthesis.rst` |
 | Utilization, instances at the floorplan over the own area | 52% | partition 51.9% (60.1% finished, fill left out); top 52.6% (58.8% finished) | `make utilization`, release build |
 | Outline, partition | at most 946,200 um2 | 1065 x 888.4 um, 946,146 um2 | release run of `corr_part` |
 | Outline, top | at most 4,616,000 um2, tall rectangle near 1:4 | 1080.00 x 4271.40 um, 4,613,112 um2 (1:4.0), 0 router and 0 DRC violations | release run of `corr_top` (goals), `doc/top_floorplan.rst` |

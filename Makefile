@@ -69,9 +69,10 @@ PHASE_LOOP_REF ?= 24ae31d
 PHASE_LOOP_RTL ?= rtl/top/phase_loop.v
 EQUIV_JOBS ?= 2
 EQUIV_LIMIT ?= 1800
+EQUIV_OUT ?= build/equiv_phase_loop
 
 equiv-phase-loop:
-	scripts/equiv_phase_loop.sh --ref $(PHASE_LOOP_REF) --rtl $(PHASE_LOOP_RTL) --jobs $(EQUIV_JOBS) --limit $(EQUIV_LIMIT)
+	scripts/equiv_phase_loop.sh --ref $(PHASE_LOOP_REF) --rtl $(PHASE_LOOP_RTL) --jobs $(EQUIV_JOBS) --limit $(EQUIV_LIMIT) --out $(EQUIV_OUT)
 
 check-floorplan: part-place
 	scripts/check_floorplan.py build/corr_part

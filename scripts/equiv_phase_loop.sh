@@ -7,12 +7,14 @@ ref=
 revised=rtl/top/phase_loop.v
 jobs=2
 limit=1800
+out=build/equiv_phase_loop
 while [ $# -gt 0 ]; do
     case $1 in
         --ref) ref=$2; shift 2 ;;
         --rtl) revised=$2; shift 2 ;;
         --jobs) jobs=$2; shift 2 ;;
         --limit) limit=$2; shift 2 ;;
+        --out) out=$2; shift 2 ;;
         *) echo "unknown argument $1"; exit 2 ;;
     esac
 done
@@ -29,14 +31,17 @@ done
 [ -n "$ref" ] || fail "no reference commit given"
 git rev-parse -q --verify "$ref^{commit}" >/dev/null || fail "no commit $ref"
 [ -s "$revised" ] || fail "no file $revised"
+[ -n "$out" ] || fail "no output folder given"
 
-out=build/equiv_phase_loop
+# Only the script's own products are removed, because --out may name a
+# folder that holds other files.
 work=$out/eqy
-rm -rf "$out"
-mkdir -p "$out"
+mkdir -p "$out" || fail "cannot create $out"
+rm -rf "$work" "$out/reference.v" "$out/revised.v" "$out/phase_loop.eqy" "$out/eqy.log"
 git show "$ref:rtl/top/phase_loop.v" >"$out/reference.v" || fail "no rtl/top/phase_loop.v at $ref"
 cp "$revised" "$out/revised.v"
-sed -e "s|@REFERENCE@|$PWD/$out/reference.v|" -e "s|@REVISED@|$PWD/$out/revised.v|" \
+sources=$(cd "$out" && pwd)
+sed -e "s|@REFERENCE@|$sources/reference.v|" -e "s|@REVISED@|$sources/revised.v|" \
     scripts/equiv_phase_loop.eqy >"$out/phase_loop.eqy"
 
 echo "reference $(git rev-parse --short "$ref"):rtl/top/phase_loop.v, revised $revised"
@@ -63,6 +68,7 @@ stop() {
 }
 
 start=$SECONDS
+: >"$out/eqy.log"
 eqy -j "$jobs" -d "$work" "$out/phase_loop.eqy" >"$out/eqy.log" 2>&1 &
 eqy_pid=$!
 trap 'stop $eqy_pid' INT TERM

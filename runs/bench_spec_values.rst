@@ -58,3 +58,57 @@ Not run
 -------
 
 Gate-level simulation of the new runs was not run, since this build holds no netlists. The top bench was run on the present readout only. The readout with a registered ``prof_ready`` has still to pass it.
+
+Skid register found empty
+-------------------------
+
+The readout takes a beat from the FIFO into the skid register while the port word waits, so that the word after a transfer is ready when the transfer is seen one cycle late (Interface, Profile stream). The skid register is empty at a transfer only when the FIFO held nothing behind the port word. Within a bank this does not happen, because the FIFO covers the drain latency. The top bench reached it only at the end of a bank, where the next bank's first word came many cycles later. The case in which that word is written into the empty FIFO at the very edge that transfers the last beat, and is loaded straight into the port register in the cycle in which the transfer is seen, was never reached.
+
+The ``prof_ready`` schedule of run ``stream`` now holds the last beat of every bank but the run's last and takes it at the edge that writes the next bank's first word, which is two cycles before that word would reach an idle port. The delay from the end of a bank's last pixel to its first beat is measured on the run's first bank (192 cycles) and is the same for a bank that does not wait for the other one. The bench sees the case at the port as a transfer, exactly one idle cycle and then a beat, and counts it. The stream run fails if the count is 0, and every run prints it. The beats are checked against the model as before.
+
+========================================= ========================== =======================
+Run                                       Port idle after a transfer Idle for exactly one
+                                                                     cycle (the case)
+========================================= ========================== =======================
+stream, schedule without the hold         3                          0
+stream, schedule with the hold            3                          2
+every other run                           1 to 4                     0
+========================================= ========================== =======================
+
+The mutant was made by hand in a copy of the readout. In the branch that loads the port register when it is empty or its word was taken, the FIFO's head is loaded only if the word was not taken (``if (stored & !taken)`` instead of ``if (stored)``). The valid flag is still set, so the port shows the transferred beat a second time and the next bank's first word is lost. The bench was built from a copy of ``tests/run_bench.sh`` that reads the mutated file, with the same simulator and options.
+
+=================================== ================ =================================================================
+Bench                               Readout          Result
+=================================== ================ =================================================================
+Before (commit ``e1ec6f5``)         Mutant           12 runs BENCH PASS
+After                               Mutant           stream: "beat 960 at cycle 8254 is lost, repeated or out of
+                                                     order: expected i=2291 q=-247 lag=0 pixel=0 count=10 last=0,
+                                                     seen i=566 q=-1068 lag=95 pixel=9 count=10 last=1",
+                                                     BENCH FAIL stream: 4 failures. The other 11 runs pass.
+After, schedule without the hold    Present          stream: "no transfer was followed by exactly one idle cycle, so
+                                                     the skid register was never found empty with a word waiting",
+                                                     BENCH FAIL stream: 1 failures
+After                               Present          12 runs BENCH PASS
+=================================== ================ =================================================================
+
+The sign-off bench passes with the new schedule, and the runs take 0.76 s of simulation together::
+
+    signoff run signoff/corr_top.toml --only lock,design,bench -j 2 --out build/signoff/bench-skid
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 38 s
+
+The bench may not reach inside the design (the sign-off's design check), so both the hold and the count work from the port alone. The hold relies on the measured delay. A bank that waits for the other bank's drain starts later than that, so the held beat would be taken too early and the case missed, which only the count shows.
+
+The sign-off's own mutants of the top were run again with the new bench, and the score is unchanged. None of its 50 drawn mutants lies on the skid branch, and the survivors are the same (8, 13 and 22, control 102)::
+
+    signoff run signoff/corr_top.toml --only mutants -j 2 --out build/signoff/mutants-skid
+    PASS  mutants      2 of 2 items passed, 446 s
+
+======================== ==================== ====================
+Mutants, top             Before               After
+======================== ==================== ====================
+All                      27 of 30 (90%)       27 of 30 (90%)
+Control                  19 of 20 (95%)       19 of 20 (95%)
+======================== ==================== ====================
+
+Gate-level simulation of the new schedule was not run.

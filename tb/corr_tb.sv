@@ -284,6 +284,18 @@ module corr_tb;
     beat_count++;
   endtask
 
+  // skid coverage
+  int skid_empty_taken = 0;
+  int skid_refilled = 0;
+  bit after_transfer = 1'b0;
+  bit after_gap = 1'b0;
+
+  longint first_delay = -1;
+
+  function automatic longint pixel_end(input int pixel);
+    return longint'(pixel_info[4 * pixel] + 1) * pixel_cycles;
+  endfunction
+
   int stall_left = 0;
   bit stall_done = 1'b0;
   int gap_left = 0;
@@ -311,6 +323,7 @@ module corr_tb;
   // prof_ready for the coming edge, and the beat that edge will transfer
   always @(negedge clk) begin
     logic ready;
+    int next_last;
     case (ready_mode)
       READY_ALWAYS: ready = 1'b1;
       READY_HALF: ready = clk_count[0];
@@ -318,6 +331,20 @@ module corr_tb;
       READY_SCHEDULE: ready = scheduled_ready(clk_count);
       default: ready = random32() % 256 < ready_arg;
     endcase
+
+    // The last beat of a bank is held and taken at the edge that writes the next bank's first
+    // word into the empty FIFO, two cycles before that word would reach an idle port. The skid
+    // register is then empty when the transfer is seen. The delay from the end of a bank's last
+    // pixel to its first beat is measured on the run's first bank.
+    if (ready_mode == READY_SCHEDULE && prof_valid === 1'b1) begin
+      if (beat_count == 0 && first_delay < 0)
+        first_delay = cycle() - pixel_end(int'(prof_data[62:59]) - 1);
+      next_last = beat_count / NLAGS + 256 / LAGS;
+      if (next_last >= pixel_total) next_last = pixel_total - 1;
+      if (prof_data[63] === 1'b1 && beat_count + 1 < beat_total && first_delay >= 0)
+        ready = cycle() + 2 >= pixel_end(next_last) + first_delay;
+    end
+
     if (stall_at > 0 && !stall_done && beat_count == stall_at) begin
       stall_left = stall_cycles;
       stall_done = 1'b1;
@@ -332,6 +359,8 @@ module corr_tb;
         if (prof_valid !== 1'b0) fail("prof_valid is not 0 in reset or in the cycle after its release");
         pending_beat = 1'b0;
         in_bank = 1'b0;
+        after_transfer = 1'b0;
+        after_gap = 1'b0;
       end else begin
         if (prof_valid !== 1'b0 && prof_valid !== 1'b1) fail("prof_valid is unknown");
         if (pending_beat && (prof_valid !== 1'b1 || prof_data !== pending_data))
@@ -339,6 +368,13 @@ module corr_tb;
         if (in_bank && prof_valid !== 1'b1)
           fail($sformatf("prof_valid is 0 within a bank at cycle %0d, after %0d beats", cycle(), beat_count));
         in_bank = prof_valid === 1'b1 && !(ready && prof_data[63]);
+
+        // an idle cycle right after a transfer, then a beat
+        if (after_gap && prof_valid === 1'b1) skid_refilled++;
+        after_gap = after_transfer && prof_valid !== 1'b1;
+        if (after_gap) skid_empty_taken++;
+        after_transfer = prof_valid === 1'b1 && ready;
+
         if (prof_valid === 1'b1 && ready) take_beat(prof_data);
         pending_beat = prof_valid === 1'b1 && !ready;
         pending_data = prof_data;
@@ -654,6 +690,9 @@ module corr_tb;
       group_late_legal[g] = 1'b0;
     end
     beat_count = 0;
+    skid_empty_taken = 0;
+    skid_refilled = 0;
+    first_delay = -1;
     mismatch_reports = 0;
     order_reports = 0;
     first_last_beat = -1;
@@ -692,6 +731,10 @@ module corr_tb;
     repeat (64) @(posedge clk);
     expect_beats = 1'b0;
     $display("%s: %0d beats of %0d pixels checked, cycle %0d", run_label, beat_count, pixel_total, cycle());
+    $display("%s: port idle after a transfer %0d times, %0d of them for exactly one cycle",
+             run_label, skid_empty_taken, skid_refilled);
+    if (ready_mode == READY_SCHEDULE && skid_refilled == 0)
+      fail("no transfer was followed by exactly one idle cycle, so the skid register was never found empty with a word waiting");
     check_pixels();
   endtask
 

@@ -60,7 +60,7 @@ A bank is delivered in pixel order, and within a pixel in lag order, so the beat
 Register port
 -------------
 
-The register port is a four-phase handshake on ``host_clk``. The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``. It must hold them stable until it has seen ``reg_ack`` rise. The block raises ``reg_ack`` when the access is complete, with ``reg_rdata`` valid for a read. The host then drops ``reg_req``, and the block drops ``reg_ack``. The host must not raise ``reg_req`` again before ``reg_ack`` has fallen. An access takes about 6 host_clk cycles from ``reg_req`` to ``reg_ack``. A code RAM write can take up to 2 clk cycles longer, because the code store's reads have priority on the RAM port.
+The register port is a four-phase handshake on ``host_clk``. The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``. It must hold them stable until it has seen ``reg_ack`` rise. The block raises ``reg_ack`` when the access is complete, with ``reg_rdata`` valid for a read. The host then drops ``reg_req``, and the block drops ``reg_ack``. The host must not raise ``reg_req`` again before ``reg_ack`` has fallen. Inside the block the request is registered on ``host_clk`` and reaches the clk domain through a two-stage synchronizer. Counting the clk edge at which the synchronized request rises as edge 0, a write is executed at edge 1, the read data are loaded at edge 2 and the acknowledge rises at edge 3. The acknowledge returns through a two-stage synchronizer on ``host_clk``, and ``reg_ack`` rises one host_clk cycle after it has passed. At the nominal clocks (20 ns and 7.518 ns) an access takes 5 host_clk cycles from the edge that registers ``reg_req`` to the edge that raises ``reg_ack`` in every undisturbed access of the testbench, and at most 7 when a synchronizer takes its input a cycle late. A code RAM write waits for a cycle in which the code store does not read the RAM, so its acknowledge can rise up to 1 clk cycle later, at edge 4.
 
 ``reg_ack`` and ``reg_rdata`` change only on rising edges of ``host_clk``. ``reg_rdata`` is 0 after a write.
 

@@ -234,7 +234,7 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`
 
 Every flop is a scan flop. Chains stay within one clock domain. Each partition has two chains on its own scan ports. At the top, chains 0 and 1 run through P0 to P3 in turn, chain 2 holds the top's clk flops and chain 3 its host_clk flops. No chain ends on the first stage of a synchronizer.
 
-The register port crosses between the clocks by a four-phase handshake. The host side registers ``reg_req`` and, with it, the request fields, which then hold until the request falls. The request reaches the clk side through a ``sync_bit``, and the fields are taken when the synchronized request rises. The clk side loads its read data register, which has no reset, and raises its acknowledge one cycle later. The acknowledge reaches the host side through a ``sync_bit``, which loads ``reg_rdata`` and raises ``reg_ack`` on the same host_clk edge. No flop of the host side is reset by ``rst_n``, so ``reg_ack`` changes only on host_clk edges.
+The register port crosses between the clocks by a four-phase handshake. The host side registers ``reg_req`` and, with it, the request fields, which then hold until the request falls. The request reaches the clk side through a ``sync_bit``, and the fields are taken once, at the first clk edge after the synchronized request has risen. At that edge a write is executed and the address is decoded into one-hot read-select registers, which stay 0 for a write and for an address that reads 0. One cycle later the read data register, which has no reset, is loaded from the select registers and the register sources, and the acknowledge rises one cycle after that. The request fields therefore reach only the write logic and the select registers, and the read multiplexer is an ordinary clk path. The select registers were added because the worst setup paths of the routed top of release 1.2 ran from ``u_register_port.request_addr`` through the read multiplexer into ``u_register_file.read_data``, -0.0326 ns in a sign-off run and -2.140 ns before the top's ECO. The multiplexer's sources are placed north of the code SRAMs and the request fields south of them, so those paths crossed both SRAMs twice. The acknowledge reaches the host side through a ``sync_bit``, which loads ``reg_rdata`` and raises ``reg_ack`` on the same host_clk edge. No flop of the host side is reset by ``rst_n``, so ``reg_ack`` changes only on host_clk edges.
 
 Each partition synchronizes ``rst_n`` itself and does nothing until the control bus starts a segment, so releases that differ by a cycle between partitions are harmless.
 

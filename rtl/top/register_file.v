@@ -39,6 +39,7 @@ module register_file #(
   localparam IDLE = 2'd0;
   localparam WAIT = 2'd1;
   localparam DONE = 2'd2;
+  localparam LOAD = 2'd3;
 
   wire request_seen;
 
@@ -87,10 +88,12 @@ module register_file #(
           if (ram_write)
             state <= WAIT;
           else if (request_seen)
-            state <= DONE;
+            state <= LOAD;
         WAIT:
           if (ram_done)
             state <= DONE;
+        LOAD:
+          state <= DONE;
         default:
           if (!request_seen)
             state <= IDLE;
@@ -142,38 +145,91 @@ module register_file #(
     end
   end
 
-  // read data, no reset so that a clk reset never clears an answer
-  reg [31:0] read_value;
+  // read select
+  // The address is decoded into these registers on execute, and read_data is loaded a cycle
+  // later from them alone, so the request fields never reach the read multiplexer.
+  reg [10:0] read_select;
+  reg        read_load;
 
-  always @(*) begin
-    read_value = 32'd0;
-    if (is_id)
-      read_value = {24'h434F52, ID_LAGS};
-    if (is_ctrl)
-      read_value = {30'd0, loop_enable, run};
-    if (is_config)
-      read_value = {8'd0, ki_shift, kp_shift, 1'b0, code_segments, pixel_segments};
-    if (is_threshold)
-      read_value = {7'd0, threshold};
-    if (is_phase)
-      read_value = {16'd0, phase};
-    if (is_frequency)
-      read_value = {{8{frequency[23]}}, frequency};
-    if (is_code)
-      read_value = {30'd0, code_pending, code_active};
-    if (is_status)
-      read_value = {27'd0, draining, armed, running, write_refused, sync_error};
-    if (is_dropped)
-      read_value = dropped;
-    if (is_pixels)
-      read_value = pixels;
-    if (is_peak)
-      read_value = peak;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select <= 11'd0;
+      read_load   <= 1'b0;
+    end else begin
+      read_load <= execute;
+      if (execute)
+        read_select <= request_write ? 11'd0 :
+                       {is_peak, is_pixels, is_dropped, is_status, is_code, is_frequency,
+                        is_phase, is_threshold, is_config, is_ctrl, is_id};
+    end
+  end
+
+  // read data, no reset so that a clk reset never clears an answer
+  wire [31:0] read_value =
+      ({32{read_select[0]}}  & {24'h434F52, ID_LAGS})
+    | ({32{read_select[1]}}  & {30'd0, loop_enable, run})
+    | ({32{read_select[2]}}  & {8'd0, ki_shift, kp_shift, 1'b0, code_segments, pixel_segments})
+    | ({32{read_select[3]}}  & {7'd0, threshold})
+    | ({32{read_select[4]}}  & {16'd0, phase})
+    | ({32{read_select[5]}}  & {{8{frequency[23]}}, frequency})
+    | ({32{read_select[6]}}  & {30'd0, code_pending, code_active})
+    | ({32{read_select[7]}}  & {27'd0, draining, armed, running, write_refused, sync_error})
+    | ({32{read_select[8]}}  & dropped)
+    | ({32{read_select[9]}}  & pixels)
+    | ({32{read_select[10]}} & peak);
+
+  always @(posedge clk) begin
+    if (read_load)
+      read_data <= read_value;
+  end
+
+`ifndef SYNTHESIS
+  // request field checker
+  // The max delay on the request fields holds only if they have not changed within the last
+  // two clk edges at execute, and never change while the request is high (the host side holds
+  // it until it has seen the acknowledge). Both are asserted here, in simulation only.
+  wire [44:0] request_fields = {request_write, request_addr, request_wdata};
+
+  reg  [44:0] fields_before = 45'd0;
+  reg         request_before = 1'b0;
+  realtime    request_rise = 0.0;
+  realtime    field_change = 0.0;
+  realtime    clk_edge [0:1];
+  integer     execute_checks = 0;
+  integer     change_checks = 0;
+
+  initial begin
+    clk_edge[0] = 0.0;
+    clk_edge[1] = 0.0;
+  end
+
+  // The fields may load at the host_clk edge that raises the request, so a change counts only
+  // after the time step of the rise, whichever of the two the simulator updates first.
+  always @(request or request_fields) begin
+    if (request === 1'b1 && request_before !== 1'b1)
+      request_rise = $realtime;
+    request_before = request;
+    if (request_fields !== fields_before) begin
+      change_checks = change_checks + 1;
+      request_fields_stable_while_requested: assert (request !== 1'b1 || $realtime == request_rise)
+        else $error("request fields changed while the request was high");
+      field_change = $realtime;
+      fields_before = request_fields;
+    end
   end
 
   always @(posedge clk) begin
-    if (execute)
-      read_data <= request_write ? 32'd0 : read_value;
+    if (execute) begin
+      execute_checks = execute_checks + 1;
+      request_fields_settled_at_execute: assert (field_change <= clk_edge[1])
+        else $error("request fields sampled within two clk edges of their change");
+    end
+    clk_edge[1] = clk_edge[0];
+    clk_edge[0] = $realtime;
   end
+
+  final
+    $display("request field checks: %0d executes, %0d field changes", execute_checks, change_checks);
+`endif
 
 endmodule

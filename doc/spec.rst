@@ -232,6 +232,8 @@ host_clk  host_clk    20 ns           Host side of the register port, asynchrono
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1, ``rst_n`` and ``host_rst_n`` are held high, and both clocks run at 40 ns. Setup uncertainty is 225 ps and hold uncertainty 50 ps for every clock in both modes, with 5% derating on cells and nets.
 
+The top's own registers on clk must arrive within 0.30 ns of each other at the slow corner and within 0.20 ns at the fast corner, in flat timing of the routed layout. A spread comes off the setup slack of every path from a late register to an early one and off the hold slack the other way. The top's route stage may miss setup by at most 5% of the period (0.376 ns) before its ECO, and the strip's long paths run between registers at the far ends of the tree, so the spread must stay well inside that. A tree built for each band of the strip spans at most the strip's width, like the partition's tree over its core, which holds its registers within 0.211 ns at the slow corner (flat timing of release 1.2). Trimming the band roots against each other adds up to a stage's half width (0.045 ns) at each end, hence 0.30 ns. At the fast corner the tree's insertion delay is under half of the slow corner's (1.4 ns against 3.1 ns), but the roots are trimmed at the slow corner only and their long wires scale less, so the bound there is 0.20 ns, against a hold uncertainty of 0.05 ns that the hold repair covers.
+
 Every flop is a scan flop. Chains stay within one clock domain. Each partition has two chains on its own scan ports. At the top, chains 0 and 1 run through P0 to P3 in turn, chain 2 holds the top's clk flops and chain 3 its host_clk flops. No chain ends on the first stage of a synchronizer.
 
 The register port crosses between the clocks by a four-phase handshake. The host side registers ``reg_req`` and, with it, the request fields, which then hold until the request falls. The request reaches the clk side through a ``sync_bit``, and the fields are taken once, at the first clk edge after the synchronized request has risen. At that edge a write is executed and the address is decoded into one-hot read-select registers, which stay 0 for a write and for an address that reads 0. One cycle later the read data register, which has no reset, is loaded from the select registers and the register sources, and the acknowledge rises one cycle after that. The request fields therefore reach only the write logic and the select registers, and the read multiplexer is an ordinary clk path. The select registers were added because the worst setup paths of the routed top of release 1.2 ran from ``u_register_port.request_addr`` through the read multiplexer into ``u_register_file.read_data``, -0.0326 ns in a sign-off run and -2.140 ns before the top's ECO. The multiplexer's sources are placed north of the code SRAMs and the request fields south of them, so those paths crossed both SRAMs twice. The acknowledge reaches the host side through a ``sync_bit``, which loads ``reg_rdata`` and raises ``reg_ack`` on the same host_clk edge. No flop of the host side is reset by ``rst_n``, so ``reg_ack`` changes only on host_clk edges.

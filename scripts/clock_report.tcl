@@ -27,6 +27,7 @@ proc arrival_summary {label pins {reference ""}} {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   puts [format "clock %-28s %6d pins  min %6.3f  max %6.3f  mean %6.3f  skew %6.3f ns" \
     $label [llength $times] $low $high $mean [expr {$high - $low}]]
+  set ::arrival_spread [expr {$high - $low}]
   return $mean
 }
 
@@ -43,8 +44,25 @@ foreach clock {clk host_clk} {
     fail "clocks: $clock reaches no register"
     continue
   }
+  set top_spread ""
   foreach key [lsort [dict keys $groups]] {
     arrival_summary "$clock $key" [dict get $groups $key]
+    if {$key eq "top registers"} {
+      set top_spread $::arrival_spread
+    }
+  }
+
+  # the bound on the top's own registers (Correlator specification, Clocks, modes and resets)
+  if {$clock eq "clk"} {
+    set bound [dict get {slow 0.30 fast 0.20} $::corner]
+    if {$top_spread eq ""} {
+      fail "clocks: clk reaches no register of the top"
+    } else {
+      puts [format "clock clk top registers spread %.3f ns, bound %.2f ns" $top_spread $bound]
+      if {$top_spread > $bound} {
+        fail [format "clocks: the top's registers on clk arrive %.3f ns apart, over the bound of %.2f ns" $top_spread $bound]
+      }
+    }
   }
   if {$clock ne "clk"} {
     continue

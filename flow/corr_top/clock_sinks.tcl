@@ -56,6 +56,20 @@ proc new_clock_net {name} {
   return $net
 }
 
+# A new buffer on the input net drives the group's sinks from their middle.
+proc drive_group {master inst_name net_name input group} {
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $inst_name]
+  set net [new_clock_net $net_name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  foreach sink $group {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  place_at_middle $buffer $group
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} { lappend gates $inst }
@@ -93,21 +107,34 @@ foreach gate $gates {
       [$copy findITerm GCLK] connect $copy_net
       incr copies
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "[$gate getName]_buffer$index"]
-    set leaf [new_clock_net "[$gated getName]_leaf$index"]
-    [$buffer findITerm A] connect $copy_net
-    [$buffer findITerm X] connect $leaf
-    foreach flop $group {
-      set iterm [lindex $flop 2]
-      $iterm disconnect
-      $iterm connect $leaf
-    }
     place_at_middle $copy $group
-    place_at_middle $buffer $group
+    drive_group sg13g2_buf_4 "[$gate getName]_buffer$index" "[$gated getName]_leaf$index" $copy_net $group
     incr index
   }
 }
 puts "clock sinks: [llength $gates] clock gates, $copies copies"
+
+# band roots
+# The tree builder put its inner buffers in the gap between the code SRAMs and ran its last level
+# over them to the leaves south and north: those leaves arrived up to 0.5 ns after the others at
+# the slow corner (0.743 ns spread in release 1.2). Each band's sinks therefore get a root buffer
+# of their own, and the tree is built below each root (CTS_ARGS), so that no net of it crosses an
+# SRAM. cts.tcl balances the roots against each other.
+set clock_net [[$block findBTerm clk] getNet]
+set bands [dict create]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  dict lappend bands [clock_band $x $y] [list $x $y $iterm]
+}
+foreach band {0 1 2 w} {
+  if {![dict exists $bands $band]} {
+    error "clock sinks: no clk sink in band $band"
+  }
+  set group [dict get $bands $band]
+  drive_group sg13g2_buf_16 clock_band_$band clock_band_${band}_net $clock_net $group
+  puts "clock sinks: band $band, [llength $group] sinks under clock_band_$band"
+}
 global_connect
 detailed_placement
 

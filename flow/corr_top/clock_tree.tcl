@@ -92,7 +92,9 @@ proc partition_insertion {corner} {
 }
 
 # code SRAMs onto the register tree
-# Each goes on the nearest leaf that still has room under the fanout limit of 8.
+# Each goes on the nearest leaf of its own band (clock_bands.tcl) that still has room under the
+# fanout limit of 8. The nearest leaf of any band lay across the SRAM from its clock pin.
+source $::env(TOP_FLOW_DIR)/clock_bands.tcl
 set port_net [[$block findBTerm clk] getNet]
 set leaves [tree_sinks $port_net 1]
 set partition_pins {}
@@ -103,10 +105,12 @@ foreach entry $::held_clock_pins {
     continue
   }
   lassign [$pin getAvgXY] found x y
+  set band [clock_band $x $y]
   set best NULL
   foreach net $leaves {
     if {[llength [$net getITerms]] > 8} continue
     lassign [[$net getFirstOutput] getAvgXY] found leaf_x leaf_y
+    if {[clock_band $leaf_x $leaf_y] ne $band} continue
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
       set best $net
@@ -117,12 +121,11 @@ foreach entry $::held_clock_pins {
     error "clock tree: no leaf has room for [[$pin getInst] getName]"
   }
   $pin connect $best
-  puts [format "clock tree: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "clock tree: %s on %s in band %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] $band [expr {$best_distance / double($dbu)}]]
 }
 
-# sinks across a code SRAM from their driver get a buffer in their own band (clock_bands.tcl),
-# before the branches are balanced
-source $::env(TOP_FLOW_DIR)/clock_bands.tcl
+# sinks across a code SRAM from their driver get a buffer in their own band, before the branches
+# are balanced
 split_clock_bands
 global_connect
 
@@ -185,24 +188,27 @@ for {set index 1} {$index <= $segments} {incr index} {
 puts [format "clock tree: spine hub at y %.1f um after %d repeaters" $hub_y $segments]
 
 # branches, each with its outer and inner partition
+# The router puts each 450 um segment on Metal2 or Metal4 as it finds room, and a segment on Metal4
+# loads its driver more (21 ps more on a buf_8 repeater). With buf_8 the four pins of one routed top
+# arrived 0.109 ns apart at the slow corner, so the segments are driven by buf_16.
 foreach {side outer inner} {down 0 1 up 3 2} {
   lassign [lindex $taps $outer] outer_name outer_y outer_net
   lassign [lindex $taps $inner] inner_name inner_y inner_net
   set first_y [expr {$inner_y + ($inner > $outer ? -1 : 1) * $::plan(row)}]
   set middle_y [expr {($inner_y + $outer_y) / 2.0}]
   set head_net [odb::dbNet_create $block clock_spine_$side]
-  add_clock_buffer clock_spine_head_$side sg13g2_buf_8 $spine_x $hub_y $trunk_net $head_net
+  add_clock_buffer clock_spine_head_$side sg13g2_buf_16 $spine_x $hub_y $trunk_net $head_net
   set input $head_net
   foreach {stage y} [list repeater_1 $first_y repeater_2 $middle_y] {
     set net [odb::dbNet_create $block clock_spine_${side}_${stage}_net]
-    add_clock_buffer clock_spine_${side}_$stage sg13g2_buf_8 $spine_x $y $input $net
+    add_clock_buffer clock_spine_${side}_$stage sg13g2_buf_16 $spine_x $y $input $net
     set input $net
   }
   add_clock_buffer clock_tap_$outer_name sg13g2_buf_8 $spine_x $outer_y $input $outer_net
   set input $head_net
   foreach {stage y} [list 1 $first_y 2 $middle_y] {
     set net [odb::dbNet_create $block clock_trim_${inner_name}_${stage}_net]
-    add_clock_buffer clock_trim_${inner_name}_$stage sg13g2_buf_8 $spine_x $y $input $net
+    add_clock_buffer clock_trim_${inner_name}_$stage sg13g2_buf_16 $spine_x $y $input $net
     set input $net
   }
   add_clock_buffer clock_tap_$inner_name sg13g2_buf_8 $spine_x $inner_y $input $inner_net

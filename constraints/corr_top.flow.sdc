@@ -44,3 +44,8 @@ set_output_delay {*}$host_outside -min 0.0 [get_ports {scan_out[3]}]
 set_max_delay -ignore_clock_latency -from [get_ports scan_en] $clk_period
 # No clock launches scan_en, so there is no hold relation.
 set_false_path -hold -from [get_ports scan_en]
+
+# design repair
+# A flow limit, tighter than the Liberty's 2.51 ns, so that repair before routing buffers the
+# strip's long nets (Top-level floorplan, Long nets). Design repair keeps SLEW_MARGIN below it.
+set_max_transition 1.0 [current_design]

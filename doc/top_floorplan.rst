@@ -64,7 +64,7 @@ Taps                sg13g2_buf_8           One row below each partition's clk pi
 
 The branch down serves P0 and P1, and the branch up P3 and P2. The outer partition's tap is driven through the branch's two repeaters, and the inner partition's tap through two trims that take the same places, so both paths have the same cells and about the same lengths of wire, 445 um from the hub to the inner level and twice 447 um on. The four pins then match at every corner as long as the segments lie on the same layers, which the router chooses. On the first routed top with this spine, seven of the eight branch segments lay on Metal2 and one on Metal4, and the pins arrived within 0.045 ns at the slow corner and 0.017 ns at the fast corner (``runs/top_clock_spine.rst``). One segment on another layer moves its pin by about 0.04 ns. A range of Metal3 to Metal4 for clock nets, given to global routing, left the spine's guides on Metal2 and was not kept. On the top of release 1.2 the pins arrived at 1.603 to 1.656 ns at the slow corner (within 0.048 ns) and at 0.705 to 0.729 ns at the fast corner (within 0.020 ns), in flat timing of the release build (``runs/release_1_2.rst``, attempt 6).
 
-The top's own registers are balanced against the partitions' registers, that is against a partition's clk pin plus the insertion delay of its view, at the slow corner. On the top of release 1.2 the top's own registers still spread 0.743 ns at the slow corner in flat timing: the leaves that the band buffers split are not rebalanced after the split, and the registers behind band buffers arrive latest (``runs/release_1_2.rst``, Probes on the release build). The strip's branches first share one chain of delay buffers at the root, as long as the earliest branch allows, and then get at most a few buffers each, so that paths between two branches keep most of the delay on their common clock path.
+The top's own registers are balanced against the partitions' registers, that is against a partition's clk pin plus the insertion delay of its view, at the slow corner. Before the tree is built, each band of the strip (see Code SRAMs) gets a root buffer of its own, a buf_16 at the middle of the band's clock sinks, which takes them off ``clk`` (``clock_sinks.tcl``). The tree builder then builds one tree under each root and none across an SRAM, and the roots are trimmed against each other and against the partitions like branches of the tree. In release 1.2 the tree builder had placed its inner buffers in the gap and run its last level across the SRAMs to the leaves south and north of them, and those leaves arrived up to 0.5 ns after the others, so that the top's registers spread 0.743 ns at the slow corner in flat timing (``runs/release_1_2.rst``). The four roots first share one chain of delay buffers at the root, as long as the earliest band allows, and then get at most a few buffers each, so that paths between two bands keep most of the delay on their common clock path. The specification bounds the spread of the top's registers at 0.30 ns at the slow corner and 0.20 ns at the fast corner (Correlator specification, Clocks, modes and resets), and the clock report of ``make flat-timing`` fails over it.
 
 The spine of release 1.1 was one net with a buffer at its foot and a tap beside each pin, meant to run on a TopMetal1 track in the service channel. Detailed routing put it on Metal4 and Metal2 instead (2.1 kohm), and the pins arrived 0.312 ns apart at the slow corner (``runs/release_1_1.rst``). The placement estimate had assumed TopMetal1 and read the pins within 0.006 ns.
 
@@ -93,9 +93,14 @@ Code SRAMs
 
 Both ``RM_IHPSG13_1P_256x64_c2_bm_bist`` are east-aligned with the partitions at x 294.24, which leaves a west corridor of 280.32 for the buses into P0's west column. They are stacked about the middle of the strip with 92.9 between them for the code logic, from a planned gap of 90 snapped to rows. The lower one (y 181.44) is mirrored so that its pins face north, the upper one (y 393.12) faces south. The code logic's wires leave the gap by its west mouth for the corridor, and at a gap of 75 that mouth overflowed global routing and held detailed routing's last violations (``runs/top_outline.rst``, tries P to S3). A placement blockage 5 wide runs along each pin edge. Rows stop 4.0 from their west and east sides, because cells whose wells came within 1.2 of the SRAM's NWell and nBuLay broke NW.b1 (1.8), NBL.d (2.2) and NBL.c (3.2) on the earlier outline.
 
-The SRAMs part the strip into bands: south of the lower SRAM, the gap, north of the upper SRAM, and the column west of both, which joins them. No clock net crosses an SRAM to reach a flop or a clock gate. The FIFO's leaves are grouped within one band (``clock_sinks.tcl``), and once the tree is built, every clock net whose driver lies across an SRAM from some of its sinks gets a buf_4 among those sinks (``clock_bands.tcl``). A branch buffer of the register tree between the SRAMs drove a flop north of the upper one over 1.8 mm of wire, and gave it 811 ps of slew on try S2 (``runs/top_outline.rst``, try T).
+The SRAMs part the strip into bands: south of the lower SRAM, the gap, north of the upper SRAM, and the column west of both, which joins them. No clock net crosses an SRAM to reach a flop or a clock gate. Each band has a tree of its own under its root (see Clock spine), and the FIFO's leaves are grouped within one band (``clock_sinks.tcl``). Once the tree is built, any clock net whose driver still lies across an SRAM from some of its sinks gets a buf_4 among those sinks (``clock_bands.tcl``), which with the band roots finds none. A branch buffer of the register tree between the SRAMs drove a flop north of the upper one over 1.8 mm of wire, and gave it 811 ps of slew on try S2 (``runs/top_outline.rst``, try T).
 
 Signals cross an SRAM on Metal5 and TopMetal1 only. The SRAMs' LEF leaves Metal4 unobstructed between their full-height supply pins, so Metal4 is obstructed over both outlines from global routing to the ECO's last detailed routing, and the obstructions are taken out before the final layout is written (``sram_metal4.tcl``, ``eco_release.tcl``). The register port by the host ports, the register file and the code store's sequencing above the SRAMs' address and control pins, and their loads north of the upper SRAM, line up about x 700, and their nets cross both SRAMs there. Global routing therefore sees TopMetal1 over both SRAMs closed from x 650 to 800 and every other track closed from 550 to 650 and 800 to 900, so that it spreads those crossings, and detailed routing, which sees TopMetal1 whole, has room to bring them down amid the SRAMs' pins (``topmetal1_columns.tcl``; ``runs/top_route.rst``, Detailed routing over the code SRAMs).
+
+Long nets
+---------
+
+The strip's long nets cross a code SRAM, the gap or the west corridor, and on the routed top of release 1.2 they left the route stage with transitions of 1.0 to 1.5 ns, within the Liberty's limit of 2.51 ns and its repair margin. A slow transition costs its receiver delay. At the slow corner and a light load, ``sg13g2_buf_4`` takes 0.254 ns with an input transition of 0.33 ns, 0.341 ns at 0.64 ns and 0.462 ns at 1.26 ns (the platform's Liberty). A path of the strip has up to three such nets (the register port into the gap, the code store to its SRAMs' pins and on to P0's west column, the readout's FIFO to its port), so transitions of 1.25 ns cost it about 0.6 ns, more than the 0.376 ns (5% of the period) by which the route stage may miss setup before the ECO. The flow's constraints therefore limit every net of the top to 1.0 ns, and design repair, which keeps a margin of 50% (``SLEW_MARGIN``), buffers the long nets to 0.5 ns before routing, where the three nets cost about 0.1 ns. The limit is the flow's alone (``constraints/corr_top.flow.sdc``); sign-off judges the Liberty's.
 
 Pins
 ----

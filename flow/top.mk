@@ -81,20 +81,16 @@ top-final: top-views $(TOP_WORK)/route.stamp
 	test -s $(PART_GDS) || { echo "missing partition layout $(PART_GDS)"; exit 1; }
 	$(TOP_MAKE) PART_GDS=$(PART_GDS) finish
 
-# The strip's long nets leave slews of 1.0 to 1.5 ns within the Liberty limit of 2.51 ns, which
-# cost up to 1.3 ns of setup on the first routed top, so its ECO buffers against margins.
+# The ECO keeps the margins of design repair, under the flow's own transition limit of 1.0 ns for
+# the strip's long nets (Top-level floorplan, Long nets).
 TOP_SDC_FILE = constraints/corr_top.flow.sdc
 TOP_ECO_SLEW_MARGIN ?= 50
 TOP_ECO_CAP_MARGIN ?= 20
-# Flat timing of the second routed top read the top's own paths 0.066 ns worse than the ECO's
-# timer (-0.062 against +0.004 ns), so the ECO repairs setup to a margin. In release 1.2's fourth
-# attempt, at a margin of 0.1, each round's repair read +0.114 to +0.204 ns and the routed round
-# -1.249, -0.397, -0.206 and -0.033 ns, on the register port's one-period reads, whose new nets
-# the estimates read short (runs/release_1_2.rst). At 0.3 the same top's ECO read +0.038 ns after
-# its third round, which the kit's later cell Liberty reads about 0.064 ns worse on that path; at
-# 0.4 (eight threads) it read +0.152 ns after its fourth, and flat timing with the kit's Liberty
-# +0.091 ns.
-TOP_ECO_SETUP_MARGIN ?= 0.4
+# The ECO repairs setup to a margin of 0.1 ns above the partition's 0, because the release also
+# runs flat timing with the kit's later cell Liberty, which read the top's worst paths 0.061 ns
+# slower than the platform's copy in release 1.2 (+0.091 against +0.152 ns, runs/release_1_2.rst).
+# Release 1.2 needed 0.4, since its route stage was 2.1 ns from met.
+TOP_ECO_SETUP_MARGIN ?= 0.1
 # the code SRAMs' inputs allow 0.6 ns, and sign-off read 0.5952 ns at the slow corner as the limit
 TOP_ECO_MACRO_SLEW ?= 0.45
 # Setup repair without buffer removal: in the third round of a top's ECO, removal crashed OpenROAD

@@ -229,3 +229,55 @@ Cause. On release 1.1's top, 171 of the 176 violations at the 5th iteration, and
 A placement blockage north of the upper SRAM east of x 600 um, to keep the column's loads off that band, was tried as well (from the floorplan): global routing overflowed by 3,603 and detailed routing began with 33,976 violations, and it was stopped.
 
 The main branch keeps run F: ``flow/corr_top/sram_metal4.tcl`` (the obstructions, from global routing through the ECO's last detailed routing, taken out again by ``flow/corr_top/eco_release.tcl`` before the final report writes the layout) and ``flow/corr_top/topmetal1_columns.tcl`` (the closed TopMetal1, for global routing only, like the keep-outs along the grid's stripes). Run F's overflow, 320 of it vertical over the SRAMs, is the global router's alone: detailed routing, which sees TopMetal1 whole again, found the room. The iteration limit of 30 stays as a guard. Runs A to F have the partition of ``b85e0d3``; the release build's route is in ``runs/release_1_2.rst``.
+
+The routing plan over the code SRAMs
+------------------------------------
+
+Release 1.2's top overflowed global routing by 417 (320 of it vertical over the code SRAMs), because global routing saw TopMetal1 closed at x 650 to 800 um above both SRAMs and halved at 550 to 650 and 800 to 900 um, while the register port's reads crossed both SRAMs twice. The runs below took one top after its clock tree, with the read-select registers (chapter Design review, R2), the band roots of the tree (R3) and the flow's transition limit, and the partition of release 1.2, and ran only the global route or the route step from it, at three threads for global routing and five for the route step. Each variant changed only the hooks named. Overflow is the total of ``GRT-0096``; detailed routing is the count of ``DRT-0199`` by iteration.
+
+Layer adjustments written into ``fastroute.tcl`` change nothing here, because the flow sources that file only at the floorplan and the adjustments travel in the database. Set in the global route's hook instead (Metal3 0.4, Metal5 0.05), they gave 12 in place of 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 10 44
+
+   * - TopMetal1 over the code SRAMs, for global routing
+     - Congestion iterations
+     - Overflow
+     - Detailed routing, violations by iteration
+   * - Release 1.2's closure, on the top before the read-select registers
+     - 30
+     - 372
+     - not routed
+   * - Release 1.2's closure
+     - 30
+     - 137
+     - not routed
+   * - Release 1.2's closure
+     - 100
+     - 13
+     - 7436, 2134, 2030, 169, 109, 87, 21, 17, 17, 3, 3, 1, 1, 0 (route step 775 s)
+   * - No closure, the stripes' keep-outs only
+     - 30
+     - 8
+     - not routed
+   * - Every other track closed at 600 to 850 um
+     - 30
+     - 11
+     - 7047, 1886, 1510, 123, 107, then stopped
+   * - Every other track closed at 550 to 900 um
+     - 30
+     - 10
+     - not routed
+   * - Every other track closed at 550 to 900 um
+     - 100
+     - 0
+     - 7181, 1983, 1915, 135, 95, 46, 42, 41, 39, 39, 38, then stopped (8 to 15 min an iteration from the 6th)
+   * - Closure over the lower SRAM only, every other track closed elsewhere at 550 to 900 um
+     - 100
+     - 5
+     - 6756, 2034, 1835, 349, 293, 249, 213, 203, then stopped
+
+The read-select registers took the closure's overflow from 372 to 137, and 100 congestion iterations in place of the stock 30 took it to 13. Without the closure global routing met the plan, but detailed routing did not converge: with every other track closed at 550 to 900 um it held 38 violations after 11 iterations, Metal5 and TopMetal1 shorts over the lower SRAM at x 650 to 800 um (its 5th-iteration report), which is where the closure keeps the crossings away from the SRAM's pins. Closing only over the lower SRAM left 203 after 8. The main branch keeps the closure and runs global routing with 100 congestion iterations (``flow/corr_top/config.mk``), which routes in detail to 0 violations at the 14th iteration.
+
+The 13 that remain are single-track overflows on the gcell rows at the code SRAMs' pin edges (y 252 to 295 um over the lower SRAM, 389 um at the upper), where the Metal4 keep-outs and the closure leave one to three tracks, and one at the gap's west mouth. Global routing without overflow and a detailed route that converges were not found together in three plans: the halving alone reaches 0 and stalls detailed routing, the closure over both SRAMs routes and leaves 13, and the closure over the lower SRAM alone leaves 5 and stalls it. The overflow stays in the README's open list.

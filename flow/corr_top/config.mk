@@ -95,10 +95,11 @@ export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
 
 # clock tree
-# Only clk and host_clk get a tree. Behind each FIFO clock gate a buffer placed with it drives its
-# 8 flops (clock_sinks.tcl). The kit's fanout limit of 8 binds the clock too.
+# clk gets a tree under each band's root (clock_sinks.tcl), so that none of its nets crosses a code
+# SRAM, and host_clk one of its own. Behind each FIFO clock gate a buffer placed with it drives its
+# 8 flops. The kit's fanout limit of 8 binds the clock too.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-	-distance_between_buffers 100 -clk_nets {clk host_clk}
+	-distance_between_buffers 100 -clk_nets {clock_band_0_net clock_band_1_net clock_band_2_net clock_band_w_net host_clk}
 # A FIFO leaf is at most 8 flops spanning at most TOP_LEAF_PART um (clock_sinks.tcl): leaves under
 # 350 um kept their clock slew under 135 ps at the typical corner. The top's ECO splits any leaf
 # still wider than TOP_LEAF_SPAN um.
@@ -122,6 +123,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # input buffers and the antenna repair on global routes, so the flow's own repair is left out.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/after_global_route.tcl
+# With the stock 30 congestion iterations, global routing of the read-select registers' top
+# overflowed by 137 under the TopMetal1 closure (topmetal1_columns.tcl), with 100 by 13, and the
+# rest lies on the code SRAMs' pin edges (runs/top_route.rst, The routing plan over the code SRAMs).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 # Detailed routing of try Z came down to 20 to 40 violations by its 13th iteration, on signal
 # nets against the supply straps and on TopMetal1 in the strip at x 670 to 760 um, and then held
 # one iteration for over half an hour. It stops at its 30th iteration; the ECO's first round

@@ -18,7 +18,10 @@
 # shorts). Halving TopMetal1 there for global routing (every other track, x 600 to 850 um) left
 # 18 violations after 15 iterations; closing it from x 650 to 800 um and halving it from 550 to
 # 650 and 800 to 900 um, as below, routed to 0 violations at the 11th iteration in 12 minutes
-# (runs/top_route.rst, Detailed routing over the code SRAMs).
+# (runs/top_route.rst, Detailed routing over the code SRAMs). With the read-select registers,
+# halving alone at 550 to 900 um met global routing but left detailed routing at 38 violations
+# after 11 iterations over the lower SRAM at x 650 to 800 um, and closing only over the lower SRAM
+# left 203 after 8 (runs/top_route.rst, The routing plan over the code SRAMs).
 set ::topmetal1_sram_closed {650.0 800.0}
 set ::topmetal1_sram_halved {550.0 900.0}
 proc add_topmetal1_keepouts {{sram_closure 1}} {

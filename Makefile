@@ -6,7 +6,7 @@ PYTHON ?= python3
 export TMPDIR := /tmp
 
 .PHONY: help ci test cases bench bench-part bench-top coverage coverage-part coverage-top mutants mutants-part mutants-top \
-        latency latency-fail fourstate early early-part early-top check-floorplan check-floorplan-top \
+        latency latency-fail fourstate early early-part early-top check-floorplan check-floorplan-top check-entry-paths \
         signoff signoff-part signoff-top clean
 
 help:
@@ -77,6 +77,11 @@ equiv-phase-loop:
 check-floorplan: part-place
 	scripts/check_floorplan.py build/corr_part
 
+# the partition's entry paths and bus registers against the specification's bound, on its final
+# layout; not yet met, so neither ci nor signoff runs it
+check-entry-paths:
+	scripts/check_floorplan.py --entry-paths --final --floorplan $(PART_RESULTS)/2_floorplan.odb $(PART_ECO_ODB)
+
 check-floorplan-top: top-place
 	scripts/check_floorplan_top.py build/corr_top
 
@@ -90,7 +95,7 @@ early-top: top-netlist
 
 # netlist checks, on the final layouts unless PART_STAGE or TOP_STAGE names another stage
 
-.PHONY: power-sources scan-shift scan-shift-fail flat-timing flat-timing-kit latency-synth latency-final fourstate-final utilization
+.PHONY: power-sources scan-shift scan-shift-fail flat-timing flat-timing-kit clock-spread latency-synth latency-final fourstate-final utilization
 
 PART_STAGE ?= final
 TOP_STAGE ?= final
@@ -110,6 +115,11 @@ flat-timing:
 
 flat-timing-kit:
 	scripts/flat_timing.sh --stage $(FLAT_STAGE) --liberty kit
+
+# the top's register spread against the specification's bound, in functional mode at both corners;
+# not yet met, so make signoff does not run it
+clock-spread:
+	scripts/flat_timing.sh --stage $(FLAT_STAGE) --mode func --spread-bound
 
 latency-synth:
 	scripts/latency.sh synth

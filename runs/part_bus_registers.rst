@@ -58,3 +58,47 @@ Not done or not met:
 - The downlink's north outputs have no output register of their own. They are driven by the entry registers, which stay at the south pins, so those paths cross the partition by design. Registers beside the north pins would add a cycle a hop and change the RTL and its latencies.
 - The input buffers and hold delay cells do not all find room in the 7.2 um gaps. The routed pin-to-register wire reaches 398 um on the phase bus, whose registers lie at most 83 um from their pins (``scripts/bus_plan.sh --only part`` on this ECO database).
 - The top was not rebuilt with this partition, so flat timing, the bus plan tables (``doc/bus_plan.rst``) and the top's sign-off still describe release 1.1.
+
+Entry paths beside their pins
+-----------------------------
+
+The bound covers the wire from an input pin to its entry register (Correlator specification, Port budgets), and in the build above only the register was held to it. Between pin and register each entry path has the input buffer of ``buffer_ports`` and the delay cell that hold repair puts in front of it (``sg13g2_dlygate4sd3_1``). Placement filled the 7.2 um gaps beside the registers, so at the clock tree the legalizer moved the buffers and delay cells to where it found room, and the repairs after global routing moved them again. On ``phase_in[4]`` the delay cell ended 54 um from the pin, the buffer 150 um and the register 72 um, and the routed wire of the three nets adds up to 401.5 um (398 um by ``scripts/bus_plan.sh --only part``).
+
+Ten bus registers also left their plan. Antenna repair marks the cell of every gate that gets a diode as PLACED, fixed or not, which turned seven registers from FIRM to PLACED without moving them (``code_q[3]``, ``peak_out[14]``, ``peak_out[23]``, ``rd_own_word[2]``, ``[20]``, ``[21]`` and ``[25]``). Design repair at placement sized ``smp_q[0]`` up to ``sg13g2_sdfrbpq_2``, and the repairs after global routing ``smp_q[1]`` and ``smp_q[10]``.
+
+A trial build gave each entry register one slot of 7.2 um beside it, on its west side where that is free, held by fill cells from before global placement. After global placement the port buffer was fixed against the register and the rest of the slot filled again. After hold repair at the clock tree the fill was removed and the delay cell placed beside the buffer. Both cells were then fixed and held dont-touch, and the bus registers were fixed again after the antenna repairs of global routing, detailed routing and the ECO. They cannot be held dont-touch themselves, because design repair then stops with RSZ-3006, the tree builder with ODB-0370, and hold repair leaves their D pins alone, so ``sg13g2_sdfrbpq_2`` was left out of the partition. A placement blockage would hold the slot as well, but it cannot be removed within the flow (ODB-1112).
+
+``scripts/check_floorplan.py --entry-paths`` follows every entry path from its pin through its repeaters to the register. On a placed database every cell must lie within 200 um of the pin, and the pins' spans of the path's nets, the least wire that can connect them, must add up to 200 um at most. With ``--final`` the routed wire of those nets is summed instead, and a net without wire fails. Every bus register must be fixed and have the master it had at the floorplan, read from the floorplan database of the build. On the release 1.2 build the check reads 1 violation on the placed database and 36 on the ECO database::
+
+    FAIL  u_downlink.code_q\[3\]$_DFF_PN0_: bus register PLACED, not fixed
+    FAIL  u_downlink.smp_q\[0\]$_DFF_PN0_: bus register is sg13g2_sdfrbpq_2, planned sg13g2_sdfrbpq_1
+    FAIL  ctl_in[18]: routed wire to u_downlink.ctl_q\[18\]$_DFF_PN0_ 332.0 um over 3 nets and 2 cells, bound 200 um
+    FAIL  phase_in[4]: routed wire to u_downlink.phase_q\[4\]$_DFF_PN0_ 401.5 um over 3 nets and 2 cells, bound 200 um
+    FAIL  smp_in[33]: routed wire to u_downlink.smp_q\[33\]$_DFF_PN0_ 275.2 um over 3 nets and 2 cells, bound 200 um
+    check_floorplan: 36 violations
+
+The trial ran ``make part-abstract NUM_CORES=4`` with its hooks, which are not on the main branch. All 207 entry paths took their port buffer and one delay cell into their slots, and none was left to the legalizer. Figures are from ``scripts/check_floorplan.py --final`` on the ECO databases, the farthest cell as the Manhattan distance from the pin centre to the cell centre and the longest routed wire from the pin to the register:
+
+======== ========== =================== =================== ==================== ====================
+Bus      Entry edge Farthest cell,      Farthest cell,      Routed wire,         Routed wire,
+                    release 1.2, um     trial, um           release 1.2, um      trial, um
+======== ========== =================== =================== ==================== ====================
+smp_in   south      107.2               69.0                275.2                91.0
+code_in  south      97.0                72.7                199.4                94.1
+ctl_in   south      139.5               84.2                332.0                106.4
+phase_in south      149.6               89.7                401.5                108.9
+dump_in  north      98.7                67.1                258.1                74.4
+peak_in  north      94.8                82.2                249.5                92.2
+rd_in    north      76.7                89.8                251.6                97.0
+======== ========== =================== =================== ==================== ====================
+
+On the trial's ECO database the check read 0 violations, with 322 bus registers fixed and at their planned masters, and utilization at 51.9% of the core at the floorplan and 60.3% finished (release 1.2 60.1%). Detailed routing gave five bus cells diodes, and they were fixed again there. The check on its placed partition also read 0 violations, in about 3 s.
+
+Leaving out ``sg13g2_sdfrbpq_2`` costs setup. The repairs after global routing ended at -0.133 ns on the lag accumulators (release 1.2 -0.032 ns, with 482 buffers and 578 resized cells against 232 and 396), and the ECO started from -0.244 ns on ``u_uplink.dump_own_word[30]``, where release 1.2 started from +0.189 ns. One round of the ECO ended at setup +0.029 ns and hold +0.054 ns in both modes (release 1.2 +0.182 ns and +0.054 ns).
+
+The trial is not part of release 1.3. Its whole sign-off run failed, and it lost 0.148 ns of setup:
+
+- The whole sign-off run failed on parasitics alone (``SIGNOFF FAIL corr_part (not signed off): 29 passed; failed: parasitics``), with net ``acc[195]`` without full parasitics in every corner. Its cause was not looked into. The run read setup +0.186 ns and hold +0.066 ns (release 1.2 +0.334 ns and +0.065 ns), wire length 1,157,000 um and power 40.33 mW.
+- The output side is held only at its registers. The output buffers and the merge between an own output register and its pin are not checked.
+
+The main branch keeps the check, as ``make check-entry-paths`` on the finished partition. ``make ci`` and ``make signoff`` do not run it while the flow does not meet it, and the README lists it as open with the release build's figures.

@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 """Hold the placed corr_part database to its floorplan, bus registers and scan plan.
 
-usage: scripts/check_floorplan.py [--final --floorplan FLOORPLAN.odb] BUILD_DIR | DATABASE.odb
+usage: scripts/check_floorplan.py [--final] [--entry-paths] [--floorplan FLOORPLAN.odb] BUILD_DIR | DATABASE.odb
 
 Exit status 0 when every rule holds, 1 on a violation, 2 when the database or the flow
 settings cannot be read. With --final the database is a finished one. Utilization is then held
 on the specification's basis, the instances at the floorplan (scan flops and ties in) over the
 core, read from FLOORPLAN.odb, and the finished figure (fill left out) is printed beside it.
+With --entry-paths every cell on an entry path is held to the bound from its pin, its nets' span
+(placed) or routed wire (--final) too, and every bus register must be fixed at the master that
+FLOORPLAN.odb gives, by default the floorplan of the build or the one beside the database.
 """
 
 import os
@@ -22,6 +25,7 @@ except ImportError:
 
 CONFIG = "flow/corr_part/config.mk"
 PLACED = "results/ihp-sg13g2/corr_part/base/3_place.odb"
+FLOORPLAN = "results/ihp-sg13g2/corr_part/base/2_floorplan.odb"
 
 # The outline is sized for 52% once the flops are scan flops. Port and fanout buffers add about
 # four points by the end of placement, hence the band.
@@ -373,6 +377,7 @@ def distance(a, b):
 
 
 def check_bus_registers(check, block):
+    """Returns the entry and own output registers."""
     dbu = block.getDbUnitsPerMicron()
     ports = {bterm.getName(): bterm for bterm in block.getBTerms()}
 
@@ -381,7 +386,7 @@ def check_bus_registers(check, block):
                       key=lambda bterm: int(bterm.getName().split("[")[1][:-1]))
 
     # entry registers, one behind every input pin
-    entries = {}
+    entries, fixed = {}, set()
     for pair in BUSES:
         for name in pair:
             for bterm in bits(name):
@@ -442,6 +447,113 @@ def check_bus_registers(check, block):
         if through:
             print(f"note  {out}: {len(through)} paths from entry registers across the partition, "
                   f"up to {max(through):.1f} um" + (f", {constant} constant bits" if constant else ""))
+        fixed.update(name for _, _, name in spans)
+
+    fixed.update(items[0].getInst().getName() for items in entries.values() if len(items) == 1)
+    return fixed
+
+
+def register_masters(check, block, planned, registers):
+    """Every bus register is fixed and keeps the master it had at the floorplan."""
+    if not registers:
+        check.rule(False, "bus registers found")
+        return
+    loose, resized = [], []
+    for name in sorted(registers):
+        inst, plan = block.findInst(name), planned.findInst(name)
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+            loose.append(name)
+            print(f"FAIL  {name}: bus register {inst.getPlacementStatus()}, not fixed")
+        if plan is None or plan.getMaster().getName() != inst.getMaster().getName():
+            resized.append(name)
+            print(f"FAIL  {name}: bus register is {inst.getMaster().getName()}, planned "
+                  + (plan.getMaster().getName() if plan else "nothing"))
+    check.failures += len(loose) + len(resized)
+    if not loose:
+        print(f"ok    {len(registers)} bus registers fixed")
+    if not resized:
+        print(f"ok    {len(registers)} bus registers at their planned masters")
+
+
+def entry_path(bterm):
+    """Repeaters and nets from an input pin to its entry register, or the reason it has none."""
+    net, cells, nets = bterm.getNet(), [], []
+    while net is not None:
+        nets.append(net)
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
+                 and iterm.getInst().getMaster().getType() != "CORE_ANTENNACELL"]
+        if len(loads) != 1:
+            return cells, nets, None, f"{len(loads)} loads after {len(cells)} repeaters"
+        inst = loads[0].getInst()
+        if is_register(inst) and loads[0].getMTerm().getName() == "D":
+            return cells, nets, inst, None
+        if not REPEATER.match(inst.getMaster().getName()):
+            return cells, nets, None, f"reaches {inst.getName()} before a register"
+        cells.append(inst)
+        outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+        net = outputs[0].getNet() if outputs else None
+    return cells, nets, None, f"ends after {len(cells)} repeaters"
+
+
+def net_span(net, dbu):
+    """Half perimeter of a net's pins, the least wire that connects them."""
+    points = [pin_xy(term, dbu) for term in [*net.getBTerms(), *net.getITerms()]
+              if isinstance(term, odb.dbBTerm) or term.getSigType() == "SIGNAL"]
+    return max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points) - min(y for _, y in points)
+
+
+def check_entry_paths(check, block, final):
+    """Every cell from a bus pin to its entry register lies within the bound from the pin, and so
+    does the wire: the pins' spans of the path's nets on a placed database, the routed wire on a
+    finished one."""
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    pins = sorted((bterm for bterm in block.getBTerms() if bterm.getIoType() == "INPUT"
+                   and bterm.getSigType() == "SIGNAL" and bterm.getNet() is not None
+                   and (bterm.getBBox().yMin() == die.yMin() or bterm.getBBox().yMax() == die.yMax())),
+                  key=lambda bterm: bterm.getName())
+    if not pins:
+        check.rule(False, "bus input pins found on the south and north edges")
+        return
+    farthest, longest, broken = {}, {}, 0
+    for bterm in pins:
+        bus, name = bterm.getName().split("[")[0], bterm.getName()
+        cells, nets, register, problem = entry_path(bterm)
+        if problem:
+            check.rule(False, f"{name}: no entry path of repeaters ({problem})")
+            broken += 1
+            continue
+        pin = pin_xy(bterm, dbu)
+        for inst in cells:
+            box = inst.getBBox()
+            span = distance(pin, ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu))
+            farthest[bus] = max(farthest.get(bus, (0.0, "")), (span, name))
+            if span > BUS_REGISTER_BOUND:
+                check.rule(False, f"{name}: {inst.getName()} ({inst.getMaster().getName()}) {span:.1f} um from "
+                                  f"its pin, bound {BUS_REGISTER_BOUND:.0f} um")
+        if final:
+            wires = [net.getWire() for net in nets]
+            if any(wire is None for wire in wires):
+                check.rule(False, f"{name}: {sum(wire is None for wire in wires)} of {len(nets)} nets to "
+                                  f"{register.getName()} unrouted")
+                continue
+            wire = sum(wire.getLength() for wire in wires) / dbu
+            kind = "routed wire"
+        else:
+            wire = sum(net_span(net, dbu) for net in nets)
+            kind = "least wire"
+        longest[bus] = max(longest.get(bus, (0.0, "")), (wire, name))
+        if wire > BUS_REGISTER_BOUND:
+            check.rule(False, f"{name}: {kind} to {register.getName()} {wire:.1f} um over {len(nets)} nets "
+                              f"and {len(cells)} cells, bound {BUS_REGISTER_BOUND:.0f} um")
+    kind = "routed wire" if final else "least wire (pin spans)"
+    for bus in sorted(longest):
+        cell = farthest.get(bus, (0.0, "no cells"))
+        wire = longest[bus]
+        print(f"note  {bus}: farthest entry cell {cell[0]:.1f} um ({cell[1]}), {kind} at most "
+              f"{wire[0]:.1f} um ({wire[1]})")
+    if not broken and not longest:
+        check.rule(False, "entry paths found")
 
 
 def check_legality(check, block, core):
@@ -478,13 +590,14 @@ def check_legality(check, block, core):
 def main():
     arguments = sys.argv[1:]
     final = "--final" in arguments
-    arguments = [argument for argument in arguments if argument != "--final"]
+    entry_paths = "--entry-paths" in arguments
+    arguments = [argument for argument in arguments if argument not in ("--final", "--entry-paths")]
     floorplan_path = None
     if "--floorplan" in arguments:
         at = arguments.index("--floorplan")
         floorplan_path = arguments[at + 1] if at + 1 < len(arguments) else None
         arguments = arguments[:at] + arguments[at + 2:]
-    if len(arguments) != 1 or (final and floorplan_path is None):
+    if len(arguments) != 1 or (final and floorplan_path is None) or "--floorplan" in arguments:
         print(__doc__.strip().splitlines()[2], file=sys.stderr)
         return 2
     target = arguments[0]
@@ -499,14 +612,17 @@ def main():
         if odb.read_db(db, path) is None or db.getChip() is None or db.getChip().getBlock() is None:
             raise Unreadable(f"{path} holds no design")
         block = db.getChip().getBlock()
-        floorplan = None
-        if final:
-            if not os.path.isfile(floorplan_path):
-                raise Unreadable(f"no database at {floorplan_path}")
-            planned_db = odb.dbDatabase.create()
-            if odb.read_db(planned_db, floorplan_path) is None or planned_db.getChip() is None:
-                raise Unreadable(f"{floorplan_path} holds no design")
-            floorplan = planned_db.getChip().getBlock()
+        if floorplan_path is None:
+            beside = [os.path.join(target, FLOORPLAN)] if not target.endswith(".odb") else [
+                os.path.join(os.path.dirname(path), "2_floorplan.odb"),
+                os.path.join(os.path.dirname(os.path.dirname(path)), "base", "2_floorplan.odb")]
+            floorplan_path = next((candidate for candidate in beside if os.path.isfile(candidate)), beside[0])
+        if not os.path.isfile(floorplan_path):
+            raise Unreadable(f"no floorplan database at {floorplan_path}")
+        planned_db = odb.dbDatabase.create()
+        if odb.read_db(planned_db, floorplan_path) is None or planned_db.getChip() is None:
+            raise Unreadable(f"{floorplan_path} holds no design")
+        floorplan = planned_db.getChip().getBlock()
         print(f"check_floorplan: {path}")
         check = Check()
         core, die = block.getCoreArea(), block.getDieArea()
@@ -515,7 +631,12 @@ def main():
         column_end = check_macros(check, block, core, settings)
         check_pins(check, block, die, column_end)
         check_layers(check, block, settings)
-        check_bus_registers(check, block)
+        registers = check_bus_registers(check, block)
+        # The partition's flow does not yet keep its entry cells beside their pins (README, open
+        # items), so these rules run only when asked for.
+        if entry_paths:
+            register_masters(check, block, floorplan, registers)
+            check_entry_paths(check, block, final)
         check_scan(check, block, sequential)
     except (Unreadable, OSError, KeyError, AttributeError, TypeError) as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)

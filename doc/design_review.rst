@@ -253,3 +253,78 @@ Release 1.1 was read as chip integration would read it before accepting the hand
      - medium
      - Open. Flat timing of the final netlists times these paths with their own delays, and its crossing table gives their hold.
      - Crossing table of ``make flat-timing`` at the fast corner. In release 1.2's release build the worst hold from P0 into the top reads +0.091 ns there, and +0.052 ns with the kit's cell Liberty.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was read as chip integration would read it before accepting the hand-off, and ``make signoff`` was run once from a clean checkout of ``e1ec6f5``. Five findings followed (R1 to R5). The changes for R2 and R3 were then worked through with concrete cases on the top after its clock tree and after its global routing, before any release run. Rows S9 to S15 give what that found. Cases that held: the read's edges (3 clk edges from the synchronized request to the acknowledge in 844 bench accesses, 4 for a code RAM write that waits), ``read_data`` stable at least 47.5 ns before ``reg_rdata`` loads it against the 7.518 ns bound, the request fields settled at least two clk periods before they are taken, the partition pins within 0.001 ns of each other at both corners after the tree, P0's latest flop at 3.112 ns against band means of 3.105 to 3.160 ns at the slow corner, TopMetal1 capacity over each code SRAM for the 117 to 122 nets that cross it, and hold from the top into P0 (+0.415 ns at the fast corner with the kit's cell Liberty in release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - ``make equiv-phase-loop`` read ``EQUIV FAIL phase_loop: eqy exit 2, 62 of 96 partitions proven`` in the clean build, with base-case counterexamples at step 0 on 34 partitions, and passed on other clones. ``error_signed`` and ``error_scaled`` are aliases of ``error``, and which name eqy keeps followed the absolute path of the sources, which Yosys writes into the names of function variables.
+     - high
+     - ``opt_clean -purge`` after ``prep`` in both designs leaves one name a net, so no alias becomes a free input (37 partitions, every output and register matched). The target takes ``--out`` for runs side by side (``runs/phase_loop_equivalence.rst``, Aliased nets).
+     - ``make equiv-phase-loop`` in folders where the old template failed and under several values of PYTHONHASHSEED, and the flipped-operator input, which still fails.
+   * - R2
+     - The routed top of release 1.2 read setup -2.140 ns before its ECO, global routing overflowed by 417, and four ECO rounds with a setup margin of 0.4 ns recovered it. The worst paths ran from ``u_register_port.request_addr`` through the register file's read multiplexer into ``read_data`` under a one-period bound, across both code SRAMs twice and round the TopMetal1 closure.
+     - high
+     - The address is decoded into clk-domain read-select registers on execute and ``read_data`` loads a cycle later, so the multiplexer is an ordinary clk path and the acknowledge rises a cycle later (interface chapter, Register port; two simulation assertions back the request fields' bound). Design repair holds the top's signal nets to a flow limit of 1.0 ns of transition (Top-level floorplan, Long nets). The routing plan over the code SRAMs is in ``runs/top_route.rst``, The routing plan over the code SRAMs. The ECO repairs setup to 0.1 ns, with the reason in ``flow/top.mk``.
+     - The top's global route log and the routed top's own timing before its ECO (``runs/release_1_3.rst``).
+   * - R3
+     - The top's own registers spread 0.743 ns at the slow corner and 0.437 ns at the fast corner in flat timing. The tree builder put its inner buffers in the gap and ran its last level across the SRAMs to the leaves south and north of them (0.64 ns on that hop against 0.14 ns on others).
+     - high
+     - Each band of the strip gets a root buffer before the tree is built, the tree is built under each root, and the roots are trimmed against each other and the partitions (Top-level floorplan, Clock spine). The specification bounds the spread at 0.30 ns slow and 0.20 ns fast, and ``make clock-spread`` fails over it, as it does on the release 1.2 build (0.743 and 0.437 ns).
+     - ``make clock-spread`` at both corners and the sign-off clock check. The first routed top with band roots read 0.331 ns slow and 0.186 ns fast before its ECO, so the bound is not yet met at the slow corner and stays open.
+   * - R4
+     - In the partition, the input buffers and hold delay cells ahead of the entry registers lay up to 398 um of routed wire from their pins, though the registers lie within 84 um, and seven fixed registers were placed again and two resized by the end of the route step.
+     - medium
+     - ``scripts/check_floorplan.py --entry-paths`` follows every entry path from its pin to its register and holds each cell, the path's wire and the register's fixed status and master to the bound (``make check-entry-paths``); it reads 36 violations on the release 1.2 partition (401.5 um on ``phase_in[4]``). A trial flow that gave each entry register a slot for its buffer and delay cell met it (at most 108.9 um), but its whole run failed on the parasitics of one net and lost 0.148 ns of setup, so it is not in release 1.3 and the check is not yet part of ``make ci`` (``runs/part_bus_registers.rst``, Entry paths beside their pins).
+     - ``make check-entry-paths`` on the final partition. Open.
+   * - R5
+     - The readout's skid case (the port word taken while the skid register is empty, a word arriving in the next cycle) was reached by no committed test.
+     - medium
+     - Bench run ``stream`` holds the last beat of each bank until the edge that writes the next bank's first word, counts the case from the port and fails if it never occurs (``runs/bench_spec_values.rst``, Skid register found empty). A hand mutant on that branch survived the old bench and fails ``stream``.
+     - The top bench and its mutants.
+   * - S9
+     - The plan that gave an overflow of 11 (every other TopMetal1 track closed at x 600 to 850 um) was not the one in the flow, and its detailed routing had not finished (7047, 1886, 1510, 123, 107 violations in five iterations). Its hooks also set Metal3 and Metal5 adjustments in ``fastroute.tcl``.
+     - high
+     - The adjustments in ``fastroute.tcl`` change nothing after the floorplan, where the flow sources that file, so the fall from 137 to 11 came from the plan. Halving alone later stalled detailed routing (38 violations after 11 iterations, over the lower SRAM at x 650 to 800 um), and the flow keeps the closure with 100 congestion iterations: overflow 13, 0 violations at the 14th iteration (``runs/top_route.rst``, The routing plan over the code SRAMs).
+     - The top's route step log and its global route's congestion report.
+   * - S10
+     - Both code SRAMs' clock pins face the gap but hung on leaves across their SRAM (drivers at y 141.8 and 546.2 um), so two clock nets crossed 119 um of SRAM each.
+     - medium
+     - Each SRAM's clock pin takes the nearest leaf with room in its own band (``clock_tree.tcl``): both now hang on the gap's tree, 309 and 333 um from their drivers, and no clock net crosses an SRAM.
+     - The clock tree log (``clock tree: u_code_store... in band 1``).
+   * - S11
+     - The band roots are trimmed at the slow corner only. After the tree, their means lay 0.055 ns apart at the slow corner and 0.079 ns at the fast corner (band w earliest there), and the top's registers spread 0.225 and 0.162 ns on placement estimates.
+     - medium
+     - Open. On the first routed top with band roots the spread read 0.331 ns slow and 0.186 ns fast before the ECO, the band roots' inputs lying within 0.054 ns of each other at the slow corner; most of the spread is within the bands' own trees after routing. ``make clock-spread`` judges the bound.
+     - ``make clock-spread`` on the release build.
+   * - S12
+     - Of the 115 top registers that take P0's outputs, 111 lie in band w and 4 ``peak_word`` bits in band 2, which arrive 0.052 ns later at the fast corner. ``peak_word[11]`` became the worst hold from P0 on placement estimates (+0.15 ns).
+     - medium
+     - The ECO keeps 0.1 ns more hold uncertainty on those 115 registers, whose reason (S8, the views' single clock-to-output) stands.
+     - Crossing table of ``make flat-timing`` and ``make flat-timing-kit`` at the fast corner.
+   * - S13
+     - The interface chapter gave "about 6 host_clk cycles" for an access. The bench measured 5 in every undisturbed access and the worst case is 7.
+     - low
+     - The chapter gives 5, and at most 7 when a synchronizer takes its input a cycle late.
+     - The interface chapter, Register port.
+   * - S14
+     - The request field checker fired falsely in Icarus when the request and the fields change in the same time step, as they do at the host_clk edge that raises the request: 7 errors in 8 reads of a register-file bench.
+     - low
+     - A change counts only after the time step of the request's rise. The same bench then gives 0 errors, and 1 when the address changes while the request is high.
+     - The register-file bench under Icarus (``runs/release_1_3.rst``).
+   * - S15
+     - The overflow of 11 was counted before the route step's repair, which found 402 slew violations at the new 0.5 ns target and added 300 buffers and 38 hold buffers.
+     - low
+     - The record gives the global route's overflow and the route step's incremental one after the repair.
+     - ``runs/release_1_3.rst``.

@@ -9,6 +9,7 @@ top_stage=final
 modes=(func shift)
 corners=(slow fast)
 liberty=platform
+spread_bound=0
 while [ $# -gt 0 ]; do
     case $1 in
         --stage) part_stage=$2; top_stage=$2; shift 2 ;;
@@ -17,6 +18,7 @@ while [ $# -gt 0 ]; do
         --mode) modes=("$2"); shift 2 ;;
         --corner) corners=("$2"); shift 2 ;;
         --liberty) liberty=$2; shift 2 ;;
+        --spread-bound) spread_bound=1; shift ;;
         *) echo "unknown argument $1"; exit 2 ;;
     esac
 done
@@ -45,7 +47,7 @@ for mode in "${modes[@]}"; do
         echo "== $mode at $corner"
         start=$SECONDS
         status=0
-        FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$reports FLAT_PROPAGATED=$propagated FLAT_LIBERTY=$liberty \
+        FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$reports FLAT_PROPAGATED=$propagated FLAT_LIBERTY=$liberty FLAT_SPREAD_BOUND=$spread_bound \
             FLAT_PART_NETLIST=$part_view/corr_part.v FLAT_TOP_NETLIST=$top_view/corr_top.v \
             FLAT_PART_SPEF=$part_view/$corner.spef FLAT_TOP_SPEF=$top_view/$corner.spef \
             timeout 3600 sta -no_splash -exit scripts/flat_timing.tcl >"$log" 2>&1 || status=$?

@@ -86,11 +86,13 @@ top-final: top-views $(TOP_WORK)/route.stamp
 TOP_SDC_FILE = constraints/corr_top.flow.sdc
 TOP_ECO_SLEW_MARGIN ?= 50
 TOP_ECO_CAP_MARGIN ?= 20
-# The ECO repairs setup to a margin of 0.1 ns above the partition's 0, because the release also
-# runs flat timing with the kit's later cell Liberty, which read the top's worst paths 0.061 ns
-# slower than the platform's copy in release 1.2 (+0.091 against +0.152 ns, runs/release_1_2.rst).
-# Release 1.2 needed 0.4, since its route stage was 2.1 ns from met.
-TOP_ECO_SETUP_MARGIN ?= 0.1
+# The ECO repairs setup to a margin of 0.3 ns above the partition's 0, because the release also
+# runs flat timing with the kit's later cell Liberty (make flat-timing-kit). Its cells are 3 to 6%
+# slower, which on the phase loop's CORDIC paths, about 4 ns of cells, cost 0.189 ns: the first
+# build of release 1.3 met setup by +0.167 ns with the platform's Liberty and missed by 0.022 ns
+# with the kit's at a margin of 0.1 (runs/release_1_3.rst). Release 1.2 needed 0.4, since its
+# route stage was 2.1 ns from met.
+TOP_ECO_SETUP_MARGIN ?= 0.3
 # the code SRAMs' inputs allow 0.6 ns, and sign-off read 0.5952 ns at the slow corner as the limit
 TOP_ECO_MACRO_SLEW ?= 0.45
 # Setup repair without buffer removal: in the third round of a top's ECO, removal crashed OpenROAD

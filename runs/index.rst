@@ -69,6 +69,13 @@ release 1.2, attempt 5  corr_part sign-off  +0.334   0.00     +0.065   0        
 release 1.2, attempt 5  corr_top  sign-off  +0.152   0.00     +0.051   417       0          52.6% plan release_1_2.rst
 release 1.2 partition   corr_part sign-off  +0.334   0.00     +0.065   0         0          60.1%      release_1_2.rst
 release 1.2 top         corr_top  sign-off  +0.152   0.00     +0.051   417       0          52.6% plan release_1_2.rst
+1.3 closure, 30 iter.   corr_top  grt       n/a      n/a      n/a      137       n/a        n/a        top_route.rst
+1.3 halved, 100 iter.   corr_top  route     n/a      n/a      n/a      0         38 (11th)  n/a        top_route.rst
+1.3 lower closure       corr_top  route     n/a      n/a      n/a      5         203 (8th)  n/a        top_route.rst
+1.3 closure, 100 iter.  corr_top  route     -0.00    -0.00    +0.01    13        0 (14th)   n/a        top_route.rst
+1.3 development ECO     corr_top  ECO       +0.125   n/a      +0.051   13        0          n/a        release_1_3.rst
+release 1.3, attempt 1  corr_part sign-off  +0.334   0.00     +0.065   0         0          60.1%      release_1_3.rst
+release 1.3, attempt 1  corr_top  sign-off  +0.167   0.00     +0.040   12        0          n/a        release_1_3.rst
 ======================= ========= ========= ======== ======== ======== ========= ========== ========== ============================
 
 Rows before "partition platform LEF" are of the earlier outline and the partition built with the kit's technology LEF. The top's placements there used partition views made from the partition's clock-tree database at LAGS 24, not yet its final abstract; the top's routed runs used the final views. Top rows after routing: ECO and sign-off slack are extracted (the ECO's own extraction for ECO rows, sign-off's for sign-off rows), and DRC is the router's count. On the run 2 ECO row the KLayout decks found the wells and TopVia1 markers that ECO D removed; on ECO D they found none. ECO B stopped in detailed routing and has no row.

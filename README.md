@@ -25,6 +25,18 @@ Release 1.2 mends the findings of a review of release 1.1 (chapter Design review
 - The specification gives the peak bus edge, the profile RAM's read-modify-write edges, the shortest spacing of two dumps and the dump bank's reload under `test_mode`, and both benches check them (`runs/bench_spec_values.rst`).
 - `make equiv-phase-loop` proves the phase loop against release 1.0's (`runs/phase_loop_equivalence.rst`), and `make signoff` runs it.
 
+## Toward release 1.3
+
+The main branch holds the fixes for a review of release 1.2 (chapter Design review, Review of release 1.2), and release 1.3 is not made yet. Its first attempt (`runs/release_1_3.rst`, attempt 1), `make signoff` from a clean checkout of `d46e5d1` beside the lock, passed both whole runs (`SIGNOFF PASS corr_part: 29 passed`, `SIGNOFF PASS corr_top: 30 passed`), scan shift and flat timing, and stopped in flat timing with the kit's later cell Liberty, which read setup -0.022 ns on the phase loop's CORDIC. The top's ECO now repairs setup to 0.3 ns (commit `67ff1d4`), and the next attempt starts from an empty `build/`. What the main branch changes, with the figures of attempt 1's build:
+
+- The register file decodes the address into read-select registers once the synchronized request has risen and loads `read_data` a cycle later, so its read multiplexer is an ordinary clk path; the acknowledge rises a clk cycle later (interface chapter, Register port). The routed and extracted top read setup +0.173 ns and hold -0.033 ns before its ECO, against -2.140 and -0.158 ns in release 1.2, and one ECO round gave +0.167 and +0.040 ns.
+- Design repair holds the top's nets to a transition limit of the flow's own, 1.0 ns (chapter Top-level floorplan, Long nets).
+- Each band of the strip gets a clock root before the tree is built, and the tree is built under each root, so no clock net crosses a code SRAM. The top's registers spread 0.407 ns at the slow corner and 0.214 ns at the fast corner in flat timing, against 0.743 and 0.437 ns. The spine's segments are driven by buf_16, and the partition pins lie within 0.071 and 0.032 ns.
+- Global routing runs 100 congestion iterations under the TopMetal1 closure: overflow 12, against 417 (`runs/top_route.rst`, The routing plan over the code SRAMs).
+- `make equiv-phase-loop` purges aliased nets before matching, so its verdict no longer depends on the sources' folder (`runs/phase_loop_equivalence.rst`).
+- Bench run `stream` reaches the readout's skid case and fails if it does not (`runs/bench_spec_values.rst`).
+- `make check-entry-paths` holds the partition's entry paths, cells and routed wire, to the specification's 200 um, and `make clock-spread` the top's register spread to the specification's bound. Neither is met yet (below).
+
 ## History
 
 Release 1.2 took six attempts (`runs/release_1_2.rst`). Attempts 1 to 4 stopped on a partition hold miss, an ECO crash, an ECO detour and a top setup miss of 0.033 ns, each fixed in a commit before the next. Attempt 5, at `150e8e7`, passed both whole runs and every project check it reached, and the machine was shut down during its last step and its release runs, which lost its build.
@@ -81,9 +93,11 @@ It runs the benches at both levels, coverage, mutants, the latency testbench, th
 | `make top-placement-picture`, `top-picture` | The top's picture after its clock tree, and of its final layout |
 | `make power-sources` | Writes the power sources of both levels' sign-off configurations from the top's floorplan |
 | `make check-floorplan`, `check-floorplan-top` | The floorplan and scan checks of each level, with the partition's bus registers held beside their pins |
+| `make check-entry-paths` | The partition's entry paths (port buffer, delay cell, routed wire) and bus registers against the specification's 200 um, on its final layout. Not yet met, so neither `make ci` nor `make signoff` runs it |
 | `make latency`, `fourstate` | Latency testbench and four-state reset simulation on RTL |
-| `make equiv-phase-loop` | Proves `rtl/top/phase_loop.v` equivalent to the phase loop of release 1.0 (`PHASE_LOOP_REF`, default `24ae31d`) with eqy. It takes six to ten minutes at two jobs (615 s in the release build) and is not part of `make ci` |
+| `make equiv-phase-loop` | Proves `rtl/top/phase_loop.v` equivalent to the phase loop of release 1.0 (`PHASE_LOOP_REF`, default `24ae31d`) with eqy, in `EQUIV_OUT` (default `build/equiv_phase_loop`). It took four to eight minutes at two jobs in the runs of `runs/phase_loop_equivalence.rst` and is not part of `make ci` |
 | `make scan-shift`, `flat-timing`, `flat-timing-kit`, `latency-synth`, `latency-final`, `fourstate-final` | Scan shift through every chain, flat timing of both levels (the kit's later cell Liberty with `-kit`), latency and four-state reset on the synthesized and final netlists |
+| `make clock-spread` | Flat timing in functional mode with the top's register spread judged against the specification's bound. Not yet met, so `make signoff` does not run it |
 | `make utilization` | Utilization of each level on the specification's basis, with the finished figure beside it |
 | `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty a corner, netlist, SPEF a corner, SDC a mode, manifest) under `build/handoff/LEVEL` |
 | `make bus-plan`, `bus-plan-slack` | The bus plan tables from the final top, and their slack from flat timing's views |
@@ -98,27 +112,29 @@ It runs the benches at both levels, coverage, mutants, the latency testbench, th
 - `doc/top_floorplan.rst`: the top's outline, channels, service channel, power grid and their derivation.
 - `doc/bus_plan.rst`: the buses and service nets between the strip and the partitions, with the tables from the build of release 1.2.
 - `doc/integration.rst`: what chip integration needs, with the open items.
-- `doc/design_review.rst`: the review findings and the tests that cover them, among them the review of the top's second outline and the review of release 1.1.
-- `runs/`: the record of the runs that decided something (`runs/index.rst`), among them the releases (`runs/release_1_2.rst` with its six attempts, `runs/release_1_1.rst`, `runs/release_1_0.rst`), the clock spine of repeaters (`runs/top_clock_spine.rst`), the partition's fixed bus registers (`runs/part_bus_registers.rst`), the top's last setup misses (`runs/top_rtl_closure.rst`), the tries at the new outline (`runs/top_outline.rst`), the sign-off runs (`runs/signoff_verdicts.rst`) and `runs/signoff.csv`, written by `signoff run --record`.
+- `doc/design_review.rst`: the review findings and the tests that cover them, among them the review of the top's second outline and the reviews of releases 1.1 and 1.2.
+- `runs/`: the record of the runs that decided something (`runs/index.rst`), among them the releases (`runs/release_1_3.rst` with its development runs and first attempt, `runs/release_1_2.rst` with its six attempts, `runs/release_1_1.rst`, `runs/release_1_0.rst`), the clock spine of repeaters (`runs/top_clock_spine.rst`), the partition's fixed bus registers (`runs/part_bus_registers.rst`), the top's last setup misses (`runs/top_rtl_closure.rst`), the tries at the new outline (`runs/top_outline.rst`), the sign-off runs (`runs/signoff_verdicts.rst`) and `runs/signoff.csv`, written by `signoff run --record`.
 
 ## Closed and open
 
 Closed in release 1.2: both levels signed off in release runs of a release made by one uninterrupted `make signoff`; the four partition `clk` pins within 0.107 ns of each other at both corners on the final top; the partition's bus registers within the specification's 200 um of their pins; the top's detailed routing at 0 violations by itself; the ECO's rounds judged in both sign-off modes, with the flow's constraints timing what those modes time; `prof_ready` registered at the port; the values the specification now gives checked by both benches; the phase loop's equivalence as a make target that `make signoff` runs.
 
-Open: the top's register skew (below); nothing stands in `signoff/pending`, and no row's reason starts with `tool:`. The weaknesses below are not sign-off checks.
+Open: release 1.3 itself, whose first attempt stopped in flat timing with the kit's cell Liberty (above); the top's register spread, which the main branch brings from 0.743 to 0.407 ns at the slow corner but not under the specification's 0.30 ns; the partition's entry paths, which `make check-entry-paths` holds to 200 um and which the flow does not yet meet; a global route without overflow, which three plans over the code SRAMs did not give together with a converging detailed route (best 12, `runs/top_route.rst`). Nothing stands in `signoff/pending`, and no row's reason starts with `tool:`. The weaknesses below are not sign-off checks.
 
 ## Known weaknesses and what was not run
 
-- The top's registers spread 0.743 ns at the slow corner and 0.437 ns at the fast corner in flat timing of the release build (the whole run's clock skew figure 0.707 ns, against 0.550 ns in release 1.1, whose review asked for it to come down; no limit is set on it). The spine work matched the partition pins and `host_clk`, not the strip's register tree. A probe with flat timing of the same top at the slow corner found the cause in the leaf level of the strip's tree: its ungated registers arrive from 3.074 to 3.698 ns, and the 29 registers behind the band buffers that `clock_bands.tcl` splits off a leaf are the latest (up to 3.817 ns, a leaf buffer of 0.416 ns and its band buffer of 0.309 ns in series, at the readout FIFO), with the register file, code store, sequencer and phase loop late as well. The tree does not rebalance the leaves after the band split. Every path still meets setup and hold in sign-off and in flat timing (`runs/release_1_2.rst`, Probes on the release build).
-- Setup margin at the top is +0.152 ns at the slow corner on the register port's one-period reads from `u_register_port.request_addr` into `u_register_file.read_data`, +0.091 ns in flat timing with the kit's later cell Liberty. Global routing sees TopMetal1 closed above the code SRAMs' middle, so those reads, which cross both SRAMs twice, go round them; the ECO repairs setup to a margin of 0.4 ns because its repairs read their own new nets 0.1 to 1.4 ns better than the routed rounds do (attempts 4 and 5). Placing the register port, the register file and their read multiplexer in one band was not tried.
+- The top's registers spread 0.743 ns at the slow corner and 0.437 ns at the fast corner in flat timing of release 1.2's build (the whole run's clock skew figure 0.707 ns), because the tree builder put its inner buffers between the code SRAMs and ran its last level across them (`runs/release_1_2.rst`, Probes on the release build). On the main branch each band of the strip has a tree of its own, and attempt 1 of release 1.3 read 0.407 and 0.214 ns (clock skew 0.388 ns), still over the specification's 0.30 and 0.20 ns. Most of what remains lies within the bands' own trees once they are routed, since the band roots' inputs arrive within 0.054 ns of each other (`runs/release_1_3.rst`). `make clock-spread` fails on both builds.
+- Setup margin at the top of release 1.2 is +0.152 ns at the slow corner on the register port's one-period reads, +0.091 ns with the kit's later cell Liberty. On the main branch those reads go through select registers, and attempt 1's worst path was the phase loop's CORDIC, +0.167 ns with the platform's Liberty and -0.022 ns with the kit's; the ECO's setup margin is 0.3 ns since, which no build has yet run.
+- The global route of release 1.2's top overflowed by 417, of attempt 1's by 12, single tracks at the code SRAMs' pin edges. Halving TopMetal1 over the SRAMs instead of closing it reached 0 but left detailed routing at 38 violations after 11 iterations, and closing it over the lower SRAM only left 5 and 203 (`runs/top_route.rst`). Attempt 1's detailed routing stopped at its iteration limit with 2 violations, which the ECO's first round routed.
 - Hold at the fast corner is +0.051 ns in sign-off and +0.019 ns inside the block in flat timing with the kit's later cell Liberty.
-- The mirrored branches of the spine match only while the router puts their segments on the same layers; one segment on another layer moves its pin by about 0.04 ns. The strip's registers are balanced against the partitions on the placement estimate of the spine (chapter Design review, S2 and S3).
+- The mirrored branches of the spine match only while the router puts their segments on the same layers. On the main branch's first routed top with buf_8 segment drivers, the down branch lay on Metal4 and the up branch mostly on Metal2, and the pins arrived 0.109 ns apart at the slow corner; with buf_16 drivers attempt 1 read 0.071 ns, within the 0.107 ns budget but above release 1.2's 0.048 ns. The strip's registers are balanced against the partitions on the placement estimate of the spine (chapter Design review, S2 and S3).
 - The partition's timing views give only the maximum clock-to-output, so the top's view-based sign-off reads hold from P0 to the top better than flat timing does (chapter Design review, S8). In the release build flat timing reads that hold at +0.091 ns at the fast corner, and +0.052 ns with the kit's cell Liberty.
 - A stricter copy of the kit's antenna deck, which credits a diode only where the metal up to the layer being judged already joins it to the gate, is not part of sign-off or of `make signoff`. Run as a probe on the release build's GDS, it found 0 items in the partition and 0 in the top. On attempt 4's top, whose ECO differed, it had found one gate at a ratio of 200.7 against 200, within the 220 that `signoff help closing` lets stand (`runs/release_1_2.rst`, Probes on the release build).
-- In the partition's first build with fixed bus registers, 7 of the 322 lost their fixed status by the end of the route step and 2 were resized; the input buffer and hold delay cell ahead of an entry register lie up to 398 um from the pin, though the register is within 84 um (chapter Design review, S6 and S7).
-- The readout's skid path where the word on the port is taken while the skid register is empty and an answer arrives in the next cycle is not reached by the top bench; a testbench of the readout alone, outside the repository, reached it.
+- The partition's entry paths do not meet the specification's 200 um: `make check-entry-paths` reads 36 violations on the partition of release 1.2, which attempt 1 of release 1.3 rebuilt unchanged (the routed wire from `phase_in[4]` to its register 401.5 um, 7 bus registers left PLACED by antenna repair, 3 resized). A trial flow with a slot beside each entry register met it, but its whole run failed on the parasitics of one net and it lost 0.148 ns of setup (`runs/part_bus_registers.rst`, Entry paths beside their pins).
+- The readout's skid case (the port word taken while the skid register is empty, a word arriving in the next cycle) is reached by bench run `stream` on the main branch only; release 1.2's bench does not reach it.
 - PIXELS and DROPPED count a pixel one clk cycle after its event (Interface, DROPPED, PIXELS and PEAK).
 - The flops of one register share a reset tie, up to 8 a tie (`flow/corr_top/ties.tcl`); the partition keeps one tie a flop.
 - The top's mutants reach 27 of 30 with bench run `gates`, which holds `test_mode` high during normal operation. Survivors 8, 13 and 22 and control survivor 102 cannot show at the top's ports (reset flushes `send_d`; the reset select changes only the two cycles after release while the inputs are idle; the extra profile read in a first segment is never written back; one partition's reset released a cycle early while idle). The partition's own bench catches 29 of 30; survivor 26 (`magnitude_valid` without reset) only reloads the peak tracker's best word, which the next pixel replaces, and control survivor 106 gives the rotator the same direction bits (`runs/bench_spec_values.rst`).
 - The partition flow reads the kit's cell Liberty (revision 0.1.4), the sign-off the platform's (0.1.3), so the partition closes against the slower one.
-- The phase loop's equivalence is proved for LAGS 24 only, RTL against RTL (`runs/phase_loop_equivalence.rst`); `make ci` does not run it.
+- The phase loop's equivalence is proved for LAGS 24 only, RTL against RTL (`runs/phase_loop_equivalence.rst`); `make ci` does not run it. In release 1.2's proof the verdict depended on the sources' folder (R1); the main branch's does not.
+- The request fields' one-period bound rests on two simulation assertions in `register_file.v`, which run in the RTL benches only, not on the netlists.

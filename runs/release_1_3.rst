@@ -90,6 +90,8 @@ Stop in ``make flat-timing-kit``                04:07:17
 - ``make flat-timing-kit``: ``FLAT TIMING FAIL: func/slow``, setup -0.022 ns on ``u_phase_loop.stage4[44]`` to ``u_phase_loop.stage5[13]``, the phase loop's CORDIC, where the platform's Liberty reads +0.167 ns. Hold at the fast corner +0.021 ns. Shift mode and func at the fast corner passed.
 - The latency testbench on the netlists, the four-state reset simulation, utilization and the equivalence proof did not run, since make stopped.
 
+``runs/corr_top_layout_1_3_attempt1.png`` is the top of this build, drawn from its ECO's GDS by ``flow/corr_top/picture.py``.
+
 Cause. The ECO repaired setup to a margin of 0.1 ns, sized on release 1.2's worst path, a wire-dominated read across the code SRAMs that the kit's cell Liberty read 0.061 ns slower. With the read path fixed the worst path is the phase loop's CORDIC, about 4 ns of cells, which the kit's cells, 3 to 6% slower, read 0.189 ns slower.
 
 Fix. The ECO repairs setup to 0.3 ns (``flow/top.mk``, commit ``67ff1d4``). The whole ``make signoff`` starts again from an empty ``build/`` for the next attempt.

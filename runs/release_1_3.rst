@@ -95,3 +95,5 @@ Stop in ``make flat-timing-kit``                04:07:17
 Cause. The ECO repaired setup to a margin of 0.1 ns, sized on release 1.2's worst path, a wire-dominated read across the code SRAMs that the kit's cell Liberty read 0.061 ns slower. With the read path fixed the worst path is the phase loop's CORDIC, about 4 ns of cells, which the kit's cells, 3 to 6% slower, read 0.189 ns slower.
 
 Fix. The ECO repairs setup to 0.3 ns (``flow/top.mk``, commit ``67ff1d4``). The whole ``make signoff`` starts again from an empty ``build/`` for the next attempt.
+
+After attempt 1, the ECO at the new margin of 0.3 ns was run by hand on a copy of attempt 1's routed top (its ``base`` results in a build of its own, the ECO's recipe of ``flow/top.mk`` at commit ``67ff1d4``, six threads). This is a probe and not part of any release. Its rounds read setup +0.191 and +0.284 ns and hold +0.040 and +0.052 ns. Round 3 found nothing to repair, and round 2 was kept. ``scripts/flat_timing.sh --stage final --liberty kit --mode func`` on it (its own extraction) read ``FLAT TIMING PASS`` with setup +0.091 ns at the slow corner and hold +0.032 ns at the fast corner. But detailed routing held 1 or 2 violations for over 100 iterations in round 1, and round 2 ended with ``eco: 2 routing violations at the end``, which sign-off's routing check would fail. Neither sign-off nor the other project checks were run on it. The next attempt will show whether the ECO's routing closes in the release build.

@@ -124,7 +124,7 @@ Open: release 1.3 itself, whose first attempt stopped in flat timing with the ki
 ## Known weaknesses and what was not run
 
 - The top's registers spread 0.743 ns at the slow corner and 0.437 ns at the fast corner in flat timing of release 1.2's build (the whole run's clock skew figure 0.707 ns), because the tree builder put its inner buffers between the code SRAMs and ran its last level across them (`runs/release_1_2.rst`, Probes on the release build). On the main branch each band of the strip has a tree of its own, and attempt 1 of release 1.3 read 0.407 and 0.214 ns (clock skew 0.388 ns), still over the specification's 0.30 and 0.20 ns. Most of what remains lies within the bands' own trees once they are routed, since the band roots' inputs arrive within 0.054 ns of each other (`runs/release_1_3.rst`). `make clock-spread` fails on both builds.
-- Setup margin at the top of release 1.2 is +0.152 ns at the slow corner on the register port's one-period reads, +0.091 ns with the kit's later cell Liberty. On the main branch those reads go through select registers, and attempt 1's worst path was the phase loop's CORDIC, +0.167 ns with the platform's Liberty and -0.022 ns with the kit's; the ECO's setup margin is 0.3 ns since, which no build has yet run.
+- Setup margin at the top of release 1.2 is +0.152 ns at the slow corner on the register port's one-period reads, +0.091 ns with the kit's later cell Liberty. On the main branch those reads go through select registers, and attempt 1's worst path was the phase loop's CORDIC, +0.167 ns with the platform's Liberty and -0.022 ns with the kit's; the ECO's setup margin is 0.3 ns since. That ECO, run by hand on a copy of attempt 1's routed top, met flat timing with the kit's Liberty (+0.091 ns) but ended with 2 routing violations (`runs/release_1_3.rst`).
 - The global route of release 1.2's top overflowed by 417, of attempt 1's by 12, single tracks at the code SRAMs' pin edges. Halving TopMetal1 over the SRAMs instead of closing it reached 0 but left detailed routing at 38 violations after 11 iterations, and closing it over the lower SRAM only left 5 and 203 (`runs/top_route.rst`). Attempt 1's detailed routing stopped at its iteration limit with 2 violations, which the ECO's first round routed.
 - Hold at the fast corner is +0.051 ns in sign-off and +0.019 ns inside the block in flat timing with the kit's later cell Liberty.
 - The mirrored branches of the spine match only while the router puts their segments on the same layers. On the main branch's first routed top with buf_8 segment drivers, the down branch lay on Metal4 and the up branch mostly on Metal2, and the pins arrived 0.109 ns apart at the slow corner; with buf_16 drivers attempt 1 read 0.071 ns, within the 0.107 ns budget but above release 1.2's 0.048 ns. The strip's registers are balanced against the partitions on the placement estimate of the spine (chapter Design review, S2 and S3).

@@ -14,16 +14,16 @@ corr_part,synth_cells,18416
 corr_part,timed_endpoints,12766
 corr_part,wire_length_um,1.16884e+06
 corr_top,bench_samples_per_cycle,8
-corr_top,cell_area_um2,300976
+corr_top,cell_area_um2,308600
 corr_top,core_area_um2,4.61311e+06
 corr_top,die_area_um2,4.61311e+06
-corr_top,excepted_endpoints,1074
+corr_top,excepted_endpoints,984
 corr_top,exceptions,22
-corr_top,hold_slack_ns,0.051114
+corr_top,hold_slack_ns,0.051848
 corr_top,max_delays_ns,67.518
 corr_top,period_ns,7.518
-corr_top,power_mw,184.749
-corr_top,setup_slack_ns,0.152355
-corr_top,synth_cells,12879
-corr_top,timed_endpoints,13169
-corr_top,wire_length_um,1.12348e+06
+corr_top,power_mw,184.452
+corr_top,setup_slack_ns,0.284165
+corr_top,synth_cells,13062
+corr_top,timed_endpoints,13235
+corr_top,wire_length_um,1.12843e+06

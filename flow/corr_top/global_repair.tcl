@@ -3,6 +3,11 @@ source $::env(TOP_FLOW_DIR)/congestion.tcl
 # router's setting of congestion, which this session has not yet set (GRT-0232 amid the setup
 # repair of try T).
 grt::set_allow_congestion 1
+# The clock tree's branch trims are placed again on global routes where the flow asks for it
+# (TOP_CLOCK_RETRIM in config.mk, off by default).
+if {$::env(TOP_CLOCK_RETRIM)} {
+  source $::env(TOP_FLOW_DIR)/clock_retrim.tcl
+}
 # Timing is repaired on global routes here, at the start of the route step.
 estimate_parasitics -global_routing
 repair_design_helper

@@ -272,22 +272,22 @@ Release 1.2 was read as chip integration would read it before accepting the hand
      - ``make equiv-phase-loop`` read ``EQUIV FAIL phase_loop: eqy exit 2, 62 of 96 partitions proven`` in the clean build, with base-case counterexamples at step 0 on 34 partitions, and passed on other clones. ``error_signed`` and ``error_scaled`` are aliases of ``error``, and which name eqy keeps followed the absolute path of the sources, which Yosys writes into the names of function variables.
      - high
      - ``opt_clean -purge`` after ``prep`` in both designs leaves one name a net, so no alias becomes a free input (37 partitions, every output and register matched). The target takes ``--out`` for runs side by side (``runs/phase_loop_equivalence.rst``, Aliased nets).
-     - ``make equiv-phase-loop`` in folders where the old template failed and under several values of PYTHONHASHSEED, and the flipped-operator input, which still fails.
+     - ``make equiv-phase-loop`` in folders where the old template failed and under several values of PYTHONHASHSEED, and the flipped-operator input, which still fails. In release 1.3's ``make signoff``: ``EQUIV PASS phase_loop: 37 of 37 partitions``.
    * - R2
      - The routed top of release 1.2 read setup -2.140 ns before its ECO, global routing overflowed by 417, and four ECO rounds with a setup margin of 0.4 ns recovered it. The worst paths ran from ``u_register_port.request_addr`` through the register file's read multiplexer into ``read_data`` under a one-period bound, across both code SRAMs twice and round the TopMetal1 closure.
      - high
-     - The address is decoded into clk-domain read-select registers on execute and ``read_data`` loads a cycle later, so the multiplexer is an ordinary clk path and the acknowledge rises a cycle later (interface chapter, Register port; two simulation assertions back the request fields' bound). Design repair holds the top's signal nets to a flow limit of 1.0 ns of transition (Top-level floorplan, Long nets). The routing plan over the code SRAMs is in ``runs/top_route.rst``, The routing plan over the code SRAMs. The ECO repairs setup to 0.1 ns, with the reason in ``flow/top.mk``.
-     - The top's global route log and the routed top's own timing before its ECO (``runs/release_1_3.rst``).
+     - The address is decoded into clk-domain read-select registers on execute and ``read_data`` loads a cycle later, so the multiplexer is an ordinary clk path and the acknowledge rises a cycle later (interface chapter, Register port; two simulation assertions back the request fields' bound). Design repair holds the top's signal nets to a flow limit of 1.0 ns of transition (Top-level floorplan, Long nets). The routing plan over the code SRAMs is in ``runs/top_route.rst``, The routing plan over the code SRAMs. The ECO repairs setup to 0.3 ns, with the reason in ``flow/top.mk``: at 0.1 ns release 1.3's attempt 1 missed flat timing with the kit's cell Liberty by 0.022 ns on the phase loop's CORDIC.
+     - The top's global route log and the routed top's own timing before its ECO (``runs/release_1_3.rst``, attempt 2): overflow 12, setup +0.173 ns and hold -0.033 ns before the ECO, +0.284 and +0.052 ns after its two rounds. The overflow is not 0, and stays open with the three plans tried.
    * - R3
      - The top's own registers spread 0.743 ns at the slow corner and 0.437 ns at the fast corner in flat timing. The tree builder put its inner buffers in the gap and ran its last level across the SRAMs to the leaves south and north of them (0.64 ns on that hop against 0.14 ns on others).
      - high
      - Each band of the strip gets a root buffer before the tree is built, the tree is built under each root, and the roots are trimmed against each other and the partitions (Top-level floorplan, Clock spine). The specification bounds the spread at 0.30 ns slow and 0.20 ns fast, and ``make clock-spread`` fails over it, as it does on the release 1.2 build (0.743 and 0.437 ns).
-     - ``make clock-spread`` at both corners and the sign-off clock check. The first routed top with band roots read 0.331 ns slow and 0.186 ns fast before its ECO, so the bound is not yet met at the slow corner and stays open.
+     - ``make clock-spread`` at both corners and the sign-off clock check. Release 1.3 reads 0.407 ns slow and 0.213 ns fast in flat timing (clock skew 0.387 ns), so the bound is not met and stays open. The trims of the tree's step are made on placement estimates, which read band w's deeper tree 0.25 ns early; a third plan that places the trims again on global routes (``TOP_CLOCK_RETRIM``, off by default) read 0.238 and 0.136 ns on global routes, but its development top's detailed routing stopped at 31 violations (``runs/release_1_3.rst``, The spread of the top's registers).
    * - R4
      - In the partition, the input buffers and hold delay cells ahead of the entry registers lay up to 398 um of routed wire from their pins, though the registers lie within 84 um, and seven fixed registers were placed again and two resized by the end of the route step.
      - medium
      - ``scripts/check_floorplan.py --entry-paths`` follows every entry path from its pin to its register and holds each cell, the path's wire and the register's fixed status and master to the bound (``make check-entry-paths``); it reads 36 violations on the release 1.2 partition (401.5 um on ``phase_in[4]``). A trial flow that gave each entry register a slot for its buffer and delay cell met it (at most 108.9 um), but its whole run failed on the parasitics of one net and lost 0.148 ns of setup, so it is not in release 1.3 and the check is not yet part of ``make ci`` (``runs/part_bus_registers.rst``, Entry paths beside their pins).
-     - ``make check-entry-paths`` on the final partition. Open.
+     - ``make check-entry-paths`` on the final partition: 36 violations on release 1.3's, as on release 1.2's. Open.
    * - R5
      - The readout's skid case (the port word taken while the skid register is empty, a word arriving in the next cycle) was reached by no committed test.
      - medium

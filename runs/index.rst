@@ -76,6 +76,9 @@ release 1.2 top         corr_top  sign-off  +0.152   0.00     +0.051   417      
 1.3 development ECO     corr_top  ECO       +0.125   n/a      +0.051   13        0          n/a        release_1_3.rst
 release 1.3, attempt 1  corr_part sign-off  +0.334   0.00     +0.065   0         0          60.1%      release_1_3.rst
 release 1.3, attempt 1  corr_top  sign-off  +0.167   0.00     +0.040   12        0          n/a        release_1_3.rst
+release 1.3 partition   corr_part sign-off  +0.334   0.00     +0.065   0         0          60.1%      release_1_3.rst
+release 1.3 top         corr_top  sign-off  +0.284   0.00     +0.052   12        0          52.8% plan release_1_3.rst
+1.3 retrim on grt       corr_top  route     -0.10    -0.43    +0.06    12        31 (30th)  n/a        release_1_3.rst
 ======================= ========= ========= ======== ======== ======== ========= ========== ========== ============================
 
 Rows before "partition platform LEF" are of the earlier outline and the partition built with the kit's technology LEF. The top's placements there used partition views made from the partition's clock-tree database at LAGS 24, not yet its final abstract; the top's routed runs used the final views. Top rows after routing: ECO and sign-off slack are extracted (the ECO's own extraction for ECO rows, sign-off's for sign-off rows), and DRC is the router's count. On the run 2 ECO row the KLayout decks found the wells and TopVia1 markers that ECO D removed; on ECO D they found none. ECO B stopped in detailed routing and has no row.
@@ -95,3 +98,5 @@ Release 1.1 (commit ``f6c87fd``): the partition from a clean clone with ``make s
 Release 1.2 (commit ``61516e0``): ``make signoff`` in a clean clone with ``build/`` empty and an empty ``HOME``, uninterrupted from 18:20:43 to 20:14:52 UTC with exit status 0, then ``signoff run --release`` at both levels (``release_1_2.rst``, attempt 6). The release rows give the whole runs of that build, whose figures the release runs repeat. Attempt 5 (commit ``150e8e7``) gave the same figures; the machine was shut down before its release runs ended.
 
 Bench, coverage and mutant runs of the partition bench with its edges taken from the specification, and of the top bench with the profile stream's rules, are recorded in ``bench_spec_values.rst``.
+
+Release 1.3 (commit ``31e1c3e``): ``make signoff`` in a clean clone of ``7c83d26`` beside the lock with ``build/`` empty and an empty ``HOME``, uninterrupted from 05:33:50 to 08:24:01 UTC with exit status 0, then ``signoff run --release`` at both levels from a clean clone of ``31e1c3e``, which adds only the ``runs/signoff.csv`` that the build wrote (``release_1_3.rst``, attempt 2). The release rows give that build's whole runs, whose figures the release runs repeat. The retrim row is a development top with the branch trims placed again on global routes: the flow's slack on global routes after the route step's repair, and detailed routing's count at its limit.

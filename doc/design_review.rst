@@ -282,7 +282,7 @@ Release 1.2 was read as chip integration would read it before accepting the hand
      - The top's own registers spread 0.743 ns at the slow corner and 0.437 ns at the fast corner in flat timing. The tree builder put its inner buffers in the gap and ran its last level across the SRAMs to the leaves south and north of them (0.64 ns on that hop against 0.14 ns on others).
      - high
      - Each band of the strip gets a root buffer before the tree is built, the tree is built under each root, and the roots are trimmed against each other and the partitions (Top-level floorplan, Clock spine). The specification bounds the spread at 0.30 ns slow and 0.20 ns fast, and ``make clock-spread`` fails over it, as it does on the release 1.2 build (0.743 and 0.437 ns).
-     - ``make clock-spread`` at both corners and the sign-off clock check. Release 1.3 reads 0.407 ns slow and 0.213 ns fast in flat timing (clock skew 0.387 ns), so the bound is not met and stays open. The trims of the tree's step are made on placement estimates, which read band w's deeper tree 0.25 ns early; a third plan that places the trims again on global routes (``TOP_CLOCK_RETRIM``, off by default) read 0.238 and 0.136 ns on global routes, but its development top's detailed routing stopped at 31 violations (``runs/release_1_3.rst``, The spread of the top's registers).
+     - ``make clock-spread`` at both corners and the sign-off clock check. Release 1.3 reads 0.407 ns slow and 0.213 ns fast in flat timing (clock skew 0.387 ns), so the bound is not met and stays open. The trims of the tree's step are made on placement estimates, which read band w's deeper tree 0.25 ns early; a third plan that places the trims again on global routes (``TOP_CLOCK_RETRIM``, off by default) read 0.270 and 0.145 ns in flat timing of its routed development top before the ECO, within the bound, but that top's detailed routing stopped at 31 violations (``runs/release_1_3.rst``, The spread of the top's registers).
    * - R4
      - In the partition, the input buffers and hold delay cells ahead of the entry registers lay up to 398 um of routed wire from their pins, though the registers lie within 84 um, and seven fixed registers were placed again and two resized by the end of the route step.
      - medium

@@ -64,7 +64,7 @@ Taps                sg13g2_buf_8           One row below each partition's clk pi
 
 The branch down serves P0 and P1, and the branch up P3 and P2. The outer partition's tap is driven through the branch's two repeaters, and the inner partition's tap through two trims that take the same places, so both paths have the same cells and about the same lengths of wire, 445 um from the hub to the inner level and twice 447 um on. The four pins then match at every corner as long as the segments lie on the same layers, which the router chooses. On the first routed top with this spine, seven of the eight branch segments lay on Metal2 and one on Metal4, and the pins arrived within 0.045 ns at the slow corner and 0.017 ns at the fast corner (``runs/top_clock_spine.rst``). One segment on another layer moves its pin by about 0.04 ns. A range of Metal3 to Metal4 for clock nets, given to global routing, left the spine's guides on Metal2 and was not kept. On the top of release 1.2 the pins arrived at 1.603 to 1.656 ns at the slow corner (within 0.048 ns) and at 0.705 to 0.729 ns at the fast corner (within 0.020 ns), in flat timing of the release build (``runs/release_1_2.rst``, attempt 6).
 
-The top's own registers are balanced against the partitions' registers, that is against a partition's clk pin plus the insertion delay of its view, at the slow corner. Before the tree is built, each band of the strip (see Code SRAMs) gets a root buffer of its own, a buf_16 at the middle of the band's clock sinks, which takes them off ``clk`` (``clock_sinks.tcl``). The tree builder then builds one tree under each root and none across an SRAM, and the roots are trimmed against each other and against the partitions like branches of the tree. In release 1.2 the tree builder had placed its inner buffers in the gap and run its last level across the SRAMs to the leaves south and north of them, and those leaves arrived up to 0.5 ns after the others, so that the top's registers spread 0.743 ns at the slow corner in flat timing (``runs/release_1_2.rst``). The four roots first share one chain of delay buffers at the root, as long as the earliest band allows, and then get at most a few buffers each, so that paths between two bands keep most of the delay on their common clock path. The specification bounds the spread of the top's registers at 0.30 ns at the slow corner and 0.20 ns at the fast corner (Correlator specification, Clocks, modes and resets), and ``make clock-spread`` (the clock report of flat timing in functional mode, with the bound judged) fails over it. The routed top of release 1.3 does not meet it: 0.407 ns at the slow corner and 0.213 ns at the fast corner (``runs/release_1_3.rst``, attempt 2). The trims are made on placement estimates, and those read band w, whose tree in the tall column west of the SRAMs has two levels more than band 0's, 0.25 ns early against the routed top; on global routes the bands' means lie within 0.05 to 0.09 ns of the routed ones. With ``TOP_CLOCK_RETRIM = 1`` (off by default) the route step takes the branch trims out and places them again on global routes, by the middle of each band's arrivals, and then delays the band that holds the earliest register while that narrows the spread (``clock_retrim.tcl``, with the tree's procedures in ``clock_procs.tcl``). On the global routes of release 1.3's top it read 0.238 ns at the slow corner and 0.136 ns at the fast corner, but the development top built with it stopped detailed routing at 31 violations over the lower code SRAM (``runs/release_1_3.rst``, The spread of the top's registers).
+The top's own registers are balanced against the partitions' registers, that is against a partition's clk pin plus the insertion delay of its view, at the slow corner. Before the tree is built, each band of the strip (see Code SRAMs) gets a root buffer of its own, a buf_16 at the middle of the band's clock sinks, which takes them off ``clk`` (``clock_sinks.tcl``). The tree builder then builds one tree under each root and none across an SRAM, and the roots are trimmed against each other and against the partitions like branches of the tree. In release 1.2 the tree builder had placed its inner buffers in the gap and run its last level across the SRAMs to the leaves south and north of them, and those leaves arrived up to 0.5 ns after the others, so that the top's registers spread 0.743 ns at the slow corner in flat timing (``runs/release_1_2.rst``). The four roots first share one chain of delay buffers at the root, as long as the earliest band allows, and then get at most a few buffers each, so that paths between two bands keep most of the delay on their common clock path. The specification bounds the spread of the top's registers at 0.30 ns at the slow corner and 0.20 ns at the fast corner (Correlator specification, Clocks, modes and resets), and ``make clock-spread`` (the clock report of flat timing in functional mode, with the bound judged) fails over it. The routed top of release 1.3 does not meet it: 0.407 ns at the slow corner and 0.213 ns at the fast corner (``runs/release_1_3.rst``, attempt 2). The trims are made on placement estimates, and those read band w, whose tree in the tall column west of the SRAMs has two levels more than band 0's, 0.25 ns early against the routed top; on global routes the bands' means lie within 0.05 to 0.09 ns of the routed ones. With ``TOP_CLOCK_RETRIM = 1`` (off by default) the route step takes the branch trims out and places them again on global routes, by the middle of each band's arrivals, and then delays the band that holds the earliest register while that narrows the spread (``clock_retrim.tcl``, with the tree's procedures in ``clock_procs.tcl``). On the global routes of release 1.3's top it read 0.238 ns at the slow corner and 0.136 ns at the fast corner, and the development top built with it 0.270 and 0.145 ns in flat timing of its routed layout before the ECO, within the bound; but that top's detailed routing stopped at 31 violations over the lower code SRAM (``runs/release_1_3.rst``, The spread of the top's registers).
 
 The spine of release 1.1 was one net with a buffer at its foot and a tap beside each pin, meant to run on a TopMetal1 track in the service channel. Detailed routing put it on Metal4 and Metal2 instead (2.1 kohm), and the pins arrived 0.312 ns apart at the slow corner (``runs/release_1_1.rst``). The placement estimate had assumed TopMetal1 and read the pins within 0.006 ns.
 

@@ -212,3 +212,17 @@ Third plan: trims on global routes
 On attempt 1's global routes (a session on its ``5_1_grt.odb``) it took out 6 trims; without them the branches' middles lay at 2.961 to 3.007 ns, the spine's latest. It added three delay buffers (bands 0, w and 2) and one more on band 1, and read 0.238 ns at the slow corner and 0.136 ns at the fast corner on global routes, against 0.386 and 0.199 ns before. The committed version of the script, run the same way on attempt 2's global routes (equal to attempt 1's), gave the same figures. It is off by default (``TOP_CLOCK_RETRIM = 0`` in ``flow/corr_top/config.mk``), because the development top below did not route with it; the development build sourced it without the switch.
 
 The whole top was then built with the third plan in a development build (a checkout of ``7c83d26`` with the changes, ``build/`` with attempt 1's partition, six threads, ``make top-eco``). Its synthesis, floorplan, placement, tree and global route equal attempt 1's; the tree's log and global routing's overflow of 12 are the same. In its route step the trims read as above, and the repair on global routes read setup -0.10 ns and hold +0.06 ns (attempt 1: -0.07 and +0.05 ns), with 309 cells resized, 333 buffers inserted and 1 hold buffer (attempt 1: 309, 333 and 12). Detailed routing then did not converge: 8852, 2579, 2537, 296, 233, 208, 158, 131, 121, 121, 92, 92, 63 and on to 31 violations at its limit of 30 iterations, in 1 h 50 min, against 2 violations in 17 minutes for attempt 1. From the 10th iteration on, every violation lay over the east end of the lower code SRAM (x 925 to 1000 um, y 175 to 300 um, Metal4 at the SRAM's south edge, Metal5 and TopMetal1 over it), on nets that run from north of the upper SRAM to south of the lower one (buffers of the placement's repair, the code store's write data and ``read_data``). The same nets cross there in attempt 1, so the trims' edits and the changed repair moved routing over the SRAM from a state that closed to one that does not, and one run cannot tell a cause from chance.
+
+Flat timing of the two routed tops before their ECOs (``scripts/flat_timing.sh --top-stage route --part-stage final --mode func``, each top's own extraction, the platform's cell Liberty):
+
+=============================== ======================== ========================
+Route stage, before the ECO     Release 1.3 (attempt 2)  Trims on global routes
+=============================== ======================== ========================
+Top's registers' spread, slow   0.401 ns                 0.270 ns
+Top's registers' spread, fast   0.211 ns                 0.145 ns
+Partition ``clk`` pins          0.071 and 0.032 ns       0.071 and 0.032 ns
+Setup, func, slow, inside       +0.173 ns                +0.194 ns
+Hold, func, fast, inside        -0.033 ns                +0.016 ns
+=============================== ======================== ========================
+
+So the third plan meets the specification's bound at both corners on the routed top, with better setup and hold than the release's route stage, and what stops it is detailed routing over the lower code SRAM. The development top's ECO was still routing when this record was written (22 violations at its 14th iteration of round 1).

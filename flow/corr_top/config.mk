@@ -135,10 +135,11 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_repair.tcl
 # The third plan for the spread of the top's registers: the tree's branch trims taken out and placed
 # again on global routes at the start of the route step (clock_retrim.tcl). On attempt 1's top of
-# release 1.3 it brought the spread on global routes from 0.386 to 0.238 ns at the slow corner, but
-# that top's detailed routing then stopped at its limit with 31 violations over the lower code SRAM,
-# against 2 without it (runs/release_1_3.rst, The spread of the top's registers). It is off until
-# the routing over the SRAM is made to close with it.
+# release 1.3 it brought the spread on global routes from 0.386 to 0.238 ns at the slow corner, and
+# in flat timing of the routed top before its ECO from 0.401 to 0.270 ns (0.211 to 0.145 ns fast),
+# within the specification's bound; but that top's detailed routing then stopped at its limit with
+# 31 violations over the lower code SRAM, against 2 without it (runs/release_1_3.rst, The spread of
+# the top's registers). It is off until the routing over the SRAM is made to close with it.
 export TOP_CLOCK_RETRIM ?= 0
 # The code SRAMs allow 0.6 ns at their inputs, and sign-off read 0.595 ns at the slow corner as the
 # limit. Inputs slower than this on global routes get a buffer amid the two SRAMs' pins.

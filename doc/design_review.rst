@@ -287,7 +287,7 @@ Release 1.2 was read as chip integration would read it before accepting the hand
      - In the partition, the input buffers and hold delay cells ahead of the entry registers lay up to 398 um of routed wire from their pins, though the registers lie within 84 um, and seven fixed registers were placed again and two resized by the end of the route step.
      - medium
      - ``scripts/check_floorplan.py --entry-paths`` follows every entry path from its pin to its register and holds each cell, the path's wire and the register's fixed status and master to the bound (``make check-entry-paths``); it reads 36 violations on the release 1.2 partition (401.5 um on ``phase_in[4]``). A trial flow that gave each entry register a slot for its buffer and delay cell met it (at most 108.9 um), but its whole run failed on the parasitics of one net and lost 0.148 ns of setup, so it is not in release 1.3 and the check is not yet part of ``make ci`` (``runs/part_bus_registers.rst``, Entry paths beside their pins).
-     - ``make check-entry-paths`` on the final partition: 36 violations on release 1.3's, as on release 1.2's. Open.
+     - ``make check-entry-paths`` on the final partition: 36 violations on release 1.3's, as on release 1.2's. Open. A second plan, bus inputs without port buffers, brought it to 1 violation in two trial builds (every entry path at most 178.7 um, ``smp_q[0]`` sized up by a repair); the second run read ``SIGNOFF PASS`` with setup +0.249 ns and hold +0.023 ns (``runs/part_bus_registers.rst``, Second plan).
    * - R5
      - The readout's skid case (the port word taken while the skid register is empty, a word arriving in the next cycle) was reached by no committed test.
      - medium

@@ -102,3 +102,20 @@ The trial is not part of release 1.3. Its whole sign-off run failed, and it lost
 - The output side is held only at its registers. The output buffers and the merge between an own output register and its pin are not checked.
 
 The main branch keeps the check, as ``make check-entry-paths`` on the finished partition. ``make ci`` and ``make signoff`` do not run it while the flow does not meet it, and the README lists it as open with the release build's figures.
+
+Second plan: bus inputs without port buffers
+--------------------------------------------
+
+The slot trial kept the port buffer and fixed it beside the register. The second plan leaves the bus inputs unbuffered, so that each bus pin drives its entry path directly and hold repair's delay cell is the only cell between pin and register: ``BUFFER_PORTS_ARGS = -outputs`` in the partition's ``config.mk``. The bus registers carry a property from ``bus_registers.tcl``, and a hook after global routing, after detailed routing and after the ECO fixes any of them that antenna repair marked PLACED again, as in the slot trial. ``sg13g2_sdfrbpq_2`` stays usable. The trial ran ``make part-abstract NUM_CORES=8`` from an empty ``build/`` in a checkout of ``992d195`` with these changes, which are not on the main branch, then ``make check-entry-paths`` and a whole sign-off run of ``corr_part`` (in a checkout away from the lock, so its lock check was not applicable).
+
+- ``make check-entry-paths`` on the ECO database: 1 violation, against 36 on release 1.3's partition. Every entry path met the bound, the longest routed wire from a pin to its register being 178.7 um (``smp_in[30]``) and the farthest cell 97.3 um from its pin (``smp_in[35]``). By bus, the routed wire at most: ``code_in`` 156.2, ``ctl_in`` 153.7, ``dump_in`` 168.9, ``peak_in`` 151.7, ``phase_in`` 93.3, ``rd_in`` 157.7 and ``smp_in`` 178.7 um. All 322 bus registers stayed fixed. The violation is ``u_downlink.smp_q[0]``, sized up to ``sg13g2_sdfrbpq_2`` by design repair at placement (step ``3_4_place_resized``; ``3_3_place_gp.odb`` still has ``sg13g2_sdfrbpq_1``), as in release 1.2's build.
+- The ECO started from setup -0.263 ns and hold -0.078 ns (release 1.3's partition: +0.189 and -0.049 ns) and ended its first round at +0.050 and +0.053 ns.
+- The whole run read ``SIGNOFF FAIL corr_part (not signed off): 27 passed; failed: electrical, record``. The electrical check's ``port_buffers`` item found three ports that meet logic with no buffer between: ``rst_n``, ``part_index[0]`` and ``part_index[1]``. The record check failed because the trial's figures are not the release's. Setup +0.211 ns, hold +0.060 ns (release 1.3: +0.334 and +0.065 ns), 42.38 mW against 40.13 mW, cell area 416,913 um2 against 412,097 um2.
+
+A second run of the same plan mended the first run's two misses, in a checkout of ``992d195`` with its changes (not on the main branch), by the same commands. The seven inputs outside the buses (``rst_n``, ``part_index``, ``scan_en``, ``test_mode`` and ``scan_in``) get a buffer at their pins before design repair at placement (``insert_buffer`` in a hook before the resize step; placed before global placement, the placer's own ``remove_buffers`` took them out again), and ``sg13g2_sdfrbpq_2`` is kept out of that one step by the same hook:
+
+- ``make check-entry-paths``: 1 violation. Every entry path met the bound again, the longest routed wire 178.7 um (``smp_in[29]``), the farthest cell 97.3 um, ``phase_in`` at most 93.4 um. All 322 bus registers stayed fixed. ``u_downlink.smp_q[0]`` kept ``sg13g2_sdfrbpq_1`` through the resize step (``3_4_place_resized.odb``) and was sized up by a later repair, so the one violation remains.
+- The ECO started from setup +0.067 ns and hold -0.059 ns, and kept its second round at +0.022 and +0.003 ns by its own timing.
+- The whole run read ``SIGNOFF PASS corr_part: 29 passed``, with the electrical check's port buffers met: setup +0.249 ns and hold +0.023 ns (release 1.3: +0.334 and +0.065 ns), 40.28 mW, cell area 411,865 um2.
+
+So the plan meets the bound on every entry path's cells and wire, and misses it on one register's size. Holding that register at its size through the later repairs (the larger flop kept out of every repair step costs setup, as the slot trial showed, and a dont-touch register refuses hold buffers at its D pin), and the hold margin of +0.023 ns against the top's crossings, were not worked out, and no top was built on this partition. The plan is therefore not on the main branch, and the check stays out of ``make ci`` and ``make signoff``.

@@ -117,7 +117,7 @@ Open, each with its best figure and what limits it; nothing stands in `signoff/p
 
 - The top's own registers spread 0.407 ns at the slow corner and 0.213 ns at the fast corner in flat timing of the release build, over the specification's 0.30 and 0.20 ns (`make clock-spread` fails). Three plans: release 1.2's band buffers after the tree (0.743 and 0.437 ns); band roots trimmed at the tree's step, in the release (0.407 and 0.213 ns); and the trims placed again on global routes (`TOP_CLOCK_RETRIM`, off by default), whose development top read 0.270 and 0.145 ns in flat timing of its routed layout before its ECO, within the bound, but whose detailed routing stopped at its limit with 31 violations over the lower code SRAM. What limits it: the trims of the tree's step are made on placement estimates, which read band w's deeper tree 0.25 ns early (`runs/release_1_3.rst`, The spread of the top's registers).
 - A global route without overflow: 12 in the release (Metal4 11, TopMetal1 1), at the code SRAMs' pin edges. Three plans over the code SRAMs: halving TopMetal1 reached 0 but detailed routing stalled at 38 violations; a closure over the lower SRAM only left 5 and 203; the closure with 100 congestion iterations leaves 12 and routes, and is kept (`runs/top_route.rst`).
-- The partition's entry paths: `make check-entry-paths` reads 36 violations on the release partition, the routed wire from `phase_in[4]` to its register 401.5 um against 200 um, with 7 bus registers left PLACED by antenna repair and 3 resized. One plan tried, a slot beside each entry register, met the bound (108.9 um) but failed its whole run on the parasitics of one net and lost 0.148 ns of setup (`runs/part_bus_registers.rst`, Entry paths beside their pins). So neither `make ci` nor `make signoff` runs the check.
+- The partition's entry paths: `make check-entry-paths` reads 36 violations on the release partition, the routed wire from `phase_in[4]` to its register 401.5 um against 200 um, with 7 bus registers left PLACED by antenna repair and 3 resized. Two plans were tried in trial builds that are not on the main branch. A slot beside each entry register met the bound (108.9 um) but failed its whole run on the parasitics of one net and lost 0.148 ns of setup. Bus inputs without port buffers met it too (178.7 um at most, every bus register fixed) and leave one violation, `smp_q[0]` sized up to `sg13g2_sdfrbpq_2` by a repair; its first run failed sign-off's port buffer check on `rst_n` and `part_index`; a second run that buffers the inputs outside the buses read `SIGNOFF PASS corr_part: 29 passed` with setup +0.249 ns and hold +0.023 ns (release +0.334 and +0.065 ns), still with `smp_q[0]` sized up by a repair after the tree, and no top was built on it (`runs/part_bus_registers.rst`, Entry paths beside their pins and Second plan). So neither `make ci` nor `make signoff` runs the check.
 - The top's detailed routing stops at its limit with 2 violations over the lower code SRAM, which the ECO's first round routes; release 1.2's reached 0 by itself.
 
 ## Known weaknesses and what was not run

@@ -225,4 +225,4 @@ Setup, func, slow, inside       +0.173 ns                +0.194 ns
 Hold, func, fast, inside        -0.033 ns                +0.016 ns
 =============================== ======================== ========================
 
-So the third plan meets the specification's bound at both corners on the routed top, with better setup and hold than the release's route stage, and what stops it is detailed routing over the lower code SRAM. The development top's ECO was still routing when this record was written (22 violations at its 14th iteration of round 1).
+So the third plan meets the specification's bound at both corners on the routed top, with better setup and hold than the release's route stage, and what stops it is detailed routing over the lower code SRAM. The development top's ECO was stopped in its first round's detailed routing, at 22 violations after 30 iterations (3132, 571, 458, 116, 87, 83, 83, 29, 25 and on between 19 and 26), to free the machine for the partition's trials (``runs/part_bus_registers.rst``, Second plan); its final layout was not made.

@@ -101,7 +101,7 @@ After attempt 1, the ECO at the new margin of 0.3 ns was run by hand on a copy o
 Attempt 2
 ~~~~~~~~~
 
-Commit ``7c83d26`` (``67ff1d4``'s flow, with records only after it), in a clean clone beside the lock (``git status`` clean after the lock was copied in), with ``build/`` linked to an empty folder under ``/var/cache`` and an empty ``HOME``, by the same command as attempt 1. A first start of it in a clone away from the lock, where sign-off's lock check would not have compared anything, was stopped after five minutes in the partition's synthesis, and the attempt was started again beside the lock.
+Commit ``7c83d26`` (``67ff1d4``'s flow, with records only after it), in a clean clone beside the lock (``git status`` clean after the lock was copied in), with ``build/`` linked to an empty folder under ``/var/cache`` and an empty ``HOME``, by the same command as attempt 1. A first start of it in a clone away from the lock, where sign-off's lock check would not have compared anything, was stopped after five minutes, in the partition's global routing, and the attempt was started again beside the lock.
 
 It ran from 05:33:50 to 08:24:01 UTC and exited 0. Nothing was rerun by hand. Development runs of the third plan for the register spread (below) shared the machine, so it took longer than attempt 1. The steps' ends, from the build's file times:
 

@@ -21,10 +21,10 @@ PART_HOOK_DIR = flow/corr_part
 PART_CONSTRAINTS = constraints/corr_part.flow.sdc constraints/corr_part.func.sdc constraints/corr_part.common.sdc
 PART_FLOORPLAN_HOOKS = $(addprefix $(PART_HOOK_DIR)/,floorplan.tcl scan_replace.tcl pins.tcl macros.tcl pdn.tcl tracks.tcl fastroute.tcl) \
 	$(PART_CONSTRAINTS)
-PART_PLACE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,bus_registers.tcl port_buffers.tcl scan_stitch.tcl pre_resize.tcl resize.tcl) \
+PART_PLACE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,bus_registers.tcl port_buffers.tcl scan_stitch.tcl pre_resize.tcl keep_repairs.tcl resize.tcl) \
 	flow/common/chains.tcl flow/common/keep.tcl
-PART_CTS_HOOKS = $(addprefix $(PART_HOOK_DIR)/,sram_clocks.tcl cts.tcl) flow/common/chains.tcl flow/common/keep.tcl
-PART_ROUTE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,global_route.tcl decap.tcl fixed.tcl) flow/common/keep.tcl
+PART_CTS_HOOKS = $(addprefix $(PART_HOOK_DIR)/,sram_clocks.tcl cts.tcl keep_repairs.tcl) flow/common/chains.tcl flow/common/keep.tcl
+PART_ROUTE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,keep_repairs.tcl decap.tcl fixed.tcl) flow/common/keep.tcl
 
 .PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-eco part-abstract part-clean
 

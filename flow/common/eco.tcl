@@ -24,9 +24,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # optional settings and hooks of the level
 source [file join [file dirname [info script]] keep.tcl]
-proc keep_marked {on} {
+proc keep_marked {what on} {
   if {[margin ECO_KEEP_PROPERTY]} {
-    keep_cells $::env(ECO_KEEP_PROPERTY) $on
+    keep_$what $::env(ECO_KEEP_PROPERTY) $on
   }
 }
 
@@ -462,7 +462,7 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
     insert_buffer -buffer_cell sg13g2_buf_1 -net [[$bterm getNet] getName] -load_pins [get_ports [$bterm getName]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name output_buffer
   }
-  keep_marked 1
+  keep_marked sizes 1
   if {[margin ECO_SLEW_MARGIN] || [margin ECO_CAP_MARGIN]} {
     set margins {}
     if {[margin ECO_SLEW_MARGIN]} { lappend margins -slew_margin $::env(ECO_SLEW_MARGIN) }
@@ -471,12 +471,14 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
   } elseif {$slew || $capacitance} {
     repair_design -match_cell_footprint -verbose
   }
+  keep_marked sizes 0
   set setup_moves {}
   if {[margin ECO_SETUP_SEQUENCE]} {
     set setup_moves [list -sequence $::env(ECO_SETUP_SEQUENCE)]
   }
+  keep_marked cells 1
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose {*}$setup_moves
-  keep_marked 0
+  keep_marked cells 0
   protect_slow_macros 0
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
   buffer_overloaded_nets

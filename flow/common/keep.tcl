@@ -1,13 +1,17 @@
 # Cells that keep their master and their place through the repairs
 # A level's plan may fix cells whose size and place the specification bounds: the partition's bus
 # registers carry the integer property bus_cell from bus_registers.tcl (Correlator specification,
-# Port budgets). Design repair and setup repair see them as dont-touch, so that they buffer a
-# register's long output net rather than size the register up; in the second plan's trial builds,
-# setup repair after the clock tree sized u_downlink.smp_q[0] up to sg13g2_sdfrbpq_2 for its net to
-# the feedthrough output. Hold repair sees them free again, since its delay cells go at their D
-# pins and it leaves a dont-touch register's pins alone. The flag is stored in the database, and
-# the tree builder does not connect a dont-touch register (ODB-0370), so every step clears it
-# before it writes.
+# Port budgets). In the second plan's trial builds, setup repair after the clock tree sized
+# u_downlink.smp_q[0] up to sg13g2_sdfrbpq_2 for its net to the feedthrough output, and design
+# repair at placement did the same. So the repairs that size cells keep them at their masters:
+# - setup repair sees them as dont-touch, and buffers a register's long output net instead. The
+#   flag is stored in the database, and the tree builder does not connect a dont-touch register
+#   (ODB-0370), so every step clears it before it writes.
+# - design repair cannot work with them dont-touch, since it buffers nets in front of their scan
+#   pins and insert_buffer stops at a dont-touch load (RSZ-3006), so the larger drives of their
+#   masters are dont-use while it runs.
+# - hold repair sees them free, since its delay cells go at their D pins and it leaves a
+#   dont-touch register's pins alone; it inserts cells and sizes none of them.
 
 proc kept_cells {property} {
   set cells {}
@@ -28,6 +32,32 @@ proc keep_cells {property on} {
     $inst setDoNotTouch $on
   }
   puts "keep: [llength $cells] cells of $property [expr {$on ? {held} : {released}}]"
+}
+
+# the larger drives of the kept cells' masters, out of design repair while on is 1
+proc keep_sizes {property on} {
+  set used {}
+  foreach inst [kept_cells $property] {
+    dict set used [[$inst getMaster] getName] 1
+  }
+  set masters {}
+  foreach name [dict keys $used] {
+    if {[regsub {_[0-9]+$} $name {_*} pattern]} {
+      foreach cell [get_lib_cells */$pattern] {
+        if {![dict exists $used [get_name $cell]]} {
+          dict set masters [get_name $cell] 1
+        }
+      }
+    }
+  }
+  foreach name [dict keys $masters] {
+    if {$on} {
+      set_dont_use [get_lib_cells */$name]
+    } else {
+      unset_dont_use [get_lib_cells */$name]
+    }
+  }
+  puts "keep: [dict keys $masters] [expr {$on ? {out of} : {back in}}] design repair"
 }
 
 # Antenna repair marks the cell of every gate that it gives a diode as PLACED, fixed or not, so the

@@ -73,7 +73,7 @@ export POST_CTS_TCL = $(PART_DIR)/cts.tcl
 
 # routing and finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export PRE_GLOBAL_ROUTE_TCL = $(PART_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PART_DIR)/keep_repairs.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PART_DIR)/fixed.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PART_DIR)/decap.tcl
 export POST_DETAIL_ROUTE_TCL = $(PART_DIR)/fixed.tcl

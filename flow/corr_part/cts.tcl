@@ -58,9 +58,9 @@ set ::clock_tree_built 1
 source $::env(PART_SDC_FILE)
 estimate_parasitics -placement
 
-# setup with the bus registers kept at their masters, then hold (keep.tcl)
-source [file join [file dirname [file dirname [info script]]] common keep.tcl]
-repair_timing_keeping bus_cell repair_timing_helper
+# the bus registers kept at their masters through the repairs
+source [file join [file dirname [info script]] keep_repairs.tcl]
+repair_timing_helper
 remove_rebuffer_chains
 repair_timing_helper -hold
 detailed_placement

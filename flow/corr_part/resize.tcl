@@ -4,8 +4,6 @@ source [file join [file dirname [file dirname [info script]]] common chains.tcl]
 estimate_parasitics -placement
 repair_timing_helper -setup
 remove_rebuffer_chains
-# the bus registers, held since pre_resize.tcl, released before the database is written
-keep_cells bus_cell 0
 
 # repair buffers come without supply connections
 global_connect

@@ -174,6 +174,10 @@ proc buffer_overloaded_nets {} {
     }
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL"} {
+      # the report drops the backslashes that the database keeps before a bit index's brackets
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$iterm eq "NULL"} {
       error "eco: violating pin $name is not in the block"
     }
     set net [$iterm getNet]

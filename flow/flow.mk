@@ -21,10 +21,9 @@ PART_HOOK_DIR = flow/corr_part
 PART_CONSTRAINTS = constraints/corr_part.flow.sdc constraints/corr_part.func.sdc constraints/corr_part.common.sdc
 PART_FLOORPLAN_HOOKS = $(addprefix $(PART_HOOK_DIR)/,floorplan.tcl scan_replace.tcl pins.tcl macros.tcl pdn.tcl tracks.tcl fastroute.tcl) \
 	$(PART_CONSTRAINTS)
-PART_PLACE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,bus_registers.tcl port_buffers.tcl scan_stitch.tcl pre_resize.tcl keep_repairs.tcl resize.tcl) \
-	flow/common/chains.tcl flow/common/keep.tcl
-PART_CTS_HOOKS = $(addprefix $(PART_HOOK_DIR)/,sram_clocks.tcl cts.tcl keep_repairs.tcl) flow/common/chains.tcl flow/common/keep.tcl
-PART_ROUTE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,keep_repairs.tcl decap.tcl fixed.tcl) flow/common/keep.tcl
+PART_PLACE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,bus_registers.tcl scan_stitch.tcl resize.tcl) flow/common/chains.tcl
+PART_CTS_HOOKS = $(addprefix $(PART_HOOK_DIR)/,sram_clocks.tcl cts.tcl) flow/common/chains.tcl
+PART_ROUTE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,decap.tcl)
 
 .PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-eco part-abstract part-clean
 
@@ -78,13 +77,13 @@ part-final: $(PART_WORK)/route.stamp
 # flow's own final report and GDS steps make 6_final.* from it. Later rounds, if any is needed,
 # repair from the extraction of the one before, and the best round, judged in both sign-off modes,
 # is kept.
-ECO_SCRIPTS = $(addprefix flow/common/,eco.tcl extract.tcl fill.tcl keep.tcl macro_inputs.tcl mode_report.tcl)
+ECO_SCRIPTS = $(addprefix flow/common/,eco.tcl extract.tcl fill.tcl macro_inputs.tcl mode_report.tcl)
 PART_MODE_SDCS = constraints/corr_part.func.sdc constraints/corr_part.shift.sdc
 
 $(PART_ECO_ODB): $(PART_FINAL_ODB) $(ECO_SCRIPTS) $(PART_MODE_SDCS)
 	rm -f $(PART_ECO_RESULTS)/6_*
 	$(PART_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ECO_SOURCE=$(PART_FINAL_ODB) ECO_SDC_FILE=$(PART_SDC_FILE) ECO_ROUNDS=3 ECO_KEEP_BEST=1 ECO_KEEP_PROPERTY=bus_cell \
+		ECO_SOURCE=$(PART_FINAL_ODB) ECO_SDC_FILE=$(PART_SDC_FILE) ECO_ROUNDS=3 ECO_KEEP_BEST=1 \
 		ECO_MODE_SDCS='$(PART_MODE_SDCS)' run
 	test -s $(PART_ECO_RESULTS)/6_1_fill.odb
 	cp $(PART_ECO_RESULTS)/6_1_fill.sdc $(PART_ECO_RESULTS)/6_final.sdc

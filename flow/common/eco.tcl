@@ -5,9 +5,7 @@
 # ECO_SLOW_MACROS and ECO_MACRO_SLEW, when set, give slow inputs of those macros a buffer, and
 # ECO_ALWAYS makes the ECO run even with nothing to repair, for the edits of its hooks (ECO_EDITS_TCL,
 # sourced before the first round's repairs). ECO_ROUNDS sets the rounds of repair. ECO_SETUP_SEQUENCE,
-# when set, is the order of setup repair's moves. ECO_KEEP_PROPERTY, when set, names the integer
-# property of cells that design and setup repair leave at their masters and that stay fixed
-# (keep.tcl). A hook
+# when set, is the order of setup repair's moves. A hook
 # that moves an existing cell removes it from before_insts, so that it is legalized and its nets
 # are routed again like those of a new cell.
 define_corners slow fast
@@ -23,13 +21,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # optional settings and hooks of the level
-source [file join [file dirname [info script]] keep.tcl]
-proc keep_marked {what on} {
-  if {[margin ECO_KEEP_PROPERTY]} {
-    keep_$what $::env(ECO_KEEP_PROPERTY) $on
-  }
-}
-
 proc source_hook {name} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     uplevel #0 [list source $::env($name)]
@@ -466,7 +457,6 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
     insert_buffer -buffer_cell sg13g2_buf_1 -net [[$bterm getNet] getName] -load_pins [get_ports [$bterm getName]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name output_buffer
   }
-  keep_marked sizes 1
   if {[margin ECO_SLEW_MARGIN] || [margin ECO_CAP_MARGIN]} {
     set margins {}
     if {[margin ECO_SLEW_MARGIN]} { lappend margins -slew_margin $::env(ECO_SLEW_MARGIN) }
@@ -475,14 +465,11 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
   } elseif {$slew || $capacitance} {
     repair_design -match_cell_footprint -verbose
   }
-  keep_marked sizes 0
   set setup_moves {}
   if {[margin ECO_SETUP_SEQUENCE]} {
     set setup_moves [list -sequence $::env(ECO_SETUP_SEQUENCE)]
   }
-  keep_marked cells 1
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose {*}$setup_moves
-  keep_marked cells 0
   protect_slow_macros 0
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
   buffer_overloaded_nets
@@ -523,9 +510,6 @@ for {set eco_round 1} {$eco_round <= $rounds} {incr eco_round} {
   }
   if {[check_antennas -report_file $antenna_report]} {
     error "eco: antenna violations remain, see $antenna_report"
-  }
-  if {[margin ECO_KEEP_PROPERTY]} {
-    refix_kept_cells $::env(ECO_KEEP_PROPERTY)
   }
 
   # Violations that the router leaves in its last iterations stay where they are. The nets in them

@@ -264,7 +264,6 @@ foreach item $order {
   $inst setOrient [$row getOrient]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  odb::dbIntProperty_create $inst bus_cell 1
   dict lappend taken $y [list $x [expr {$x + $width}]]
   incr placed
   set key "$edge $role"

@@ -55,11 +55,10 @@ export PART_STRAP_OFFSET = 37.8
 
 # placement
 export PLACE_DENSITY = 0.62
-# bus registers fixed beside their pins, 7.2 um apart for a hold delay cell
+# bus registers fixed beside their pins, 7.2 um apart for an input buffer and a hold delay cell
 export PRE_GLOBAL_PLACE_TCL = $(PART_DIR)/bus_registers.tcl
 export PART_BUS_REGISTER_PAD = 7.2
 export POST_GLOBAL_PLACE_TCL = $(PART_DIR)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(PART_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL = $(PART_DIR)/resize.tcl
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
@@ -73,11 +72,4 @@ export POST_CTS_TCL = $(PART_DIR)/cts.tcl
 
 # routing and finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export PRE_GLOBAL_ROUTE_TCL = $(PART_DIR)/keep_repairs.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PART_DIR)/fixed.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PART_DIR)/decap.tcl
-export POST_DETAIL_ROUTE_TCL = $(PART_DIR)/fixed.tcl
-# The bus inputs have no port buffer: each bus pin drives its entry path directly, and hold
-# repair's delay cell is the only cell between the pin and its register, within the 200 um of the
-# Correlator specification, Port budgets. The other inputs are buffered by port_buffers.tcl.
-export BUFFER_PORTS_ARGS = -outputs

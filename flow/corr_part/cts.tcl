@@ -58,8 +58,6 @@ set ::clock_tree_built 1
 source $::env(PART_SDC_FILE)
 estimate_parasitics -placement
 
-# the bus registers kept at their masters through the repairs
-source [file join [file dirname [info script]] keep_repairs.tcl]
 repair_timing_helper
 remove_rebuffer_chains
 repair_timing_helper -hold

@@ -241,13 +241,13 @@ Release 1.1 was read as chip integration would read it before accepting the hand
    * - S6
      - Seven of the 322 fixed bus registers were placed again rather than fixed by the end of the partition's route, and two were resized by timing repair, so the ECO may move them.
      - medium
-     - Open as a risk until release 1.4. The floorplan check holds the finished partition to the bound, whatever moved. From release 1.4 the repairs keep every bus register at its master and antenna repair's PLACED marks are set back to fixed after each routing step (``flow/common/keep.tcl``), and ``make check-entry-paths`` fails on a bus register that is not fixed or not at the master it had at the floorplan.
-     - ``make utilization`` on the final partition; ``make check-entry-paths`` in ``make signoff`` from release 1.4 (0 violations, ``runs/release_1_4.rst``).
+     - Open as a risk. The floorplan check holds the finished partition to the bound, whatever moved, and ``make check-entry-paths`` fails on a bus register that is not fixed or not at the master it had at the floorplan. The third plan for the entry paths kept every register fixed and at its master, but is not in the flow (R4).
+     - ``make utilization`` on the final partition; ``make check-entry-paths``.
    * - S7
      - The bound holds the register, not the path: the delay cell and input buffer ahead of an entry register lie up to 389 um from the pin at global routing (``phase_in[4]``), and the bound's derivation from measured cell delays gives 184 um rather than 207 um.
      - low
-     - Timing of the inputs still has 0.72 ns or more. The bound stays at 200 um, since the feedthrough's measured cost, about 1.9 ps/um with its cells, is far below the 4.3 ps/um that the budget quotient prices. From release 1.4 the bus inputs have no port buffer, hold repair's delay cell is the only cell ahead of an entry register, and ``make check-entry-paths`` holds each cell and the path's routed wire to the bound.
-     - The partition's sign-off timing and the bus plan's slack table; ``make check-entry-paths`` (release 1.4: every entry path's routed wire at most 172.8 um, the farthest cell 97.3 um from its pin).
+     - Open. Timing of the inputs still has 0.72 ns or more. The bound stays at 200 um, since the feedthrough's measured cost, about 1.9 ps/um with its cells, is far below the 4.3 ps/um that the budget quotient prices. ``make check-entry-paths`` holds each cell and the path's routed wire to the bound; it is not met in the flow (R4).
+     - The partition's sign-off timing and the bus plan's slack table; ``make check-entry-paths``.
    * - S8
      - The partition's timing views give only the maximum clock-to-output, so the top's flow and its view-based sign-off read hold from P0 to the top about 0.3 ns better than it is (dump bus at the fast corner, 1.294 ns in the view against 0.945 to 0.987 ns).
      - medium
@@ -287,7 +287,7 @@ Release 1.2 was read as chip integration would read it before accepting the hand
      - In the partition, the input buffers and hold delay cells ahead of the entry registers lay up to 398 um of routed wire from their pins, though the registers lie within 84 um, and seven fixed registers were placed again and two resized by the end of the route step.
      - medium
      - ``scripts/check_floorplan.py --entry-paths`` follows every entry path from its pin to its register and holds each cell, the path's wire and the register's fixed status and master to the bound (``make check-entry-paths``); it reads 36 violations on the release 1.2 partition (401.5 um on ``phase_in[4]``). A trial flow that gave each entry register a slot for its buffer and delay cell met it (at most 108.9 um), but its whole run failed on the parasitics of one net and lost 0.148 ns of setup, so it is not in release 1.3 and the check is not yet part of ``make ci`` (``runs/part_bus_registers.rst``, Entry paths beside their pins).
-     - ``make check-entry-paths`` on the final partition: 36 violations on release 1.3's, as on release 1.2's. A second plan, bus inputs without port buffers, brought it to 1 violation in two trial builds (every entry path at most 178.7 um, ``smp_q[0]`` sized up by a repair); the second run read ``SIGNOFF PASS`` with setup +0.249 ns and hold +0.023 ns (``runs/part_bus_registers.rst``, Second plan). The third plan keeps the bus registers at their masters through every repair (``flow/common/keep.tcl``), and ``make signoff`` runs the check before the partition's whole run: 0 violations in release 1.4's build, every entry path's routed wire at most 172.8 um, all 322 bus registers fixed at ``sg13g2_sdfrbpq_1``, and ``SIGNOFF PASS corr_part`` with setup +0.108 ns and hold +0.064 ns (``runs/part_bus_registers.rst``, Third plan; ``runs/release_1_4.rst``).
+     - ``make check-entry-paths`` on the final partition: 36 violations on release 1.3's, as on release 1.2's. A second plan, bus inputs without port buffers, brought it to 1 violation in two trial builds (every entry path at most 178.7 um, ``smp_q[0]`` sized up by a repair); the second run read ``SIGNOFF PASS`` with setup +0.249 ns and hold +0.023 ns (``runs/part_bus_registers.rst``, Second plan). A third plan kept the bus registers at their masters through every repair besides (commit ``d91ca31``): in release 1.4's attempt 2 the check read 0 violations (every entry path's routed wire at most 172.8 um, all 322 bus registers fixed at ``sg13g2_sdfrbpq_1``) and the partition read ``SIGNOFF PASS`` with setup +0.108 ns and hold +0.064 ns, but the top built on it ended its ECO at setup -0.213 ns, so the plan was taken off the flow again (commit ``b210ac7``) and the target stays open with three plans tried (``runs/part_bus_registers.rst``, Third plan; ``runs/release_1_4.rst``).
    * - R5
      - The readout's skid case (the port word taken while the skid register is empty, a word arriving in the next cycle) was reached by no committed test.
      - medium

@@ -79,6 +79,9 @@ release 1.3, attempt 1  corr_top  sign-off  +0.167   0.00     +0.040   12       
 release 1.3 partition   corr_part sign-off  +0.334   0.00     +0.065   0         0          60.1%      release_1_3.rst
 release 1.3 top         corr_top  sign-off  +0.284   0.00     +0.052   12        0          52.8% plan release_1_3.rst
 1.3 retrim on grt       corr_top  route     -0.10    -0.43    +0.06    12        31 (30th)  n/a        release_1_3.rst
+entry plan 3 trial      corr_part ECO       +0.019   n/a      +0.053   0         0          n/a        part_bus_registers.rst
+release 1.4, attempt 2  corr_part sign-off  +0.108   0.00     +0.064   0         0          n/a        release_1_4.rst
+release 1.4, attempt 2  corr_top  ECO       -0.213   n/a      +0.056   165       0          n/a        release_1_4.rst
 ======================= ========= ========= ======== ======== ======== ========= ========== ========== ============================
 
 Rows before "partition platform LEF" are of the earlier outline and the partition built with the kit's technology LEF. The top's placements there used partition views made from the partition's clock-tree database at LAGS 24, not yet its final abstract; the top's routed runs used the final views. Top rows after routing: ECO and sign-off slack are extracted (the ECO's own extraction for ECO rows, sign-off's for sign-off rows), and DRC is the router's count. On the run 2 ECO row the KLayout decks found the wells and TopVia1 markers that ECO D removed; on ECO D they found none. ECO B stopped in detailed routing and has no row.
@@ -100,3 +103,5 @@ Release 1.2 (commit ``61516e0``): ``make signoff`` in a clean clone with ``build
 Bench, coverage and mutant runs of the partition bench with its edges taken from the specification, and of the top bench with the profile stream's rules, are recorded in ``bench_spec_values.rst``.
 
 Release 1.3 (commit ``31e1c3e``): ``make signoff`` in a clean clone of ``7c83d26`` beside the lock with ``build/`` empty and an empty ``HOME``, uninterrupted from 05:33:50 to 08:24:01 UTC with exit status 0, then ``signoff run --release`` at both levels from a clean clone of ``31e1c3e``, which adds only the ``runs/signoff.csv`` that the build wrote (``release_1_3.rst``, attempt 2). The release rows give that build's whole runs, whose figures the release runs repeat. The retrim row is a development top with the branch trims placed again on global routes: the flow's slack on global routes after the route step's repair, and detailed routing's count at its limit.
+
+Release 1.4, not made: ``make signoff`` in clean clones beside the lock with ``build/`` empty and an empty ``HOME`` (``release_1_4.rst``). Attempt 2 (commit ``d91ca31``) built the partition of the third plan for the entry paths, whose whole run passed, and stopped in the top's second ECO round; the ECO run again with the fix kept its first round, which the attempt's top row gives (the ECO's own extraction). The entry plan's trial row is the partition's ECO in a trial build of the same files.

@@ -123,18 +123,20 @@ So the plan meets the bound on every entry path's cells and wire, and misses it 
 Third plan: bus registers kept at their masters
 -----------------------------------------------
 
-The third plan is the second with the bus registers held at their planned masters through every repair, and it is on the main branch from commit ``d91ca31``. The bus inputs stay unbuffered and the seven other inputs buffered at their pins (``flow/corr_part/port_buffers.tcl``). ``flow/common/keep.tcl`` keeps the cells that carry the property ``bus_cell`` from ``bus_registers.tcl``, and ``flow/corr_part/keep_repairs.tcl`` wraps the flow's two repair helpers with it, once a session, from the resize step on:
+The third plan is the second with the bus registers held at their planned masters through every repair. It was on the main branch from commit ``41fe90c`` to ``d91ca31``, for release 1.4's attempts, and was taken off the flow again by ``b210ac7``, since the top built on its partition missed setup (``runs/release_1_4.rst``). Its files are in ``d91ca31``. The bus inputs stay unbuffered and the seven other inputs buffered at their pins (``flow/corr_part/port_buffers.tcl``). ``flow/common/keep.tcl`` keeps the cells that carry the property ``bus_cell`` from ``bus_registers.tcl``, and ``flow/corr_part/keep_repairs.tcl`` wraps the flow's two repair helpers with it, once a session, from the resize step on:
 
-- Setup repair sees the bus registers as dont-touch, so it buffers a register's long output net rather than sizing the register up. This covers the setup repair of ``remove_rebuffer_chains`` as well: in the first trial build of the plan, which held them only around the clock tree's first repair, that repair sized ``smp_q[0]`` up.
+- Setup repair sees the bus registers as dont-touch, so it buffers a register's long output net rather than sizing the register up. This covers the setup repair of ``remove_rebuffer_chains`` as well: in a trial build of the first version, which held them only around the clock tree's first repair, that repair sized ``smp_q[0]`` up.
 - Design repair cannot run with them dont-touch: it buffers the nets in front of their scan pins, and ``insert_buffer`` stops at a dont-touch load (``RSZ-3006`` on ``u_uplink.rd_own_valid``; release 1.4's attempt 1 stopped on ``scan_en`` the same way). So ``sg13g2_sdfrbpq_2``, the larger drive of their master, is dont-use while design repair runs.
 - Hold repair sees them free, since its delay cells go at their D pins; it inserts cells and sizes none.
 - The dont-touch flag is stored in the database, and every step clears it before it writes. Antenna repair marks a cell that gets a diode as PLACED, so the bus registers are fixed again after global routing, after detailed routing, and in the ECO before it writes its layout (``ECO_KEEP_PROPERTY``).
+- ``make signoff`` ran ``make check-entry-paths`` before the partition's whole run.
 
-``make check-entry-paths`` now runs in ``make signoff``, before the partition's whole run.
-
-The trial build ran ``make part-grt NUM_CORES=8`` and then ``make part-abstract NUM_CORES=6`` in a checkout of ``41fe90c`` with the changes that became ``d91ca31`` (the same files), then ``make check-entry-paths``:
+A trial build ran ``make part-grt NUM_CORES=8`` and then ``make part-abstract NUM_CORES=6`` in a checkout of ``41fe90c`` with the changes that became ``d91ca31`` (the same files), then ``make check-entry-paths``. Release 1.4's attempt 2, from a clean checkout of ``d91ca31`` at eight threads, gave the same figures up to the partition's ECO and its check:
 
 - Every repair in the logs held 322 bus registers. In the databases of the clock tree, global routing and detailed routing all 322 were ``sg13g2_sdfrbpq_1``, fixed and not dont-touch (read with OpenROAD), and the check below found them fixed and at their planned masters on the ECO's. Antenna repair had marked 1 of them PLACED at global routing and 3 at detailed routing, and they were fixed again.
 - The clock tree's repairs ended at setup -0.004 ns on a lag accumulator by their own estimate. Detailed routing ended at 0 violations.
 - The ECO started from setup +0.019 ns and hold -0.060 ns, and its first round ended at +0.019 and +0.053 ns in both modes; it found nothing to repair in round 2.
 - ``make check-entry-paths`` read ``check_floorplan: 0 violations``. The routed wire from a pin to its register is at most 135.7 um on ``code_in``, 151.6 on ``ctl_in``, 171.9 on ``dump_in``, 172.5 on ``peak_in``, 92.4 on ``phase_in``, 160.8 on ``rd_in`` and 172.8 um on ``smp_in``; the farthest entry cell is 97.3 um from its pin (``smp_in[35]``).
+- The whole run of attempt 2 read ``SIGNOFF PASS corr_part: 29 passed`` (record written, not compared): setup +0.108 ns on ``u_downlink.smp_q[10]`` to ``u_downlink.data_d1[21]``, a bus register held at ``sg13g2_sdfrbpq_1`` that design repair had sized up in release 1.2; hold +0.064 ns; 40.59 mW; ``clk`` port skew 0.139 ns; IR drop 0.25% and 0.13% (release 1.3: +0.334 and +0.065 ns, 40.13 mW, 0.116 ns, 0.34% and 0.11%).
+
+So the plan meets the bound on every entry path and bus register, and the partition signs off with 0.226 ns less setup than release 1.3's. The top built on it with release 1.3's flow, in the same attempt, did not close: its LEF is the same file as release 1.3's partition's and only the timing views differ, yet its global placement went back to a denser iteration, global routing overflowed by 165 rather than 12, and the ECO ended at setup -0.213 ns on the phase loop's CORDIC (``runs/release_1_4.rst``, Attempt 2). No top was closed on this partition, so the plan is not in the flow, and ``make check-entry-paths`` stays out of ``make ci`` and ``make signoff``. The entry paths stay open with three plans tried.

@@ -27,7 +27,9 @@ Release 1.3 mends the findings of a review of release 1.2 (chapter Design review
 
 ## After release 1.3
 
-The main branch adds to release 1.3 the third plan for the top's register spread, off by default: with `TOP_CLOCK_RETRIM=1` (`flow/corr_top/config.mk`) the route step takes out the tree's branch trims and places them again on global routes (`flow/corr_top/clock_retrim.tcl`). The tree's procedures moved into `flow/corr_top/clock_procs.tcl` for it, and the tree's step, rerun with them on the release build's placement, wrote the same log as the release's. No whole `make signoff` has run on the main branch since release 1.3.
+The main branch adds to release 1.3 the third plan for the top's register spread, off by default: with `TOP_CLOCK_RETRIM=1` (`flow/corr_top/config.mk`) the route step takes out the tree's branch trims and places them again on global routes (`flow/corr_top/clock_retrim.tcl`). The tree's procedures moved into `flow/corr_top/clock_procs.tcl` for it, and the tree's step, rerun with them on the release build's placement, wrote the same log as the release's.
+
+Release 1.4 was attempted with the third plan for the partition's entry paths and was not made (`runs/release_1_4.rst`). In attempt 2 (commit `d91ca31`) the partition met the specification's 200 um on every entry path (`make check-entry-paths`: 0 violations, at most 172.8 um) and read `SIGNOFF PASS corr_part: 29 passed` with setup +0.108 ns and hold +0.064 ns, but the top built on it with release 1.3's flow overflowed global routing by 165 and ended its ECO at setup -0.213 ns on the phase loop's CORDIC. Commit `b210ac7` takes the plan off the flow again. The ECO's fix from those attempts stays: a violating pin that the slew report names without the backslashes of the database's bit indices is now found (`flow/common/eco.tcl`, commit `7f58bc7`); in release 1.3's build no such pin came up. No whole `make signoff` has run on the main branch's flow since release 1.3.
 
 ## History
 
@@ -107,7 +109,7 @@ It runs the benches at both levels, coverage, mutants, the latency testbench, th
 - `doc/bus_plan.rst`: the buses and service nets between the strip and the partitions, with the tables from the build of release 1.3.
 - `doc/integration.rst`: what chip integration needs, with the open items.
 - `doc/design_review.rst`: the review findings and the tests that cover them, among them the review of the top's second outline and the reviews of releases 1.1 and 1.2, with what release 1.3 did about the latter.
-- `runs/`: the record of the runs that decided something (`runs/index.rst`), among them the releases (`runs/release_1_3.rst` with its development runs, two attempts, release runs, a before-and-after table against release 1.2 and the trials at the register spread, `runs/release_1_2.rst` with its six attempts, `runs/release_1_1.rst`, `runs/release_1_0.rst`), the clock spine of repeaters (`runs/top_clock_spine.rst`), the partition's fixed bus registers (`runs/part_bus_registers.rst`), the top's last setup misses (`runs/top_rtl_closure.rst`), the tries at the new outline (`runs/top_outline.rst`), the sign-off runs (`runs/signoff_verdicts.rst`) and `runs/signoff.csv`, written by `signoff run --record`.
+- `runs/`: the record of the runs that decided something (`runs/index.rst`), among them the releases (`runs/release_1_4.rst`, the attempts at a release 1.4 that was not made, `runs/release_1_3.rst` with its development runs, two attempts, release runs, a before-and-after table against release 1.2 and the trials at the register spread, `runs/release_1_2.rst` with its six attempts, `runs/release_1_1.rst`, `runs/release_1_0.rst`), the clock spine of repeaters (`runs/top_clock_spine.rst`), the partition's fixed bus registers (`runs/part_bus_registers.rst`), the top's last setup misses (`runs/top_rtl_closure.rst`), the tries at the new outline (`runs/top_outline.rst`), the sign-off runs (`runs/signoff_verdicts.rst`) and `runs/signoff.csv`, written by `signoff run --record`.
 
 ## Closed and open
 
@@ -117,10 +119,12 @@ Open, each with its best figure and what limits it; nothing stands in `signoff/p
 
 - The top's own registers spread 0.407 ns at the slow corner and 0.213 ns at the fast corner in flat timing of the release build, over the specification's 0.30 and 0.20 ns (`make clock-spread` fails). Three plans: release 1.2's band buffers after the tree (0.743 and 0.437 ns); band roots trimmed at the tree's step, in the release (0.407 and 0.213 ns); and the trims placed again on global routes (`TOP_CLOCK_RETRIM`, off by default), whose development top read 0.270 and 0.145 ns in flat timing of its routed layout before its ECO, within the bound, but whose detailed routing stopped at its limit with 31 violations over the lower code SRAM. What limits it: the trims of the tree's step are made on placement estimates, which read band w's deeper tree 0.25 ns early (`runs/release_1_3.rst`, The spread of the top's registers).
 - A global route without overflow: 12 in the release (Metal4 11, TopMetal1 1), at the code SRAMs' pin edges. Three plans over the code SRAMs: halving TopMetal1 reached 0 but detailed routing stalled at 38 violations; a closure over the lower SRAM only left 5 and 203; the closure with 100 congestion iterations leaves 12 and routes, and is kept (`runs/top_route.rst`).
-- The partition's entry paths: `make check-entry-paths` reads 36 violations on the release partition, the routed wire from `phase_in[4]` to its register 401.5 um against 200 um, with 7 bus registers left PLACED by antenna repair and 3 resized. Two plans were tried in trial builds that are not on the main branch. A slot beside each entry register met the bound (108.9 um) but failed its whole run on the parasitics of one net and lost 0.148 ns of setup. Bus inputs without port buffers met it too (178.7 um at most, every bus register fixed) and leave one violation, `smp_q[0]` sized up to `sg13g2_sdfrbpq_2` by a repair; its first run failed sign-off's port buffer check on `rst_n` and `part_index`; a second run that buffers the inputs outside the buses read `SIGNOFF PASS corr_part: 29 passed` with setup +0.249 ns and hold +0.023 ns (release +0.334 and +0.065 ns), still with `smp_q[0]` sized up by a repair after the tree, and no top was built on it (`runs/part_bus_registers.rst`, Entry paths beside their pins and Second plan). So neither `make ci` nor `make signoff` runs the check.
+- The partition's entry paths: `make check-entry-paths` reads 36 violations on the release partition, the routed wire from `phase_in[4]` to its register 401.5 um against 200 um, with 7 bus registers left PLACED by antenna repair and 3 resized. Two plans were tried in trial builds that are not on the main branch. A slot beside each entry register met the bound (108.9 um) but failed its whole run on the parasitics of one net and lost 0.148 ns of setup. Bus inputs without port buffers met it too (178.7 um at most, every bus register fixed) and leave one violation, `smp_q[0]` sized up to `sg13g2_sdfrbpq_2` by a repair; its first run failed sign-off's port buffer check on `rst_n` and `part_index`; a second run that buffers the inputs outside the buses read `SIGNOFF PASS corr_part: 29 passed` with setup +0.249 ns and hold +0.023 ns (release +0.334 and +0.065 ns), still with `smp_q[0]` sized up by a repair after the tree, and no top was built on it (`runs/part_bus_registers.rst`, Entry paths beside their pins and Second plan). The third plan adds to the second that every repair keeps the bus registers at their masters; in release 1.4's attempt 2 it read 0 violations and signed off the partition (setup +0.108 ns), but the top built on it ended its ECO at setup -0.213 ns, so it is not in the flow (`runs/part_bus_registers.rst`, Third plan; `runs/release_1_4.rst`). What limits it: the top's flow, whose global placement diverges and goes back to an earlier iteration, and which landed on a denser state with this partition's timing views. So neither `make ci` nor `make signoff` runs the check.
 - The top's detailed routing stops at its limit with 2 violations over the lower code SRAM, which the ECO's first round routes; release 1.2's reached 0 by itself.
 
 ## Known weaknesses and what was not run
+
+- The top's global placement diverges (`GPL-0324`) and goes back to an earlier iteration, in release 1.3's build (overflow 0.199) and in release 1.4's attempt 2 (0.224). From there that attempt's top, with the same partition LEF and other timing views, differed from release 1.3's: global routing overflowed by 165 rather than 12, and the ECO ended at setup -0.213 ns on the phase loop's CORDIC, which leaves a few tenths of a nanosecond in the period (`runs/release_1_4.rst`, What limits the plan). A top rebuilt on another partition may not close.
 
 - The ECO's router ended both of its rounds with `eco: 2 routing violations at the end` (two Metal5 shorts of one net with the supply stripes over the lower code SRAM, by its last report), while sign-off's routing check, on the database that the ECO wrote, finds 0 violations and 0 shorts, and the net's wire holds no Metal5 piece there. Why the two differ was not found. The ECO does not count routing violations when it picks its best round (`flow/common/eco.tcl`), so a round with real ones would be left to sign-off to find.
 - Setup margin at the top is +0.284 ns at the slow corner in sign-off, and +0.091 ns in flat timing with the kit's later cell Liberty, on the phase loop's CORDIC, about 4 ns of cells, which the kit's cells read about 0.19 ns slower (`runs/release_1_3.rst`, attempt 1).

@@ -27,12 +27,12 @@ set_max_delay -ignore_clock_latency -from [get_clocks host_clk] -to [get_pins {u
 # No hold relation exists between the asynchronous clocks.
 set_false_path -hold -from [get_clocks host_clk] -to [get_pins {u_register_file.u_request_sync.first_stage*/D}]
 
-# The held fields stay stable from before the request rises until the acknowledge is seen, and
-# the clk side takes them only on execute, into the write logic and the read-select registers.
-# One clk period lets them settle before that edge, which comes at least two clk edges after
-# their change (assertions request_fields_settled_at_execute and
-# request_fields_stable_while_requested in register_file). The read multiplexer behind the
-# select registers is an ordinary clk path.
+# The held fields load only at the host_clk edge that raises the request and hold until the
+# next request, through a host reset too. The clk side takes them only on execute, into the
+# write logic and the read-select registers. One clk period lets them settle before that edge,
+# which comes at least two clk edges after their change (assertions
+# request_fields_settled_at_execute and request_fields_stable_while_requested in
+# register_file). The read multiplexer behind the select registers is an ordinary clk path.
 set_max_delay -ignore_clock_latency -from [get_pins {u_register_port.request_write*/CLK u_register_port.request_addr*/CLK u_register_port.request_wdata*/CLK}] -to [get_clocks clk] $clk_period
 # No hold relation exists between the asynchronous clocks.
 set_false_path -hold -from [get_pins {u_register_port.request_write*/CLK u_register_port.request_addr*/CLK u_register_port.request_wdata*/CLK}] -to [get_clocks clk]

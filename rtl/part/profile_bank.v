@@ -99,6 +99,25 @@ module profile_bank #(
       wire rmw_write  = rot_valid & (rot_bank == BANK);
       wire drain_read = drain_valid & (drain_bank == BANK);
 
+      // At LAGS 32 a dump 65 cycles after a writing one reads its lag 0 in the cycle of the
+      // previous segment's last write. The read goes first and the write a cycle later, which
+      // no other access of the bank can take.
+      wire write_meets_read = rmw_write & rmw_read;
+      reg  write_held;
+      reg  [7:0] held_address;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          write_held <= 1'b0;
+        else
+          write_held <= write_meets_read;
+      end
+
+      always @(posedge clk) begin
+        if (write_meets_read)
+          held_address <= rot_address;
+      end
+
       reg         enable_q;
       reg         write_q;
       reg  [7:0]  addr_q;
@@ -111,9 +130,11 @@ module profile_bank #(
           write_q  <= 1'b0;
           addr_q   <= 8'd0;
         end else begin
-          enable_q <= rmw_read | rmw_write | drain_read;
-          write_q  <= rmw_write;
-          if (rmw_write)
+          enable_q <= rmw_read | rmw_write | drain_read | write_held;
+          write_q  <= (rmw_write & ~rmw_read) | write_held;
+          if (write_held)
+            addr_q <= held_address;
+          else if (rmw_write & ~rmw_read)
             addr_q <= rot_address;
           else if (rmw_read)
             addr_q <= look_address;
@@ -145,7 +166,8 @@ module profile_bank #(
   wire [47:0] summed = {saturate(stored[47:24], rot_q), saturate(stored[23:0], rot_i)};
 
   always @(posedge clk) begin
-    wdata_q <= rot_first ? fresh : summed;
+    if (rot_valid)
+      wdata_q <= rot_first ? fresh : summed;
   end
 
   assign written_word = wdata_q;

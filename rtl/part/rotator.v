@@ -124,8 +124,20 @@ module rotator #(
   wire [16:0] turned_x = quadrant[1] ? 17'd0 - pick_x : pick_x;
   wire [16:0] turned_y = (quadrant[0] ^ quadrant[1]) ? 17'd0 - pick_y : pick_y;
 
-  // stage k holds a lag for two cycles. it does iteration 2k after a load cycle and
-  // iteration 2k + 1 on the next load cycle, into stage k + 1.
+  // Stage k holds a lag for two cycles. It does iteration 2k in place 2k + 1 cycles after the
+  // lag entered and iteration 2k + 1 into stage k + 1 a cycle later. Each stage is timed from
+  // the entry of its own lag, because a dump an odd number of cycles after the last one moves
+  // the load cycles while the previous segment's last lags are still in the stages.
+  wire        lag_enter = load_cycle & feed_busy;
+  reg  [12:0] entered;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      entered <= 13'd0;
+    else
+      entered <= {entered[11:0], lag_enter};
+  end
+
   wire [21*7-1:0] stage_x;
   wire [21*7-1:0] stage_y;
   wire [21*6-1:0] step_x;
@@ -152,9 +164,10 @@ module rotator #(
     for (k = 0; k < 6; k = k + 1) begin : g_stage
       wire signed [20:0] x         = stage_x[21 * k +: 21];
       wire signed [20:0] y         = stage_y[21 * k +: 21];
-      wire               positive  = load_cycle ? direction[2 * k + 1] : direction[2 * k];
-      wire        [20:0] x_shifted = load_cycle ? x >>> (2 * k + 1) : x >>> (2 * k);
-      wire        [20:0] y_shifted = load_cycle ? y >>> (2 * k + 1) : y >>> (2 * k);
+      wire               pass      = entered[2 * k + 1];
+      wire               positive  = pass ? direction[2 * k + 1] : direction[2 * k];
+      wire        [20:0] x_shifted = pass ? x >>> (2 * k + 1) : x >>> (2 * k);
+      wire        [20:0] y_shifted = pass ? y >>> (2 * k + 1) : y >>> (2 * k);
 
       assign step_x[21 * k +: 21] = add_or_sub(x, y_shifted, positive);
       assign step_y[21 * k +: 21] = add_or_sub(y, x_shifted, ~positive);
@@ -164,7 +177,7 @@ module rotator #(
 
       if (k < 5) begin : g_hold
         always @(posedge clk) begin
-          if (load_cycle) begin
+          if (pass) begin
             next_x <= step_x[21 * k +: 21];
             next_y <= step_y[21 * k +: 21];
           end else begin
@@ -184,33 +197,35 @@ module rotator #(
     end
   endgenerate
 
-  // lag tags move with the data on load cycles
-  wire [12:0] feed_tag = {feed_busy, seg_first, seg_last, seg_pixel, seg_bank, bank_lag};
-  reg  [12:0] tag_pipe [0:6];
+  // lag tags move with the data
+  wire [11:0] feed_tag = {seg_first, seg_last, seg_pixel, seg_bank, bank_lag};
+  reg  [11:0] tag_pipe [0:6];
   integer     t;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (t = 0; t < 7; t = t + 1)
-        tag_pipe[t] <= 13'd0;
-    end else if (load_cycle) begin
-      tag_pipe[0] <= feed_tag;
+        tag_pipe[t] <= 12'd0;
+    end else begin
+      if (load_cycle)
+        tag_pipe[0] <= feed_tag;
       for (t = 1; t < 7; t = t + 1)
-        tag_pipe[t] <= tag_pipe[t - 1];
+        if (entered[2 * t - 1])
+          tag_pipe[t] <= tag_pipe[t - 1];
     end
   end
 
   // issue the read two load cycles ahead of the result and the write one cycle after it
-  wire [12:0] look_tag = tag_pipe[4];
-  wire [12:0] out_tag  = tag_pipe[6];
+  wire [11:0] look_tag = tag_pipe[4];
+  wire [11:0] out_tag  = tag_pipe[6];
 
-  assign look_valid = look_tag[12] & load_cycle;
+  assign look_valid = entered[9];
   assign look_first = look_tag[11];
   assign look_pixel = look_tag[9:6];
   assign look_bank  = look_tag[5];
   assign look_lag   = look_tag[4:0];
 
-  assign out_valid = out_tag[12] & ~load_cycle;
+  assign out_valid = entered[12];
   assign out_first = out_tag[11];
   assign out_last  = out_tag[10];
   assign out_pixel = out_tag[9:6];

@@ -50,8 +50,8 @@ module register_file #(
     .q     (request_seen)
   );
 
-  // The fields are held by the host side from before the request rose
-  // until the acknowledge is seen, and are sampled only on execute.
+  // The host side loads the fields with the request and holds them until its next request.
+  // They are sampled only on execute.
   reg  [1:0] state;
   wire       execute = (state == IDLE) & request_seen;
   wire       writing = execute & request_write;
@@ -186,8 +186,8 @@ module register_file #(
 `ifndef SYNTHESIS
   // request field checker
   // The max delay on the request fields holds only if they have not changed within the last
-  // two clk edges at execute, and never change while the request is high (the host side holds
-  // it until it has seen the acknowledge). Both are asserted here, in simulation only.
+  // two clk edges at execute, and never change while the request is high (the host side loads
+  // them only with a new request). Both are asserted here, in simulation only.
   wire [44:0] request_fields = {request_write, request_addr, request_wdata};
 
   reg  [44:0] fields_before = 45'd0;

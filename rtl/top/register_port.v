@@ -15,23 +15,6 @@ module register_port (
   input  wire [31:0] read_data
 );
 
-  always @(posedge host_clk or negedge host_rst_n) begin
-    if (!host_rst_n)
-      request <= 1'b0;
-    else
-      request <= reg_req;
-  end
-
-  // The fields have no reset, so a host reset never changes them while
-  // the clk side may still sample them.
-  always @(posedge host_clk) begin
-    if (!request) begin
-      request_write <= reg_write;
-      request_addr  <= reg_addr;
-      request_wdata <= reg_wdata;
-    end
-  end
-
   wire acknowledge_seen;
 
   sync_bit u_acknowledge_sync (
@@ -41,16 +24,51 @@ module register_port (
     .q     (acknowledge_seen)
   );
 
+  // host side state
+  reg host_ready;
+  reg request_held;
+
+  always @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      host_ready   <= 1'b0;
+      request_held <= 1'b0;
+    end else begin
+      host_ready   <= 1'b1;
+      request_held <= reg_req;
+    end
+  end
+
+  // A new request is taken only out of reset and with the last access closed, and the
+  // request to the clk side falls as soon as its acknowledge is seen. A clk reset after the
+  // acknowledge then finds the request low and cannot execute and acknowledge it again.
+  wire take = host_ready & ~request & ~reg_ack & reg_req;
+
+  always @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n)
+      request <= 1'b0;
+    else
+      request <= take | (request & ~acknowledge_seen);
+  end
+
+  // The fields have no reset and load only with a new request, so neither a host reset
+  // nor the bus in reset changes them while the clk side may still sample them.
+  always @(posedge host_clk) begin
+    if (take) begin
+      request_write <= reg_write;
+      request_addr  <= reg_addr;
+      request_wdata <= reg_wdata;
+    end
+  end
+
+  // reg_ack is held until the host has dropped reg_req and the clk side's acknowledge has
+  // fallen, which it does once the clk side has seen the request fall or has been reset
   always @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       reg_ack   <= 1'b0;
       reg_rdata <= 32'd0;
     end else begin
-      // Once given, the acknowledge is held until the host has dropped its
-      // request, so a clk reset that clears the clk side's acknowledge early
-      // can never end a transfer that the host still holds.
-      reg_ack <= acknowledge_seen | (reg_ack & request);
-      if (acknowledge_seen & ~reg_ack)
+      reg_ack <= (request & acknowledge_seen) | (reg_ack & (request_held | acknowledge_seen));
+      if (request & acknowledge_seen)
         reg_rdata <= read_data;
     end
   end

@@ -5,7 +5,7 @@ PYTHON ?= python3
 
 export TMPDIR := /tmp
 
-.PHONY: help ci test cases bench bench-part bench-top coverage coverage-part coverage-top mutants mutants-part mutants-top \
+.PHONY: help ci test cases bench bench-part bench-top bench-lags coverage coverage-part coverage-top mutants mutants-part mutants-top \
         latency latency-fail fourstate early early-part early-top check-floorplan check-floorplan-top check-entry-paths \
         signoff signoff-part signoff-top clean
 
@@ -35,6 +35,22 @@ bench-part:
 
 bench-top:
 	signoff run signoff/corr_top.toml --only lock,design,bench --out build/signoff/bench-corr_top
+
+# the partition at LAGS 32, which the sign-off bench cannot hold; sign-off counts it as an
+# extra bench for coverage and mutants
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+bench-lags:
+	mkdir -p build/bench_lags
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+	  --Mdir build/bench_lags --top-module part_lags_tb -o part_lags_tb \
+	  rtl/common/*.v rtl/part/*.v tb/models/sg13g2_slgcp_1.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  tb/part_lags_tb.sv > build/bench_lags/build.log 2>&1 || { tail -30 build/bench_lags/build.log; exit 1; }
+	build/bench_lags/part_lags_tb +test=spacing +period_ns=7.518 +verilator+quiet > build/bench_lags/spacing.log 2>&1; \
+	  tail -3 build/bench_lags/spacing.log; \
+	  test "$$(grep -E '^BENCH (PASS|FAIL)' build/bench_lags/spacing.log | tail -1)" = "BENCH PASS" && \
+	  ! grep -q '^BENCH FAIL' build/bench_lags/spacing.log
 
 coverage: coverage-part coverage-top
 

@@ -48,8 +48,8 @@ First review
    * - R7
      - A clk reset 45 ns after the clk side acknowledged a read clears the read data, and the host still sees ``reg_ack`` with zero as valid data. A host reset alone can clear the held fields while the clk side samples them.
      - medium
-     - The clk-side read data register has no reset, and the held fields have none. A request held across a clk reset is executed once after it. See the fourth case of the second review for the acknowledge.
-     - Bench run ``resets`` (each reset alone at every cycle of a transfer, at its minimum length, next access checked).
+     - The clk-side read data register has no reset, and the held fields have none and load only when the host side takes a new request, so neither a host reset nor the bus in reset reloads them under an execute. A request held across a clk reset is executed once after it. The request to the clk side falls once the acknowledge is seen, and ``reg_ack`` is held by the registered ``reg_req`` until the clk side's acknowledge has fallen, so a clk reset after the acknowledge cannot execute and acknowledge the request again. See the fourth case of the second review for the acknowledge.
+     - Bench run ``resets`` (each reset alone at every cycle of a transfer, at its minimum length, next access checked; ``rst_n`` 1 to 3 clk cycles after the clk side's acknowledge with the next access raised as soon as ``reg_ack`` falls; ``host_rst_n`` across the 20 ns after a write is registered, with the bus driven in reset). The last two cases fail on the RTL of ``e2db65a``.
    * - R8
      - About 3,050 scan flops and 14,000 other cells with two SRAMs in 1010 x 820 um give 58% overall and 82% in the band between the SRAM strips.
      - high
@@ -316,7 +316,7 @@ Release 1.2 was read as chip integration would read it before accepting the hand
    * - S13
      - The interface chapter gave "about 6 host_clk cycles" for an access. The bench measured 5 in every undisturbed access and the worst case is 7.
      - low
-     - The chapter gives 5, and at most 7 when a synchronizer takes its input a cycle late.
+     - The chapter gives 4, 5 for a code RAM write that waits, and at most 7 when a synchronizer takes its input a cycle late.
      - The interface chapter, Register port.
    * - S14
      - The request field checker fired falsely in Icarus when the request and the fields change in the same time step, as they do at the host_clk edge that raises the request: 7 errors in 8 reads of a register-file bench.
@@ -328,3 +328,23 @@ Release 1.2 was read as chip integration would read it before accepting the hand
      - low
      - The record gives the global route's overflow and the route step's incremental one after the repair.
      - ``runs/release_1_3.rst``.
+
+Faults at the ports after release 1.3
+-------------------------------------
+
+Three cases that the interface and the specification allow lost or misdirected data in release 1.3. Two are in the register port, and row R7 of the first review gives their fix and test. The third is in the partition's rotator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - At LAGS 32, a dump an odd number of cycles (65 to 75) after a writing dump corrupted up to six of the last lags' words and sent the partition's own peak an edge early, or not at all. The rotator restarted its load cycle at every dump while the previous segment's last lags were still in its stages. At LAGS 24 the last write (edge 63) comes before any legal next dump, so the delivered block was not affected.
+     - medium
+     - Each rotator stage is timed from the entry of the lag it holds. At LAGS 32 a dump 65 cycles after a writing one reads lag 0 in the cycle of the other's last write, and the profile bank takes the read first and the write a cycle later.
+     - Bench ``tb/part_lags_tb.sv`` at LAGS 32 (``make bench-lags``, and an extra bench of the partition's sign-off): second dumps without write, tracked, writing, and writing under a new phase, 64 to 77 cycles after the first. 24 of its 37 runs fail on the RTL of ``e2db65a``.

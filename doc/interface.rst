@@ -60,7 +60,7 @@ A bank is delivered in pixel order, and within a pixel in lag order, so the beat
 Register port
 -------------
 
-The register port is a four-phase handshake on ``host_clk``. The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``. It must hold them stable until it has seen ``reg_ack`` rise. The block raises ``reg_ack`` when the access is complete, with ``reg_rdata`` valid for a read. The host then drops ``reg_req``, and the block drops ``reg_ack``. The host must not raise ``reg_req`` again before ``reg_ack`` has fallen. Inside the block the request is registered on ``host_clk`` and reaches the clk domain through a two-stage synchronizer. Counting the clk edge at which the synchronized request rises as edge 0, a write is executed at edge 1, the read data are loaded at edge 2 and the acknowledge rises at edge 3. The acknowledge returns through a two-stage synchronizer on ``host_clk``, and ``reg_ack`` rises one host_clk cycle after it has passed. At the nominal clocks (20 ns and 7.518 ns) an access takes 5 host_clk cycles from the edge that registers ``reg_req`` to the edge that raises ``reg_ack`` in every undisturbed access of the testbench, and at most 7 when a synchronizer takes its input a cycle late. A code RAM write waits for a cycle in which the code store does not read the RAM, so its acknowledge can rise up to 1 clk cycle later, at edge 4.
+The register port is a four-phase handshake on ``host_clk``. The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``. It must hold them stable until it has seen ``reg_ack`` rise. The block raises ``reg_ack`` when the access is complete, with ``reg_rdata`` valid for a read. The host then drops ``reg_req``, and the block drops ``reg_ack``. The host must not raise ``reg_req`` again before ``reg_ack`` has fallen. Inside the block the request is registered on ``host_clk`` and reaches the clk domain through a two-stage synchronizer. It falls as soon as the acknowledge is seen on the host side, and ``reg_ack`` then stays 1 until the host has dropped ``reg_req`` and the clk side's acknowledge has fallen. Counting the clk edge at which the synchronized request rises as edge 0, a write is executed at edge 1, the read data are loaded at edge 2 and the acknowledge rises at edge 3. The acknowledge returns through a two-stage synchronizer on ``host_clk``, and ``reg_ack`` rises one host_clk cycle after it has passed. At the nominal clocks (20 ns and 7.518 ns) an access takes 4 host_clk cycles from the edge that registers ``reg_req`` to the edge that raises ``reg_ack``, 5 for a code RAM write that waits, and at most 7 when a synchronizer takes its input a cycle late. A code RAM write waits for a cycle in which the code store does not read the RAM, so its acknowledge can rise up to 1 clk cycle later, at edge 4.
 
 ``reg_ack`` and ``reg_rdata`` change only on rising edges of ``host_clk``. ``reg_rdata`` is 0 after a write.
 
@@ -86,6 +86,8 @@ Address Name          Access Reset       Description
 0x800   CODE_RAM      WO                 Code RAM window, 0x800 to 0xBFF
 ======= ============= ====== =========== ======================================================
 
+Bits outside the listed fields read 0 and ignore writes.
+
 CONFIG
 ~~~~~~
 
@@ -103,12 +105,12 @@ A segment is 128 chips (64 cycles). The code period is code_segments + 1 segment
 CTRL
 ~~~~
 
-Writing 1 to ``run`` arms the block. The run starts at the next ``adc_sync``. Writing 0 to ``run`` stops the run at the end of the pixel in progress. A run that is armed but not started stops at once. ``loop enable`` may change at any time and takes effect at the next segment end.
+Writing 1 to ``run`` arms the block. The run starts at the first ``adc_sync`` captured at or after the edge that executes the write of run. Writing 0 to ``run`` stops the run at the first pixel end after the write is executed. A run that is armed but not started stops at once. A run stopped before its first segment begins ends there without a pixel. Writing 1 to ``run`` before a stopped run has ended withdraws the stop. ``loop enable`` may change at any time and takes effect at the first segment end after the write is executed.
 
 PHASE and FREQ
 ~~~~~~~~~~~~~~
 
-A read of PHASE returns the top's phase register, which the partitions apply to the following segment ends. A write sets the phase register and clears the integrator (FREQ) and the pixel offset, so that during a run the pixel's next tracked segment takes a new offset. The written phase is in force in the partitions 5 cycles after the write is executed on the clk side.
+A read of PHASE returns the top's phase register, which the partitions apply to the following segment ends. A write sets the phase register and clears the integrator (FREQ) and the pixel offset, so that during a run the pixel's next tracked segment takes a new offset. The written phase is in force in the partitions 5 cycles after the write is executed on the clk side. A write executed at or before a segment end applies from that segment end.
 
 CODE
 ~~~~
@@ -121,7 +123,7 @@ Bits   Field         Description
 8      swap          Write 1 to request a swap of banks; ignored while pending is 1
 ====== ============= =======================================================================
 
-A swap takes effect at a code period start. A swap executed at clk cycle t takes effect at the first period start T with t <= T - 8, and at the period start after that otherwise. The start of a run counts as a period start, so a swap requested while the block is idle takes effect when the next run starts. From the request on, the pending bank counts as active.
+A swap takes effect at a code period start. A swap executed at clk cycle t takes effect at the first period start T with t <= T - 8, and at the period start after that otherwise. The start of a run counts as a period start with the same cut-off, so a swap requested while the block is idle takes effect when the next run starts if it was executed at least 8 cycles before the starting sync was captured, and at the following period start otherwise. From the request on, the pending bank counts as active.
 
 CODE_RAM
 ~~~~~~~~
@@ -153,14 +155,14 @@ DROPPED counts pixels that were not accumulated because neither bank was free wh
 Run, segments and pixels
 ------------------------
 
-The first ``adc_sync`` after ``run`` is set starts the run. That ADC word is chip pair 0 of the code period, and its period starts there. ``adc_sync`` must then be 1 exactly at every period start. The block keeps its own count of the period, so a wrong or missing sync only sets ``sync_error``.
+The ADC word that carries the run's starting ``adc_sync`` (see CTRL) is chip pair 0 of the code period, and its period starts there. ``adc_sync`` must then be 1 exactly at every period start. The block keeps its own count of the period, so a wrong or missing sync only sets ``sync_error``.
 
-Segment 0 of the run begins with chip 128 (64 cycles after the starting sync), so that every lag, the farthest (4 x LAGS - 1) included, correlates against code chips of the run alone. Segment s covers chips 128(s + 1) to 128(s + 1) + 127. Pixel j is made of segments jS to jS + S - 1, where S is the number of segments per pixel.
+Segment 0 of the run begins with chip 128 (64 cycles after the starting sync), so that every lag, the farthest (4 x LAGS - 1) included, correlates against code chips of the run alone. Segment s covers chips 128(s + 1) to 128(s + 1) + 127. Pixel j is made of segments jS to jS + S - 1, where S is the number of segments per pixel. A segment ends at the clk edge 3 cycles after the one that captures its last ADC word (4 cycles before edge 0 of the specification's latency tables). A pixel ends at its last segment's end, and the next pixel begins there.
 
 Banks and delivery
 ------------------
 
-The block has two profile banks, each holding floor(256 / LAGS) pixels (10 at LAGS 24). A pixel is accumulated into the bank that is filling. When a pixel begins and no bank is filling, a free bank starts filling at pixel index 0. When a pixel begins and no bank is free or filling with room, the whole pixel is dropped and counted in DROPPED. A bank stops filling when it holds floor(256 / LAGS) pixels, or at the end of the run, and waits for delivery. A bank waiting for delivery is delivered when the other bank is not being delivered, and not earlier than 112 cycles after its last segment end. A delivered bank is free again. A bank that holds no pixel at the end of a run stays free.
+The block has two profile banks, each holding floor(256 / LAGS) pixels (10 at LAGS 24). A pixel is accumulated into the bank that is filling. When a pixel begins and no bank is filling, a free bank starts filling at pixel index 0. When a pixel begins and no bank is free or filling with room, the whole pixel is dropped and counted in DROPPED. A bank stops filling when it holds floor(256 / LAGS) pixels, or at the end of the run, and waits for delivery. A bank waiting for delivery is delivered when the other bank is not being delivered, and its first beat is transferred no earlier than 127 cycles after its last segment end. A delivered bank is free again. A bank that holds no pixel at the end of a run stays free.
 
 With ``prof_ready`` held at 1, a full bank is delivered in about 4 x LAGS x pixels + 140 cycles. The drain of one bank must end before the other bank has filled, so operation is lossless when
 
@@ -180,7 +182,7 @@ Swap request and period start                    As given under CODE, by the 8-c
 Second swap request while one is pending         Ignored
 STATUS flag set and cleared in one cycle         The flag stays set
 PHASE write and a loop update in one cycle       The write wins, the update is lost
-PHASE write between a segment end and its update The update may still add its correction to the written phase and take the offset from a measurement against the old phase. Clearing loop enable around the write avoids this.
+PHASE write between a segment end and its update The update may still add its correction to the written phase and to the cleared integrator, and take the offset from a measurement against the old phase. Clearing loop enable around the write avoids this.
 Run stop and a pixel in progress                 The pixel completes, then the bank is closed
 Bank full and the other bank still delivering    Pixels that begin meanwhile are dropped whole
 ``prof_ready`` low during a bank hand-over       No beat is lost, pixels may be dropped as above
@@ -193,10 +195,10 @@ Resets
 ``rst_n`` resets the clk domain, which is everything except the host side of the register port. ``host_rst_n`` resets the host side. Each is asserted asynchronously and released through a two-stage synchronizer on its own clock. During scan shift (``test_mode`` at 1) both synchronizers pass their reset input straight through.
 
 ``rst_n`` alone
-    Every run, bank, counter and register of the clk domain returns to its reset value. Code RAM and profile RAM contents are kept. ``prof_valid`` is 0. A host request held across the reset is executed once after the reset ends. ``reg_ack`` is never driven by ``rst_n``. Once ``reg_ack`` has risen it stays 1 until the host has dropped ``reg_req`` and the clk side has seen the request fall, even if the clk side's acknowledge was cleared by the reset in between. A request whose acknowledge was already given may then be executed a second time, which changes nothing because no register has a side effect on read and a repeated write stores the same value. The read data register of the clk side has no reset, so a read acknowledged before the reset still returns its data.
+    Every run, bank, counter and register of the clk domain returns to its reset value. Code RAM and profile RAM contents are kept. ``prof_valid`` is 0. A host request held across the reset is executed once after the reset ends. ``reg_ack`` is never driven by ``rst_n``. Once ``reg_ack`` has risen it stays 1 until the host has dropped ``reg_req`` and the clk side has seen the request fall, even if the clk side's acknowledge was cleared by the reset in between, and it then falls once. No acknowledge rises without a request. The request to the clk side falls when the acknowledge is seen, so a reset after that finds it low. A reset in the few cycles between the acknowledge and its being seen may leave the request high as the clk side leaves reset, and the access is then executed a second time without a second acknowledge, which changes nothing because no register has a side effect on read and a repeated write stores the same value. The read data register of the clk side has no reset, so a read acknowledged before the reset still returns its data.
 
 ``host_rst_n`` alone
-    ``reg_ack`` and ``reg_rdata`` go to 0 and the host-side request register is cleared. The clk side sees the request fall and completes the access in progress, if any, without acknowledging it again. The held request fields have no reset, so a host reset never changes them while the clk side samples them.
+    ``reg_ack`` and ``reg_rdata`` go to 0 and the host-side request register is cleared. The clk side sees the request fall and completes the access in progress, if any, without acknowledging it again. The held request fields have no reset and load only when the host side takes a new request after the reset, so neither the reset nor what the host drives on the bus during it changes them while the clk side samples them.
 
 Minimum length
     ``rst_n`` must be held low for at least 4 clk cycles. ``host_rst_n`` must be held low for at least 4 host_clk cycles. The first access may start in the first host_clk cycle after ``host_rst_n`` is released. After ``rst_n`` is released, an access that arrives in the first cycle is held until the clk side leaves reset, 2 clk cycles later.

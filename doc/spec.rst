@@ -79,7 +79,7 @@ Phase loop
 
 The loop measures the angle of the tracking lag's partial and moves the phase so that the laser's drift is followed within and across pixels. The target's own phase, which changes from pixel to pixel, is removed by a per-pixel offset.
 
-Segment s is tracked when ``loop enable`` is 1, the segment is not its pixel's first, the previous pixel of the same run was accumulated, and that pixel's peak magnitude is at least THRESHOLD. The tracking lag is that pixel's peak lag.
+Segment s is tracked when ``loop enable`` is 1, the segment is not its pixel's first, the previous pixel of the same run was accumulated, and that pixel's peak magnitude is at least THRESHOLD. THRESHOLD is compared with the peak once, when the peak reaches the top. The tracking lag is that pixel's peak lag.
 
 For a tracked segment the angle theta of its unrotated partial at the tracking lag is found by a vectoring CORDIC:
 
@@ -94,7 +94,7 @@ At every segment end of a run, with ``loop enable`` at 1, the integrator nu (24 
     nu'  = nu + ((e_eff << 8) >>> ki_shift)                 mod 2^24
     phi' = phi + (nu' >>> 8) + (e_eff >>> kp_shift)          mod 2^16
 
-so the phase advances by the integrator at every segment end, including untracked segments and the offset segment, and only the error terms are withheld there. The new phase is in force from the next segment end. With ``loop enable`` at 0 the phase and the integrator hold. The integrator and the offset are cleared at run start. A write of PHASE sets the phase and clears the integrator and the offset. It applies from the first segment end at which the written phase is in force in the partitions, so that segment is rotated and measured against the written phase.
+so the phase advances by the integrator at every segment end, including untracked segments and the offset segment, and only the error terms are withheld there. The new phase is in force from the next segment end. With ``loop enable`` at 0 the phase and the integrator hold. The integrator and the offset are cleared at run start. A write of PHASE sets the phase and clears the integrator and the offset. A write executed at or before a segment end applies from that segment end, so that segment is rotated and measured against the written phase.
 
 Delivery
 ~~~~~~~~
@@ -136,7 +136,7 @@ Edge  Level    Step
 12-15 part     Entry registers of P0 to P3, then equalized, so that all four hold it at edge 15
 ===== ======== ===============================================================================
 
-Segment end to the new phase in all four partitions is 15 cycles (limit 16). One vectoring iteration takes about 2.6 ns at the slow corner once placed, because the kit has no full adder and each iteration waits for the previous sign, so a stage holds two iterations. In stages 2 to 4 the second iteration is formed for both signs of the first, from the stage's registered x and y in carry-save form, and the first iteration's sign selects one at the end, so a stage waits for one carry chain rather than two. Nine iterations leave an angle error below 0.23 degree, which is far below the phase noise that the loop follows. Both latencies are measured by ``tb/latency_tb.sv`` on RTL and netlists.
+Segment end to the new phase in all four partitions is 15 cycles (limit 16), counted from edge 0. One vectoring iteration takes about 2.6 ns at the slow corner once placed, because the kit has no full adder and each iteration waits for the previous sign, so a stage holds two iterations. In stages 2 to 4 the second iteration is formed for both signs of the first, from the stage's registered x and y in carry-save form, and the first iteration's sign selects one at the end, so a stage waits for one carry chain rather than two. Nine iterations leave an angle error below 0.23 degree, which is far below the phase noise that the loop follows. Both latencies are measured by ``tb/latency_tb.sv`` on RTL and netlists.
 
 Partition
 ~~~~~~~~~
@@ -149,7 +149,7 @@ The accumulators are clocked through a clock gate that is open from a segment st
 
 Dump bank. At a segment end the accumulators are copied into a dump bank of 2 x 16 bits a lag, loaded through a clock gate once a segment. The segment's flags (write, first, last, pixel, bank, tracking lag) and the phase in force are latched with it, because the control bus already describes the next segment.
 
-Rotator. The CORDIC direction bits depend on the phase alone, so they are computed once a segment, two iterations a cycle. The rotator then takes one lag every two cycles from the dump bank, through a pipeline of two iterations a stage.
+Rotator. The CORDIC direction bits depend on the phase alone, so they are computed once a segment, two iterations a cycle. The rotator then takes one lag every two cycles from the dump bank, through a pipeline of two iterations a stage. Each stage is timed from the entry of the lag it holds, so the previous segment's last lags, which are still in the pipeline at LAGS above 24 when the next dump comes, finish unchanged at any legal dump spacing.
 
 Profile bank. Two ``profile_ram`` macros (256 x 48) hold the two banks, at address pixel x LAGS + lag. The filling bank is read at even edges and written at odd edges, so LAGS lags take 2 x LAGS of the 64 cycles of a segment. A read is registered at the macro's pins, summed with the rotated partial and saturated into the write-data register, and written at the third edge after the read. The first segment of a pixel writes without reading. The other bank serves drain reads.
 
@@ -157,20 +157,20 @@ Peak. During the last segment of a pixel the partition keeps the running maximum
 
 The edges of a segment's write and peak are the same in every partition. They are counted as in the phase loop table, from edge 0 at which the segment's last chips enter the accumulators and the control word that carries the dump leaves the equalizer:
 
-============================================= =========== ==========================================
-Event                                         Edge        Notes
-============================================= =========== ==========================================
-Profile RAM read of lag l                     14 + 2l     14 to 60, none in a pixel's first segment
-Profile RAM write of lag l                    17 + 2l     17 to 63
-Own peak on ``peak_out``, partition p         71 - 2p     After the pixel's last segment
-Pixel's peak in the top's receive register    72
-============================================= =========== ==========================================
+============================================= ================== ==========================================
+Event                                         Edge               Notes
+============================================= ================== ==========================================
+Profile RAM read of lag l                     14 + 2l            14 to 2 x LAGS + 12, none in a pixel's first segment
+Profile RAM write of lag l                    17 + 2l            17 to 2 x LAGS + 15
+Own peak on ``peak_out``, partition p         2 x LAGS + 23 - 2p After the pixel's last segment
+Pixel's peak in the top's receive register    2 x LAGS + 24
+============================================= ================== ==========================================
 
 A profile RAM edge is the ``clk`` edge at which the macro takes the access.
 
 Readout. A drain request on the control bus names partition, lag, pixel and bank. All partitions see it in the same cycle after equalization, at edge E. The addressed partition p delays the request by 3 - p cycles and reads its RAM at edge E + 5 - p, and its answer is in its own readout output register at edge E + 7 - p. Every answer therefore reaches the top's readout receive register 12 cycles after its request was launched, and answers never meet in a merge.
 
-At the macro port a read-modify-write write comes first, then its read, then a drain read. The top drains only a bank that is waiting for delivery, so its drains never meet another access. A drain of the filling bank whose RAM edge is a read or write edge of the segment returns the word of that access, which is the stored word of the lag being read or the word being written. At any other edge it returns the word as written up to that edge. A pixel's first segment therefore leaves its LAGS read edges free.
+At the macro port a read-modify-write read comes first, then its write, then a drain read. A write that meets a read is taken at the next edge, which is always free. This happens only at LAGS 32, when a dump follows a writing one by 65 cycles: its read of lag 0 and the other's write of lag 31 both fall at edge 79, and that write moves to edge 80. The top drains only a bank that is waiting for delivery, so its drains never meet another access. A drain of the filling bank whose RAM edge is a read or write edge of the segment returns the word of that access, which is the stored word of the lag being read or the word being written. At any other edge it returns the word as written up to that edge. A pixel's first segment therefore leaves its LAGS read edges free.
 
 Top
 ~~~
@@ -218,7 +218,7 @@ Bits   Field        Meaning
 
 The top holds the phase on the bus between updates, so the equalized copy of the phase field is each partition's phase register. The strobe is 1 in the cycle that carries a new phase, for observers of the bus.
 
-Two dumps must be at least 4 cycles apart, because partition p sends a dump's tracking partial 3 - p cycles after it loads it and the next dump replaces it. After a dump that writes, the next dump must wait 64 cycles (one segment), because the rotator reads the dump bank and the segment's flags for 2 x LAGS cycles after the dump.
+Two dumps must be at least 4 cycles apart, because partition p sends a dump's tracking partial 3 - p cycles after it loads it and the next dump replaces it. After a dump that writes, the next dump must wait 64 cycles (one segment), because the rotator reads the dump bank and the segment's flags for 2 x LAGS cycles after the dump. The first dump after a reset must come after the first segment start.
 
 Clocks, modes and resets
 ------------------------
@@ -236,7 +236,7 @@ The top's own registers on clk must arrive within 0.30 ns of each other at the s
 
 Every flop is a scan flop. Chains stay within one clock domain. Each partition has two chains on its own scan ports. At the top, chains 0 and 1 run through P0 to P3 in turn, chain 2 holds the top's clk flops and chain 3 its host_clk flops. No chain ends on the first stage of a synchronizer.
 
-The register port crosses between the clocks by a four-phase handshake. The host side registers ``reg_req`` and, with it, the request fields, which then hold until the request falls. The request reaches the clk side through a ``sync_bit``, and the fields are taken once, at the first clk edge after the synchronized request has risen. At that edge a write is executed and the address is decoded into one-hot read-select registers, which stay 0 for a write and for an address that reads 0. One cycle later the read data register, which has no reset, is loaded from the select registers and the register sources, and the acknowledge rises one cycle after that. The request fields therefore reach only the write logic and the select registers, and the read multiplexer is an ordinary clk path. The select registers were added because the worst setup paths of the routed top of release 1.2 ran from ``u_register_port.request_addr`` through the read multiplexer into ``u_register_file.read_data``, -0.0326 ns in a sign-off run and -2.140 ns before the top's ECO. The multiplexer's sources are placed north of the code SRAMs and the request fields south of them, so those paths crossed both SRAMs twice. The acknowledge reaches the host side through a ``sync_bit``, which loads ``reg_rdata`` and raises ``reg_ack`` on the same host_clk edge. No flop of the host side is reset by ``rst_n``, so ``reg_ack`` changes only on host_clk edges.
+The register port crosses between the clocks by a four-phase handshake. The host side takes a request only out of reset and with the last access closed, and loads the request fields with it, which then hold until its next request, through a host reset too. The request reaches the clk side through a ``sync_bit`` and falls as soon as the acknowledge is seen, so a clk reset after that finds it low. The fields are taken once, at the first clk edge after the synchronized request has risen. At that edge a write is executed and the address is decoded into one-hot read-select registers, which stay 0 for a write and for an address that reads 0. One cycle later the read data register, which has no reset, is loaded from the select registers and the register sources, and the acknowledge rises one cycle after that. The request fields therefore reach only the write logic and the select registers, and the read multiplexer is an ordinary clk path. The select registers were added because the worst setup paths of the routed top of release 1.2 ran from ``u_register_port.request_addr`` through the read multiplexer into ``u_register_file.read_data``, -0.0326 ns in a sign-off run and -2.140 ns before the top's ECO. The multiplexer's sources are placed north of the code SRAMs and the request fields south of them, so those paths crossed both SRAMs twice. The acknowledge reaches the host side through a ``sync_bit``, which loads ``reg_rdata`` and raises ``reg_ack`` on the same host_clk edge. ``reg_ack`` is then held by the registered ``reg_req`` and the synchronized acknowledge, so it falls once, when both have fallen. No flop of the host side is reset by ``rst_n``, so ``reg_ack`` changes only on host_clk edges.
 
 Each partition synchronizes ``rst_n`` itself and does nothing until the control bus starts a segment, so releases that differ by a cycle between partitions are harmless.
 

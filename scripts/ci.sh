@@ -34,6 +34,7 @@ top_job=$!
 # function checks on the sources
 check bench-corr_top make bench-top
 check bench-corr_part make bench-part
+check bench-lags make bench-lags
 check coverage-corr_top make coverage-top
 check coverage-corr_part make coverage-part
 check mutants-corr_top make mutants-top NUM_CORES=3

@@ -129,7 +129,12 @@ module corr_tb;
   longint clk_count = 0;
   longint base = 0;
 
-  always @(posedge clk) clk_count = clk_count + 1;
+  realtime clk_rise = 0;
+
+  always @(posedge clk) begin
+    clk_count = clk_count + 1;
+    clk_rise = $realtime;
+  end
 
   function automatic longint cycle();
     return clk_count - base;
@@ -395,6 +400,64 @@ module corr_tb;
 
   always @(posedge reg_ack) begin
     if (checks_on && host_rst_n === 1'b1 && reg_req !== 1'b1) fail("reg_ack rose with no request");
+  end
+
+  // The handshake is sampled 0.5 ns after each host_clk edge, when reg_ack has its new value and
+  // reg_req still holds what the edge registered. An answer takes at least 4 cycles, for two
+  // synchronizers and the clk side's three edges.
+  localparam int ACK_RISE_MIN = 4;
+  localparam int ACK_FALL_MIN = 1;
+
+  int host_edge = 0;
+  int request_edge = 0;
+  int drop_edge = 0;
+  bit request_held = 1'b0;
+  bit ack_held = 1'b0;
+  bit request_answered = 1'b0;
+  int rise_min = 1000;
+  int rise_max = 0;
+  int fall_min = 1000;
+  int fall_max = 0;
+
+  always @(posedge host_clk) begin
+    #0.5;
+    host_edge++;
+    if (host_rst_n !== 1'b1) begin
+      request_held = 1'b0;
+      ack_held = 1'b0;
+      request_answered = 1'b0;
+    end else begin
+      if (reg_req === 1'b1 && !request_held) begin
+        request_edge = host_edge;
+        request_answered = 1'b0;
+      end
+      if (reg_req !== 1'b1 && request_held) drop_edge = host_edge;
+
+      if (reg_ack === 1'b1 && !ack_held && reg_req === 1'b1) begin
+        if (rise_min > host_edge - request_edge) rise_min = host_edge - request_edge;
+        if (rise_max < host_edge - request_edge) rise_max = host_edge - request_edge;
+        if (checks_on && request_answered)
+          fail($sformatf("reg_ack rose a second time for the request registered %0d host_clk cycles before",
+                         host_edge - request_edge));
+        else if (checks_on && host_edge - request_edge < ACK_RISE_MIN)
+          fail($sformatf("reg_ack rose %0d host_clk cycles after the request was registered, too soon to answer it",
+                         host_edge - request_edge));
+        request_answered = 1'b1;
+      end
+
+      if (reg_ack !== 1'b1 && ack_held) begin
+        if (checks_on && reg_req === 1'b1) fail("reg_ack fell while reg_req was held");
+        else begin
+          if (fall_min > host_edge - drop_edge) fall_min = host_edge - drop_edge;
+          if (fall_max < host_edge - drop_edge) fall_max = host_edge - drop_edge;
+          if (checks_on && host_edge - drop_edge < ACK_FALL_MIN)
+            fail($sformatf("reg_ack fell %0d host_clk cycles after the request was dropped", host_edge - drop_edge));
+        end
+      end
+
+      request_held = reg_req === 1'b1;
+      ack_held = reg_ack === 1'b1;
+    end
   end
 
   always @(negedge host_clk) begin
@@ -1001,6 +1064,167 @@ module corr_tb;
     end
   endtask
 
+  // A host that acts at its own clock edges, a cycle behind host_access: reg_req drops in the
+  // cycle after reg_ack rises, and the next access starts in the cycle after reg_ack falls. It
+  // returns at the negedge that sees reg_ack low, so that a following call raises reg_req at
+  // the next edge.
+  task automatic clocked_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                                output logic [31:0] rdata, output realtime acked);
+    logic seen;
+    int wait_cycles;
+    @(posedge host_clk);
+    #1.0;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = data;
+    reg_req = 1'b1;
+
+    wait_cycles = 0;
+    do begin
+      @(negedge host_clk);
+      seen = reg_ack;
+      rdata = reg_rdata;
+      acked = $realtime - 10.0;
+      @(posedge host_clk);
+      #1.0;
+      if (++wait_cycles == 400) begin
+        fail($sformatf("no reg_ack for %s of 0x%03x", write ? "write" : "read", addr));
+        break;
+      end
+    end while (seen !== 1'b1);
+    reg_req = 1'b0;
+    if (write && rdata !== '0) fail($sformatf("reg_rdata is 0x%08x after a write of 0x%03x", rdata, addr));
+
+    wait_cycles = 0;
+    do begin
+      @(negedge host_clk);
+      if (++wait_cycles == 400) begin
+        fail($sformatf("reg_ack stays high after the request of 0x%03x fell", addr));
+        break;
+      end
+    end while (reg_ack !== 1'b0);
+  endtask
+
+  // waits for the negedge after which clocked_access gets its request registered phase to
+  // phase + 1/8 of a clk period before a clk edge
+  task automatic align_request(input real phase);
+    realtime lead;
+    forever begin
+      @(negedge host_clk);
+      lead = $realtime + 30.0 - clk_rise;
+      lead = 2 * clk_half - (lead - $floor(lead / (2 * clk_half)) * 2 * clk_half);
+      if (lead >= phase * 2 * clk_half && lead < (phase + 0.125) * 2 * clk_half) break;
+    end
+  endtask
+
+  // A write of THRESHOLD whose clk-side acknowledge is cut by rst_n offset clk cycles after it
+  // rises, then reads from a clocked host. The write took effect before the reset cleared it. If
+  // reg_ack came from that acknowledge, a second execution is allowed but not required; if the
+  // acknowledge was lost, reg_ack answers a second execution.
+  task automatic clock_reset_after_acknowledge(input int trial, input real offset, input real phase);
+    logic [31:0] written;
+    logic [31:0] ignored;
+    logic [31:0] id;
+    logic [31:0] after;
+    realtime acked;
+    realtime read_acked;
+    realtime asserted;
+    bit answered_before;
+    written = (random32() & 32'h01FF_FFFF) | 32'h2;
+    align_request(phase);
+    fork
+      begin
+        clocked_access(1'b1, THRESHOLD, written, ignored, acked);
+        clocked_access(1'b0, ID, '0, id, read_acked);
+        clocked_access(1'b0, THRESHOLD, '0, after, read_acked);
+      end
+      // the clk side's acknowledge rises at the fifth clk edge after the host_clk edge that
+      // registers the request: two synchronizer stages, then execute, read data and acknowledge
+      begin
+        @(posedge reg_req);
+        @(posedge host_clk);
+        repeat (5) @(posedge clk);
+        #(offset * 2 * clk_half) rst_n = 1'b0;
+        asserted = $realtime;
+        #(8 * clk_half) rst_n = 1'b1;
+        since_release = 2;
+      end
+    join
+
+    // idle, so that a stale acknowledge shows up in this trial and not in the next
+    repeat (10) @(posedge host_clk);
+
+    // an acknowledge given before the reset reaches reg_ack within 40 ns of it, and one given
+    // after it more than 100 ns later
+    answered_before = acked < asserted + 60.0;
+    if (answered_before) sweep_either++;
+    else sweep_definite++;
+    if (id !== ID_VALUE)
+      fail($sformatf("trial %0d: read of ID after the cut acknowledge gave 0x%08x", trial, id));
+    if (!answered_before && after !== written)
+      fail($sformatf("trial %0d: THRESHOLD is 0x%08x, the write answered after the reset was not executed after it",
+                     trial, after));
+    if (after !== 0 && after !== written)
+      fail($sformatf("trial %0d: THRESHOLD is 0x%08x after the cut acknowledge", trial, after));
+  endtask
+
+  // A write of THRESHOLD cut by host_rst_n delay ns after the edge that registered it, with the
+  // bus in reset showing a write of CONFIG or all zeros. The write is done if a clk edge took the
+  // request before the reset and not done if none did; a clk edge within 0.5 ns of either allows
+  // both.
+  task automatic host_reset_in_write(input int trial, input real delay, input logic [31:0] configured);
+    logic [31:0] earlier;
+    logic [31:0] written;
+    logic [31:0] after;
+    logic [31:0] config_after;
+    realtime registered;
+    realtime asserted;
+    realtime latest;
+    bit taken;
+    bit missed;
+    earlier = (random32() & 32'h01FF_FFFF) | 32'h1;
+    written = (earlier ^ (random32() | 32'h1)) & 32'h01FF_FFFF;
+    host_write(THRESHOLD, earlier);
+
+    @(negedge host_clk);
+    reg_write = 1'b1;
+    reg_addr = THRESHOLD;
+    reg_wdata = written;
+    reg_req = 1'b1;
+    @(posedge host_clk);
+    registered = $realtime;
+    #(delay);
+    asserted = $realtime;
+    latest = clk_rise;
+    host_rst_n = 1'b0;
+    reg_req = 1'b0;
+    case (trial % 4)
+      0: {reg_write, reg_addr, reg_wdata} = {1'b1, CONFIG, 32'hxxxx_xxxx};
+      1: {reg_write, reg_addr, reg_wdata} = {1'b1, CONFIG, 32'h0};
+      2: {reg_write, reg_addr, reg_wdata} = {1'b1, CONFIG, random32()};
+      default: {reg_write, reg_addr, reg_wdata} = '0;
+    endcase
+    #80.0 host_rst_n = 1'b1;
+    host_read(THRESHOLD, after);
+    host_read(CONFIG, config_after);
+
+    taken = (latest >= registered + 0.5 && latest <= asserted - 0.5) || latest - 2 * clk_half >= registered + 0.5;
+    missed = latest <= registered - 0.5 && latest + 2 * clk_half > asserted + 0.5;
+    if (taken || missed) sweep_definite++;
+    else sweep_either++;
+    if (config_after !== configured) begin
+      fail($sformatf("trial %0d: CONFIG is 0x%08x after host_rst_n in a write of THRESHOLD", trial, config_after));
+      host_write(CONFIG, configured);
+    end
+    if (taken && after !== written)
+      fail($sformatf("trial %0d: THRESHOLD is 0x%08x, the write taken by the clk side %.1f ns before host_rst_n was lost",
+                     trial, after, asserted - latest));
+    if (missed && after !== earlier)
+      fail($sformatf("trial %0d: THRESHOLD is 0x%08x, the write cut before any clk edge was executed", trial, after));
+    if (after !== earlier && after !== written)
+      fail($sformatf("trial %0d: THRESHOLD is 0x%08x after host_rst_n in a write", trial, after));
+  endtask
+
   // both resets, then an access raised in the first host_clk cycle after them, timed
   // in clk cycles from its capture to reg_ack
   task automatic first_access(input bit test, output longint latency);
@@ -1021,6 +1245,7 @@ module corr_tb;
     longint func_latency;
     longint test_latency;
     realtime released;
+    logic [31:0] configured;
     run_label = "resets";
     expect_read(ID, ID_VALUE);
     expect_reset_values();
@@ -1044,6 +1269,13 @@ module corr_tb;
     run_label = "resets, host_rst_n during transfers";
     for (int offset = 0; offset < 12; offset++) transfer_under_host_reset(1'b0, offset);
     for (int offset = 0; offset < 12; offset++) transfer_under_host_reset(1'b1, offset);
+    run_label = "resets, rst_n after the acknowledge";
+    for (int trial = 0; trial < 40; trial++)
+      clock_reset_after_acknowledge(trial, 1.0 + (2.0 * trial + 1.0) / 40.0, (trial % 8) / 8.0);
+    run_label = "resets, host_rst_n in a write";
+    configured = random32() & 32'h00FF_7FFF;
+    host_write(CONFIG, configured);
+    for (int trial = 0; trial < 60; trial++) host_reset_in_write(trial, 0.2 + 19.6 * trial / 59.0, configured);
     $display("reset sweeps: %0d transfers with one legal outcome, %0d with either", sweep_definite, sweep_either);
 
     // a request raised in a long clk reset waits for its end
@@ -1152,6 +1384,8 @@ module corr_tb;
       end
     endcase
     repeat (20) @(posedge clk);
+    $display("register port: reg_ack rose %0d to %0d host_clk cycles after the request, fell %0d to %0d after its drop",
+             rise_min, rise_max, fall_min, fall_max);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d failures", test_name, failures);
     $finish;

@@ -24,7 +24,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps 
   -j 4 --Mdir "$build" --top-module corr_tb -o corr_tb \
   rtl/common/*.v rtl/part/*.v rtl/top/*.v \
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "${cells[@]}" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tb/models/sg13g2_slgcp_1.v "${cells[@]}" \
   tb/corr_tb.sv > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
 status=0

@@ -36,8 +36,8 @@ bench-part:
 bench-top:
 	signoff run signoff/corr_top.toml --only lock,design,bench --out build/signoff/bench-corr_top
 
-# the partition at LAGS 32, which the sign-off bench cannot hold; sign-off counts it as an
-# extra bench for coverage and mutants
+# The partition at LAGS 32 runs outside sign-off, whose benches hold the design at its
+# default parameters, and whose mutants are built at them.
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 bench-lags:

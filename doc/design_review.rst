@@ -347,4 +347,4 @@ Three cases that the interface and the specification allow lost or misdirected d
      - At LAGS 32, a dump an odd number of cycles (65 to 75) after a writing dump corrupted up to six of the last lags' words and sent the partition's own peak an edge early, or not at all. The rotator restarted its load cycle at every dump while the previous segment's last lags were still in its stages. At LAGS 24 the last write (edge 63) comes before any legal next dump, so the delivered block was not affected.
      - medium
      - Each rotator stage is timed from the entry of the lag it holds. At LAGS 32 a dump 65 cycles after a writing one reads lag 0 in the cycle of the other's last write, and the profile bank takes the read first and the write a cycle later.
-     - Bench ``tb/part_lags_tb.sv`` at LAGS 32 (``make bench-lags``, and an extra bench of the partition's sign-off): second dumps without write, tracked, writing, and writing under a new phase, 64 to 77 cycles after the first. 24 of its 37 runs fail on the RTL of ``e2db65a``.
+     - Bench ``tb/part_lags_tb.sv`` at LAGS 32 (``make bench-lags``, part of ``make ci``): second dumps without write, tracked, writing, and writing under a new phase, 64 to 77 cycles after the first. 24 of its 37 runs fail on the RTL of ``e2db65a``.

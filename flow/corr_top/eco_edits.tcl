@@ -1,13 +1,36 @@
 # ECO hook of the top's first repair round (ECO_EDITS_TCL), sourced before its repairs: the grid's
 # doubled TopVia1 arrays go (pdn_vias.tcl), the rows beside the code SRAMs are trimmed
-# (sram_sides.tcl) and the FIFO's wide gated leaves are split (fifo_leaves.tcl). The second round
-# repairs from the first round's extracted layout.
+# (sram_sides.tcl), the FIFO's wide gated leaves are split (fifo_leaves.tcl) and unbuffered inputs
+# get a buffer at their pins. The second round repairs from the first round's extracted layout.
 source $::env(TOP_FLOW_DIR)/pdn_vias.tcl
 remove_doubled_topvia1
 source $::env(TOP_FLOW_DIR)/sram_sides.tcl
 trim_rows_beside_code_srams $::env(TOP_SRAM_SIDE_GAP) $::env(TOP_SRAM_SIDE_BAND)
 source $::env(TOP_FLOW_DIR)/fifo_leaves.tcl
 split_fifo_leaves $::env(TOP_LEAF_SPAN) $::env(TOP_LEAF_PART)
+
+# Scan inputs 2 and 3 are stitched to their first flops at placement, after the port buffers,
+# and only a hold repair may put a cell between (sign-off's port_buffers item). Each signal input
+# whose loads are not all buffers, delay cells or antenna diodes gets a buffer at its pin.
+set eco_block [ord::get_db_block]
+set eco_dbu [$eco_block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$eco_block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![regexp {^sg13g2_(antenna|buf_|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {![llength $loads]} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [[$bterm getNet] getName] -load_pins $loads \
+    -location [list [expr {$x / double($eco_dbu)}] [expr {$y / double($eco_dbu)}]] -buffer_name input_buffer
+  puts "eco edits: [$bterm getName] buffered at its pin, [llength $loads] loads"
+  incr port_buffers
+}
+puts "eco edits: $port_buffers inputs buffered at their pins"
 
 # Hold into the top's registers that the partitions launch into. The partitions' timing views give
 # only their outputs' latest clock-to-output, and the kit's later cell Liberty is faster at the fast

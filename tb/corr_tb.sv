@@ -1169,7 +1169,7 @@ module corr_tb;
   endtask
 
   // A write of THRESHOLD cut by host_rst_n delay ns after the edge that registered it, with the
-  // bus in reset showing a write of CONFIG or all zeros. The write is done if a clk edge took the
+  // bus in reset showing a write of CONFIG or all zeros, with or without reg_req. The write is done if a clk edge took the
   // request before the reset and not done if none did; a clk edge within 0.5 ns of either allows
   // both.
   task automatic host_reset_in_write(input int trial, input real delay, input logic [31:0] configured);
@@ -1197,14 +1197,17 @@ module corr_tb;
     asserted = $realtime;
     latest = clk_rise;
     host_rst_n = 1'b0;
-    reg_req = 1'b0;
+
+    // every other group of four trials also holds reg_req in reset, and drops it before the release
+    reg_req = (trial / 4) % 2;
     case (trial % 4)
       0: {reg_write, reg_addr, reg_wdata} = {1'b1, CONFIG, 32'hxxxx_xxxx};
       1: {reg_write, reg_addr, reg_wdata} = {1'b1, CONFIG, 32'h0};
       2: {reg_write, reg_addr, reg_wdata} = {1'b1, CONFIG, random32()};
       default: {reg_write, reg_addr, reg_wdata} = '0;
     endcase
-    #80.0 host_rst_n = 1'b1;
+    #60.0 reg_req = 1'b0;
+    #20.0 host_rst_n = 1'b1;
     host_read(THRESHOLD, after);
     host_read(CONFIG, config_after);
 

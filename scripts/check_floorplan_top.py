@@ -419,7 +419,9 @@ def check_scan(check, block):
     unclocked = [inst.getName() for inst in flops if domains[inst.getId()] not in ("clk", "host_clk")]
     check.rule(not unclocked, "every top flop is clocked from clk or host_clk", unclocked)
 
-    # A first stage is a flop whose data comes from the other clock, or from a tie (a reset synchronizer).
+    # A first stage is a flop whose data comes from the other clock, or from a tie with a second
+    # stage behind it (a reset synchronizer). A tie-fed flop that only feeds logic, such as the
+    # register port's host_ready, is an ordinary register.
     first_stages = {}
     for inst in flops:
         d = inst.findITerm("D")
@@ -432,7 +434,8 @@ def check_scan(check, block):
             seconds = [item.getInst() for item in loads(inst.findITerm("Q").getNet())
                        if not isinstance(item, odb.dbBTerm) and item.getMTerm().getName() == "D"
                        and item.getInst().getId() in domains]
-            first_stages[inst.getId()] = (inst, seconds)
+            if foreign or seconds:
+                first_stages[inst.getId()] = (inst, seconds)
     print(f"info  {len(first_stages)} synchronizer first stages: "
           + ", ".join(sorted(inst.getName() for inst, _ in first_stages.values())))
 

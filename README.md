@@ -2,38 +2,32 @@
 
 `corr_top` is the phase-coded heterodyne correlator of a coherent lidar receiver, in IHP SG13G2 at 133 MHz. It takes eight 8-bit ADC samples a cycle (1.064 GS/s), forms two complex baseband chips a cycle, correlates them against a 256-word code at 96 lags in four instances of one hardened partition `corr_part`, accumulates each pixel's range profile coherently under a decision-directed phase loop, and delivers profiles on a 64-bit valid/ready stream. A register port on its own 50 MHz clock configures it. The block holds ten SRAMs: two code banks at the top and two profile banks in each partition.
 
-![corr_top routed, release 1.3](runs/corr_top_layout.png)
+![corr_top routed, release 1.5](runs/corr_top_layout.png)
 
-The routed top of release 1.3 (`runs/corr_top_layout.png`, from the GDS of its ECO database in the release build): the strip with the code SRAMs at the south and the four partitions stacked north of it. `runs/corr_part_layout.png` shows the routed partition of the same build, which is release 1.2's partition rebuilt unchanged.
+The routed top of release 1.5 (`runs/corr_top_layout.png`, from the GDS of its ECO database in the release build): the strip with the code SRAMs at the south and the four partitions stacked north of it. `runs/corr_part_layout.png` shows the routed partition of the same build.
 
-## Release 1.3
+## Release 1.5
 
-Both levels are signed off. Release 1.3 is commit `31e1c3e` (`runs/release_1_3.rst`, attempt 2). It was made by one uninterrupted `make signoff` from a clean checkout of `7c83d26`, of which `31e1c3e` differs only by the `runs/signoff.csv` that the build wrote, beside the lock, with `build/` linked to an empty folder and an empty `HOME`:
+Both levels are signed off. Release 1.5 is commit `e819dd7` (`runs/release_1_5.rst`). Its layout was built from a clean checkout of `53bbc6c` beside the lock, with `build/` linked to an empty folder and an empty `HOME`:
 
     env -i PATH=... PDK_ROOT=... FLOW_HOME=... PYTHON_EXE=... HOME=<empty folder> \
         make signoff NUM_CORES=8 TOP_CORES=6 SIGNOFF_RECORD=--record
 
-It ran from 05:33:50 to 08:24:01 UTC on 26 December 2026 and exited 0: both levels from synthesis to GDS, their whole sign-off runs (`SIGNOFF PASS corr_part: 29 passed`, `SIGNOFF PASS corr_top: 30 passed`), scan shift, flat timing with both cell Liberty revisions, the latency testbench on the synthesized and final netlists, the four-state reset simulation, utilization and the phase loop's equivalence proof (`EQUIV PASS phase_loop: 37 of 37 partitions`). Then, from a clean checkout of `31e1c3e` beside the lock with `build/` linked to that build, `signoff run --release` read **`SIGNOFF PASS corr_part: 30 passed`** and **`SIGNOFF PASS corr_top: 31 passed`**, the lock and the record compared. No stage was rerun by hand.
+That run built both levels from synthesis to GDS and read `SIGNOFF PASS corr_part: 29 passed`, then stopped in the top's whole run on sign-off's port buffer item (`scan_in[3]` reached a scan flop with no cell between). In the same build, at `33914d7`, whose only change to the flow makes the top's ECO buffer such inputs, `make top-eco` ran the top's ECO stage again, and the top's whole run read `SIGNOFF PASS corr_top: 30 passed`. The project's checks of `make signoff` followed on that build: scan shift, flat timing with both cell Liberty revisions, the latency testbench on the synthesized and final netlists, the four-state reset simulation, utilization (after the fix of its scan rule in `0a314ba`) and the phase loop's equivalence proof. No other stage was run again. Release 1.5 adds the build's `runs/signoff.csv` to `0a314ba`, and from a clean checkout of it beside the lock, with `build/` linked to that build, `signoff run --release` read **`SIGNOFF PASS corr_part: 30 passed`** and **`SIGNOFF PASS corr_top: 31 passed`**, the lock and the record compared.
 
-Release 1.3 mends the findings of a review of release 1.2 (chapter Design review, Review of release 1.2), with the figures of its release build and release runs:
+Release 1.5 mends three faults at the ports of release 1.3 (chapter Design review, R7 and P1). Each has a test that fails on the RTL of `e2db65a` and passes on the RTL of the release:
 
-- The register file decodes the address into read-select registers once the synchronized request has risen and loads `read_data` a cycle later, so its read multiplexer is an ordinary clk path; the acknowledge rises a clk cycle later (interface chapter, Register port). The routed and extracted top reads setup +0.173 ns and hold -0.033 ns before its ECO, within 5% of the period, against -2.140 and -0.158 ns in release 1.2. The ECO repairs setup to a margin of 0.3 ns (the reason is in `flow/top.mk`) and hold, in two rounds (+0.191 and +0.284 ns) against four, and sign-off reads setup +0.284 ns and hold +0.052 ns at the top.
-- Design repair holds the top's nets to a transition limit of the flow's own, 1.0 ns (chapter Top-level floorplan, Long nets).
-- Global routing runs 100 congestion iterations under the TopMetal1 closure: overflow 12, against 417 (`runs/top_route.rst`, The routing plan over the code SRAMs).
-- Each band of the strip gets a clock root before the tree is built, and the tree is built under each root, so no clock net crosses a code SRAM. The top's registers spread 0.407 ns at the slow corner and 0.213 ns at the fast corner in flat timing, against 0.743 and 0.437 ns; the whole run's clock skew is 0.387 ns, against 0.707 ns.
-- `make equiv-phase-loop` purges aliased nets before matching, so its verdict no longer depends on the sources' folder or the hash seed (`runs/phase_loop_equivalence.rst`).
-- Bench run `stream` reaches the readout's skid case and fails if it does not (`runs/bench_spec_values.rst`).
-- `make check-entry-paths` holds the partition's entry paths, cells and routed wire, to the specification's 200 um, and `make clock-spread` the top's register spread to the specification's bound. Neither is met (Closed and open).
+- A clk reset just after the register port's acknowledge no longer lets the clk side execute and acknowledge the request again: the request to the clk side falls once the acknowledge is seen, and `reg_ack` is held by the registered `reg_req` until the clk side's acknowledge has fallen. Test: bench run `resets`, 40 trials of `rst_n` 1 to 3 clk cycles after the acknowledge with a host that starts its next access as soon as `reg_ack` falls, and a handshake monitor on every run.
+- A host reset during a write no longer reloads the request fields under the clk side's execute: they load only when the host side takes a new request, out of reset. Test: bench run `resets`, 60 trials of `host_rst_n` across the 20 ns after the write is registered, with the bus in reset showing a write of CONFIG, with and without `reg_req`.
+- At LAGS 25 to 32, a dump an odd number of cycles after a writing one no longer corrupts the previous segment's last lags: each rotator stage is timed from the entry of its own lag, and at LAGS 32 the profile bank takes a read that meets the other segment's last write first and holds the write a cycle. Test: `make bench-lags` (`tb/part_lags_tb.sv`, the partition at LAGS 32), 24 of whose 37 runs fail on `e2db65a`.
 
-## After release 1.3
-
-The main branch adds to release 1.3 the third plan for the top's register spread, off by default: with `TOP_CLOCK_RETRIM=1` (`flow/corr_top/config.mk`) the route step takes out the tree's branch trims and places them again on global routes (`flow/corr_top/clock_retrim.tcl`). The tree's procedures moved into `flow/corr_top/clock_procs.tcl` for it, and the tree's step, rerun with them on the release build's placement, wrote the same log as the release's.
-
-Release 1.4 was attempted with the third plan for the partition's entry paths and was not made (`runs/release_1_4.rst`). In attempt 2 (commit `d91ca31`) the partition met the specification's 200 um on every entry path (`make check-entry-paths`: 0 violations, at most 172.8 um) and read `SIGNOFF PASS corr_part: 29 passed` with setup +0.108 ns and hold +0.064 ns, but the top built on it with release 1.3's flow overflowed global routing by 165 and ended its ECO at setup -0.213 ns on the phase loop's CORDIC. Commit `b210ac7` takes the plan off the flow again. The ECO's fix from those attempts stays: a violating pin that the slew report names without the backslashes of the database's bit indices is now found (`flow/common/eco.tcl`, commit `7f58bc7`); in release 1.3's build no such pin came up. No whole `make signoff` has run on the main branch's flow since release 1.3.
+The top's route stage read setup +0.404 ns and hold +0.037 ns before its ECO, its global route overflowed by 2, and its detailed routing reached 0 violations by itself. Sign-off reads setup +0.660 ns and hold +0.057 ns at the top, +0.345 and +0.067 ns at the partition. No ECO script or metal change of an earlier release is set aside: the ECO stage and its hooks are those of the main flow.
 
 ## History
 
-Release 1.3 took two attempts (`runs/release_1_3.rst`). Attempt 1, at `d46e5d1`, passed both whole runs and stopped in flat timing with the kit's later cell Liberty, which read setup -0.022 ns on the phase loop's CORDIC; the ECO's setup margin was raised from 0.1 to 0.3 ns for attempt 2.
+Release 1.4 was attempted with the third plan for the partition's entry paths and was not made (`runs/release_1_4.rst`). In attempt 2 (commit `d91ca31`) the partition met the specification's 200 um on every entry path and signed off, but the top built on it overflowed global routing by 165 and ended its ECO at setup -0.213 ns; commit `b210ac7` took the plan off the flow again. The ECO's fix from those attempts stays: a violating pin that the slew report names without the backslashes of the database's bit indices is found (`flow/common/eco.tcl`, `7f58bc7`). The third plan for the top's register spread, `TOP_CLOCK_RETRIM=1` (`flow/corr_top/config.mk`), is on the main branch and off by default.
+
+Release 1.3 (commit `31e1c3e`, `runs/release_1_3.rst`, attempt 2) signed off both levels from one uninterrupted `make signoff` from a clean checkout of `7c83d26` (05:33:50 to 08:24:01 UTC on 26 December 2026) and release runs that read `SIGNOFF PASS` at both levels (30 and 31 passed). It mended the findings of a review of release 1.2: the register file's read multiplexer was taken off the clock-domain crossing by read-select registers, the top's nets were held to a transition limit of 1.0 ns, global routing ran 100 congestion iterations under the TopMetal1 closure (overflow 12, against 417), each band of the strip got a clock root before its tree (registers spread 0.407 and 0.213 ns, against 0.743 and 0.437), the phase loop's proof was made independent of the sources' folder, and bench run `stream` reached the readout's skid case. Its top read setup +0.284 ns and hold +0.052 ns. Attempt 1, at `d46e5d1`, stopped in flat timing with the kit's later cell Liberty (setup -0.022 ns), and the ECO's setup margin was raised from 0.1 to 0.3 ns for attempt 2.
 
 Release 1.2 (commit `61516e0`, `runs/release_1_2.rst`, attempt 6) signed off both levels from one uninterrupted `make signoff` (1 h 54 min) and release runs that read `SIGNOFF PASS` at both levels (30 and 31 passed). It put the four partition `clk` pins within 0.048 ns at the slow corner with a clock spine of repeaters, fixed the partition's bus registers beside their pins, routed the top to 0 violations by itself, judged the ECO's rounds in both sign-off modes, registered `prof_ready` at the port, and added the phase loop's equivalence proof. Its top's route stage read setup -2.140 ns before four ECO rounds brought it to +0.152 ns; its global route overflowed by 417, and its top's registers spread 0.743 ns. It took six attempts: attempts 1 to 4 stopped on a partition hold miss, an ECO crash, an ECO detour and a top setup miss of 0.033 ns, each fixed in a commit before the next, and attempt 5's build was lost when the machine was shut down.
 
@@ -43,30 +37,30 @@ Release 1.0 (commit `24ae31d`, `runs/release_1_0.rst`) signed off the partition 
 
 ## Targets and results
 
-Figures name the run that gave them; run records are in `runs/`. Every figure in this table is of release 1.3 (commit `31e1c3e`). "Release run" means `signoff run --release` on the build of release 1.3, and "release build" that build, made by `make signoff` (`runs/release_1_3.rst`, attempt 2).
+Figures name the run that gave them; run records are in `runs/`. Every figure in this table is of release 1.5 (commit `e819dd7`). "Release run" means `signoff run --release` on the build of release 1.5, and "release build" that build (`runs/release_1_5.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), partition | 7.518 ns | setup +0.334 ns slow, hold +0.065 ns fast | release run of `corr_part` |
-| Core clock, top | 7.518 ns | setup +0.284 ns slow, +2.092 ns typical, +2.616 ns fast; hold +0.052 ns fast | release run of `corr_top` |
-| Flat timing of the whole block, both modes, slow and fast corners | no violation | func setup +0.284 ns internal, +1.089 ns at the top's ports; hold +0.052 ns internal, +0.067 ns at the ports; with the kit's later cell Liberty setup +0.091 ns, hold +0.032 ns | `make flat-timing flat-timing-kit`, release build |
-| Static IR drop, partition | 1.5% a rail | VDD 0.34% (4.09 mV), VSS 0.11% (1.34 mV) | release run of `corr_part` |
-| Static IR drop, top | 1.5% a rail | VDD 0.18% (2.14 mV), VSS 0.22% (2.63 mV) | release run of `corr_top` |
-| Clock slew, top, typical corner | 150 ps | 102.3 ps | same |
-| Port skew, top | clk 0.5 ns, host_clk 0.6 ns | clk 0.219 ns, host_clk 0.008 ns | same |
-| Clock arrival at the four partition clk pins | within 0.107 ns | 0.071 ns apart at the slow corner, 0.032 ns at the fast corner; every crossing between neighbours and with the top meets setup (at least +3.541 ns) and hold (at least +0.119 ns, P0 to the top at the fast corner) | `make flat-timing`, release build |
+| Core clock, slow corner (1.08 V, 125 C), partition | 7.518 ns | setup +0.345 ns slow, hold +0.067 ns fast | release run of `corr_part` |
+| Core clock, top | 7.518 ns | setup +0.660 ns slow, +2.035 ns typical, +2.567 ns fast; hold +0.057 ns fast | release run of `corr_top` |
+| Flat timing of the whole block, both modes, slow and fast corners | no violation | func setup +0.345 ns internal, +0.979 ns at the top's ports; hold +0.057 ns internal, +0.101 ns at the ports; with the kit's later cell Liberty setup +0.176 ns, hold +0.037 ns | `make flat-timing flat-timing-kit`, release build |
+| Static IR drop, partition | 1.5% a rail | VDD 0.30% (3.64 mV), VSS 0.12% (1.48 mV) | release run of `corr_part` |
+| Static IR drop, top | 1.5% a rail | VDD 0.19% (2.26 mV), VSS 0.19% (2.27 mV) | release run of `corr_top` |
+| Clock slew, top, typical corner | 150 ps | 132.8 ps | same |
+| Port skew, top | clk 0.5 ns, host_clk 0.6 ns | clk 0.158 ns, host_clk 0.006 ns | same |
+| Clock arrival at the four partition clk pins | within 0.107 ns | 0.052 ns apart at the slow corner, 0.023 ns at the fast corner; every crossing between neighbours and with the top meets setup (at least +3.444 ns) and hold (at least +0.111 ns, P0 to the top at the fast corner) | `make flat-timing`, release build |
 | ADC pins to the lag accumulators, all partitions alike | at most 11 cycles | 8 cycles on the synthesized and final netlists | `make latency-synth latency-final`, release build |
 | Segment end to the new phase in all four partitions | at most 16 cycles | 15 cycles (same netlists) | same |
 | ADC samples delivered a cycle, workload run | 8 | 8.0 in every run of the bench | bench check of the release run of `corr_top` |
-| Partition cells (logic, buffers and ties aside) | about 17,000 | 17,081 at LAGS 24 (18,416 synthesized cells in all) | release run of `corr_part` (its synthesis figures); the count was first taken in `runs/trial_synthesis.rst` |
-| Utilization, instances at the floorplan over the own area | 52% | partition 51.9% (60.1% finished, fill left out); top 52.8% (59.7% finished) | `make utilization`, release build |
+| Partition cells (logic, buffers and ties aside) | about 17,000 | 17,341 at LAGS 24 (18,711 synthesized cells in all) | release run of `corr_part` (its synthesis figures); the count was first taken in `runs/trial_synthesis.rst` |
+| Utilization, instances at the floorplan over the own area | 52% | partition 52.2% (61.1% finished, fill left out); top 52.8% (60.0% finished) | `make utilization`, release build |
 | Outline, partition | at most 946,200 um2 | 1065 x 888.4 um, 946,146 um2 | release run of `corr_part` |
 | Outline, top | at most 4,616,000 um2, tall rectangle near 1:4 | 1080.00 x 4271.40 um, 4,613,112 um2 (1:4.0), 0 router and 0 DRC violations | release run of `corr_top` (goals), `doc/top_floorplan.rst` |
 | Channels between partitions | at most 25 um | 4.52 um (7.46 north of P3) | same |
-| Mutants caught, all / control | 85% / 70% | partition 96.7% / 95% (29 of 30, 19 of 20) with its own bench alone; top 90% / 95% (27 of 30, 19 of 20) | release runs of both levels |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels | same |
-| Scan shift through every chain | all bits | 0 of 128 pattern bits wrong on every chain: partition 2 chains (1,449 and 1,448 flops), top 4 chains (5,796, 5,792, 2,439 and 83 flops) of the final netlists | `make scan-shift`, release build |
-| Power, workload run | | top 184.5 mW (160.8 mW in the partitions' and code SRAMs' views), partition 40.1 mW | release runs |
+| Mutants caught, all / control | 85% / 70% | partition 96.7% / 85% (29 of 30, 17 of 20) with its own bench alone; top 90% / 95% (27 of 30, 19 of 20) | release runs of both levels |
+| Coverage, lines / branches | 90% / 90% | partition 98.7% / 98.7%, top 99.5% / 99.5%; the lines left are the profile bank's held write, which occurs only at LAGS 32 and which `make bench-lags` reaches | same |
+| Scan shift through every chain | all bits | 0 of 128 pattern bits wrong on every chain: partition 2 chains (1,461 and 1,460 flops), top 4 chains (5,844, 5,840, 2,439 and 85 flops) of the final netlists | `make scan-shift`, release build |
+| Power, workload run | | top 192.9 mW (169.0 mW in the partitions' and code SRAMs' views), partition 42.2 mW | release runs |
 
 ## Use
 
@@ -76,13 +70,14 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the benches at both levels, coverage, mutants, the latency testbench, the four-state reset simulation, the partition's flow through placement with its floorplan check, and the early sign-off runs of both levels. Other targets:
+It runs the benches at both levels, the partition's bench at LAGS 32, coverage, mutants, the latency testbench, the four-state reset simulation, the partition's flow through placement with its floorplan check, and the early sign-off runs of both levels. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make cases` | Regenerates `tests/cases` (top) and `tests/part_cases` (partition) from the reference model |
 | `make bench` | The sign-off bench check at both levels: the top bench `tb/corr_tb.sv` and the partition's own bench `tb/part_tb.sv` |
 | `make coverage-part`, `mutants-part` | Coverage and mutants of the partition, with its own bench |
+| `make bench-lags` | The partition at LAGS 32 (`tb/part_lags_tb.sv`): second dumps 64 to 77 cycles after a writing one. Sign-off's benches hold the design at its default parameters and build its mutants at them, so this bench runs outside sign-off |
 | `make part-place`, `part-grt`, `part-route`, `part-final` | The partition's flow by stage, in `build/corr_part` |
 | `make part-eco`, `part-abstract` | The partition's ECO stage and its views (LEF, one Liberty view a corner, each from its own session) |
 | `make top-place`, `top-grt`, `top-route`, `top-final`, `top-eco` | The top's flow by stage, in `build/corr_top`, and its ECO stage (layout edits and up to four repair rounds) |
@@ -99,43 +94,44 @@ It runs the benches at both levels, coverage, mutants, the latency testbench, th
 | `make bus-plan`, `bus-plan-slack` | The bus plan tables from the final top, and their slack from flat timing's views |
 | `make signoff` | Every level from a clean build to GDS, the sign-off runs and the checks above. A release build adds `SIGNOFF_RECORD=--record`, so that its whole runs write `runs/signoff.csv` |
 
-`build/` should be a link to a folder outside the checkout, for example under `/var/cache`, because the flows write several gigabytes. The top's flow runs at six threads (`TOP_CORES`), the partition's at eight (`NUM_CORES`); a run repeats exactly only at the same count. For release 1.0 on this machine, `make signoff` took 2 h 37 min from an empty `build/` to the end of the top's whole run (partition 44 min to its whole run, top 1 h 35 min to its ECO's GDS). Release 1.2's build (attempt 6) took 1 h 54 min for the whole `make signoff`, 1 h 30 min of it to the end of the top's whole run. Release 1.3's (attempt 2) took 2 h 50 min while development runs of the top shared the machine; its attempt 1, alone, reached the top's whole run in 1 h 40 min.
+`build/` should be a link to a folder outside the checkout, for example under `/var/cache`, because the flows write several gigabytes. The top's flow runs at six threads (`TOP_CORES`), the partition's at eight (`NUM_CORES`); a run repeats exactly only at the same count. For release 1.0 on this machine, `make signoff` took 2 h 37 min from an empty `build/` to the end of the top's whole run (partition 44 min to its whole run, top 1 h 35 min to its ECO's GDS). Release 1.2's build (attempt 6) took 1 h 54 min for the whole `make signoff`, 1 h 30 min of it to the end of the top's whole run. Release 1.3's (attempt 2) took 2 h 50 min while development runs of the top shared the machine; its attempt 1, alone, reached the top's whole run in 1 h 40 min. Release 1.5's reached the top's first whole run in 1 h 36 min, with CI runs beside it for part of the time.
 
 ## Documents
 
 - `doc/spec.rst`: the specification, with function, architecture, latencies, partition buses, clocks, floorplan, port budgets and the final outline.
 - `doc/interface.rst`: ports, registers, resets and the order of colliding requests.
 - `doc/top_floorplan.rst`: the top's outline, channels, service channel, power grid and their derivation.
-- `doc/bus_plan.rst`: the buses and service nets between the strip and the partitions, with the tables from the build of release 1.3.
+- `doc/bus_plan.rst`: the buses and service nets between the strip and the partitions, with the tables from the build of release 1.5.
 - `doc/integration.rst`: what chip integration needs, with the open items.
-- `doc/design_review.rst`: the review findings and the tests that cover them, among them the review of the top's second outline and the reviews of releases 1.1 and 1.2, with what release 1.3 did about the latter.
-- `runs/`: the record of the runs that decided something (`runs/index.rst`), among them the releases (`runs/release_1_4.rst`, the attempts at a release 1.4 that was not made, `runs/release_1_3.rst` with its development runs, two attempts, release runs, a before-and-after table against release 1.2 and the trials at the register spread, `runs/release_1_2.rst` with its six attempts, `runs/release_1_1.rst`, `runs/release_1_0.rst`), the clock spine of repeaters (`runs/top_clock_spine.rst`), the partition's fixed bus registers (`runs/part_bus_registers.rst`), the top's last setup misses (`runs/top_rtl_closure.rst`), the tries at the new outline (`runs/top_outline.rst`), the sign-off runs (`runs/signoff_verdicts.rst`) and `runs/signoff.csv`, written by `signoff run --record`.
+- `doc/design_review.rst`: the review findings and the tests that cover them, among them the review of the top's second outline, the reviews of releases 1.1 and 1.2 with what release 1.3 did about the latter, and the faults at the ports that release 1.5 mends.
+- `runs/`: the record of the runs that decided something (`runs/index.rst`), among them the releases (`runs/release_1_5.rst` with its build, the top's ECO run again, the project's checks, release runs, mutants and a before-and-after table against release 1.3, `runs/release_1_4.rst`, the attempts at a release 1.4 that was not made, `runs/release_1_3.rst` with its development runs, two attempts, release runs, a before-and-after table against release 1.2 and the trials at the register spread, `runs/release_1_2.rst` with its six attempts, `runs/release_1_1.rst`, `runs/release_1_0.rst`), the clock spine of repeaters (`runs/top_clock_spine.rst`), the partition's fixed bus registers (`runs/part_bus_registers.rst`), the top's last setup misses (`runs/top_rtl_closure.rst`), the tries at the new outline (`runs/top_outline.rst`), the sign-off runs (`runs/signoff_verdicts.rst`) and `runs/signoff.csv`, written by `signoff run --record`.
 
 ## Closed and open
 
-Closed in release 1.3: both levels signed off in release runs of a release made by one uninterrupted `make signoff`; the phase loop's proof gives the same verdict in every folder and under every hash seed tried; the routed and extracted top within 5% of the period before its ECO (setup +0.173 ns against the bound of -0.376 ns), and its ECO in two rounds at a setup margin whose reason `flow/top.mk` gives; the register file's read off the clock-domain crossing; the readout's skid case reached by a committed test.
+Closed in release 1.5: the three faults at the ports, each with a test that fails on the RTL before the mend; both levels signed off in release runs on one layout of the mended RTL; a global route of the top whose overflow of 2 leaves detailed routing at 0 violations by itself; the top's register spread within the specification's 0.20 ns at the fast corner. Closed in release 1.3 and held since: the phase loop's proof gives the same verdict in every folder and under every hash seed tried; the routed and extracted top within 5% of the period before its ECO (setup +0.404 ns in release 1.5, against the bound of -0.376 ns), and its ECO in two rounds at a setup margin whose reason `flow/top.mk` gives; the register file's read off the clock-domain crossing; the readout's skid case reached by a committed test.
 
 Open, each with its best figure and what limits it; nothing stands in `signoff/pending`, and no row's reason starts with `tool:`, since sign-off does not judge these:
 
-- The top's own registers spread 0.407 ns at the slow corner and 0.213 ns at the fast corner in flat timing of the release build, over the specification's 0.30 and 0.20 ns (`make clock-spread` fails). Three plans: release 1.2's band buffers after the tree (0.743 and 0.437 ns); band roots trimmed at the tree's step, in the release (0.407 and 0.213 ns); and the trims placed again on global routes (`TOP_CLOCK_RETRIM`, off by default), whose development top read 0.270 and 0.145 ns in flat timing of its routed layout before its ECO, within the bound, but whose detailed routing stopped at its limit with 31 violations over the lower code SRAM. What limits it: the trims of the tree's step are made on placement estimates, which read band w's deeper tree 0.25 ns early (`runs/release_1_3.rst`, The spread of the top's registers).
-- A global route without overflow: 12 in the release (Metal4 11, TopMetal1 1), at the code SRAMs' pin edges. Three plans over the code SRAMs: halving TopMetal1 reached 0 but detailed routing stalled at 38 violations; a closure over the lower SRAM only left 5 and 203; the closure with 100 congestion iterations leaves 12 and routes, and is kept (`runs/top_route.rst`).
-- The partition's entry paths: `make check-entry-paths` reads 36 violations on the release partition, the routed wire from `phase_in[4]` to its register 401.5 um against 200 um, with 7 bus registers left PLACED by antenna repair and 3 resized. Two plans were tried in trial builds that are not on the main branch. A slot beside each entry register met the bound (108.9 um) but failed its whole run on the parasitics of one net and lost 0.148 ns of setup. Bus inputs without port buffers met it too (178.7 um at most, every bus register fixed) and leave one violation, `smp_q[0]` sized up to `sg13g2_sdfrbpq_2` by a repair; its first run failed sign-off's port buffer check on `rst_n` and `part_index`; a second run that buffers the inputs outside the buses read `SIGNOFF PASS corr_part: 29 passed` with setup +0.249 ns and hold +0.023 ns (release +0.334 and +0.065 ns), still with `smp_q[0]` sized up by a repair after the tree, and no top was built on it (`runs/part_bus_registers.rst`, Entry paths beside their pins and Second plan). The third plan adds to the second that every repair keeps the bus registers at their masters; in release 1.4's attempt 2 it read 0 violations and signed off the partition (setup +0.108 ns), but the top built on it ended its ECO at setup -0.213 ns, so it is not in the flow (`runs/part_bus_registers.rst`, Third plan; `runs/release_1_4.rst`). What limits it: the top's flow, whose global placement diverges and goes back to an earlier iteration, and which landed on a denser state with this partition's timing views. So neither `make ci` nor `make signoff` runs the check.
-- The top's detailed routing stops at its limit with 2 violations over the lower code SRAM, which the ECO's first round routes; release 1.2's reached 0 by itself.
+- The top's own registers spread 0.363 ns at the slow corner and 0.162 ns at the fast corner in flat timing of the release build, over the specification's 0.30 ns at the slow corner (`make clock-spread` fails). Three plans: release 1.2's band buffers after the tree (0.743 and 0.437 ns); band roots trimmed at the tree's step, in releases 1.3 (0.407 and 0.213 ns) and 1.5; and the trims placed again on global routes (`TOP_CLOCK_RETRIM`, off by default), whose development top read 0.270 and 0.145 ns in flat timing of its routed layout before its ECO, within the bound, but whose detailed routing stopped at its limit with 31 violations over the lower code SRAM. What limits it: the trims of the tree's step are made on placement estimates, which read band w's deeper tree 0.25 ns early (`runs/release_1_3.rst`, The spread of the top's registers).
+- A global route without overflow: 2 in release 1.5, both on TopMetal1, and 12 in release 1.3 (Metal4 11, TopMetal1 1), at the code SRAMs' pin edges. Three plans over the code SRAMs: halving TopMetal1 reached 0 but detailed routing stalled at 38 violations; a closure over the lower SRAM only left 5 and 203; the closure with 100 congestion iterations is kept (`runs/top_route.rst`). Its overflow follows the top's global placement, which diverges (Known weaknesses).
+- The partition's entry paths: `make check-entry-paths` reads 31 violations on the release partition, the routed wire from `ctl_in[18]` to its register 304.3 um against 200 um, with bus registers left PLACED by antenna repair and three resized (36 violations and 401.5 um in release 1.3). Two plans were tried in trial builds that are not on the main branch. A slot beside each entry register met the bound (108.9 um) but failed its whole run on the parasitics of one net and lost 0.148 ns of setup. Bus inputs without port buffers met it too (178.7 um at most, every bus register fixed) and leave one violation, `smp_q[0]` sized up to `sg13g2_sdfrbpq_2` by a repair; a second run that buffers the inputs outside the buses read `SIGNOFF PASS corr_part: 29 passed` with setup +0.249 ns and hold +0.023 ns, and no top was built on it (`runs/part_bus_registers.rst`, Entry paths beside their pins and Second plan). The third plan adds to the second that every repair keeps the bus registers at their masters; in release 1.4's attempt 2 it read 0 violations and signed off the partition (setup +0.108 ns), but the top built on it ended its ECO at setup -0.213 ns, so it is not in the flow (`runs/part_bus_registers.rst`, Third plan; `runs/release_1_4.rst`). What limits it: the top's flow, whose global placement diverges and goes back to an earlier iteration, and which landed on a denser state with that partition's timing views. So neither `make ci` nor `make signoff` runs the check.
 
 ## Known weaknesses and what was not run
 
-- The top's global placement diverges (`GPL-0324`) and goes back to an earlier iteration, in release 1.3's build (overflow 0.199) and in release 1.4's attempt 2 (0.224). From there that attempt's top, with the same partition LEF and other timing views, differed from release 1.3's: global routing overflowed by 165 rather than 12, and the ECO ended at setup -0.213 ns on the phase loop's CORDIC, which leaves a few tenths of a nanosecond in the period (`runs/release_1_4.rst`, What limits the plan). A top rebuilt on another partition may not close.
+- The top's global placement diverges (`GPL-0324`) and goes back to an earlier iteration, in release 1.3's build (overflow 0.199), in release 1.4's attempt 2 (0.224) and in release 1.5's (0.195). From there release 1.4's top, with the same partition LEF and other timing views, overflowed global routing by 165 and ended its ECO at setup -0.213 ns, while release 1.5's overflowed by 2 and signed off at +0.660 ns (`runs/release_1_4.rst`, What limits the plan). A top rebuilt on another partition may not close.
+- Release 1.5's layout is not the product of one uninterrupted `make signoff`: its top's ECO stage, whole run and the project's checks were run again in the same build after a fix to the ECO's edits and to the utilization check's scan rule (`runs/release_1_5.rst`). The checkout of that build was moved to the fix while the top's first whole run was still running, and that run's verdict is used for nothing.
+- The partition at LAGS 32 is checked by `make bench-lags` alone. Sign-off's bench, gate-level simulation, coverage and mutants run at LAGS 24, at which the profile bank's held write never occurs, so sign-off's coverage of the partition leaves those 4 lines out (98.7% of lines and branches) and no netlist at LAGS 32 is simulated.
 
-- The ECO's router ended both of its rounds with `eco: 2 routing violations at the end` (two Metal5 shorts of one net with the supply stripes over the lower code SRAM, by its last report), while sign-off's routing check, on the database that the ECO wrote, finds 0 violations and 0 shorts, and the net's wire holds no Metal5 piece there. Why the two differ was not found. The ECO does not count routing violations when it picks its best round (`flow/common/eco.tcl`), so a round with real ones would be left to sign-off to find.
-- Setup margin at the top is +0.284 ns at the slow corner in sign-off, and +0.091 ns in flat timing with the kit's later cell Liberty, on the phase loop's CORDIC, about 4 ns of cells, which the kit's cells read about 0.19 ns slower (`runs/release_1_3.rst`, attempt 1).
-- Hold at the fast corner is +0.052 ns in sign-off and +0.032 ns inside the block in flat timing with the kit's later cell Liberty.
-- The mirrored branches of the spine match only while the router puts their segments on the same layers. In the release the partition pins arrive 0.071 ns apart at the slow corner, within the 0.107 ns budget but above release 1.2's 0.048 ns, because the branches' segments lie on different layers. The strip's registers are balanced against the partitions on the placement estimate of the spine (chapter Design review, S2 and S3).
-- The partition's timing views give only the maximum clock-to-output, so the top's view-based sign-off reads hold from P0 to the top better than flat timing does (chapter Design review, S8). In the release build flat timing reads that hold at +0.119 ns at the fast corner, and +0.082 ns with the kit's cell Liberty.
-- A stricter copy of the kit's antenna deck, which credits a diode only where the metal up to the layer being judged already joins it to the gate, is not part of sign-off or of `make signoff`, and was not run on release 1.3's build. On release 1.2's build it found 0 items in the partition and 0 in the top; on release 1.2's attempt 4 top it had found one gate at a ratio of 200.7 against 200, within the 220 that `signoff help closing` lets stand (`runs/release_1_2.rst`, Probes on the release build).
+- In release 1.3's build the ECO's router ended both of its rounds with `eco: 2 routing violations at the end` (two Metal5 shorts of one net with the supply stripes over the lower code SRAM, by its last report), while sign-off's routing check, on the database that the ECO wrote, found 0 violations and 0 shorts, and the net's wire held no Metal5 piece there. Why the two differ was not found. Release 1.5's ECO rounds ended with 0. The ECO does not count routing violations when it picks its best round (`flow/common/eco.tcl`), so a round with real ones would be left to sign-off to find.
+- Setup margin is +0.345 ns at the partition and +0.660 ns at the top at the slow corner in sign-off, and +0.176 ns inside the block in flat timing with the kit's later cell Liberty, whose cells are 3 to 6% slower (`runs/release_1_3.rst`, attempt 1).
+- Hold at the fast corner is +0.057 ns in sign-off and +0.037 ns inside the block in flat timing with the kit's later cell Liberty.
+- The mirrored branches of the spine match only while the router puts their segments on the same layers. In release 1.5 the partition pins arrive 0.052 ns apart at the slow corner (0.071 ns in release 1.3, 0.048 ns in release 1.2), within the 0.107 ns budget. The strip's registers are balanced against the partitions on the placement estimate of the spine (chapter Design review, S2 and S3).
+- The partition's timing views give only the maximum clock-to-output, so the top's view-based sign-off reads hold from P0 to the top better than flat timing does (chapter Design review, S8). In release 1.5's build flat timing reads that hold at +0.111 ns at the fast corner, and +0.072 ns with the kit's cell Liberty.
+- A stricter copy of the kit's antenna deck, which credits a diode only where the metal up to the layer being judged already joins it to the gate, is not part of sign-off or of `make signoff`, and was not run on the builds of releases 1.3 and 1.5. On release 1.2's build it found 0 items in the partition and 0 in the top; on release 1.2's attempt 4 top it had found one gate at a ratio of 200.7 against 200, within the 220 that `signoff help closing` lets stand (`runs/release_1_2.rst`, Probes on the release build).
 - The readout's skid case (the port word taken while the skid register is empty, a word arriving in the next cycle) is reached by bench run `stream` from release 1.3 on; release 1.2's bench does not reach it.
 - PIXELS and DROPPED count a pixel one clk cycle after its event (Interface, DROPPED, PIXELS and PEAK).
 - The flops of one register share a reset tie, up to 8 a tie (`flow/corr_top/ties.tcl`); the partition keeps one tie a flop.
-- The top's mutants reach 27 of 30 with bench run `gates`, which holds `test_mode` high during normal operation. Survivors 8, 13 and 22 and control survivor 102 cannot show at the top's ports (reset flushes `send_d`; the reset select changes only the two cycles after release while the inputs are idle; the extra profile read in a first segment is never written back; one partition's reset released a cycle early while idle). The partition's own bench catches 29 of 30; survivor 26 (`magnitude_valid` without reset) only reloads the peak tracker's best word, which the next pixel replaces, and control survivor 106 gives the rotator the same direction bits (`runs/bench_spec_values.rst`).
+- The top's mutants reach 27 of 30 with bench run `gates`, which holds `test_mode` high during normal operation. Survivors 9, 13 and 23 and control survivor 103 cannot show at the top's ports (reset flushes `send_d`; the reset select changes only the two cycles after release while the inputs are idle; the extra profile read in a first segment is never written back; one partition's reset released a cycle early while idle). The partition's own bench catches 29 of 30 and 17 of 20 control mutants. Survivor 27 (`magnitude_valid` without reset) only reloads the peak tracker's best word, which the next pixel replaces. Control survivor 108 advances the rotator's angle a cycle late, after each pair's direction bits are written from it, so the bits are the same. Control survivors 100 and 102 reload the peak registers every cycle, which changes no output at LAGS 24 under the bus contract, since the next write comes after every own peak has been sent; `make bench-lags` fails on them at LAGS 32 (`runs/release_1_5.rst`, Mutants).
 - The partition flow reads the kit's cell Liberty (revision 0.1.4), the sign-off the platform's (0.1.3), so the partition closes against the slower one.
 - The phase loop's equivalence is proved for LAGS 24 only, RTL against RTL (`runs/phase_loop_equivalence.rst`); `make ci` does not run it. In release 1.2's proof the verdict depended on the sources' folder (R1); release 1.3's does not.
 - The request fields' one-period bound rests on two simulation assertions in `register_file.v`, which run in the RTL benches only, not on the netlists.

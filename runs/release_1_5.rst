@@ -9,6 +9,16 @@ Release 1.5 mends three faults at the ports of release 1.3 and carries them thro
 
 The RTL is that of commit ``53bbc6c``. Tests that fail on the RTL of ``e2db65a`` and pass on it came with ``c3acc4c``, ``d6283e7`` and ``1cbf7d0`` (top bench run ``resets``, and ``make bench-lags`` at LAGS 32). The layout was built by ``make signoff`` from a clean checkout of ``53bbc6c``, and the top's ECO stage was run again in the same build at ``33914d7``, whose only change to the flow buffers the top's unbuffered inputs in the ECO. Release 1.5 is the commit that adds this build's ``runs/signoff.csv`` to ``1cbf7d0``.
 
+Tests of the faults
+-------------------
+
+Each test was run on the RTL of ``e2db65a`` and on that of ``53bbc6c``, with the simulator and options of the sign-off bench:
+
+- Bench run ``resets`` with the bench of ``1cbf7d0``: ``BENCH PASS`` on ``53bbc6c``. On ``e2db65a`` the sweep of ``rst_n`` after the acknowledge fails from its trial 5 (``read of ID after the cut acknowledge gave 0x00000000``, ``reg_ack rose with no request``, ``reg_ack fell while reg_req was held``) until the bench's limit of 12 failures. With that sweep left out, the host reset sweep fails on ``e2db65a`` at ``request_fields_settled_at_execute``, the RTL's own checker, and, with the checker compiled out, on the ports (``trial 16: CONFIG is 0x00000000 after host_rst_n in a write of THRESHOLD``, ``trial 20: THRESHOLD is 0x005a9bf5, the write taken by the clk side 1.3 ns before host_rst_n was lost``).
+- ``make bench-lags``: ``BENCH PASS`` on ``53bbc6c``, and on ``e2db65a`` 24 of its 37 runs fail (``BENCH FAIL spacing: 24 mismatches``, exit status 2). The failing runs are the odd spacings 65 to 75 in each of the four groups. Every even spacing and 77 pass there.
+
+In the sweep of ``rst_n`` after the acknowledge, THRESHOLD has a single legal value in only 2 of the 40 trials, because a second execution of a write whose acknowledge was given is allowed. The read of ID and the handshake monitor are what catch the fault. The sweeps time the host's requests against the clk edges at the nominal periods of 20 and 7.518 ns, and at other periods their phases would not be spread evenly.
+
 Release build
 -------------
 

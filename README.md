@@ -134,4 +134,5 @@ Open, each with its best figure and what limits it; nothing stands in `signoff/p
 - The top's mutants reach 27 of 30 with bench run `gates`, which holds `test_mode` high during normal operation. Survivors 9, 13 and 23 and control survivor 103 cannot show at the top's ports (reset flushes `send_d`; the reset select changes only the two cycles after release while the inputs are idle; the extra profile read in a first segment is never written back; one partition's reset released a cycle early while idle). The partition's own bench catches 29 of 30 and 17 of 20 control mutants. Survivor 27 (`magnitude_valid` without reset) only reloads the peak tracker's best word, which the next pixel replaces. Control survivor 108 advances the rotator's angle a cycle late, after each pair's direction bits are written from it, so the bits are the same. Control survivors 100 and 102 reload the peak registers every cycle, which changes no output at LAGS 24 under the bus contract, since the next write comes after every own peak has been sent; `make bench-lags` fails on them at LAGS 32 (`runs/release_1_5.rst`, Mutants).
 - The partition flow reads the kit's cell Liberty (revision 0.1.4), the sign-off the platform's (0.1.3), so the partition closes against the slower one.
 - The phase loop's equivalence is proved for LAGS 24 only, RTL against RTL (`runs/phase_loop_equivalence.rst`); `make ci` does not run it. In release 1.2's proof the verdict depended on the sources' folder (R1); release 1.3's does not.
+- The register port's reset tests time the host's requests against the clk edges at the nominal periods (20 and 7.518 ns), and at other periods their phases would not be spread evenly. In the sweep of `rst_n` after the acknowledge, THRESHOLD has a single legal value in only 2 of 40 trials, so the read of ID and the handshake monitor carry that test (`runs/release_1_5.rst`, Tests of the faults).
 - The request fields' one-period bound rests on two simulation assertions in `register_file.v`, which run in the RTL benches only, not on the netlists.

@@ -91,7 +91,7 @@ On the same build, in the same script, after the top's whole run:
 - The top's own registers spread 0.363 ns at the slow corner and 0.162 ns at the fast corner, against the specification's 0.30 and 0.20 ns. The fast corner is within its bound, and the slow corner is not (Closed and open in the README).
 - ``make latency-synth latency-final``: ADC pins to the accumulators 8 cycles in every partition, segment end to the new phase in all four 15 cycles.
 - ``make fourstate-final``: no control output unknown after reset on the final netlists.
-- ``make utilization`` first failed the scan rule of ``scripts/check_floorplan_top.py`` on ``u_register_port.host_ready`` (``FAIL  first stage u_register_port.host_ready$_DFF_PN0_ shifts straight into its second stage and ends no chain``). The check took every flop whose data comes from a tie for a reset synchronizer's first stage, and ``host_ready`` is such a flop that feeds only the register port's logic. Commit ``0a314ba`` counts a tie-fed flop as a first stage only when a flop of its domain takes its output on ``D``. The build's checkout was moved to it and ``make utilization equiv-phase-loop`` ran from 02:48:53: 0 violations in both checks, the four real first stages still listed and checked, partition 52.2% of the core at the floorplan (61.1% finished, fill left out), top 52.8% of its own area (60.0% finished).
+- ``make utilization`` first failed the scan rule of ``scripts/check_floorplan_top.py`` on ``u_register_port.host_ready`` (``FAIL  first stage u_register_port.host_ready$_DFF_PN0_ shifts straight into its second stage and ends no chain``). The check took every flop whose data comes from a tie for a reset synchronizer's first stage, and ``host_ready`` is such a flop that feeds only the register port's logic. Commit ``0a314ba`` counts a tie-fed flop as a first stage only when a flop of its domain takes its output on ``D``. The build's checkout was moved to it and ``make utilization equiv-phase-loop`` ran from 02:48:53: 0 violations in both checks, the four real first stages still listed and checked (on a copy of the final top whose chain 2 was rewired to skip ``u_reset_sync``'s second stage, the fixed check fails that first stage's rule, the chain's and the every-flop rule, 3 violations), partition 52.2% of the core at the floorplan (61.1% finished, fill left out), top 52.8% of its own area (60.0% finished).
 - ``make equiv-phase-loop``: ``EQUIV PASS phase_loop: 37 of 37 partitions proven against 24ae31d in 458 s``.
 - Beside these, ``make check-entry-paths`` on the final partition: 31 violations, the longest routed wire 304.3 um (``ctl_in[18]``), against 36 and 401.5 um in release 1.3. It stays open.
 

@@ -157,7 +157,7 @@ Run, segments and pixels
 
 The ADC word that carries the run's starting ``adc_sync`` (see CTRL) is chip pair 0 of the code period, and its period starts there. ``adc_sync`` must then be 1 exactly at every period start. The block keeps its own count of the period, so a wrong or missing sync only sets ``sync_error``.
 
-Segment 0 of the run begins with chip 128 (64 cycles after the starting sync), so that every lag, the farthest (4 x LAGS - 1) included, correlates against code chips of the run alone. Segment s covers chips 128(s + 1) to 128(s + 1) + 127. Pixel j is made of segments jS to jS + S - 1, where S is the number of segments per pixel. A segment ends at the clk edge 3 cycles after the one that captures its last ADC word (4 cycles before edge 0 of the specification's latency tables). A pixel ends at its last segment's end, and the next pixel begins there.
+Segment 0 of the run begins with chip 128 (64 cycles after the starting sync), so that every lag, the farthest (4 x LAGS - 1) included, correlates against code chips of the run alone. Segment s covers chips 128(s + 1) to 128(s + 1) + 127. Pixel j is made of segments jS to jS + S - 1, where S is the number of segments per pixel. A segment ends at the clk edge 3 cycles after the one that captures its last ADC word (4 cycles before edge 0 of the specification's latency tables). Segment 0 begins at the clk edge 3 cycles after the one that captures the lead-in's last word, 66 cycles after the starting sync is captured. A pixel ends at its last segment's end, and the next pixel begins there.
 
 Banks and delivery
 ------------------
@@ -195,12 +195,12 @@ Resets
 ``rst_n`` resets the clk domain, which is everything except the host side of the register port. ``host_rst_n`` resets the host side. Each is asserted asynchronously and released through a two-stage synchronizer on its own clock. During scan shift (``test_mode`` at 1) both synchronizers pass their reset input straight through.
 
 ``rst_n`` alone
-    Every run, bank, counter and register of the clk domain returns to its reset value. Code RAM and profile RAM contents are kept. ``prof_valid`` is 0. A host request held across the reset is executed once after the reset ends. ``reg_ack`` is never driven by ``rst_n``. Once ``reg_ack`` has risen it stays 1 until the host has dropped ``reg_req`` and the clk side has seen the request fall, even if the clk side's acknowledge was cleared by the reset in between, and it then falls once. No acknowledge rises without a request. The request to the clk side falls when the acknowledge is seen, so a reset after that finds it low. A reset in the few cycles between the acknowledge and its being seen may leave the request high as the clk side leaves reset, and the access is then executed a second time without a second acknowledge, which changes nothing because no register has a side effect on read and a repeated write stores the same value. The read data register of the clk side has no reset, so a read acknowledged before the reset still returns its data.
+    Every run, bank, counter and register of the clk domain returns to its reset value. Code RAM and profile RAM contents are kept. ``prof_valid`` is 0. A host request held across the reset is executed once after the reset ends. ``reg_ack`` is never driven by ``rst_n``. Once ``reg_ack`` has risen it stays 1 until the host has dropped ``reg_req`` and the clk side's acknowledge has fallen, which a reset also makes it do, and it then falls once. No acknowledge rises without a request. The request to the clk side falls when the acknowledge is seen, so a reset after that finds it low. A reset in the few cycles between the acknowledge and its being seen may leave the request high as the clk side leaves reset, and the access is then executed a second time without a second acknowledge, which changes nothing because no register has a side effect on read and a repeated write stores the same value. The read data register of the clk side has no reset, so a read acknowledged before the reset still returns its data.
 
 ``host_rst_n`` alone
     ``reg_ack`` and ``reg_rdata`` go to 0 and the host-side request register is cleared. The clk side sees the request fall and completes the access in progress, if any, without acknowledging it again. The held request fields have no reset and load only when the host side takes a new request after the reset, so neither the reset nor what the host drives on the bus during it changes them while the clk side samples them.
 
 Minimum length
-    ``rst_n`` must be held low for at least 4 clk cycles. ``host_rst_n`` must be held low for at least 4 host_clk cycles. The first access may start in the first host_clk cycle after ``host_rst_n`` is released. After ``rst_n`` is released, an access that arrives in the first cycle is held until the clk side leaves reset, 2 clk cycles later.
+    ``rst_n`` must be held low for at least 4 clk cycles. ``host_rst_n`` must be held low for at least 4 host_clk cycles. The first access may start in the first host_clk cycle after ``host_rst_n`` is released. Its request is registered no earlier than the fourth host_clk edge after the release. After ``rst_n`` is released, an access that arrives in the first cycle is held until the clk side leaves reset, 2 clk cycles later.
 
 While the clk domain is in reset, ``prof_valid`` is 0 and ``reg_ack`` is not given for a new request.

@@ -8,7 +8,7 @@ The routed top of release 1.5 (`runs/corr_top_layout.png`, from the GDS of its E
 
 ## Release 1.5
 
-Both levels are signed off. Release 1.5 is commit `e819dd7` (`runs/release_1_5.rst`). Its layout was built from a clean checkout of `53bbc6c` beside the lock, with `build/` linked to an empty folder and an empty `HOME`:
+Release 1.5 is not signed off as the requirements define it (Verification and sign-off: one `make signoff` from a clean checkout that reads `SIGNOFF PASS` at every level, with the project's checks passing). Its one `make signoff` failed the top's whole run, and the top that then passed was rebuilt from its ECO stage with the flow of a later commit in the same build, as told below. Release 1.5 is commit `e819dd7` (`runs/release_1_5.rst`). Its layout was built from a clean checkout of `53bbc6c` beside the lock, with `build/` linked to an empty folder and an empty `HOME`:
 
     env -i PATH=... PDK_ROOT=... FLOW_HOME=... PYTHON_EXE=... HOME=<empty folder> \
         make signoff NUM_CORES=8 TOP_CORES=6 SIGNOFF_RECORD=--record
@@ -37,7 +37,7 @@ Release 1.0 (commit `24ae31d`, `runs/release_1_0.rst`) signed off the partition 
 
 ## Targets and results
 
-Figures name the run that gave them; run records are in `runs/`. Every figure in this table is of release 1.5 (commit `e819dd7`). "Release run" means `signoff run --release` on the build of release 1.5, and "release build" that build (`runs/release_1_5.rst`).
+Figures name the run that gave them; run records are in `runs/`. Every figure in this table is of release 1.5 (commit `e819dd7`), which is not signed off as the requirements define it (see Release 1.5). "Release run" means `signoff run --release` on the build of release 1.5, and "release build" that build (`runs/release_1_5.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|

@@ -92,7 +92,7 @@ scan_out[0]    451.92 To the next partition's ``scan_in[0]``, from P3 to the top
 scan_out[1]    454.44 Alike for chain 1
 ============== ====== ====================================================================================
 
-The clock spine is a tree of buffers from a root buffer beside the ``clk`` port up the service channel: a trunk of repeaters to a hub at the partitions' mid-height, and two mirrored branches from there, each with a tap buffer one row below a partition's ``clk`` pin that drives that pin alone (Top-level floorplan, Clock spine). On the routed top of release 1.5 flat timing reads 1.625, 1.664, 1.612 and 1.612 ns (pin means, P0 to P3) at the four pins at the slow corner, within 0.052 ns, and within 0.023 ns at the fast corner, against the 0.107 ns of the port budgets (``runs/release_1_5.rst``). P1's pin is the latest. Release 1.3's pins lay within 0.071 and 0.032 ns, release 1.2's within 0.048 and 0.020 ns. Every crossing meets setup and hold (see Tables). The spine of release 1.1 was one net, which detailed routing put on Metal4 and Metal2, and its pins arrived 0.312 ns apart at the slow corner.
+The clock spine is a tree of buffers from a root buffer beside the ``clk`` port up the service channel: a trunk of repeaters to a hub at the partitions' mid-height, and two mirrored branches from there, each with a tap buffer one row below a partition's ``clk`` pin that drives that pin alone (Top-level floorplan, Clock spine). On the routed top of release 1.6 flat timing reads 1.625, 1.664, 1.612 and 1.612 ns (pin means, P0 to P3) at the four pins at the slow corner, within 0.052 ns, and within 0.023 ns at the fast corner, against the 0.107 ns of the port budgets (``runs/release_1_6.rst``). P1's pin is the latest. Release 1.3's pins lay within 0.071 and 0.032 ns, release 1.2's within 0.048 and 0.020 ns. Every crossing meets setup and hold (see Tables). The spine of release 1.1 was one net, which detailed routing put on Metal4 and Metal2, and its pins arrived 0.312 ns apart at the slow corner.
 
 Timing-driven placement buffers a long net along its straight line, which took the scan nets of P0 and P3 across the partitions, since their ports are at the east end of the south edge. Those buffers are removed after global placement, and a buf_4 at the foot of the service channel turns each such net there, so that design repair buffers it along the strip and up the channel. ``rst_n``, ``scan_en`` and ``test_mode``, which also reach the strip's own cells, are buffered by design repair. The service nets run on Metal2 to Metal5 under the channel's TopMetal1 stripes. A tie cell that drives a west pin is placed beside that pin. Repeaters and wire of each service net are listed by ``make bus-plan``.
 
@@ -105,7 +105,7 @@ Tables
 
 ``make bus-plan-slack`` adds the slack per hop. It runs OpenSTA once for each mode and corner (func and shift, slow and fast) on the netlists and extraction of the whole sign-off runs, reading the top's SDC of the mode as flat timing does.
 
-The tables below were written by ``make bus-plan`` and ``make bus-plan-slack`` (``scripts/bus_plan.sh``, ``scripts/bus_plan.py``, ``scripts/bus_plan_slack.tcl`` and ``scripts/bus_plan_tables.py``) on the build of release 1.5 (commit ``e819dd7``, ``runs/release_1_5.rst``): the top's and the partition's ECO databases, and for slack the netlists and extraction of their whole sign-off runs with the platform's cell Liberty. They are generated and copied here unchanged from ``build/handoff/bus_plan_tables.rst``; run the two targets again to regenerate them.
+The tables below were written by ``make bus-plan`` and ``make bus-plan-slack`` (``scripts/bus_plan.sh``, ``scripts/bus_plan.py``, ``scripts/bus_plan_slack.tcl`` and ``scripts/bus_plan_tables.py``) on the build of release 1.6 (commit ``f7480da``, ``runs/release_1_6.rst``): the top's and the partition's ECO databases, and for slack the netlists and extraction of their whole sign-off runs with the platform's cell Liberty. They are generated and copied here unchanged from ``build/handoff/bus_plan_tables.rst``; run the two targets again to regenerate them.
 
 .. bus plan of build/corr_top/results/ihp-sg13g2/corr_top/eco/6_final.odb
 

@@ -90,7 +90,7 @@ The top has 57 pairs (k = 0 to 56). ``make power-sources`` writes the feed point
 
 Inside the top, the straps are the only shapes over a partition. They are joined to the partition's TopMetal1 supply stripes (2.2 um wide, 75.6 um apart for each net, VSS at x 42.6 + 75.6 n and VDD at x 80.4 + 75.6 n in partition coordinates) by the top's macro grid. The partition is fed at those crossings, which are its sign-off sources.
 
-Each level is held to a static IR drop of 1.5% of the supply on each rail by its sign-off configuration, with the supply ideal at the feed points. The measured drops, from the release runs on the build of release 1.5 (``runs/release_1_5.rst``), are:
+Each level is held to a static IR drop of 1.5% of the supply on each rail by its sign-off configuration, with the supply ideal at the feed points. The measured drops, from the release runs on the build of release 1.6 (``runs/release_1_6.rst``), are:
 
 ========= ==================== ====================
 Level     VDD                  VSS
@@ -109,9 +109,9 @@ clk          clk       7.518 ns     40 ns         3.135 ns slow, 1.980 ns typica
 host_clk     host_clk  20 ns        40 ns         0.494 ns slow, 0.311 ns typical, 0.208 ns fast
 ============ ========= ============ ============= =======================================
 
-The arrivals are the sign-off's figures ``clock_arrival_clk_func_*`` and ``clock_arrival_host_clk_func_*`` of the top's release run on the build of release 1.5 (``runs/release_1_5.rst``). The two clocks are asynchronous. The register port crosses between them by a four-phase handshake, and its crossings are bounded in the constraints rather than timed (Correlator specification, Clocks, modes and resets).
+The arrivals are the sign-off's figures ``clock_arrival_clk_func_*`` and ``clock_arrival_host_clk_func_*`` of the top's release run on the build of release 1.6 (``runs/release_1_6.rst``). The two clocks are asynchronous. The register port crosses between them by a four-phase handshake, and its crossings are bounded in the constraints rather than timed (Correlator specification, Clocks, modes and resets).
 
-Every view is written with its clocks propagated and a source latency of 0, so its arcs count from the clock pin and take in the tree inside the block. The partition's views give the insertion delay from ``clk`` to its registers as the view's clock tree path; the partition's release run on the build of release 1.5 reads the mean arrival at its registers as 1.583 ns slow, 1.009 ns typical and 0.691 ns fast. The top's tree balances the top's own registers against the partitions' registers, that is against the arrival at a partition's ``clk`` pin plus that insertion delay. The spine that feeds the four ``clk`` pins is described in the chapter Top-level floorplan (Clock spine), and flat timing reports the pins' arrivals and their spread on every final top.
+Every view is written with its clocks propagated and a source latency of 0, so its arcs count from the clock pin and take in the tree inside the block. The partition's views give the insertion delay from ``clk`` to its registers as the view's clock tree path; the partition's release run on the build of release 1.6 reads the mean arrival at its registers as 1.583 ns slow, 1.009 ns typical and 0.691 ns fast. The top's tree balances the top's own registers against the partitions' registers, that is against the arrival at a partition's ``clk`` pin plus that insertion delay. The spine that feeds the four ``clk`` pins is described in the chapter Top-level floorplan (Clock spine), and flat timing reports the pins' arrivals and their spread on every final top.
 
 The port delays of both levels count from the register nearest the mean clock arrival of the level's own registers (``at_mean_arrival``). A block that drives a port of the top, or receives one, has to be clocked at about that arrival for the budgets to hold.
 
@@ -158,7 +158,7 @@ The SPEF of each corner is taken from the whole sign-off run where that run read
 Latencies
 ---------
 
-The latency testbench (``tb/latency_tb.sv``, ``make latency``, ``latency-synth`` and ``latency-final``) measures both latencies of the specification at the top's ports, on the RTL, on the synthesized netlists and on the final netlists of the build of release 1.5 (``runs/release_1_5.rst``), the RTL column from ``make latency``, which ``make ci`` runs:
+The latency testbench (``tb/latency_tb.sv``, ``make latency``, ``latency-synth`` and ``latency-final``) measures both latencies of the specification at the top's ports, on the RTL, on the synthesized netlists and on the final netlists of the build of release 1.6 (``runs/release_1_6.rst``), the RTL column from ``make latency``, which ``make ci`` runs:
 
 ============================================== ========== ====== =========== =====
 Latency                                        Limit      RTL    Synthesized Final
@@ -217,7 +217,7 @@ manifest.json               Path, size and SHA-256 of every file, the source of 
                             working tree differed from it
 =========================== ===============================================================
 
-The top's views are written with the partition's views from its flow (``build/corr_part/abstract``), which the top's flow and its sign-off read. On the build of release 1.5 (``runs/release_1_5.rst``), after its release runs, both levels passed (``HANDOFF PASS``): every view was read back at the slow, typical and fast corners in func mode and at the slow corner in shift mode with no warning and no loaded net without parasitics, and the top's SPEF came from its whole sign-off run, which read the same database.
+The top's views are written with the partition's views from its flow (``build/corr_part/abstract``), which the top's flow and its sign-off read. On the build of release 1.6 (``runs/release_1_6.rst``), after its release runs, both levels passed (``HANDOFF PASS``): every view was read back at the slow, typical and fast corners in func mode and at the slow corner in shift mode with no warning and no loaded net without parasitics, and the top's SPEF came from its whole sign-off run, which read the same database.
 
 Open items
 ----------
@@ -225,6 +225,6 @@ Open items
 - Of the 3% of IR drop a rail, the top takes 1.5% from its feed points to the partitions' pins and its own cells, and each partition 1.5% from its pins to its cells. The chip's grid up to the feed points must come on top of that, and the specification leaves no share for it.
 - The views are written from each level's flow constraints, which leave ``scan_en`` free (at the top also ``test_mode`` and ``scan_in``), so that the shift paths are held to the func period. No view is written for shift mode, which is timed by each level's sign-off and by flat timing.
 - The top's views and the sign-off read the platform's copy of the cell Liberty, revision 0.1.3. The kit's later revision is 3 to 6% slower. The partition is closed against the later revision.
-- Both levels are signed off in release 1.5 (commit ``e819dd7``, ``runs/release_1_5.rst``). The top's setup margin is +0.660 ns at the slow corner (+2.035 and +2.567 ns at the typical and fast corners), the partition's +0.345 ns, and the block's +0.176 ns in flat timing with the kit's later cell Liberty; hold is +0.057 ns at the fast corner (+0.037 ns inside the block in flat timing with the kit's Liberty).
-- The four partitions' ``clk`` pins arrive within 0.052 ns at the slow corner (1.612 to 1.664 ns, P2 and P3 first, P1 last) and 0.023 ns at the fast corner on the build of release 1.5, against the 0.107 ns that the port budgets leave for wire and clock difference. The top's own registers spread 0.363 ns at the slow corner and 0.162 ns at the fast corner, over the specification's 0.30 ns at the slow corner and within its 0.20 ns at the fast corner. In release 1.3 the latest of them were those of band w, the column west of the code SRAMs (``runs/release_1_3.rst``, The spread of the top's registers). Every crossing meets setup and hold in flat timing (``doc/bus_plan.rst``, Tables).
+- Both levels are signed off in release 1.6 (commit ``f7480da``, ``runs/release_1_6.rst``), by one uninterrupted ``make signoff`` of that commit and release runs on its build. The top's setup margin is +0.660 ns at the slow corner (+2.035 and +2.567 ns at the typical and fast corners), the partition's +0.345 ns, and the block's +0.176 ns in flat timing with the kit's later cell Liberty; hold is +0.057 ns at the fast corner (+0.037 ns inside the block in flat timing with the kit's Liberty).
+- The four partitions' ``clk`` pins arrive within 0.052 ns at the slow corner (1.612 to 1.664 ns, P2 and P3 first, P1 last) and 0.023 ns at the fast corner on the build of release 1.6, against the 0.107 ns that the port budgets leave for wire and clock difference. The top's own registers spread 0.363 ns at the slow corner and 0.162 ns at the fast corner, over the specification's 0.30 ns at the slow corner and within its 0.20 ns at the fast corner. In release 1.3 the latest of them were those of band w, the column west of the code SRAMs (``runs/release_1_3.rst``, The spread of the top's registers). Every crossing meets setup and hold in flat timing (``doc/bus_plan.rst``, Tables).
 - The code SRAMs end 1.28 um and the partitions 1.08 um from the top's east die edge, so a neighbour's wells must keep NW.b1 (1.8 um) and NBL.c (3.2 um) from them: integration must leave at least 2 um between the block's outline and any other well.

@@ -85,6 +85,9 @@ release 1.4, attempt 2  corr_top  ECO       -0.213   n/a      +0.056   165      
 release 1.5 partition   corr_part sign-off  +0.345   0.00     +0.067   0         0          61.1%      release_1_5.rst
 release 1.5 top route   corr_top  route     +0.404   n/a      +0.037   2         0          n/a        release_1_5.rst
 release 1.5 top         corr_top  sign-off  +0.660   0.00     +0.057   2         0          52.8% plan release_1_5.rst
+release 1.6 partition   corr_part sign-off  +0.345   0.00     +0.067   0         0          61.1%      release_1_6.rst
+release 1.6 top route   corr_top  route     +0.404   n/a      +0.037   2         0          n/a        release_1_6.rst
+release 1.6 top         corr_top  sign-off  +0.660   0.00     +0.057   2         0          52.8% plan release_1_6.rst
 ======================= ========= ========= ======== ======== ======== ========= ========== ========== ============================
 
 Rows before "partition platform LEF" are of the earlier outline and the partition built with the kit's technology LEF. The top's placements there used partition views made from the partition's clock-tree database at LAGS 24, not yet its final abstract; the top's routed runs used the final views. Top rows after routing: ECO and sign-off slack are extracted (the ECO's own extraction for ECO rows, sign-off's for sign-off rows), and DRC is the router's count. On the run 2 ECO row the KLayout decks found the wells and TopVia1 markers that ECO D removed; on ECO D they found none. ECO B stopped in detailed routing and has no row.
@@ -110,3 +113,5 @@ Release 1.3 (commit ``31e1c3e``): ``make signoff`` in a clean clone of ``7c83d26
 Release 1.4, not made: ``make signoff`` in clean clones beside the lock with ``build/`` empty and an empty ``HOME`` (``release_1_4.rst``). Attempt 2 (commit ``d91ca31``) built the partition of the third plan for the entry paths, whose whole run passed, and stopped in the top's second ECO round; the ECO run again with the fix kept its first round, which the attempt's top row gives (the ECO's own extraction). The entry plan's trial row is the partition's ECO in a trial build of the same files.
 
 Release 1.5 (commit ``e819dd7``): ``make signoff`` in a clean clone of ``53bbc6c`` beside the lock with ``build/`` empty and an empty ``HOME``, which signed off the partition and stopped in the top's whole run on sign-off's port buffer item (``scan_in[3]``); the top's ECO stage, its whole run and the project's checks then ran again in the same build at ``33914d7`` and ``0a314ba``, and ``signoff run --release`` read ``SIGNOFF PASS`` at both levels (30 and 31 passed; ``release_1_5.rst``). The top's route row is the routed and extracted top before its ECO (the ECO's own extraction).
+
+Release 1.6 (commit ``f7480da``): ``make signoff`` in a clean clone of ``f7480da`` beside the lock with ``build/`` empty and an empty ``HOME``, uninterrupted from 04:15:04 to 06:48:36 UTC with exit status 0, then ``signoff run --release`` at both levels from a second clean clone of the same commit (``release_1_6.rst``). The whole runs wrote a ``signoff.csv`` equal to the committed one, and every row equals release 1.5's.

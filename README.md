@@ -2,28 +2,30 @@
 
 `corr_top` is the phase-coded heterodyne correlator of a coherent lidar receiver, in IHP SG13G2 at 133 MHz. It takes eight 8-bit ADC samples a cycle (1.064 GS/s), forms two complex baseband chips a cycle, correlates them against a 256-word code at 96 lags in four instances of one hardened partition `corr_part`, accumulates each pixel's range profile coherently under a decision-directed phase loop, and delivers profiles on a 64-bit valid/ready stream. A register port on its own 50 MHz clock configures it. The block holds ten SRAMs: two code banks at the top and two profile banks in each partition.
 
-![corr_top routed, release 1.5](runs/corr_top_layout.png)
+![corr_top routed, release 1.6](runs/corr_top_layout.png)
 
-The routed top of release 1.5 (`runs/corr_top_layout.png`, from the GDS of its ECO database in the release build): the strip with the code SRAMs at the south and the four partitions stacked north of it. `runs/corr_part_layout.png` shows the routed partition of the same build.
+The routed top of release 1.6 (`runs/corr_top_layout.png`, drawn by `flow/corr_top/picture.py` from the GDS of its ECO database; the release builds of releases 1.5 and 1.6 give the same picture): the strip with the code SRAMs at the south and the four partitions stacked north of it. `runs/corr_part_layout.png` shows the routed partition.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is not signed off as the requirements define it (Verification and sign-off: one `make signoff` from a clean checkout that reads `SIGNOFF PASS` at every level, with the project's checks passing). Its one `make signoff` failed the top's whole run, and the top that then passed was rebuilt from its ECO stage with the flow of a later commit in the same build, as told below. Release 1.5 is commit `e819dd7` (`runs/release_1_5.rst`). Its layout was built from a clean checkout of `53bbc6c` beside the lock, with `build/` linked to an empty folder and an empty `HOME`:
+Both levels are signed off as the requirements define it (Verification and sign-off). Release 1.6 is commit `f7480da` (`runs/release_1_6.rst`). From a clean checkout of it beside the lock, with `build/` linked to an empty folder and an empty `HOME`,
 
     env -i PATH=... PDK_ROOT=... FLOW_HOME=... PYTHON_EXE=... HOME=<empty folder> \
         make signoff NUM_CORES=8 TOP_CORES=6 SIGNOFF_RECORD=--record
 
-That run built both levels from synthesis to GDS and read `SIGNOFF PASS corr_part: 29 passed`, then stopped in the top's whole run on sign-off's port buffer item (`scan_in[3]` reached a scan flop with no cell between). In the same build, at `33914d7`, whose only change to the flow makes the top's ECO buffer such inputs, `make top-eco` ran the top's ECO stage again, and the top's whole run read `SIGNOFF PASS corr_top: 30 passed`. The project's checks of `make signoff` followed on that build: scan shift, flat timing with both cell Liberty revisions, the latency testbench on the synthesized and final netlists, the four-state reset simulation, utilization (after the fix of its scan rule in `0a314ba`) and the phase loop's equivalence proof. No other stage was run again. Release 1.5 adds the build's `runs/signoff.csv` to `0a314ba`, and from a clean checkout of it beside the lock, with `build/` linked to that build, `signoff run --release` read **`SIGNOFF PASS corr_part: 30 passed`** and **`SIGNOFF PASS corr_top: 31 passed`**, the lock and the record compared.
+ran uninterrupted from 04:15:04 to 06:48:36 UTC on 27 December 2026 and exited 0. It built both levels from synthesis to GDS, the ECOs included, read `SIGNOFF PASS corr_part: 29 passed` and `SIGNOFF PASS corr_top: 30 passed`, and passed every project check that it runs: scan shift, flat timing with both cell Liberty revisions, the latency testbench on the synthesized and final netlists, the four-state reset simulation, utilization and the phase loop's equivalence proof. Its whole runs wrote a `runs/signoff.csv` equal to the one committed. From a second clean checkout of `f7480da` beside the lock, with `build/` linked to that build, `signoff run --release` read **`SIGNOFF PASS corr_part: 30 passed`** and **`SIGNOFF PASS corr_top: 31 passed`**, the lock and the record compared.
 
-Release 1.5 mends three faults at the ports of release 1.3 (chapter Design review, R7 and P1). Each has a test that fails on the RTL of `e2db65a` and passes on the RTL of the release:
+The top's route stage read setup +0.404 ns and hold +0.037 ns before its ECO, its global route overflowed by 2, and its detailed routing reached 0 violations by itself. Sign-off reads setup +0.660 ns and hold +0.057 ns at the top, +0.345 and +0.067 ns at the partition. No ECO script or metal change of an earlier release is set aside: the ECO stage and its hooks are those of the main flow.
+
+Release 1.6 has the RTL, constraints, flow, tests and sign-off configurations of release 1.5, and every figure of its build equals that of release 1.5's. Release 1.5 mended three faults at the ports of release 1.3 (chapter Design review, R7 and P1). Each has a test that fails on the RTL of `e2db65a` and passes on the RTL of the release:
 
 - A clk reset just after the register port's acknowledge no longer lets the clk side execute and acknowledge the request again: the request to the clk side falls once the acknowledge is seen, and `reg_ack` is held by the registered `reg_req` until the clk side's acknowledge has fallen. Test: bench run `resets`, 40 trials of `rst_n` 1 to 3 clk cycles after the acknowledge with a host that starts its next access as soon as `reg_ack` falls, and a handshake monitor on every run.
 - A host reset during a write no longer reloads the request fields under the clk side's execute: they load only when the host side takes a new request, out of reset. Test: bench run `resets`, 60 trials of `host_rst_n` across the 20 ns after the write is registered, with the bus in reset showing a write of CONFIG, with and without `reg_req`.
 - At LAGS 25 to 32, a dump an odd number of cycles after a writing one no longer corrupts the previous segment's last lags: each rotator stage is timed from the entry of its own lag, and at LAGS 32 the profile bank takes a read that meets the other segment's last write first and holds the write a cycle. Test: `make bench-lags` (`tb/part_lags_tb.sv`, the partition at LAGS 32), 24 of whose 37 runs fail on `e2db65a`.
 
-The top's route stage read setup +0.404 ns and hold +0.037 ns before its ECO, its global route overflowed by 2, and its detailed routing reached 0 violations by itself. Sign-off reads setup +0.660 ns and hold +0.057 ns at the top, +0.345 and +0.067 ns at the partition. No ECO script or metal change of an earlier release is set aside: the ECO stage and its hooks are those of the main flow.
-
 ## History
+
+Release 1.5 (commit `e819dd7`, `runs/release_1_5.rst`) is not signed off as the requirements define it (Verification and sign-off: one `make signoff` from a clean checkout that reads `SIGNOFF PASS` at every level, with the project's checks passing). Its `make signoff` from a clean checkout of `53bbc6c` read `SIGNOFF PASS corr_part: 29 passed` and then stopped in the top's whole run on sign-off's port buffer item (`scan_in[3]` reached a scan flop with no cell between). In the same build, at `33914d7`, whose only change to the flow makes the top's ECO buffer such inputs, `make top-eco` ran the top's ECO stage again and the top's whole run read `SIGNOFF PASS corr_top: 30 passed`; the project's checks followed on that build, utilization after the fix of its scan rule in `0a314ba`, and `signoff run --release` read `SIGNOFF PASS` at both levels (30 and 31 passed). The checkout of that build was moved to the fix while the top's first whole run was still running. Release 1.6 is the same design built and signed off by one uninterrupted run.
 
 Release 1.4 was attempted with the third plan for the partition's entry paths and was not made (`runs/release_1_4.rst`). In attempt 2 (commit `d91ca31`) the partition met the specification's 200 um on every entry path and signed off, but the top built on it overflowed global routing by 165 and ended its ECO at setup -0.213 ns; commit `b210ac7` took the plan off the flow again. The ECO's fix from those attempts stays: a violating pin that the slew report names without the backslashes of the database's bit indices is found (`flow/common/eco.tcl`, `7f58bc7`). The third plan for the top's register spread, `TOP_CLOCK_RETRIM=1` (`flow/corr_top/config.mk`), is on the main branch and off by default.
 
@@ -31,13 +33,13 @@ Release 1.3 (commit `31e1c3e`, `runs/release_1_3.rst`, attempt 2) signed off bot
 
 Release 1.2 (commit `61516e0`, `runs/release_1_2.rst`, attempt 6) signed off both levels from one uninterrupted `make signoff` (1 h 54 min) and release runs that read `SIGNOFF PASS` at both levels (30 and 31 passed). It put the four partition `clk` pins within 0.048 ns at the slow corner with a clock spine of repeaters, fixed the partition's bus registers beside their pins, routed the top to 0 violations by itself, judged the ECO's rounds in both sign-off modes, registered `prof_ready` at the port, and added the phase loop's equivalence proof. Its top's route stage read setup -2.140 ns before four ECO rounds brought it to +0.152 ns; its global route overflowed by 417, and its top's registers spread 0.743 ns. It took six attempts: attempts 1 to 4 stopped on a partition hold miss, an ECO crash, an ECO detour and a top setup miss of 0.033 ns, each fixed in a commit before the next, and attempt 5's build was lost when the machine was shut down.
 
-Release 1.1 (commit `f6c87fd`, `runs/release_1_1.rst`) signed off both levels. Its partition was built by `make signoff` in a clean clone; its top was built in the same build from synthesis to its ECO at commit `926b12b` by `make top-eco`, and its project checks were run by hand; `signoff run --release` read `SIGNOFF PASS` at both levels (30 and 31 passed). Its top's setup was +0.159 ns, hold +0.049 ns; its partition `clk` pins were 0.312 ns apart at the slow corner, and its top's detailed routing stopped at its 30th iteration with 21 violations that the ECO routed.
+Release 1.1 (commit `f6c87fd`, `runs/release_1_1.rst`) read `SIGNOFF PASS` at both levels in its release runs, but not from one uninterrupted `make signoff`. Its partition was built by `make signoff` in a clean clone; its top was built in the same build from synthesis to its ECO at commit `926b12b` by `make top-eco`, and its project checks were run by hand; `signoff run --release` read `SIGNOFF PASS` at both levels (30 and 31 passed). Its top's setup was +0.159 ns, hold +0.049 ns; its partition `clk` pins were 0.312 ns apart at the slow corner, and its top's detailed routing stopped at its 30th iteration with 21 violations that the ECO routed.
 
 Release 1.0 (commit `24ae31d`, `runs/release_1_0.rst`) signed off the partition only; its top missed setup by 0.242 ns. Release 1.1's top met it because the sequencer's two 32-bit counters count from registered events, the phase loop's paired CORDIC stages form their second iteration for both signs of the first, the flops of one register share their reset tie (which pays for the phase loop's area), detailed routing stops at its 30th iteration, and the ECO keeps its best round (`runs/top_rtl_closure.rst`).
 
 ## Targets and results
 
-Figures name the run that gave them; run records are in `runs/`. Every figure in this table is of release 1.5 (commit `e819dd7`), which is not signed off as the requirements define it (see Release 1.5). "Release run" means `signoff run --release` on the build of release 1.5, and "release build" that build (`runs/release_1_5.rst`).
+Figures name the run that gave them; run records are in `runs/`. Every figure in this table is of release 1.6 (commit `f7480da`). "Release run" means `signoff run --release` on the build of release 1.6, and "release build" that build, made by its one `make signoff` (`runs/release_1_6.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -94,40 +96,39 @@ It runs the benches at both levels, the partition's bench at LAGS 32, coverage, 
 | `make bus-plan`, `bus-plan-slack` | The bus plan tables from the final top, and their slack from flat timing's views |
 | `make signoff` | Every level from a clean build to GDS, the sign-off runs and the checks above. A release build adds `SIGNOFF_RECORD=--record`, so that its whole runs write `runs/signoff.csv` |
 
-`build/` should be a link to a folder outside the checkout, for example under `/var/cache`, because the flows write several gigabytes. The top's flow runs at six threads (`TOP_CORES`), the partition's at eight (`NUM_CORES`); a run repeats exactly only at the same count. For release 1.0 on this machine, `make signoff` took 2 h 37 min from an empty `build/` to the end of the top's whole run (partition 44 min to its whole run, top 1 h 35 min to its ECO's GDS). Release 1.2's build (attempt 6) took 1 h 54 min for the whole `make signoff`, 1 h 30 min of it to the end of the top's whole run. Release 1.3's (attempt 2) took 2 h 50 min while development runs of the top shared the machine; its attempt 1, alone, reached the top's whole run in 1 h 40 min. Release 1.5's reached the top's first whole run in 1 h 36 min, with CI runs beside it for part of the time.
+`build/` should be a link to a folder outside the checkout, for example under `/var/cache`, because the flows write several gigabytes. The top's flow runs at six threads (`TOP_CORES`), the partition's at eight (`NUM_CORES`); a run repeats exactly only at the same count. For release 1.0 on this machine, `make signoff` took 2 h 37 min from an empty `build/` to the end of the top's whole run (partition 44 min to its whole run, top 1 h 35 min to its ECO's GDS). Release 1.2's build (attempt 6) took 1 h 54 min for the whole `make signoff`, 1 h 30 min of it to the end of the top's whole run. Release 1.3's (attempt 2) took 2 h 50 min while development runs of the top shared the machine; its attempt 1, alone, reached the top's whole run in 1 h 40 min. Release 1.5's reached the top's first whole run in 1 h 36 min, with CI runs beside it for part of the time. Release 1.6's took 2 h 33 min for the whole `make signoff`, alone on the machine, 2 h 12 min of it to the end of the top's whole run.
 
 ## Documents
 
 - `doc/spec.rst`: the specification, with function, architecture, latencies, partition buses, clocks, floorplan, port budgets and the final outline.
 - `doc/interface.rst`: ports, registers, resets and the order of colliding requests.
 - `doc/top_floorplan.rst`: the top's outline, channels, service channel, power grid and their derivation.
-- `doc/bus_plan.rst`: the buses and service nets between the strip and the partitions, with the tables from the build of release 1.5.
+- `doc/bus_plan.rst`: the buses and service nets between the strip and the partitions, with the tables from the build of release 1.6.
 - `doc/integration.rst`: what chip integration needs, with the open items.
 - `doc/design_review.rst`: the review findings and the tests that cover them, among them the review of the top's second outline, the reviews of releases 1.1 and 1.2 with what release 1.3 did about the latter, and the faults at the ports that release 1.5 mends.
-- `runs/`: the record of the runs that decided something (`runs/index.rst`), among them the releases (`runs/release_1_5.rst` with its build, the top's ECO run again, the project's checks, release runs, mutants and a before-and-after table against release 1.3, `runs/release_1_4.rst`, the attempts at a release 1.4 that was not made, `runs/release_1_3.rst` with its development runs, two attempts, release runs, a before-and-after table against release 1.2 and the trials at the register spread, `runs/release_1_2.rst` with its six attempts, `runs/release_1_1.rst`, `runs/release_1_0.rst`), the clock spine of repeaters (`runs/top_clock_spine.rst`), the partition's fixed bus registers (`runs/part_bus_registers.rst`), the top's last setup misses (`runs/top_rtl_closure.rst`), the tries at the new outline (`runs/top_outline.rst`), the sign-off runs (`runs/signoff_verdicts.rst`) and `runs/signoff.csv`, written by `signoff run --record`.
+- `runs/`: the record of the runs that decided something (`runs/index.rst`), among them the releases (`runs/release_1_6.rst` with its one `make signoff`, the project's checks and release runs, `runs/release_1_5.rst` with its build, the top's ECO run again, the project's checks, release runs, mutants and a before-and-after table against release 1.3, `runs/release_1_4.rst`, the attempts at a release 1.4 that was not made, `runs/release_1_3.rst` with its development runs, two attempts, release runs, a before-and-after table against release 1.2 and the trials at the register spread, `runs/release_1_2.rst` with its six attempts, `runs/release_1_1.rst`, `runs/release_1_0.rst`), the clock spine of repeaters (`runs/top_clock_spine.rst`), the partition's fixed bus registers (`runs/part_bus_registers.rst`), the top's last setup misses (`runs/top_rtl_closure.rst`), the tries at the new outline (`runs/top_outline.rst`), the sign-off runs (`runs/signoff_verdicts.rst`) and `runs/signoff.csv`, written by `signoff run --record`.
 
 ## Closed and open
 
-Closed in release 1.5: the three faults at the ports, each with a test that fails on the RTL before the mend; both levels signed off in release runs on one layout of the mended RTL; a global route of the top whose overflow of 2 leaves detailed routing at 0 violations by itself; the top's register spread within the specification's 0.20 ns at the fast corner. Closed in release 1.3 and held since: the phase loop's proof gives the same verdict in every folder and under every hash seed tried; the routed and extracted top within 5% of the period before its ECO (setup +0.404 ns in release 1.5, against the bound of -0.376 ns), and its ECO in two rounds at a setup margin whose reason `flow/top.mk` gives; the register file's read off the clock-domain crossing; the readout's skid case reached by a committed test.
+Closed in release 1.6: both levels signed off by one uninterrupted `make signoff` of the release commit, with the project's checks passing, and release runs on its build. Closed in release 1.5 and held: the three faults at the ports, each with a test that fails on the RTL before the mend; a global route of the top whose overflow of 2 leaves detailed routing at 0 violations by itself; the top's register spread within the specification's 0.20 ns at the fast corner. Closed in release 1.3 and held since: the phase loop's proof gives the same verdict in every folder and under every hash seed tried; the routed and extracted top within 5% of the period before its ECO (setup +0.404 ns in release 1.5, against the bound of -0.376 ns), and its ECO in two rounds at a setup margin whose reason `flow/top.mk` gives; the register file's read off the clock-domain crossing; the readout's skid case reached by a committed test.
 
 Open, each with its best figure and what limits it; nothing stands in `signoff/pending`, and no row's reason starts with `tool:`, since sign-off does not judge these:
 
 - The top's own registers spread 0.363 ns at the slow corner and 0.162 ns at the fast corner in flat timing of the release build, over the specification's 0.30 ns at the slow corner (`make clock-spread` fails). Three plans: release 1.2's band buffers after the tree (0.743 and 0.437 ns); band roots trimmed at the tree's step, in releases 1.3 (0.407 and 0.213 ns) and 1.5; and the trims placed again on global routes (`TOP_CLOCK_RETRIM`, off by default), whose development top read 0.270 and 0.145 ns in flat timing of its routed layout before its ECO, within the bound, but whose detailed routing stopped at its limit with 31 violations over the lower code SRAM. What limits it: the trims of the tree's step are made on placement estimates, which read band w's deeper tree 0.25 ns early (`runs/release_1_3.rst`, The spread of the top's registers).
-- A global route without overflow: 2 in release 1.5, both on TopMetal1, and 12 in release 1.3 (Metal4 11, TopMetal1 1), at the code SRAMs' pin edges. Three plans over the code SRAMs: halving TopMetal1 reached 0 but detailed routing stalled at 38 violations; a closure over the lower SRAM only left 5 and 203; the closure with 100 congestion iterations is kept (`runs/top_route.rst`). Its overflow follows the top's global placement, which diverges (Known weaknesses).
+- A global route without overflow: 2 in releases 1.5 and 1.6, both on TopMetal1, and 12 in release 1.3 (Metal4 11, TopMetal1 1), at the code SRAMs' pin edges. Three plans over the code SRAMs: halving TopMetal1 reached 0 but detailed routing stalled at 38 violations; a closure over the lower SRAM only left 5 and 203; the closure with 100 congestion iterations is kept (`runs/top_route.rst`). Its overflow follows the top's global placement, which diverges (Known weaknesses).
 - The partition's entry paths: `make check-entry-paths` reads 31 violations on the release partition, the routed wire from `ctl_in[18]` to its register 304.3 um against 200 um, with bus registers left PLACED by antenna repair and three resized (36 violations and 401.5 um in release 1.3). Two plans were tried in trial builds that are not on the main branch. A slot beside each entry register met the bound (108.9 um) but failed its whole run on the parasitics of one net and lost 0.148 ns of setup. Bus inputs without port buffers met it too (178.7 um at most, every bus register fixed) and leave one violation, `smp_q[0]` sized up to `sg13g2_sdfrbpq_2` by a repair; a second run that buffers the inputs outside the buses read `SIGNOFF PASS corr_part: 29 passed` with setup +0.249 ns and hold +0.023 ns, and no top was built on it (`runs/part_bus_registers.rst`, Entry paths beside their pins and Second plan). The third plan adds to the second that every repair keeps the bus registers at their masters; in release 1.4's attempt 2 it read 0 violations and signed off the partition (setup +0.108 ns), but the top built on it ended its ECO at setup -0.213 ns, so it is not in the flow (`runs/part_bus_registers.rst`, Third plan; `runs/release_1_4.rst`). What limits it: the top's flow, whose global placement diverges and goes back to an earlier iteration, and which landed on a denser state with that partition's timing views. So neither `make ci` nor `make signoff` runs the check.
 
 ## Known weaknesses and what was not run
 
-- The top's global placement diverges (`GPL-0324`) and goes back to an earlier iteration, in release 1.3's build (overflow 0.199), in release 1.4's attempt 2 (0.224) and in release 1.5's (0.195). From there release 1.4's top, with the same partition LEF and other timing views, overflowed global routing by 165 and ended its ECO at setup -0.213 ns, while release 1.5's overflowed by 2 and signed off at +0.660 ns (`runs/release_1_4.rst`, What limits the plan). A top rebuilt on another partition may not close.
-- Release 1.5's layout is not the product of one uninterrupted `make signoff`: its top's ECO stage, whole run and the project's checks were run again in the same build after a fix to the ECO's edits and to the utilization check's scan rule (`runs/release_1_5.rst`). The checkout of that build was moved to the fix while the top's first whole run was still running, and that run's verdict is used for nothing.
+- The top's global placement diverges (`GPL-0324`) and goes back to an earlier iteration, in release 1.3's build (overflow 0.199), in release 1.4's attempt 2 (0.224) and in releases 1.5 and 1.6 (0.195). From there release 1.4's top, with the same partition LEF and other timing views, overflowed global routing by 165 and ended its ECO at setup -0.213 ns, while release 1.5's overflowed by 2 and signed off at +0.660 ns (`runs/release_1_4.rst`, What limits the plan). A top rebuilt on another partition may not close.
 - The partition at LAGS 32 is checked by `make bench-lags` alone. Sign-off's bench, gate-level simulation, coverage and mutants run at LAGS 24, at which the profile bank's held write never occurs, so sign-off's coverage of the partition leaves those 4 lines out (98.7% of lines and branches) and no netlist at LAGS 32 is simulated.
 
-- In release 1.3's build the ECO's router ended both of its rounds with `eco: 2 routing violations at the end` (two Metal5 shorts of one net with the supply stripes over the lower code SRAM, by its last report), while sign-off's routing check, on the database that the ECO wrote, found 0 violations and 0 shorts, and the net's wire held no Metal5 piece there. Why the two differ was not found. Release 1.5's ECO rounds ended with 0. The ECO does not count routing violations when it picks its best round (`flow/common/eco.tcl`), so a round with real ones would be left to sign-off to find.
+- In release 1.3's build the ECO's router ended both of its rounds with `eco: 2 routing violations at the end` (two Metal5 shorts of one net with the supply stripes over the lower code SRAM, by its last report), while sign-off's routing check, on the database that the ECO wrote, found 0 violations and 0 shorts, and the net's wire held no Metal5 piece there. Why the two differ was not found. The ECO rounds of releases 1.5 and 1.6 ended with 0. The ECO does not count routing violations when it picks its best round (`flow/common/eco.tcl`), so a round with real ones would be left to sign-off to find.
 - Setup margin is +0.345 ns at the partition and +0.660 ns at the top at the slow corner in sign-off, and +0.176 ns inside the block in flat timing with the kit's later cell Liberty, whose cells are 3 to 6% slower (`runs/release_1_3.rst`, attempt 1).
 - Hold at the fast corner is +0.057 ns in sign-off and +0.037 ns inside the block in flat timing with the kit's later cell Liberty.
-- The mirrored branches of the spine match only while the router puts their segments on the same layers. In release 1.5 the partition pins arrive 0.052 ns apart at the slow corner (0.071 ns in release 1.3, 0.048 ns in release 1.2), within the 0.107 ns budget. The strip's registers are balanced against the partitions on the placement estimate of the spine (chapter Design review, S2 and S3).
-- The partition's timing views give only the maximum clock-to-output, so the top's view-based sign-off reads hold from P0 to the top better than flat timing does (chapter Design review, S8). In release 1.5's build flat timing reads that hold at +0.111 ns at the fast corner, and +0.072 ns with the kit's cell Liberty.
-- A stricter copy of the kit's antenna deck, which credits a diode only where the metal up to the layer being judged already joins it to the gate, is not part of sign-off or of `make signoff`, and was not run on the builds of releases 1.3 and 1.5. On release 1.2's build it found 0 items in the partition and 0 in the top; on release 1.2's attempt 4 top it had found one gate at a ratio of 200.7 against 200, within the 220 that `signoff help closing` lets stand (`runs/release_1_2.rst`, Probes on the release build).
+- The mirrored branches of the spine match only while the router puts their segments on the same layers. In release 1.6 the partition pins arrive 0.052 ns apart at the slow corner (0.071 ns in release 1.3, 0.048 ns in release 1.2), within the 0.107 ns budget. The strip's registers are balanced against the partitions on the placement estimate of the spine (chapter Design review, S2 and S3).
+- The partition's timing views give only the maximum clock-to-output, so the top's view-based sign-off reads hold from P0 to the top better than flat timing does (chapter Design review, S8). In release 1.6's build flat timing reads that hold at +0.111 ns at the fast corner, and +0.072 ns with the kit's cell Liberty.
+- A stricter copy of the kit's antenna deck, which credits a diode only where the metal up to the layer being judged already joins it to the gate, is not part of sign-off or of `make signoff`, and was not run on the builds of releases 1.3, 1.5 and 1.6. On release 1.2's build it found 0 items in the partition and 0 in the top; on release 1.2's attempt 4 top it had found one gate at a ratio of 200.7 against 200, within the 220 that `signoff help closing` lets stand (`runs/release_1_2.rst`, Probes on the release build).
 - The readout's skid case (the port word taken while the skid register is empty, a word arriving in the next cycle) is reached by bench run `stream` from release 1.3 on; release 1.2's bench does not reach it.
 - PIXELS and DROPPED count a pixel one clk cycle after its event (Interface, DROPPED, PIXELS and PEAK).
 - The flops of one register share a reset tie, up to 8 a tie (`flow/corr_top/ties.tcl`); the partition keeps one tie a flop.

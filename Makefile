@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 
 .PHONY: help ci test cases bench bench-part bench-top bench-lags coverage coverage-part coverage-top mutants mutants-part mutants-top \
         latency latency-fail fourstate early early-part early-top check-floorplan check-floorplan-top check-entry-paths \
-        signoff signoff-part signoff-top clean
+        antenna-strict antenna-strict-part antenna-strict-top antenna-strict-test signoff signoff-part signoff-top clean
 
 help:
 	@echo "make ci          the checks that run on every landing (README, Tests)"
@@ -18,6 +18,7 @@ help:
 	@echo "make part-place  partition through placement; part-route, part-final follow"
 	@echo "make top-place   top through placement"
 	@echo "make signoff     every level from a clean build to GDS, then sign-off"
+	@echo "make antenna-strict  the stricter antenna deck on both levels' final GDS"
 
 # tests and checks
 
@@ -155,6 +156,20 @@ SIGNOFF_RECORD ?=
 
 signoff: signoff-part signoff-top
 	$(MAKE) scan-shift flat-timing flat-timing-kit latency-synth latency-final fourstate-final utilization equiv-phase-loop
+	$(MAKE) -j 2 antenna-strict
+
+# the stricter copy of the kit's antenna deck on each level's final GDS; the top's holds the
+# partitions' and SRAMs' metal, which the sign-off antenna check reads as abstracts
+antenna-strict: antenna-strict-part antenna-strict-top
+
+antenna-strict-part:
+	scripts/antenna_strict.sh $(PART_ECO_RESULTS)/6_final.gds corr_part build/antenna/corr_part
+
+antenna-strict-top:
+	scripts/antenna_strict.sh $(TOP_ECO_RESULTS)/6_final.gds corr_top build/antenna/corr_top
+
+antenna-strict-test:
+	tests/antenna/run.sh
 
 # utilization on the specification's basis (instances at the floorplan over the level's own area)
 # against the 52% target, the finished figure beside it, and the top's floorplan rules on its final layout

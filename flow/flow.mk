@@ -21,9 +21,9 @@ PART_HOOK_DIR = flow/corr_part
 PART_CONSTRAINTS = constraints/corr_part.flow.sdc constraints/corr_part.func.sdc constraints/corr_part.common.sdc
 PART_FLOORPLAN_HOOKS = $(addprefix $(PART_HOOK_DIR)/,floorplan.tcl scan_replace.tcl pins.tcl macros.tcl pdn.tcl tracks.tcl fastroute.tcl) \
 	$(PART_CONSTRAINTS)
-PART_PLACE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,bus_registers.tcl scan_stitch.tcl resize.tcl) flow/common/chains.tcl
+PART_PLACE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,bus_registers.tcl scan_stitch.tcl resize.tcl) flow/common/chains.tcl flow/common/diodes.tcl
 PART_CTS_HOOKS = $(addprefix $(PART_HOOK_DIR)/,sram_clocks.tcl cts.tcl) flow/common/chains.tcl
-PART_ROUTE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,decap.tcl)
+PART_ROUTE_HOOKS = $(addprefix $(PART_HOOK_DIR)/,diodes.tcl decap.tcl) flow/common/diodes.tcl
 
 .PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-eco part-abstract part-clean
 
@@ -77,7 +77,7 @@ part-final: $(PART_WORK)/route.stamp
 # flow's own final report and GDS steps make 6_final.* from it. Later rounds, if any is needed,
 # repair from the extraction of the one before, and the best round, judged in both sign-off modes,
 # is kept.
-ECO_SCRIPTS = $(addprefix flow/common/,eco.tcl extract.tcl fill.tcl macro_inputs.tcl mode_report.tcl)
+ECO_SCRIPTS = $(addprefix flow/common/,eco.tcl extract.tcl fill.tcl macro_inputs.tcl diodes.tcl mode_report.tcl)
 PART_MODE_SDCS = constraints/corr_part.func.sdc constraints/corr_part.shift.sdc
 
 $(PART_ECO_ODB): $(PART_FINAL_ODB) $(ECO_SCRIPTS) $(PART_MODE_SDCS)

@@ -18,7 +18,8 @@ TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,plan.tcl floorplan.tcl tracks
 TOP_PLACE_HOOKS = $(TOP_HOOK_DIR)/place.tcl
 TOP_CTS_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,clock_bands.tcl clock_sinks.tcl clock_procs.tcl clock_tree.tcl cts.tcl) flow/common/chains.tcl
 TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOK_DIR)/,global_route.tcl topmetal1_columns.tcl sram_metal4.tcl antennas.tcl \
-	after_global_route.tcl global_repair.tcl congestion.tcl clock_procs.tcl clock_retrim.tcl) flow/common/macro_inputs.tcl
+	after_global_route.tcl global_repair.tcl congestion.tcl clock_procs.tcl clock_retrim.tcl) flow/common/macro_inputs.tcl \
+	flow/common/diodes.tcl
 
 .PHONY: top-placement-picture top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-picture top-views top-clean
 

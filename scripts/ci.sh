@@ -41,6 +41,7 @@ check mutants-corr_top make mutants-top NUM_CORES=3
 check mutants-corr_part make mutants-part NUM_CORES=3
 check latency make latency
 check fourstate-rtl make fourstate
+check antenna-strict-test make antenna-strict-test
 
 # checks on the placed partition and the synthesized top
 check part-place wait $part_job

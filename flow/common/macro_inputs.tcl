@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] diodes.tcl]
+
 # Inputs of the macros whose master matches pattern and whose slew exceeds limit ns at any corner.
 # A long net that feeds a macro pin gets a buffer amid its slow pins: on the top, a buffer 400 um
 # from both code SRAMs gave their A_DIN[1] 0.795 ns against the SRAM's limit of 0.6 ns, which
@@ -43,8 +45,16 @@ proc buffer_macro_inputs {iterms} {
     }
     set x [expr {$sum_x / double([llength $net_iterms]) / $dbu}]
     set y [expr {$sum_y / double([llength $net_iterms]) / $dbu}]
+    set net [[lindex $net_iterms 0] getNet]
+    set diodes [diodes_beside $net [lmap iterm $net_iterms {iterm_name $iterm}]]
     insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins $pins -location [list $x $y] \
       -buffer_name macro_input_buffer
+    # the pins' diodes go with them
+    set buffered [[lindex $net_iterms 0] getNet]
+    foreach diode $diodes {
+      $diode disconnect
+      $diode connect $buffered
+    }
   }
   return [dict size $slow_nets]
 }

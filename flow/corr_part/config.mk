@@ -72,4 +72,5 @@ export POST_CTS_TCL = $(PART_DIR)/cts.tcl
 
 # routing and finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_GLOBAL_ROUTE_TCL = $(PART_DIR)/diodes.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PART_DIR)/decap.tcl

@@ -1,13 +1,14 @@
-# The partition's abstract has no antenna values, so a diode goes beside each partition input
-# and beside each of the top's gates that a partition drives, before routing. A bus between two
+# Diodes before routing. The partition's abstract has no antenna values, so a diode goes beside each
+# partition input and beside each of the top's gates that a partition drives. Each partition has its
+# own diode beside each of its inputs, which also covers the nets left out here. A bus between two
 # partitions is a straight wire of 4.5 um across a channel, which has no rows: its diode would be
-# legalized into the service channel and drag the bus there, so it gets none. The scan chains
-# between partitions run up the service channel from west pin to west pin and keep theirs. A net
-# that a tie drives is joined to the tie's diffusion on its lowest metal and needs none. Nor does a
-# net that spans under 50 um: its top-level wire is at most about 10 um2 of metal, a ratio of 100
-# to the smallest input gate behind a partition pin, against the cumulative limit of 200. At P0's
-# pin column, where the launch and receive registers sit beside the pins, the diodes crowded the
-# most congested corner of the strip.
+# legalized into the service channel and drag the bus there. The scan chains between partitions
+# run up the service channel from west pin to west pin and keep theirs. A net that a tie drives is
+# joined to the tie's diffusion on its lowest metal. Nets that span under 50 um get none either: at
+# P0's pin column, where the launch and receive registers sit beside the pins, their diodes crowded
+# the most congested corner of the strip.
+source [file dirname $::env(TOP_FLOW_DIR)]/common/diodes.tcl
+
 proc net_span {net} {
   set xs {}
   set ys {}
@@ -59,6 +60,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+lassign [add_input_diodes input_diode] pins gates
+set srams [add_macro_input_diodes $::env(CODE_SRAM) sram_diode]
 global_connect
 detailed_placement
-puts "antennas: $count diodes at the partition pins"
+puts "antennas: $count diodes at the partition pins, $srams at the code SRAMs' inputs, $pins at the top's input pins and $gates beside the gates behind them"

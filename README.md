@@ -91,6 +91,7 @@ It runs the benches at both levels, the partition's bench at LAGS 32, coverage, 
 | `make equiv-phase-loop` | Proves `rtl/top/phase_loop.v` equivalent to the phase loop of release 1.0 (`PHASE_LOOP_REF`, default `24ae31d`) with eqy, in `EQUIV_OUT` (default `build/equiv_phase_loop`). It took four to eight minutes at two jobs in the runs of `runs/phase_loop_equivalence.rst` and is not part of `make ci` |
 | `make scan-shift`, `flat-timing`, `flat-timing-kit`, `latency-synth`, `latency-final`, `fourstate-final` | Scan shift through every chain, flat timing of both levels (the kit's later cell Liberty with `-kit`), latency and four-state reset on the synthesized and final netlists |
 | `make clock-spread` | Flat timing in functional mode with the top's register spread judged against the specification's bound. Not yet met, so `make signoff` does not run it |
+| `make antenna-strict` | The stricter copy of the kit's antenna deck on each level's final GDS, which credits a diode or driver only where the metal up to the layer being judged already joins it to the gate. The top's GDS holds the partitions' and SRAMs' own metal, which sign-off's antenna check reads as abstracts. A ratio up to 220 against the limit of 200 passes and is listed, as the closing notes of `signoff help closing` allow. About half an hour on the top. `make antenna-strict-test` runs it on two small layouts, a gate under a Metal1 plate without and with a diode, and needs the first to fail |
 | `make utilization` | Utilization of each level on the specification's basis, with the finished figure beside it |
 | `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty a corner, netlist, SPEF a corner, SDC a mode, manifest) under `build/handoff/LEVEL` |
 | `make bus-plan`, `bus-plan-slack` | The bus plan tables from the final top, and their slack from flat timing's views |

@@ -27,7 +27,7 @@ Partitions sit on whole sites and on the Metal3 track grid, so that their west p
 Channels
 --------
 
-Every bus leaves a partition's north edge on Metal2 or Metal4 at the x of its twin on the next partition's south edge, so it crosses the channel as one straight wire 4.52 long. Each partition captures its inputs and launches its outputs in registers beside the pins, and the clock reaches neighbours within 0.02 ns of each other, so a crossing needs neither a repeater nor a hold buffer. Flat timing of the earlier outline gave every partition-to-partition crossing 0.339 ns of hold or more at the fast corner. The channels therefore hold no rows and no supply shapes, and no diode (``antennas.tcl``).
+Every bus leaves a partition's north edge on Metal2 or Metal4 at the x of its twin on the next partition's south edge, so it crosses the channel as one straight wire 4.52 long. Each partition captures its inputs and launches its outputs in registers beside the pins, and the clock reaches neighbours within 0.02 ns of each other, so a crossing needs neither a repeater nor a hold buffer. Flat timing of the earlier outline gave every partition-to-partition crossing 0.339 ns of hold or more at the fast corner. The channels therefore hold no rows and no supply shapes, and no diode. The antenna diode of each bus input lies inside the receiving partition, beside its pin (``flow/corr_part/bus_registers.tcl``).
 
 The global router's cells are 7.2 square from the die's origin, and an edge between two cells that crosses a channel has no capacity, since the partitions block every layer on both sides of it. Each channel's facing pins must therefore lie within one cell row: the channel's height (4.52) sets the pitch's drift against that grid to 0.12 a channel, and P0's lift (1.26) puts the first channel's pins 0.18 above a cell edge, so the last channel's pins end 0.26 below the next. The floorplan check holds it. With 3.68 channels every bus crossed an edge and was routed round over the partitions (``runs/top_outline.rst``).
 

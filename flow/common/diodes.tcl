@@ -137,3 +137,32 @@ proc diodes_beside {net pins} {
   }
   return $found
 }
+
+# After legalization, a diode more than limit um from the cell or macro pin that it was put beside
+# is taken out again. In the partition's crowded bus rows such diodes lay up to 150 um away, where
+# their wire loaded the net and reached the gate only through the layers of its route. Returns the
+# counts kept and taken out.
+proc drop_distant_diodes {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set kept 0
+  set dropped 0
+  foreach inst [$block getInsts] {
+    set beside [odb::dbStringProperty_find $inst beside]
+    if {$beside eq "NULL" || [string first / [$beside getValue]] < 0} {
+      continue
+    }
+    set name [$beside getValue]
+    set slash [string last / $name]
+    set pin [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lassign [[$inst findITerm A] getAvgXY] found x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $limit * $dbu} {
+      odb::dbInst_destroy $inst
+      incr dropped
+    } else {
+      incr kept
+    }
+  }
+  return [list $kept $dropped]
+}

@@ -240,6 +240,37 @@ proc nearest_slot {candidates taken width target pad} {
   return $best
 }
 
+# A diode beside each input pin, fixed before the registers so that it lies at the pin. Placed in
+# the room that the registers leave, the bus pins' diodes lay 20 to 60 um from their pins.
+source [file join [file dirname [file dirname [info script]]] common diodes.tcl]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width [$diode_master getWidth]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  if {![diode_input $bterm]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set candidates [lsort -integer -index 0 [lmap entry_row $rows {
+    list [expr {abs(([lindex $entry_row 1] + [lindex $entry_row 2]) / 2 - $pin_y)}] $entry_row
+  }]]
+  set best [nearest_slot $candidates $taken $diode_width $pin_x 0]
+  if {$best eq ""} {
+    error "diodes: no room beside [$bterm getName]"
+  }
+  lassign $best cost row x y
+  set diode [add_diode $net $x $y input_diode [$bterm getName]]
+  $diode setOrient [$row getOrient]
+  $diode setLocation $x $y
+  $diode setPlacementStatus FIRM
+  dict lappend taken $y [list $x [expr {$x + $diode_width}]]
+  incr diodes
+}
+puts "diodes: $diodes input pins with a diode beside them"
+
 # greedy, west to east, each register to the free place nearest its pins
 set order {}
 dict for {name uses} $served {
@@ -288,37 +319,3 @@ puts "bus registers: $placed placed and fixed, $constant constant outputs left o
 dict for {key cost} $farthest {
   puts [format "bus registers: %s, farthest %.1f um from its pins" $key [expr {$cost / double($dbu)}]]
 }
-
-# A diode beside each input pin, fixed in the room the registers leave before placement fills it.
-# Placed with the other antenna diodes before global routing, the pins' diodes landed up to 120 um
-# from the bus pins.
-source [file join [file dirname [file dirname [info script]]] common diodes.tcl]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_width [$diode_master getWidth]
-# three sites clear of a register, which repair may size up by one (sdfrbpq_1 to _2)
-set diode_pad [expr {3 * [[[lindex $rows 0 0] getSite] getWidth]}]
-set diodes 0
-foreach bterm [$block getBTerms] {
-  if {![diode_input $bterm]} {
-    continue
-  }
-  set net [$bterm getNet]
-  set box [$bterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set candidates [lsort -integer -index 0 [lmap entry_row $rows {
-    list [expr {abs(([lindex $entry_row 1] + [lindex $entry_row 2]) / 2 - $pin_y)}] $entry_row
-  }]]
-  set best [nearest_slot $candidates $taken $diode_width $pin_x $diode_pad]
-  if {$best eq ""} {
-    error "bus registers: no room for the diode of [$bterm getName]"
-  }
-  lassign $best cost row x y
-  set diode [add_diode $net $x $y input_diode [$bterm getName]]
-  $diode setOrient [$row getOrient]
-  $diode setLocation $x $y
-  $diode setPlacementStatus FIRM
-  dict lappend taken $y [list $x [expr {$x + $diode_width}]]
-  incr diodes
-}
-puts "bus registers: $diodes input pins with a diode beside them"

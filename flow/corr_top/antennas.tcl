@@ -64,4 +64,5 @@ lassign [add_input_diodes input_diode] pins gates
 set srams [add_macro_input_diodes $::env(CODE_SRAM) sram_diode]
 global_connect
 detailed_placement
-puts "antennas: $count diodes at the partition pins, $srams at the code SRAMs' inputs, $pins at the top's input pins and $gates beside the gates behind them"
+lassign [drop_distant_diodes 20] kept dropped
+puts "antennas: $count diodes at the partition pins, $srams at the code SRAMs' inputs, $pins at the top's input pins and $gates beside the gates behind them; $dropped of the SRAM and gate diodes over 20 um away taken out"

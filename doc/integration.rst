@@ -74,6 +74,11 @@ scan_out[0]    451.92 Chain 0 output
 scan_out[1]    454.44 Chain 1 output
 ============== ====== ====================================
 
+Antennas
+--------
+
+Every input of both levels that logic drives has an antenna diode (``sg13g2_antennanp``) at its pin, so the chip's wire to an input of ``corr_top`` needs no diode for the gates inside. The clock inputs (``clk``, ``host_clk`` and the partition's ``clk``) have none, because the clock tree builder does not accept a diode on a clock net. Inside each level, a gate behind an input and each SRAM input have a diode beside them where legalization puts it within 20 um of the pin. ``make antenna-strict`` runs the stricter copy of the kit's antenna deck on each level's final GDS, in which a diode or driver counts only from the metal that joins it to the gate. The top's GDS holds the partitions' and SRAMs' own metal. ANTENNA_RESULT
+
 Power
 -----
 

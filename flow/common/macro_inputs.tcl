@@ -45,16 +45,12 @@ proc buffer_macro_inputs {iterms} {
     }
     set x [expr {$sum_x / double([llength $net_iterms]) / $dbu}]
     set y [expr {$sum_y / double([llength $net_iterms]) / $dbu}]
-    set net [[lindex $net_iterms 0] getNet]
-    set diodes [diodes_beside $net [lmap iterm $net_iterms {iterm_name $iterm}]]
+    # the pins' diodes go with them
+    foreach diode [diodes_beside [[lindex $net_iterms 0] getNet] [lmap iterm $net_iterms {iterm_name $iterm}]] {
+      lappend pins [sta::find_pin [iterm_name $diode]]
+    }
     insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins $pins -location [list $x $y] \
       -buffer_name macro_input_buffer
-    # the pins' diodes go with them
-    set buffered [[lindex $net_iterms 0] getNet]
-    foreach diode $diodes {
-      $diode disconnect
-      $diode connect $buffered
-    }
   }
   return [dict size $slow_nets]
 }

@@ -24,35 +24,46 @@ proc slow_macro_inputs {pattern limit} {
   return $found
 }
 
-# One buffer for each net, amid the net's slow pins: on the top, each such net feeds the same pin
-# of both code SRAMs, which face each other across a 78 um channel. A buffer beside each pin, tried
-# first, crowded the SRAMs' pin rows, and detailed routing kept 112 violations there.
+# One buffer for each net, amid its pins on the slow pins' macro master: on the top, each such net
+# feeds the same pin of both code SRAMs, which face each other across a 78 um channel. A buffer
+# beside each pin, tried first, crowded the SRAMs' pin rows, and detailed routing kept 112
+# violations there. The buffer takes the pins' diodes along. insert_buffer takes a single load pin
+# by another path, which stopped the top's ECO (EST-0104, inconsistent parasitics state), so a
+# pin that would be its buffer's only load is left and reported.
 proc buffer_macro_inputs {iterms} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set slow_nets [dict create]
   foreach iterm $iterms {
-    dict lappend slow_nets [[$iterm getNet] getName] $iterm
+    dict set slow_nets [[$iterm getNet] getName] [list [$iterm getNet] [[$iterm getInst] getMaster]]
   }
-  dict for {name net_iterms} $slow_nets {
-    set pins {}
+  set buffered 0
+  dict for {name entry} $slow_nets {
+    lassign $entry net master
+    set macro_pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] eq $master} {
+        lappend macro_pins $iterm
+      }
+    }
+    set loads [concat $macro_pins [diodes_beside $net [lmap iterm $macro_pins {iterm_name $iterm}]]]
+    if {[llength $loads] < 2} {
+      puts "macro inputs: [iterm_name [lindex $macro_pins 0]] left unbuffered as its net's only load"
+      continue
+    }
     set sum_x 0
     set sum_y 0
-    foreach iterm $net_iterms {
+    foreach iterm $macro_pins {
       lassign [$iterm getAvgXY] found x y
       incr sum_x $x
       incr sum_y $y
-      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
-    set x [expr {$sum_x / double([llength $net_iterms]) / $dbu}]
-    set y [expr {$sum_y / double([llength $net_iterms]) / $dbu}]
-    # the pins' diodes go with them
-    foreach diode [diodes_beside [[lindex $net_iterms 0] getNet] [lmap iterm $net_iterms {iterm_name $iterm}]] {
-      lappend pins [sta::find_pin [iterm_name $diode]]
-    }
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins $pins -location [list $x $y] \
-      -buffer_name macro_input_buffer
+    set x [expr {$sum_x / double([llength $macro_pins]) / $dbu}]
+    set y [expr {$sum_y / double([llength $macro_pins]) / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins [lmap iterm $loads {sta::find_pin [iterm_name $iterm]}] \
+      -location [list $x $y] -buffer_name macro_input_buffer
+    incr buffered
   }
-  return [dict size $slow_nets]
+  return $buffered
 }
 
 # Nets into the inputs of the macros whose master matches pattern are kept from design repair and

@@ -12,20 +12,26 @@ split_fifo_leaves $::env(TOP_LEAF_SPAN) $::env(TOP_LEAF_PART)
 # Scan inputs 2 and 3 are stitched to their first flops at placement, after the port buffers,
 # and only a hold repair may put a cell between (sign-off's port_buffers item). Each signal input
 # whose loads are not all buffers, delay cells or antenna diodes gets a buffer at its pin.
+# The input nets carry antenna diodes, and on the extracted parasitics insert_buffer then stopped
+# the ECO (EST-0104, inconsistent parasitics state), so the buffers go in on placement estimates;
+# the ECO reads the extracted parasitics again after this hook.
 set eco_block [ord::get_db_block]
 set eco_dbu [$eco_block getDbUnitsPerMicron]
+estimate_parasitics -placement
 set port_buffers 0
 foreach bterm [$eco_block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   set loads {}
   foreach iterm [[$bterm getNet] getITerms] {
     if {![regexp {^sg13g2_(antenna|buf_|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend loads $iterm
     }
   }
   if {![llength $loads]} continue
+  # the loads' own diodes go behind the buffer with them, and the pin's diode stays
+  lappend loads {*}[diodes_beside [$bterm getNet] [lmap iterm $loads {iterm_name $iterm}]]
   lassign [$bterm getFirstPinLocation] found x y
-  insert_buffer -buffer_cell sg13g2_buf_1 -net [[$bterm getNet] getName] -load_pins $loads \
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [[$bterm getNet] getName] -load_pins [lmap iterm $loads {sta::find_pin [iterm_name $iterm]}] \
     -location [list [expr {$x / double($eco_dbu)}] [expr {$y / double($eco_dbu)}]] -buffer_name input_buffer
   puts "eco edits: [$bterm getName] buffered at its pin, [llength $loads] loads"
   incr port_buffers

@@ -77,7 +77,7 @@ scan_out[1]    454.44 Chain 1 output
 Antennas
 --------
 
-Every input of both levels that logic drives has an antenna diode (``sg13g2_antennanp``) at its pin, so the chip's wire to an input of ``corr_top`` needs no diode for the gates inside. The clock inputs (``clk``, ``host_clk`` and the partition's ``clk``) have none, because the clock tree builder does not accept a diode on a clock net. Inside each level, a gate behind an input and each SRAM input have a diode beside them where legalization puts it within 20 um of the pin. ``make antenna-strict`` runs the stricter copy of the kit's antenna deck on each level's final GDS, in which a diode or driver counts only from the metal that joins it to the gate. The top's GDS holds the partitions' and SRAMs' own metal. ANTENNA_RESULT
+The main branch's flow gives every input of both levels an antenna diode (``sg13g2_antennanp``) near its pin, so the chip's wire to an input of ``corr_top`` needs no diode for the gates inside. The partition fixes its pins' diodes before placement, within 20 um of the pins. The top places its own before global routing, among the port buffers and registers at its south edge, and in the trial build 80 of its 120 lay within 20 um of their pins and all within 100 um. The clock inputs (``clk``, ``host_clk`` and the partition's ``clk``) have none, because the clock tree builder does not accept a diode on a clock net. Inside each level, a gate behind an input and each SRAM input have a diode beside them where legalization puts it within 20 um of the pin. ``make antenna-strict`` runs a stricter copy of the kit's antenna deck on each level's final GDS, in which a diode or driver counts only from the metal that joins it to the gate; the top's GDS holds the partitions' and SRAMs' own metal. Release 1.6 predates this flow, and its top GDS breaks that deck on 10 nets. A trial build of the main branch reads 0 gates over 220 in the top's GDS and two, of one top-level input, at 201.2 (``runs/antennas.rst``).
 
 Power
 -----

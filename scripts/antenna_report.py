@@ -73,8 +73,8 @@ def main():
         print(f"{'stands' if stands else 'over  '}  {cell} gate at ({x:.3f}, {y:.3f}): {figure}, "
               f"rules {', '.join(sorted(gate['rules']))} at {', '.join(gate['steps'])}")
     verdict = "FAIL" if failing else "PASS"
-    print(f"ANTENNA {verdict} {args.topcell}: {failing} gates over the limit of {LIMIT:.0f}, "
-          f"{standing} up to {args.stand:.0f} standing")
+    print(f"ANTENNA {verdict} {args.topcell}: {failing} gates over {args.stand:.0f}, "
+          f"{standing} over the limit of {LIMIT:.0f} and up to {args.stand:.0f} standing")
     return 1 if failing else 0
 
 

@@ -15,6 +15,8 @@ Both levels are signed off as the requirements define it (Verification and sign-
 
 ran uninterrupted from 04:15:04 to 06:48:36 UTC on 27 December 2026 and exited 0. It built both levels from synthesis to GDS, the ECOs included, read `SIGNOFF PASS corr_part: 29 passed` and `SIGNOFF PASS corr_top: 30 passed`, and passed every project check that it runs: scan shift, flat timing with both cell Liberty revisions, the latency testbench on the synthesized and final netlists, the four-state reset simulation, utilization and the phase loop's equivalence proof. Its whole runs wrote a `runs/signoff.csv` equal to the one committed. From a second clean checkout of `f7480da` beside the lock, with `build/` linked to that build, `signoff run --release` read **`SIGNOFF PASS corr_part: 30 passed`** and **`SIGNOFF PASS corr_top: 31 passed`**, the lock and the record compared.
 
+Release 1.6's top GDS breaks the kit's antenna limit on 10 nets under a stricter copy of the kit's deck, which sign-off does not run (up to 552 against 200, on Metal4 at `smp_in[21]` of P1 to P3; `runs/antennas.rst`). The main branch carries the fix, antenna diodes behind every input of both levels and that deck as `make antenna-strict` in `make signoff`, but no release build has signed it off yet (Closed and open).
+
 The top's route stage read setup +0.404 ns and hold +0.037 ns before its ECO, its global route overflowed by 2, and its detailed routing reached 0 violations by itself. Sign-off reads setup +0.660 ns and hold +0.057 ns at the top, +0.345 and +0.067 ns at the partition. No ECO script or metal change of an earlier release is set aside: the ECO stage and its hooks are those of the main flow.
 
 Release 1.6 has the RTL, constraints, flow, tests and sign-off configurations of release 1.5, and every figure of its build equals that of release 1.5's. Release 1.5 mended three faults at the ports of release 1.3 (chapter Design review, R7 and P1). Each has a test that fails on the RTL of `e2db65a` and passes on the RTL of the release:
@@ -107,7 +109,7 @@ It runs the benches at both levels, the partition's bench at LAGS 32, coverage, 
 - `doc/bus_plan.rst`: the buses and service nets between the strip and the partitions, with the tables from the build of release 1.6.
 - `doc/integration.rst`: what chip integration needs, with the open items.
 - `doc/design_review.rst`: the review findings and the tests that cover them, among them the review of the top's second outline, the reviews of releases 1.1 and 1.2 with what release 1.3 did about the latter, and the faults at the ports that release 1.5 mends.
-- `runs/`: the record of the runs that decided something (`runs/index.rst`), among them the releases (`runs/release_1_6.rst` with its one `make signoff`, the project's checks and release runs, `runs/release_1_5.rst` with its build, the top's ECO run again, the project's checks, release runs, mutants and a before-and-after table against release 1.3, `runs/release_1_4.rst`, the attempts at a release 1.4 that was not made, `runs/release_1_3.rst` with its development runs, two attempts, release runs, a before-and-after table against release 1.2 and the trials at the register spread, `runs/release_1_2.rst` with its six attempts, `runs/release_1_1.rst`, `runs/release_1_0.rst`), the clock spine of repeaters (`runs/top_clock_spine.rst`), the partition's fixed bus registers (`runs/part_bus_registers.rst`), the top's last setup misses (`runs/top_rtl_closure.rst`), the tries at the new outline (`runs/top_outline.rst`), the sign-off runs (`runs/signoff_verdicts.rst`) and `runs/signoff.csv`, written by `signoff run --record`.
+- `runs/`: the record of the runs that decided something (`runs/index.rst`), among them the releases (`runs/release_1_6.rst` with its one `make signoff`, the project's checks and release runs, `runs/release_1_5.rst` with its build, the top's ECO run again, the project's checks, release runs, mutants and a before-and-after table against release 1.3, `runs/release_1_4.rst`, the attempts at a release 1.4 that was not made, `runs/release_1_3.rst` with its development runs, two attempts, release runs, a before-and-after table against release 1.2 and the trials at the register spread, `runs/release_1_2.rst` with its six attempts, `runs/release_1_1.rst`, `runs/release_1_0.rst`), the antenna diodes on the main branch and their trial builds (`runs/antennas.rst`), the clock spine of repeaters (`runs/top_clock_spine.rst`), the partition's fixed bus registers (`runs/part_bus_registers.rst`), the top's last setup misses (`runs/top_rtl_closure.rst`), the tries at the new outline (`runs/top_outline.rst`), the sign-off runs (`runs/signoff_verdicts.rst`) and `runs/signoff.csv`, written by `signoff run --record`.
 
 ## Closed and open
 
@@ -115,8 +117,9 @@ Closed in release 1.6: both levels signed off by one uninterrupted `make signoff
 
 Open, each with its best figure and what limits it; nothing stands in `signoff/pending`, and no row's reason starts with `tool:`, since sign-off does not judge these:
 
+- Antennas: release 1.6's top GDS breaks the kit's limit of 200 on 10 nets under the stricter deck, up to 552. The fix on the main branch has not been through a release build. On its trial builds (`runs/antennas.rst`) the partition's GDS reads 0 gates over the limit and its whole sign-off run `SIGNOFF PASS corr_part: 29 passed` (setup +0.180 ns, hold +0.062 ns). The top built on it reads 0 gates over 220 and two transistor gates of one top-level input at 201.2, within the 220 that may stand, and its whole sign-off run fails only the record against release 1.6's figures (setup +0.439 ns, hold +0.056 ns, 184.0 mW). What limits it: a release build takes about three hours, and the top's ECO needed fixes for the diodes on its input nets before it ran through; the next release build of the main branch is what closes it.
 - The top's own registers spread 0.363 ns at the slow corner and 0.162 ns at the fast corner in flat timing of the release build, over the specification's 0.30 ns at the slow corner (`make clock-spread` fails). Three plans: release 1.2's band buffers after the tree (0.743 and 0.437 ns); band roots trimmed at the tree's step, in releases 1.3 (0.407 and 0.213 ns) and 1.5; and the trims placed again on global routes (`TOP_CLOCK_RETRIM`, off by default), whose development top read 0.270 and 0.145 ns in flat timing of its routed layout before its ECO, within the bound, but whose detailed routing stopped at its limit with 31 violations over the lower code SRAM. What limits it: the trims of the tree's step are made on placement estimates, which read band w's deeper tree 0.25 ns early (`runs/release_1_3.rst`, The spread of the top's registers).
-- A global route without overflow: 2 in releases 1.5 and 1.6, both on TopMetal1, and 12 in release 1.3 (Metal4 11, TopMetal1 1), at the code SRAMs' pin edges. Three plans over the code SRAMs: halving TopMetal1 reached 0 but detailed routing stalled at 38 violations; a closure over the lower SRAM only left 5 and 203; the closure with 100 congestion iterations is kept (`runs/top_route.rst`). Its overflow follows the top's global placement, which diverges (Known weaknesses).
+- A global route without overflow: 2 in releases 1.5 and 1.6, both on TopMetal1, and 12 in release 1.3 (Metal4 11, TopMetal1 1), at the code SRAMs' pin edges. The main branch's trial top overflowed by 155 there (Metal5 88, Metal4 35, TopMetal1 18, Metal3 14), where the code SRAMs' input diodes add 215 pins, and still routed to 0 violations (`runs/antennas.rst`). Three plans over the code SRAMs: halving TopMetal1 reached 0 but detailed routing stalled at 38 violations; a closure over the lower SRAM only left 5 and 203; the closure with 100 congestion iterations is kept (`runs/top_route.rst`). Its overflow follows the top's global placement, which diverges (Known weaknesses).
 - The partition's entry paths: `make check-entry-paths` reads 31 violations on the release partition, the routed wire from `ctl_in[18]` to its register 304.3 um against 200 um, with bus registers left PLACED by antenna repair and three resized (36 violations and 401.5 um in release 1.3). Two plans were tried in trial builds that are not on the main branch. A slot beside each entry register met the bound (108.9 um) but failed its whole run on the parasitics of one net and lost 0.148 ns of setup. Bus inputs without port buffers met it too (178.7 um at most, every bus register fixed) and leave one violation, `smp_q[0]` sized up to `sg13g2_sdfrbpq_2` by a repair; a second run that buffers the inputs outside the buses read `SIGNOFF PASS corr_part: 29 passed` with setup +0.249 ns and hold +0.023 ns, and no top was built on it (`runs/part_bus_registers.rst`, Entry paths beside their pins and Second plan). The third plan adds to the second that every repair keeps the bus registers at their masters; in release 1.4's attempt 2 it read 0 violations and signed off the partition (setup +0.108 ns), but the top built on it ended its ECO at setup -0.213 ns, so it is not in the flow (`runs/part_bus_registers.rst`, Third plan; `runs/release_1_4.rst`). What limits it: the top's flow, whose global placement diverges and goes back to an earlier iteration, and which landed on a denser state with that partition's timing views. So neither `make ci` nor `make signoff` runs the check.
 
 ## Known weaknesses and what was not run
@@ -125,11 +128,11 @@ Open, each with its best figure and what limits it; nothing stands in `signoff/p
 - The partition at LAGS 32 is checked by `make bench-lags` alone. Sign-off's bench, gate-level simulation, coverage and mutants run at LAGS 24, at which the profile bank's held write never occurs, so sign-off's coverage of the partition leaves those 4 lines out (98.7% of lines and branches) and no netlist at LAGS 32 is simulated.
 
 - In release 1.3's build the ECO's router ended both of its rounds with `eco: 2 routing violations at the end` (two Metal5 shorts of one net with the supply stripes over the lower code SRAM, by its last report), while sign-off's routing check, on the database that the ECO wrote, found 0 violations and 0 shorts, and the net's wire held no Metal5 piece there. Why the two differ was not found. The ECO rounds of releases 1.5 and 1.6 ended with 0. The ECO does not count routing violations when it picks its best round (`flow/common/eco.tcl`), so a round with real ones would be left to sign-off to find.
-- Setup margin is +0.345 ns at the partition and +0.660 ns at the top at the slow corner in sign-off, and +0.176 ns inside the block in flat timing with the kit's later cell Liberty, whose cells are 3 to 6% slower (`runs/release_1_3.rst`, attempt 1).
+- Setup margin is +0.345 ns at the partition and +0.660 ns at the top at the slow corner in sign-off, and +0.176 ns inside the block in flat timing with the kit's later cell Liberty, whose cells are 3 to 6% slower (`runs/release_1_3.rst`, attempt 1). The main branch's antenna trial reads +0.180, +0.439 and +0.040 ns (`runs/antennas.rst`).
 - Hold at the fast corner is +0.057 ns in sign-off and +0.037 ns inside the block in flat timing with the kit's later cell Liberty.
 - The mirrored branches of the spine match only while the router puts their segments on the same layers. In release 1.6 the partition pins arrive 0.052 ns apart at the slow corner (0.071 ns in release 1.3, 0.048 ns in release 1.2), within the 0.107 ns budget. The strip's registers are balanced against the partitions on the placement estimate of the spine (chapter Design review, S2 and S3).
 - The partition's timing views give only the maximum clock-to-output, so the top's view-based sign-off reads hold from P0 to the top better than flat timing does (chapter Design review, S8). In release 1.6's build flat timing reads that hold at +0.111 ns at the fast corner, and +0.072 ns with the kit's cell Liberty.
-- A stricter copy of the kit's antenna deck, which credits a diode only where the metal up to the layer being judged already joins it to the gate, is not part of sign-off or of `make signoff`, and was not run on the builds of releases 1.3, 1.5 and 1.6. On release 1.2's build it found 0 items in the partition and 0 in the top; on release 1.2's attempt 4 top it had found one gate at a ratio of 200.7 against 200, within the 220 that `signoff help closing` lets stand (`runs/release_1_2.rst`, Probes on the release build).
+- The stricter antenna deck was not run on the builds of releases 1.3, 1.5 and 1.6, and release 1.6's top breaks it (Closed and open). On release 1.2's build it found 0 items in the partition and 0 in the top. On the main branch, clock nets carry no diode, since the tree builder does not accept one, and a diode beside a gate or an SRAM input that legalization puts more than 20 um away is taken out again (131 of 332 in the trial partition, 61 of 396 in the trial top), so those gates rely on the diode at their input pin and on the antenna repair. The top's own pin diodes are placed before global routing, not fixed at placement as the partition's are, and in the trial top 40 of 120 lay 20 to 100 um from their pins. The code SRAMs' input diodes crowd their pin edges: the trial top's global route overflowed by 155 there, against 2 in release 1.6, and its detailed routing took 28 iterations to reach 0 violations, against 9.
 - The readout's skid case (the port word taken while the skid register is empty, a word arriving in the next cycle) is reached by bench run `stream` from release 1.3 on; release 1.2's bench does not reach it.
 - PIXELS and DROPPED count a pixel one clk cycle after its event (Interface, DROPPED, PIXELS and PEAK).
 - The flops of one register share a reset tie, up to 8 a tie (`flow/corr_top/ties.tcl`); the partition keeps one tie a flop.

@@ -43,11 +43,11 @@ Trial B is the flow of the main branch (``0b759d8``): the partition's pin diodes
 - Top ECO: 16 antenna violations before it by OpenROAD's check, which sees only the top's own metal, repaired in its antenna rounds, and 10 slow code SRAM inputs, buffered in round 1. Round 1 read setup +0.300 ns and hold +0.054 ns, round 2 +0.439 and +0.055 ns (kept), round 3 +0.435 ns. Its first three runs stopped in round 1 with EST-0104 (inconsistent parasitics state). The cause was the ECO's buffer on ``scan_in[3]``, whose net now carries diodes, put in on the extracted parasitics; since ``0b759d8`` it goes in on placement estimates. The changes of ``20140d4`` and ``f9bcf54`` to the SRAM inputs' buffering, made on the way, stay: the pins' diodes go through insert_buffer, which never gets a single load.
 - Top sign-off, a whole run in a clean clone of ``0b759d8`` beside the lock with ``build/`` linked to trial B's partition and top (18:42 to 18:59 UTC): ``SIGNOFF FAIL corr_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults``. Only the record failed, which compares the figures with release 1.6's rows of ``runs/signoff.csv``: ``power_mw: 184, recorded as 192.93 (within 3.86)`` and ``setup_slack_ns: 0.43887, recorded as 0.6603 (within 0.15)``. Antenna, routing (0 router violations), DRC (0), LVS, IR drop and the rest passed. Setup +0.439 ns slow, +1.991 ns typical, +2.554 ns fast; hold +0.056 ns fast. IR drop 0.20% (2.41 mV). 184.0 mW, 160.1 mW of it in the partitions' and code SRAMs' views. Clock slew 124.7 ps at the typical corner. Mutants 90% and 95%, coverage 99.5%, bench 8 samples a cycle.
 - Stricter deck on the top's GDS: before the ECO, 29 gates over 220 and 10 between 200 and 220, all in the strip. The ECO's antenna rounds repaired the 16 nets that OpenROAD's check found before it. After the ECO, ``ANTENNA PASS corr_top: 0 gates over 220, 2 over the limit of 200 and up to 220 standing`` (524 s): the two transistor gates of one input of ``u_readout.fifo[0].u_gate.u_cell_copy2`` at 201.2 on Metal3, a net of the top's own.
-- Project checks in the same clone (19:00 to 19:09 UTC): ``make flat-timing`` reads ``FLAT TIMING PASS``, func setup +0.180 ns inside and +0.752 ns at the top's ports at the slow corner, hold +0.056 ns inside and +0.116 ns at the ports at the fast corner, the partition ``clk`` pins 0.066 ns apart at the slow corner and 0.032 ns at the fast corner, and the worst crossing P0 to the top's ``u_readout.answer_word[41]`` at hold +0.081 ns at the fast corner. The top's registers spread 0.400 ns at the slow corner and 0.190 ns at the fast corner (release 1.6: 0.363 and 0.162 ns). ``make flat-timing-kit`` reads ``FLAT TIMING PASS``, setup +0.040 ns and hold +0.039 ns inside (release 1.6: +0.176 and +0.037 ns). ``make utilization``: partition 52.2% of the core at the floorplan (60.8% finished), top 52.8% of its own area (60.5% finished), both floorplan checks 0 violations.
+- Project checks in the same clone (19:00 to 19:09 UTC): ``make flat-timing`` reads ``FLAT TIMING PASS``, func setup +0.180 ns inside and +0.752 ns at the top's ports at the slow corner, hold +0.056 ns inside and +0.116 ns at the ports at the fast corner, the partition ``clk`` pins 0.066 ns apart at the slow corner and 0.032 ns at the fast corner, and the worst crossing P0 to the top's ``u_readout.answer_word[41]`` at hold +0.081 ns at the fast corner. The top's registers spread 0.400 ns at the slow corner and 0.190 ns at the fast corner (release 1.6: 0.363 and 0.162 ns). ``make flat-timing-kit`` reads ``FLAT TIMING PASS``, setup +0.040 ns and hold +0.039 ns inside (release 1.6: +0.176 and +0.037 ns). ``make utilization``: partition 52.2% of the core at the floorplan (60.8% finished), top 52.8% of its own area (60.5% finished), both floorplan checks 0 violations. Then, from 19:07 to 19:16 UTC: ``make scan-shift`` reads ``SCAN PASS`` at both levels, 0 of 128 pattern bits wrong on every chain (partition 1,461 and 1,460 flops, top 5,844, 5,840, 2,439 and 85); ``make latency-synth latency-final`` reads ``LATENCY PASS`` on both netlists (8 cycles to the accumulators in every partition, 15 cycles to the new phase in all four); ``make fourstate-final`` reads ``FOURSTATE PASS``; ``make equiv-phase-loop`` reads ``EQUIV PASS phase_loop: 37 of 37 partitions proven against 24ae31d in 290 s``.
 
 Not run
 -------
 
 - No release build of the fix has ended. The release builds of ``b702c84``, ``c8fc60f``, ``20140d4`` and ``f9bcf54`` were each stopped once a trial had shown the fault that the next commit mends; the last of them had signed off the partition and was in the top's detailed routing. So ``runs/signoff.csv`` still holds release 1.6's figures, and no ``signoff run --release`` ran on the fix.
-- On trial B, of the project's checks that ``make signoff`` runs, only flat timing with both cell Liberty revisions, utilization and the stricter deck ran. Scan shift, the latency testbench, the four-state reset simulation and the phase loop's equivalence proof did not, nor did ``make handoff``, ``make bus-plan`` or ``make check-entry-paths``.
+- On trial B every project check that ``make signoff`` runs passed, but each was started by hand, not by one ``make signoff``. ``make handoff``, ``make bus-plan``, ``make clock-spread`` and ``make check-entry-paths`` did not run, so the bus plan's tables in ``doc/bus_plan.rst`` are release 1.6's.
 - The layout pictures in ``runs/`` are release 1.6's.

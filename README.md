@@ -117,7 +117,7 @@ Closed in release 1.6: both levels signed off by one uninterrupted `make signoff
 
 Open, each with its best figure and what limits it; nothing stands in `signoff/pending`, and no row's reason starts with `tool:`, since sign-off does not judge these:
 
-- Antennas: release 1.6's top GDS breaks the kit's limit of 200 on 10 nets under the stricter deck, up to 552. The fix on the main branch has not been through a release build. On its trial builds (`runs/antennas.rst`) the partition's GDS reads 0 gates over the limit and its whole sign-off run `SIGNOFF PASS corr_part: 29 passed` (setup +0.180 ns, hold +0.062 ns). The top built on it reads 0 gates over 220 and two transistor gates of one top-level input at 201.2, within the 220 that may stand, and its whole sign-off run fails only the record against release 1.6's figures (setup +0.439 ns, hold +0.056 ns, 184.0 mW). What limits it: a release build takes about three hours, and the top's ECO needed fixes for the diodes on its input nets before it ran through; the next release build of the main branch is what closes it.
+- Antennas: release 1.6's top GDS breaks the kit's limit of 200 on 10 nets under the stricter deck, up to 552. The fix on the main branch has not been through a release build. On its trial builds (`runs/antennas.rst`) the partition's GDS reads 0 gates over the limit and its whole sign-off run `SIGNOFF PASS corr_part: 29 passed` (setup +0.180 ns, hold +0.062 ns). The top built on it reads 0 gates over 220 and two transistor gates of one top-level input at 201.2, within the 220 that may stand, and its whole sign-off run fails only the record against release 1.6's figures (setup +0.439 ns, hold +0.056 ns, 184.0 mW). Every project check of `make signoff` passed on that trial, each started by hand. What limits it: a release build takes about three hours, and the top's ECO needed fixes for the diodes on its input nets before it ran through; the next release build of the main branch is what closes it.
 - The top's own registers spread 0.363 ns at the slow corner and 0.162 ns at the fast corner in flat timing of the release build, over the specification's 0.30 ns at the slow corner (`make clock-spread` fails). Three plans: release 1.2's band buffers after the tree (0.743 and 0.437 ns); band roots trimmed at the tree's step, in releases 1.3 (0.407 and 0.213 ns) and 1.5; and the trims placed again on global routes (`TOP_CLOCK_RETRIM`, off by default), whose development top read 0.270 and 0.145 ns in flat timing of its routed layout before its ECO, within the bound, but whose detailed routing stopped at its limit with 31 violations over the lower code SRAM. What limits it: the trims of the tree's step are made on placement estimates, which read band w's deeper tree 0.25 ns early (`runs/release_1_3.rst`, The spread of the top's registers).
 - A global route without overflow: 2 in releases 1.5 and 1.6, both on TopMetal1, and 12 in release 1.3 (Metal4 11, TopMetal1 1), at the code SRAMs' pin edges. The main branch's trial top overflowed by 155 there (Metal5 88, Metal4 35, TopMetal1 18, Metal3 14), where the code SRAMs' input diodes add 215 pins, and still routed to 0 violations (`runs/antennas.rst`). Three plans over the code SRAMs: halving TopMetal1 reached 0 but detailed routing stalled at 38 violations; a closure over the lower SRAM only left 5 and 203; the closure with 100 congestion iterations is kept (`runs/top_route.rst`). Its overflow follows the top's global placement, which diverges (Known weaknesses).
 - The partition's entry paths: `make check-entry-paths` reads 31 violations on the release partition, the routed wire from `ctl_in[18]` to its register 304.3 um against 200 um, with bus registers left PLACED by antenna repair and three resized (36 violations and 401.5 um in release 1.3). Two plans were tried in trial builds that are not on the main branch. A slot beside each entry register met the bound (108.9 um) but failed its whole run on the parasitics of one net and lost 0.148 ns of setup. Bus inputs without port buffers met it too (178.7 um at most, every bus register fixed) and leave one violation, `smp_q[0]` sized up to `sg13g2_sdfrbpq_2` by a repair; a second run that buffers the inputs outside the buses read `SIGNOFF PASS corr_part: 29 passed` with setup +0.249 ns and hold +0.023 ns, and no top was built on it (`runs/part_bus_registers.rst`, Entry paths beside their pins and Second plan). The third plan adds to the second that every repair keeps the bus registers at their masters; in release 1.4's attempt 2 it read 0 violations and signed off the partition (setup +0.108 ns), but the top built on it ended its ECO at setup -0.213 ns, so it is not in the flow (`runs/part_bus_registers.rst`, Third plan; `runs/release_1_4.rst`). What limits it: the top's flow, whose global placement diverges and goes back to an earlier iteration, and which landed on a denser state with that partition's timing views. So neither `make ci` nor `make signoff` runs the check.

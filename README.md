@@ -15,7 +15,7 @@ Both levels are signed off as the requirements define it (Verification and sign-
 
 ran uninterrupted from 04:15:04 to 06:48:36 UTC on 27 December 2026 and exited 0. It built both levels from synthesis to GDS, the ECOs included, read `SIGNOFF PASS corr_part: 29 passed` and `SIGNOFF PASS corr_top: 30 passed`, and passed every project check that it runs: scan shift, flat timing with both cell Liberty revisions, the latency testbench on the synthesized and final netlists, the four-state reset simulation, utilization and the phase loop's equivalence proof. Its whole runs wrote a `runs/signoff.csv` equal to the one committed. From a second clean checkout of `f7480da` beside the lock, with `build/` linked to that build, `signoff run --release` read **`SIGNOFF PASS corr_part: 30 passed`** and **`SIGNOFF PASS corr_top: 31 passed`**, the lock and the record compared.
 
-Release 1.6's top GDS breaks the kit's antenna limit on 10 nets under a stricter copy of the kit's deck, which sign-off does not run (up to 552 against 200, on Metal4 at `smp_in[21]` of P1 to P3; `runs/antennas.rst`). The main branch carries the fix, antenna diodes behind every input of both levels and that deck as `make antenna-strict` in `make signoff`, but no release build has signed it off yet (Closed and open).
+Release 1.6's top GDS breaks the kit's antenna limit on 10 nets under a stricter copy of the kit's deck, which sign-off does not run (up to 552 against 200, on Metal4 at `smp_in[21]` of P1 to P3; `runs/antennas.rst`). The main branch carries the fix, antenna diodes behind every input of both levels but the clocks, and that deck as `make antenna-strict` in `make signoff`, but no release build has signed it off yet (Closed and open).
 
 The top's route stage read setup +0.404 ns and hold +0.037 ns before its ECO, its global route overflowed by 2, and its detailed routing reached 0 violations by itself. Sign-off reads setup +0.660 ns and hold +0.057 ns at the top, +0.345 and +0.067 ns at the partition. No ECO script or metal change of an earlier release is set aside: the ECO stage and its hooks are those of the main flow.
 

@@ -152,7 +152,7 @@ The outline was sized again to the area of the RTL freeze (4,616,000 um2 at most
      - The service nets run up to 4.9 mm to partition pins, and the top's antenna check sees the gates inside only where the partition's view carries antenna data.
      - low
      - A diode inside the partition at each of its inputs, fixed before placement, and one beside each gate that an input drives and each SRAM input where it lands within 20 um. The top places diodes beside partition inputs, its own inputs and the gates behind them, the gates that a partition drives and the code SRAMs' inputs.
-     - ``make antenna-strict`` in ``make signoff``: a stricter copy of the kit's antenna deck, which credits a diode or driver only where the metal up to the layer being judged already joins it to the gate, on each level's final GDS (the top's with the partitions' and SRAMs' metal). ``make antenna-strict-test`` in ``make ci`` shows it fail on a gate under a Metal1 plate. Results in ``runs/antennas.rst``.
+     - ``make antenna-strict`` in ``make signoff``: a stricter copy of the kit's antenna deck, which credits a diode or driver only where the metal up to the layer being judged already joins it to the gate, on each level's final GDS (the top's with the partitions' and SRAMs' metal). ``make antenna-strict-test`` in ``make ci`` shows it fail on a gate under a Metal1 plate. On the build of release 1.7 it reads 0 gates over the limit of 200 in the partition and 0 over 220 in the top, with two transistor gates of one top-level clock gate's input at 201.2 (``runs/release_1_7.rst``; trials in ``runs/antennas.rst``).
    * - T8
      - The rows north of P3 are fed only through their rails, which suits ties alone, and nothing held other cells out.
      - low

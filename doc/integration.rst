@@ -77,7 +77,7 @@ scan_out[1]    454.44 Chain 1 output
 Antennas
 --------
 
-The main branch's flow gives every input of both levels an antenna diode (``sg13g2_antennanp``) near its pin, so the chip's wire to an input of ``corr_top`` needs no diode for the gates inside. The partition fixes its pins' diodes before placement, within 20 um of the pins. The top places its own before global routing, among the port buffers and registers at its south edge, and in the trial build 80 of its 120 lay within 20 um of their pins and all within 100 um. The clock inputs (``clk``, ``host_clk`` and the partition's ``clk``) have none, because the clock tree builder does not accept a diode on a clock net. Inside each level, a gate behind an input and each SRAM input have a diode beside them where legalization puts it within 20 um of the pin. ``make antenna-strict`` runs a stricter copy of the kit's antenna deck on each level's final GDS, in which a diode or driver counts only from the metal that joins it to the gate; the top's GDS holds the partitions' and SRAMs' own metal. Release 1.6 predates this flow, and its top GDS breaks that deck on 10 nets. A trial build of the main branch reads 0 gates over 220 in the top's GDS and two, of one top-level input, at 201.2 (``runs/antennas.rst``).
+The flow gives every input of both levels an antenna diode (``sg13g2_antennanp``) near its pin, so the chip's wire to an input of ``corr_top`` needs no diode for the gates inside. The partition fixes its pins' diodes before placement, within 20 um of the pins. The top places its own before global routing, among the port buffers and registers at its south edge; in release 1.7's final top the nearest diode lies within 20 um of the pin on 84 of its 120 signal inputs and within 100 um on all of them (Manhattan distance between centres). The clock inputs (``clk``, ``host_clk`` and the partition's ``clk``) have none, because the clock tree builder does not accept a diode on a clock net. Inside each level, a gate behind an input and each SRAM input have a diode beside them where legalization puts it within 20 um of the pin. ``make antenna-strict`` runs a stricter copy of the kit's antenna deck on each level's final GDS, in which a diode or driver counts only from the metal that joins it to the gate; the top's GDS holds the partitions' and SRAMs' own metal. On the build of release 1.7 (``runs/release_1_7.rst``) it reads 0 gates over the limit of 200 in the partition's GDS, and 0 over 220 in the top's, with two transistor gates of one input of a top-level clock gate at 201.2, within the 220 that may stand. Release 1.6 predates this flow, and its top GDS breaks that deck on 10 nets (``runs/antennas.rst``).
 
 Power
 -----
@@ -95,13 +95,13 @@ The top has 57 pairs (k = 0 to 56). ``make power-sources`` writes the feed point
 
 Inside the top, the straps are the only shapes over a partition. They are joined to the partition's TopMetal1 supply stripes (2.2 um wide, 75.6 um apart for each net, VSS at x 42.6 + 75.6 n and VDD at x 80.4 + 75.6 n in partition coordinates) by the top's macro grid. The partition is fed at those crossings, which are its sign-off sources.
 
-Each level is held to a static IR drop of 1.5% of the supply on each rail by its sign-off configuration, with the supply ideal at the feed points. The measured drops, from the release runs on the build of release 1.6 (``runs/release_1_6.rst``), are:
+Each level is held to a static IR drop of 1.5% of the supply on each rail by its sign-off configuration, with the supply ideal at the feed points. The measured drops, from the release runs on the build of release 1.7 (``runs/release_1_7.rst``), are:
 
 ========= ==================== ====================
 Level     VDD                  VSS
 ========= ==================== ====================
-corr_top  0.19% (2.26 mV)      0.19% (2.27 mV)     
-corr_part 0.30% (3.64 mV)      0.12% (1.48 mV)     
+corr_top  0.18% (2.20 mV)      0.20% (2.41 mV)     
+corr_part 0.27% (3.25 mV)      0.14% (1.64 mV)     
 ========= ==================== ====================
 
 Clocks
@@ -110,13 +110,13 @@ Clocks
 ============ ========= ============ ============= =======================================
 Clock        Port      Func period  Shift period  Mean clock arrival at the registers
 ============ ========= ============ ============= =======================================
-clk          clk       7.518 ns     40 ns         3.135 ns slow, 1.980 ns typical, 1.362 ns fast
-host_clk     host_clk  20 ns        40 ns         0.494 ns slow, 0.311 ns typical, 0.208 ns fast
+clk          clk       7.518 ns     40 ns         3.154 ns slow, 1.980 ns typical, 1.355 ns fast
+host_clk     host_clk  20 ns        40 ns         0.496 ns slow, 0.312 ns typical, 0.209 ns fast
 ============ ========= ============ ============= =======================================
 
-The arrivals are the sign-off's figures ``clock_arrival_clk_func_*`` and ``clock_arrival_host_clk_func_*`` of the top's release run on the build of release 1.6 (``runs/release_1_6.rst``). The two clocks are asynchronous. The register port crosses between them by a four-phase handshake, and its crossings are bounded in the constraints rather than timed (Correlator specification, Clocks, modes and resets).
+The arrivals are the sign-off's figures ``clock_arrival_clk_func_*`` and ``clock_arrival_host_clk_func_*`` of the top's release run on the build of release 1.7 (``runs/release_1_7.rst``). The two clocks are asynchronous. The register port crosses between them by a four-phase handshake, and its crossings are bounded in the constraints rather than timed (Correlator specification, Clocks, modes and resets).
 
-Every view is written with its clocks propagated and a source latency of 0, so its arcs count from the clock pin and take in the tree inside the block. The partition's views give the insertion delay from ``clk`` to its registers as the view's clock tree path; the partition's release run on the build of release 1.6 reads the mean arrival at its registers as 1.583 ns slow, 1.009 ns typical and 0.691 ns fast. The top's tree balances the top's own registers against the partitions' registers, that is against the arrival at a partition's ``clk`` pin plus that insertion delay. The spine that feeds the four ``clk`` pins is described in the chapter Top-level floorplan (Clock spine), and flat timing reports the pins' arrivals and their spread on every final top.
+Every view is written with its clocks propagated and a source latency of 0, so its arcs count from the clock pin and take in the tree inside the block. The partition's views give the insertion delay from ``clk`` to its registers as the view's clock tree path; the partition's release run on the build of release 1.7 reads the mean arrival at its registers as 1.608 ns slow, 1.025 ns typical and 0.700 ns fast. The top's tree balances the top's own registers against the partitions' registers, that is against the arrival at a partition's ``clk`` pin plus that insertion delay. The spine that feeds the four ``clk`` pins is described in the chapter Top-level floorplan (Clock spine), and flat timing reports the pins' arrivals and their spread on every final top.
 
 The port delays of both levels count from the register nearest the mean clock arrival of the level's own registers (``at_mean_arrival``). A block that drives a port of the top, or receives one, has to be clocked at about that arrival for the budgets to hold.
 
@@ -163,7 +163,7 @@ The SPEF of each corner is taken from the whole sign-off run where that run read
 Latencies
 ---------
 
-The latency testbench (``tb/latency_tb.sv``, ``make latency``, ``latency-synth`` and ``latency-final``) measures both latencies of the specification at the top's ports, on the RTL, on the synthesized netlists and on the final netlists of the build of release 1.6 (``runs/release_1_6.rst``), the RTL column from ``make latency``, which ``make ci`` runs:
+The latency testbench (``tb/latency_tb.sv``, ``make latency``, ``latency-synth`` and ``latency-final``) measures both latencies of the specification at the top's ports, on the RTL, on the synthesized netlists and on the final netlists of the build of release 1.7 (``runs/release_1_7.rst``), the RTL column from ``make latency``, which ``make ci`` runs:
 
 ============================================== ========== ====== =========== =====
 Latency                                        Limit      RTL    Synthesized Final
@@ -222,7 +222,7 @@ manifest.json               Path, size and SHA-256 of every file, the source of 
                             working tree differed from it
 =========================== ===============================================================
 
-The top's views are written with the partition's views from its flow (``build/corr_part/abstract``), which the top's flow and its sign-off read. On the build of release 1.6 (``runs/release_1_6.rst``), after its release runs, both levels passed (``HANDOFF PASS``): every view was read back at the slow, typical and fast corners in func mode and at the slow corner in shift mode with no warning and no loaded net without parasitics, and the top's SPEF came from its whole sign-off run, which read the same database.
+The top's views are written with the partition's views from its flow (``build/corr_part/abstract``), which the top's flow and its sign-off read. On the build of release 1.7 (``runs/release_1_7.rst``), after its release runs, both levels passed (``HANDOFF PASS``): every view was read back at the slow, typical and fast corners in func mode and at the slow corner in shift mode with no warning and no loaded net without parasitics, and the top's SPEF came from its whole sign-off run, which read the same database.
 
 Open items
 ----------
@@ -230,6 +230,6 @@ Open items
 - Of the 3% of IR drop a rail, the top takes 1.5% from its feed points to the partitions' pins and its own cells, and each partition 1.5% from its pins to its cells. The chip's grid up to the feed points must come on top of that, and the specification leaves no share for it.
 - The views are written from each level's flow constraints, which leave ``scan_en`` free (at the top also ``test_mode`` and ``scan_in``), so that the shift paths are held to the func period. No view is written for shift mode, which is timed by each level's sign-off and by flat timing.
 - The top's views and the sign-off read the platform's copy of the cell Liberty, revision 0.1.3. The kit's later revision is 3 to 6% slower. The partition is closed against the later revision.
-- Both levels are signed off in release 1.6 (commit ``f7480da``, ``runs/release_1_6.rst``), by one uninterrupted ``make signoff`` of that commit and release runs on its build. The top's setup margin is +0.660 ns at the slow corner (+2.035 and +2.567 ns at the typical and fast corners), the partition's +0.345 ns, and the block's +0.176 ns in flat timing with the kit's later cell Liberty; hold is +0.057 ns at the fast corner (+0.037 ns inside the block in flat timing with the kit's Liberty).
-- The four partitions' ``clk`` pins arrive within 0.052 ns at the slow corner (1.612 to 1.664 ns, P2 and P3 first, P1 last) and 0.023 ns at the fast corner on the build of release 1.6, against the 0.107 ns that the port budgets leave for wire and clock difference. The top's own registers spread 0.363 ns at the slow corner and 0.162 ns at the fast corner, over the specification's 0.30 ns at the slow corner and within its 0.20 ns at the fast corner. In release 1.3 the latest of them were those of band w, the column west of the code SRAMs (``runs/release_1_3.rst``, The spread of the top's registers). Every crossing meets setup and hold in flat timing (``doc/bus_plan.rst``, Tables).
+- Both levels are signed off in release 1.7 (commit ``d90b893``, ``runs/release_1_7.rst``), by one uninterrupted ``make signoff`` of the commit it adds its record to and release runs on its build. The top's setup margin is +0.439 ns at the slow corner (+1.991 and +2.554 ns at the typical and fast corners), the partition's +0.180 ns, and the block's +0.040 ns in flat timing with the kit's later cell Liberty; hold is +0.056 ns at the fast corner (+0.039 ns inside the block in flat timing with the kit's Liberty).
+- The four partitions' ``clk`` pins arrive within 0.066 ns at the slow corner (1.552 to 1.618 ns, P3 first, P1 last) and 0.032 ns at the fast corner on the build of release 1.7, against the 0.107 ns that the port budgets leave for wire and clock difference. The top's own registers spread 0.400 ns at the slow corner and 0.190 ns at the fast corner, over the specification's 0.30 ns at the slow corner and within its 0.20 ns at the fast corner. In release 1.3 the latest of them were those of band w, the column west of the code SRAMs (``runs/release_1_3.rst``, The spread of the top's registers). Every crossing meets setup and hold in flat timing (``doc/bus_plan.rst``, Tables).
 - The code SRAMs end 1.28 um and the partitions 1.08 um from the top's east die edge, so a neighbour's wells must keep NW.b1 (1.8 um) and NBL.c (3.2 um) from them: integration must leave at least 2 um between the block's outline and any other well.

@@ -3,7 +3,7 @@ Antenna diodes behind every hardened input
 
 Release 1.6's top GDS broke the kit's cumulative antenna limit of 200 on 10 nets under a stricter copy of the kit's deck, which credits a diode or driver only where the metal up to the layer being judged already joins it to the gate: 552 on Metal4 at ``smp_in[21]`` of P1, P2 and P3, 319 at P0's ``phase_in[0]``, and 223 to 244 at ``smp_in[33]`` and ``smp_in[35]`` of P1 to P3. Release 1.6's build is not on this machine, so those figures were not taken again here. Sign-off's antenna check reads the partitions and the SRAMs as abstracts without their metal, and the top placed no diode on the buses between partitions or on nets that span less than 50 um. The kit's own deck passes most such gates, because it counts a driver that only a higher metal joins.
 
-No release build carries the fix yet. The figures below are of trial builds.
+Release 1.7 carries the fix, and its build, of ``365449f``, gave trial B's figures at every stage compared (``runs/release_1_7.rst``). The figures below are of the trial builds that led to it.
 
 Fix
 ---
@@ -35,7 +35,7 @@ Partition rows: the ECO's own timing with the kit's cell Liberty, and for B the 
 
 Trial A placed every diode before global routing, the partition's pin diodes with them (the flow of ``b702c84``, build of 14:29 UTC). The partition had 215 input pins with a diode, the ``clk`` pin among them, 220 gates behind them and 118 SRAM inputs. Legalization put the bus pins' diodes 60 to 120 um from their pins and some gates' diodes up to 157 um from their gates, in the rows that the bus registers and their buffers fill. The partition passed the stricter deck (0 gates, 287 s), but eight of its bus inputs, extracted at the slow corner, read 16 to 62 fF. The top built on its views buffered bus crossings into the service channel (``ctl_1[12]`` through a buffer at x 6 um) and overflowed global routing by 468, most of it in the service channel beside the channels between partitions. It was stopped in detailed routing.
 
-Trial B is the flow of the main branch (``0b759d8``): the partition's pin diodes fixed before the bus registers, and diodes more than 20 um from their gates taken out. Its partition was built at ``c8fc60f`` and equals, database for database, the one that the release build of ``f9bcf54`` made before that build was stopped (the ECO's ``6_final.odb`` has the same MD5 in both). Its top was routed at ``f9bcf54`` and its ECO ran at ``0b759d8``; no later commit changes either stage.
+Trial B is the flow of ``0b759d8``, which release 1.7 keeps: the partition's pin diodes fixed before the bus registers, and diodes more than 20 um from their gates taken out. Its partition was built at ``c8fc60f`` and equals, database for database, the one that the release build of ``f9bcf54`` made before that build was stopped (the ECO's ``6_final.odb`` has the same MD5 in both). Its top was routed at ``f9bcf54`` and its ECO ran at ``0b759d8``; no later commit changes either stage.
 
 - Partition: 214 input pins with a diode within 20 um, 216 gates and 116 SRAM inputs, of which 131 diodes were taken out. The bus registers lie at most 79.6 um (south entry), 80.4 um (north entry) and 86.6 um (south output) from their pins, against 75.8, 78.8 and 84.7 um without the diodes. Floorplan check 0 violations. Its ECO read setup +0.017 ns and hold -0.071 ns before and +0.018 and +0.051 ns after one round. The eight bus inputs measured in trial A read 7 to 23 fF here.
 - Partition sign-off, in the release build of ``f9bcf54``: ``SIGNOFF PASS corr_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. Setup +0.180 ns slow, +1.296 ns typical, +1.653 ns fast, hold +0.062 ns fast, IR drop 0.27%, 39.95 mW, clock skew 0.249 ns, ``clk`` port skew 0.174 ns (release 1.6: +0.345, +0.067 ns, 42.19 mW). Stricter deck on its GDS: 0 gates over the limit (268 s).
@@ -45,9 +45,8 @@ Trial B is the flow of the main branch (``0b759d8``): the partition's pin diodes
 - Stricter deck on the top's GDS: before the ECO, 29 gates over 220 and 10 between 200 and 220, all in the strip. The ECO's antenna rounds repaired the 16 nets that OpenROAD's check found before it. After the ECO, ``ANTENNA PASS corr_top: 0 gates over 220, 2 over the limit of 200 and up to 220 standing`` (524 s): the two transistor gates of one input of ``u_readout.fifo[0].u_gate.u_cell_copy2`` at 201.2 on Metal3, a net of the top's own.
 - Project checks in the same clone (19:00 to 19:09 UTC): ``make flat-timing`` reads ``FLAT TIMING PASS``, func setup +0.180 ns inside and +0.752 ns at the top's ports at the slow corner, hold +0.056 ns inside and +0.116 ns at the ports at the fast corner, the partition ``clk`` pins 0.066 ns apart at the slow corner and 0.032 ns at the fast corner, and the worst crossing P0 to the top's ``u_readout.answer_word[41]`` at hold +0.081 ns at the fast corner. The top's registers spread 0.400 ns at the slow corner and 0.190 ns at the fast corner (release 1.6: 0.363 and 0.162 ns). ``make flat-timing-kit`` reads ``FLAT TIMING PASS``, setup +0.040 ns and hold +0.039 ns inside (release 1.6: +0.176 and +0.037 ns). ``make utilization``: partition 52.2% of the core at the floorplan (60.8% finished), top 52.8% of its own area (60.5% finished), both floorplan checks 0 violations. Then, from 19:07 to 19:16 UTC: ``make scan-shift`` reads ``SCAN PASS`` at both levels, 0 of 128 pattern bits wrong on every chain (partition 1,461 and 1,460 flops, top 5,844, 5,840, 2,439 and 85); ``make latency-synth latency-final`` reads ``LATENCY PASS`` on both netlists (8 cycles to the accumulators in every partition, 15 cycles to the new phase in all four); ``make fourstate-final`` reads ``FOURSTATE PASS``; ``make equiv-phase-loop`` reads ``EQUIV PASS phase_loop: 37 of 37 partitions proven against 24ae31d in 290 s``.
 
-Not run
--------
+Not run on the trials
+---------------------
 
-- No release build of the fix has ended. The release builds of ``b702c84``, ``c8fc60f``, ``20140d4`` and ``f9bcf54`` were each stopped once a trial had shown the fault that the next commit mends; the last of them had signed off the partition and was in the top's detailed routing. So ``runs/signoff.csv`` still holds release 1.6's figures, and no ``signoff run --release`` ran on the fix.
-- On trial B every project check that ``make signoff`` runs passed, but each was started by hand, not by one ``make signoff``. ``make handoff``, ``make bus-plan``, ``make clock-spread`` and ``make check-entry-paths`` did not run, so the bus plan's tables in ``doc/bus_plan.rst`` are release 1.6's.
-- The layout pictures in ``runs/`` are release 1.6's.
+- On trial B every project check that ``make signoff`` runs passed, but each was started by hand, not by one ``make signoff``; release 1.7's build ran them all in one (``runs/release_1_7.rst``). ``make handoff``, ``make bus-plan``, ``make clock-spread`` and ``make check-entry-paths`` did not run on the trials.
+- The release builds of ``b702c84``, ``c8fc60f``, ``20140d4`` and ``f9bcf54`` were each stopped once a trial had shown the fault that the next commit mends; the last of them had signed off the partition and was in the top's detailed routing.

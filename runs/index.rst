@@ -93,6 +93,9 @@ antenna trial A top     corr_top  grt       n/a      n/a      n/a      468      
 antenna trial B part    corr_part sign-off  +0.180   0.00     +0.062   0         0          60.8%      antennas.rst
 antenna trial B route   corr_top  route     +0.288   n/a      +0.001   155       0          n/a        antennas.rst
 antenna trial B top     corr_top  sign-off  +0.439   0.00     +0.056   155       0          52.8% plan antennas.rst
+release 1.7 partition   corr_part sign-off  +0.180   0.00     +0.062   0         0          60.8%      release_1_7.rst
+release 1.7 top route   corr_top  route     +0.288   n/a      +0.001   155       0          n/a        release_1_7.rst
+release 1.7 top         corr_top  sign-off  +0.439   0.00     +0.056   155       0          52.8% plan release_1_7.rst
 ======================= ========= ========= ======== ======== ======== ========= ========== ========== ============================
 
 Rows before "partition platform LEF" are of the earlier outline and the partition built with the kit's technology LEF. The top's placements there used partition views made from the partition's clock-tree database at LAGS 24, not yet its final abstract; the top's routed runs used the final views. Top rows after routing: ECO and sign-off slack are extracted (the ECO's own extraction for ECO rows, sign-off's for sign-off rows), and DRC is the router's count. On the run 2 ECO row the KLayout decks found the wells and TopVia1 markers that ECO D removed; on ECO D they found none. ECO B stopped in detailed routing and has no row.
@@ -121,4 +124,6 @@ Release 1.5 (commit ``e819dd7``): ``make signoff`` in a clean clone of ``53bbc6c
 
 Release 1.6 (commit ``f7480da``): ``make signoff`` in a clean clone of ``f7480da`` beside the lock with ``build/`` empty and an empty ``HOME``, uninterrupted from 04:15:04 to 06:48:36 UTC with exit status 0, then ``signoff run --release`` at both levels from a second clean clone of the same commit (``release_1_6.rst``). The whole runs wrote a ``signoff.csv`` equal to the committed one, and every row equals release 1.5's.
 
-Antenna trials on the main branch (``antennas.rst``): trial A placed every antenna diode before global routing, and its top was stopped in detailed routing; trial B is the flow of ``0b759d8``. Its partition row is the whole sign-off run in the stopped release build of ``f9bcf54``, whose partition database equals trial B's; its top row is a whole sign-off run that failed only the record against release 1.6's figures. The partition ECO row of trial A is the ECO's own timing with the kit's cell Liberty.
+Release 1.7 (commit ``d90b893``): ``make signoff`` in a clean clone of ``365449f`` beside the lock with ``build/`` empty and an empty ``HOME``, uninterrupted from 19:38:21 to 21:54:10 UTC with exit status 0, the stricter antenna deck at both levels among its checks, then ``signoff run --release`` at both levels from a second clean clone of ``d90b893`` (``SIGNOFF PASS``, 30 and 31 passed) (``release_1_7.rst``).
+
+Antenna trials (``antennas.rst``): trial A placed every antenna diode before global routing, and its top was stopped in detailed routing; trial B is the flow of ``0b759d8``. Its partition row is the whole sign-off run in the stopped release build of ``f9bcf54``, whose partition database equals trial B's; its top row is a whole sign-off run that failed only the record against release 1.6's figures. The partition ECO row of trial A is the ECO's own timing with the kit's cell Liberty.
